@@ -20,8 +20,11 @@ views: $(VIEWS_OUT)/wbm.gds $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wbm_$(corner).lib)
 
 # Stamps
-$(FLOW_STAMPS)/cts: $(FLOW_OUT)/6_place.odb flow-force
-	@$(FLOW_STAMP) $@ flow/cts.tcl $(FLOW_BACKEND) $(FLOW_OUT)/6_place.odb
+$(FLOW_STAMPS)/cts_tree: $(FLOW_OUT)/6_place.odb flow-force
+	@$(FLOW_STAMP) $@ flow/cts.tcl flow/scan_order.tcl $(FLOW_BACKEND) $(FLOW_OUT)/6_place.odb
+
+$(FLOW_STAMPS)/cts: $(FLOW_OUT)/7_cts_tree.odb flow-force
+	@$(FLOW_STAMP) $@ flow/cts_repair.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts_tree.odb
 
 $(FLOW_STAMPS)/global_route: $(FLOW_OUT)/7_cts.odb flow-force
 	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts.odb "=global"
@@ -39,8 +42,11 @@ $(FLOW_STAMPS)/views: $(FLOW_FINAL)/wbm.odb flow-force
 	@$(FLOW_STAMP) $@ flow/views.tcl $(FLOW_BACKEND) $(FLOW_FINAL)/wbm.odb
 
 # Stages
+$(FLOW_OUT)/7_cts_tree.odb: $(FLOW_STAMPS)/cts_tree
+	$(call flow_run,cts_tree,$(FLOW_OPENROAD) flow/cts.tcl)
+
 $(FLOW_OUT)/7_cts.odb: $(FLOW_STAMPS)/cts
-	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts_repair.tcl)
 
 $(FLOW_OUT)/8_grt.odb: $(FLOW_STAMPS)/global_route
 	$(call flow_run,global_route,env FLOW_ROUTE_STEP=global $(FLOW_OPENROAD) flow/route.tcl)
@@ -67,6 +73,9 @@ $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)/wbm.sdc $(VIEWS_OUT)/wbm.sp
 $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 	$(call flow_run,views_$*,env VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
-# The whole sign-off, after the project's own checks (SIGNOFF_OWN)
-signoff: views gds $(SIGNOFF_OWN)
-	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+# The whole sign-off and the project's own checks (SIGNOFF_OWN). A failing check does not stop the rest.
+signoff: views gds
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
+	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -52,3 +52,14 @@ proc report_corner_timing {file title} {
   }
   close $channel
 }
+
+# Hold repair with the kit's delay cells (HB*xp67), which the platform's *xp* pattern bars. One delay cell
+# stands for several BUFx2, so the fast paths take fewer cells; the bar is set again for later repair.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc hold_repair {margin} {
+  global hold_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -allow_setup_violations
+  set_dont_use [get_lib_cells $hold_cells]
+}

@@ -10,8 +10,9 @@ if {$step eq "global"} {
 
   # Routing resources. M7 loses every third track to the bus obstructions, which the router
   # counts by itself; the lower layers are derated for pin access and the M1 and M2 rails.
-  set_global_routing_layer_adjustment M2 0.45
-  set_global_routing_layer_adjustment M3 0.30
+  # The first detailed route left most of its violations on M2 and M3 at 0.45 and 0.30.
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-M7 0.20
 
   # Stop at any overflow, and keep the congested database for a look at the map.
@@ -33,7 +34,7 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -allow_setup_violations
+  hold_repair $hold_margin
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
