@@ -6,6 +6,8 @@ VIEWS_OUT     ?= build/views
 VIEW_CORNERS  := slow fast
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_OWN   ?=
+# For example --record, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FLOW_BACKEND  := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_KLAYOUT  := klayout -zz
 
@@ -77,5 +79,5 @@ $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 signoff: views gds
 	@status=0; \
 	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
-	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
