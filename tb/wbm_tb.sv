@@ -183,6 +183,7 @@ module wbm_tb;
   int beat_gap_pm = 0;
   int chunk_gap_pm = 0;
   int src_order = 0;
+  int src_wait_limit = 0;
   bit junk_fields = 1'b0;
   bit decoder_pause = 1'b0;
 
@@ -291,6 +292,8 @@ module wbm_tb;
 
   // Data source
   int          avail [$];
+  longint      avail_since [int];
+  longint      src_sent = 0;
   int          bad_tag_q [$];
   int          bad_chunk_q [$];
   int          misplace_at [int];
@@ -432,6 +435,7 @@ module wbm_tb;
     cmd_q.delete();
     cmd_cur = NOBODY;
     avail.delete();
+    avail_since.delete();
     bad_tag_q.delete();
     bad_chunk_q.delete();
     misplace_at.delete();
@@ -524,10 +528,15 @@ module wbm_tb;
     return w;
   endfunction
 
+  function automatic void offer_chunk(int code);
+    avail.push_back(code);
+    avail_since[code] = src_sent;
+  endfunction
+
   function automatic void release_data(int s);
     c_hold_data[s] = 1'b0;
     if (c_state[s] == ST_LIVE)
-      for (int ch = 0; ch < c_chunks[s]; ch++) avail.push_back(s * 64 + ch);
+      for (int ch = 0; ch < c_chunks[s]; ch++) offer_chunk(s * 64 + ch);
   endfunction
 
   function automatic void release_done(int s);
@@ -954,7 +963,7 @@ module wbm_tb;
       if (committed > limit_now())
         fail($sformatf("admission of %s takes the committed slots to %0d, above HOLDUP_LIMIT %0d", cmd_name(s), committed, limit_now()));
       ns_open[ns].push_back(s);
-      if (!c_hold_data[s]) for (int ch = 0; ch < c_chunks[s]; ch++) avail.push_back(s * 64 + ch);
+      if (!c_hold_data[s]) for (int ch = 0; ch < c_chunks[s]; ch++) offer_chunk(s * 64 + ch);
     end else begin
       flush_by_cid[int'(c_cid[s])] = s;
       c_deps_left[s] = ns_open[ns].size();
@@ -1045,8 +1054,15 @@ module wbm_tb;
       bad_count++;
     end else begin
       idx = (src_order == 1) ? avail.size() - 1 : urange(0, avail.size() - 1);
+
+      // A random pick can pass one chunk over any number of times. A run that gives a write a fixed time under
+      // endless traffic sets src_wait_limit, and the oldest chunk then goes once that many others went ahead of it.
+      if (src_wait_limit > 0 && src_sent - avail_since[avail[0]] >= longint'(src_wait_limit)) idx = 0;
+
       src_code = avail[idx];
       avail.delete(idx);
+      avail_since.delete(src_code);
+      src_sent++;
       s = src_code / 64;
       src_bad = 1'b0;
       src_tag = c_tag[s];
@@ -2514,6 +2530,10 @@ module wbm_tb;
     gen_fua_pm = 150;
     gen_flush_pm = 150;
     gen_pend = 24;
+
+    // The first write after each reset must complete within 20,000 cycles while traffic goes on, so its chunks
+    // may be passed over by at most 64 others, about 10,000 cycles at this axi_wready.
+    src_wait_limit = 64;
 
     csr_wr(REG_HOLDUP_LIMIT, 700);
     csr_wr(REG_DRAM_BASE, 32'h1A5A5);
