@@ -85,3 +85,4 @@ Records:
 * ``placed-logic.rst``: size, structure, crossings, equivalence and gate-level simulation on the placed database.
 * ``landing-checks.rst``: the landing checks from a clean clone.
 * ``free-fifo-mask.rst``: a fault that only the Yosys-read RTL showed, found by the mutants check.
+* ``core-reset-starved-chunk.rst``: a ``test=core_reset`` timeout caused by the bench's data source, and its wait limit.

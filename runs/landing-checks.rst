@@ -30,6 +30,6 @@ Not run in CI: gate-level simulation, equivalence, timing with parasitics, routi
 Known weaknesses of the bench
 =============================
 
-* ``+test=core_reset +seed=9``, which is not in the run list, fails: ``write tag 9 cid 003b (2 chunks) was not completed in time``. The bench's data source never sends chunk 1 of that write after the third reset, so the run times out. The source picks chunks at random and may starve one, but a fault in the block's restart has not been ruled out. The seeds in the run list (3 for this run) pass.
+* ``+test=core_reset +seed=9`` failed with ``write tag 9 cid 003b (2 chunks) was not completed in time``. The bench's data source had starved chunk 1 of that write, and the block was not at fault. The source now has a wait limit in that run, and the seed is in the run list (``core-reset-starved-chunk.rst``).
 * The sampling point of read data within one register handshake is free, so mutant 104 of the draw survives (above).
 * Counter saturation, the wrap of ``CPL_COUNT`` and a ``DRAM_BASE`` write with bursts in flight are not exercised.
