@@ -8,6 +8,8 @@ SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_OWN   ?=
 # For example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# Detailed-route iterations; empty routes until clean or the router gives up
+ROUTE_ITERATIONS ?=
 FLOW_BACKEND  := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_KLAYOUT  := klayout -zz
 
@@ -32,7 +34,7 @@ $(FLOW_STAMPS)/global_route: $(FLOW_OUT)/7_cts.odb flow-force
 	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts.odb "=global"
 
 $(FLOW_STAMPS)/detail_route: $(FLOW_OUT)/8_grt.odb flow-force
-	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/8_grt.odb "=detail"
+	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/8_grt.odb "=detail $(ROUTE_ITERATIONS)"
 
 $(FLOW_STAMPS)/finish: $(FLOW_OUT)/9_route.odb flow-force
 	@$(FLOW_STAMP) $@ flow/finish.tcl $(FLOW_BACKEND) $(FLOW_OUT)/9_route.odb
@@ -54,7 +56,8 @@ $(FLOW_OUT)/8_grt.odb: $(FLOW_STAMPS)/global_route
 	$(call flow_run,global_route,env FLOW_ROUTE_STEP=global $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_OUT)/9_route.odb: $(FLOW_STAMPS)/detail_route
-	$(call flow_run,detail_route,env FLOW_ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_run,detail_route,env FLOW_ROUTE_STEP=detail FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS)/finish
 	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)

@@ -56,8 +56,13 @@ if {$step eq "global"} {
     error "Route: $out/8_grt.odb holds no global route"
   }
 
+  # A trial pass may stop after a set number of iterations (ROUTE_ITERATIONS), leaving violations in place.
+  set iterations {}
+  if {$::env(FLOW_ROUTE_ITERATIONS) ne ""} {
+    set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)]
+  }
   detailed_route -output_drc $reports/detail_route_drc.rpt \
-    -drc_report_iter_step 1 -verbose 1
+    -drc_report_iter_step 1 -verbose 1 {*}$iterations
 
   # The kit has no antenna rules, so this only confirms that nothing needs a diode.
   check_antennas -report_file $reports/detail_route_antennas.txt
