@@ -66,7 +66,6 @@
       "+test=holdup",
       "+test=errors",
       "+test=misuse",
-      "+test=core_reset +seed=3",
       "+test=core_reset +seed=9",
       "+test=reg_reset +seed=5",
       "+test=registers"

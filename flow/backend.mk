@@ -8,12 +8,12 @@ SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_OWN   ?=
 # For example --record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Detailed-route iterations; empty routes until clean or the router gives up
+# Last detailed-route iteration, counted from 0 (0 stops after the first); empty routes until clean
 ROUTE_ITERATIONS ?=
 FLOW_BACKEND  := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_KLAYOUT  := klayout -zz
 
-.PHONY: cts global-route route finish gds views signoff
+.PHONY: cts global-route route finish gds views signoff layout-image
 
 cts: $(FLOW_OUT)/7_cts.odb
 global-route: $(FLOW_OUT)/8_grt.odb
@@ -66,6 +66,12 @@ $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS
 $(FLOW_FINAL)/wbm.gds: $(FLOW_STAMPS)/gds
 	$(call flow_run,gds,$(FLOW_KLAYOUT) -r flow/gds.py -rd in_def=$(FLOW_FINAL)/wbm.def -rd out_gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty='^(fakeram|fakeregfile)_')
+
+# Picture of the routed layout for the README
+layout-image: $(FLOW_FINAL)/wbm.png
+
+$(FLOW_FINAL)/wbm.png: $(FLOW_FINAL)/wbm.gds flow/layout_image.py
+	$(FLOW_KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@
 
 # Views: every corner in a session of its own, so that no view mixes corners
 $(VIEWS_OUT)/wbm.gds: $(FLOW_FINAL)/wbm.gds

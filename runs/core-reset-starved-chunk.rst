@@ -24,7 +24,7 @@ Seeds 7, 9, 20, 77, 92, 112, 162, 176 and 184 of 1 to 200 failed the same way, e
 Fix
 ===
 
-The bench has a new setting, ``src_wait_limit``. When it is set, the oldest chunk in the pool is sent next once that many others have gone ahead of it. The random number is still drawn, so a run in which no chunk reaches the limit keeps its exact stimulus. ``test=core_reset`` sets 64, about 10,000 cycles at its ``axi_wready``, so the 20,000-cycle wait is about twice what a write can need. The limit is off in every other run, because none of them waits a fixed time for one write while traffic goes on. A new run of that kind must set it. ``+test=core_reset +seed=9`` is now in the run list.
+The bench has a new setting, ``src_wait_limit``. When it is set, the oldest chunk in the pool is sent next once that many others have gone ahead of it. The random number is still drawn, so a run in which no chunk reaches the limit keeps its exact stimulus. ``test=core_reset`` sets 64, about 10,000 cycles at its ``axi_wready``, so the 20,000-cycle wait is about twice what a write can need. The limit is off in every other run, because none of them waits a fixed time for one write while traffic goes on. A new run of that kind must set it. ``+test=core_reset +seed=9`` is now in the run list. The sign-off command takes at most twelve runs, and its first full run failed ``design`` on thirteen (``bench/runs: 13 runs (at most 12)``). So ``design.json`` now gives it seed 9 in place of seed 3, and ``make sim`` keeps both.
 
 With the fix, seed 9 starts chunk 1 of tag 9 at cycle 10,421. Its response comes at 10,612 and ``cpl_valid`` rises with its completion at 10,623. Over seeds 1 to 200 the limit decided 252 picks in 62 runs, below 1% of all picks.
 

@@ -29,7 +29,7 @@ The specification, interface, models, RTL, testbench and the flow through placem
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`), the grant arbiter's functional form in `rtl/functional/`, simulation models of the macros in `rtl/models/` |
-| `tb/` | the self-checking testbench and its thirteen runs (`tb/runs.list`) |
+| `tb/` | the self-checking testbench and its thirteen runs (`tb/runs.list`), of which sign-off takes twelve (`design.json`) |
 | `model/` | the transaction-level reference model with its log checker, and the Murphi models of the ordering rules |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
