@@ -77,9 +77,50 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 23,661
      - 59,553
      - 8,333
+   * - back end run 2, commit 45a6b08
+     - 5ee27ca
+     - clock tree with repair
+     - -0.1
+     - -0.1
+     - +14.4
+     - not routed
+     - not routed
+     - 50,800
+     - 7,738
+   * - back end run 2, commit 45a6b08
+     - 5ee27ca
+     - global route after repair
+     - +1.1
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 50,876
+     - 7,746
+   * - back end run 2, ``make signoff ROUTE_ITERATIONS=0`` from a clean clone of commit 46e21dd
+     - 5ee27ca
+     - detailed route, first iteration; extracted
+     - +38.7
+     - 0
+     - +5.4 (+2.2 at SS)
+     - 0
+     - 13,357
+     - 50,876
+     - 7,746
+   * - back end run 2, ``make route ROUTE_ITERATIONS=1`` in the working tree
+     - 5ee27ca
+     - detailed route, two iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,361
+     - 50,876
+     - 7,746
 
 Records:
 
+* ``backend-run2.rst``: scan chains ordered by clock leaf, hold repair with delay cells, the first route to GDS and the full sign-off.
 * ``backend-run1.rst``: the first clock tree and global route, the detailed route that did not finish, and the checks on the global-routed database.
 * ``sizing.rst``: cell counts by unit and the choice of ``N_ENTRIES``.
 * ``placed-logic.rst``: size, structure, crossings, equivalence and gate-level simulation on the placed database.
