@@ -147,6 +147,6 @@ Timing passed in both modes at every corner, and so did power (68.2 mW at TT), I
      - 10 outputs (``axi_awid``), 2,394 registers and 40 macro inputs differ from the RTL
      - not found yet. ``equiv`` and gate-level simulation pass, and the same miss stood on the first run's older synthesis
 
-The working tree ran the same sign-off on its two-iteration route (``make signoff ROUTE_ITERATIONS=1``, with commit e155ca5's twelve bench runs). ``design`` passed there. Routing, DRC, LVS (38 shorts), electrical, clocks and rtl failed as before, and hold missed by 1.7 ps at SS in both modes, on the one path from ``scan_in[4]`` to ``u_gate.g_flush[7].cid[3]``. The hold margin of the flow is 15 ps on estimated parasitics, so the ports' short paths need a check on extracted parasitics before the route ends.
+The working tree ran the same sign-off on its two-iteration route (``make signoff ROUTE_ITERATIONS=1``, with commit e155ca5's twelve bench runs). ``design`` and ``record`` passed there. Routing (916 markers), DRC (28 errors of classes a stock block has none of), LVS (38 shorts), electrical, clocks and rtl failed as before, setup improved to +46.5 ps, and hold missed by 1.7 ps at SS in both modes, on the one path from ``scan_in[4]`` to ``u_gate.g_flush[7].cid[3]``. The hold margin of the flow is 15 ps on estimated parasitics, so the ports' short paths need a check on extracted parasitics before the route ends.
 
 Not run: a route to zero violations, and the ECO.

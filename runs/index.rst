@@ -102,19 +102,19 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - detailed route, first iteration; extracted
      - +38.7
      - 0
-     - +5.4 (+2.2 at SS)
+     - +1.2 (at SS; +2.0 at FF)
      - 0
-     - 13,357
+     - 13,357 (7,390 in sign-off's check)
      - 50,876
      - 7,746
-   * - back end run 2, ``make route ROUTE_ITERATIONS=1`` in the working tree
+   * - back end run 2, ``make signoff ROUTE_ITERATIONS=1`` in the working tree
      - 5ee27ca
-     - detailed route, two iterations
-     - not timed
-     - not timed
-     - not timed
+     - detailed route, two iterations; extracted
+     - +46.5
      - 0
-     - 1,361
+     - -1.7 (SS, one scan input path)
+     - 0
+     - 1,361 (916 in sign-off's check)
      - 50,876
      - 7,746
 
