@@ -145,8 +145,37 @@ Timing passed in both modes at every corner, and so did power (68.2 mW at TT), I
      - the skid register's clock arrives 64.5 ps before the mean; neither its leaf nor the slow clock pins have been traced yet
    * - rtl
      - 10 outputs (``axi_awid``), 2,394 registers and 40 macro inputs differ from the RTL
-     - not found yet. ``equiv`` and gate-level simulation pass, and the same miss stood on the first run's older synthesis
+     - registers that synthesis merged find no partner in the check (below)
 
 The working tree ran the same sign-off on its two-iteration route (``make signoff ROUTE_ITERATIONS=1``, with commit e155ca5's twelve bench runs). ``design`` and ``record`` passed there. Routing (916 markers), DRC (28 errors of classes a stock block has none of), LVS (38 shorts), electrical, clocks and rtl failed as before, setup improved to +46.5 ps, and hold missed by 1.7 ps at SS in both modes, on the one path from ``scan_in[4]`` to ``u_gate.g_flush[7].cid[3]``. The hold margin of the flow is 15 ps on estimated parasitics, so the ports' short paths need a check on extracted parasitics before the route ends.
+
+The rtl miss
+============
+
+Synthesis merged RTL registers that always hold the same value into one flop, and removed constant ones. The ``rtl`` check pairs registers by name, and seven registers or groups were left without a partner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL register without a partner
+     - kept in the netlist as
+   * - ``u_slot_alloc.slot_release[1]``
+     - ``u_slot_alloc.stage_second_valid``
+   * - ``u_gate.u_grant_arb.group_above[1]``
+     - ``u_gate.u_grant_arb.group_at[0]``
+   * - ``u_ingress.desc_wr_data[8:0]``, ``desc_wr_slot[9]``
+     - ``u_ingress.desc_wr_slot[8:0]``, ``desc_wr_data[9]``
+   * - ``u_ingress.u_aw_buffer.entry0/1[9:0]``
+     - ``entry0/1[31:22]``
+   * - ``u_desc.err_resp_event``
+     - ``u_desc.error_free_valid``
+   * - ``u_land.event_valid``
+     - ``u_land.forward_valid``
+
+Every failing point reads one of them. ``axi_awid`` comes from the AW buffer's low bits, the descriptor RAMs' ``wd_in[8:0]`` and ``addr_in[7]`` from ``desc_wr_data`` and ``desc_wr_slot``, and ``u_admit.committed[10:1]`` from ``slot_release[1]``, which has weight 2 in the count. With ``group_above[1]`` unpaired, the check took ``group_at`` for a recoded state machine, so every register behind the grant came out unmatched. The check's own ``read_verilog`` reading also stopped on ``rtl/wbm_crc32c.sv:31``, so it had only the ``read_slang`` reading, the one synthesis used.
+
+A probe built its own comparison of the RTL (read as the check reads it) against the synthesized netlist. It paired registers by name and by an explicit list of the merges and constants, and proved the 174 failing and merged points equal with ABC's ``&sat``. It also proved the 349 points of the register port, with ``u_csr_cdc.phase`` recoded one-hot. A wrong guess of that code failed on three bits, which shows that the comparison finds a difference. A run over all 11,582 points did not finish in 25 minutes. Because ``equiv`` passes, the result carries over to the final netlist. This comparison is not yet in the repository.
+
+The clean fix is in the RTL: remove the duplicate registers (``slot_release`` from the two stage valids, ``group_above[1]`` from ``group_at[0]``, ``desc_wr_slot`` as ``desc_wr_data[9:0]``, the AW buffer without its repeated slot number, ``err_resp_event`` and ``event_valid`` as the registers they equal). The function does not change, but the layout must be made again, so it waits for the next full run. This report is its reason under the RTL freeze.
 
 Not run: a route to zero violations, and the ECO.

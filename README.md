@@ -15,7 +15,7 @@ The design is **not signed off**. It has been taken to GDS once, with the detail
 | placed cells | about 50,000 | 50,876 after the tree and all repair | same run (`runs/backend-run2.rst`) |
 | setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +38.7 ps in `func`, +1,495 ps in `shift` | same run |
 | hold, FF and SS, extracted, `func` and `shift` | 0 ps | +1.2 ps at SS and +2.0 ps at FF, in both modes | same run |
-| equivalence of the final netlist to the RTL | pass | the final netlist equals the synthesized one (`equiv`); the check against the RTL (`rtl`) fails on 2,394 registers and 10 outputs, cause not yet found | same run |
+| equivalence of the final netlist to the RTL | pass | the final netlist equals the synthesized one (`equiv`). The check against the RTL (`rtl`) fails because registers that synthesis merged find no partner there (a `tool:` row in `signoff/pending`). The failing cones were proved equal by a probe, whose comparison is not yet in the repository | same run |
 | clean routing, DRC and LVS | no violation | after one router iteration: 7,390 markers in sign-off's routing check, 215 DRC errors of classes a stock block does not have, 796 shorts in LVS | same run; a second iteration left 38 shorts (`runs/backend-run2.rst`) |
 | registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 64.5 ps at SS (one write-data skid register), 31.0 ps at FF | same run, and `make check-clock` in it |
 | clock pin slew at TT | 60 ps | 90.7 ps at 7 of 9,553 clock pins | same run |
