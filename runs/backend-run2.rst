@@ -174,7 +174,7 @@ Synthesis merged RTL registers that always hold the same value into one flop, an
 
 Every failing point reads one of them. ``axi_awid`` comes from the AW buffer's low bits, the descriptor RAMs' ``wd_in[8:0]`` and ``addr_in[7]`` from ``desc_wr_data`` and ``desc_wr_slot``, and ``u_admit.committed[10:1]`` from ``slot_release[1]``, which has weight 2 in the count. With ``group_above[1]`` unpaired, the check took ``group_at`` for a recoded state machine, so every register behind the grant came out unmatched. The check's own ``read_verilog`` reading also stopped on ``rtl/wbm_crc32c.sv:31``, so it had only the ``read_slang`` reading, the one synthesis used.
 
-A probe built its own comparison of the RTL (read as the check reads it) against the synthesized netlist. It paired registers by name and by an explicit list of the merges and constants, and proved the 174 failing and merged points equal with ABC's ``&sat``. It also proved the 349 points of the register port, with ``u_csr_cdc.phase`` recoded one-hot. A wrong guess of that code failed on three bits, which shows that the comparison finds a difference. A run over all 11,582 points did not finish in 25 minutes. Because ``equiv`` passes, the result carries over to the final netlist. This comparison is not yet in the repository.
+A probe built its own comparison of the RTL (read as the check reads it) against the synthesized netlist. It paired registers by name and by an explicit list of the merges and constants, and proved the 174 failing and merged points equal with ABC's ``&sat``. It also proved the 349 points of the register port, with ``u_csr_cdc.phase`` recoded one-hot. A wrong guess of that code failed on three bits, which shows that the comparison finds a difference. Over all 11,582 points, a run with a limit of 2,000 conflicts a point proved 11,497 and left 85 open (mostly ``stage3_crc_data``, ``entry_mask`` and ``build_forward_word``), some of which the focused run had already proved at 100,000. Because ``equiv`` passes, the result carries over to the final netlist. This comparison is not yet in the repository.
 
 The clean fix is in the RTL: remove the duplicate registers (``slot_release`` from the two stage valids, ``group_above[1]`` from ``group_at[0]``, ``desc_wr_slot`` as ``desc_wr_data[9:0]``, the AW buffer without its repeated slot number, ``err_resp_event`` and ``event_valid`` as the registers they equal). The function does not change, but the layout must be made again, so it waits for the next full run. This report is its reason under the RTL freeze.
 
