@@ -56,7 +56,7 @@ if {$step eq "global"} {
     error "Route: $out/8_grt.odb holds no global route"
   }
 
-  # A trial pass may stop after a set number of iterations (ROUTE_ITERATIONS), leaving violations in place.
+  # A trial pass may stop at a given iteration (ROUTE_ITERATIONS, counted from 0), leaving violations in place.
   set iterations {}
   if {$::env(FLOW_ROUTE_ITERATIONS) ne ""} {
     set iterations [list -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS)]
