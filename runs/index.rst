@@ -77,6 +77,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 23,661
      - 59,553
      - 8,333
+   * - back end run 2, first try (scripts before commit 2174ba3)
+     - 5ee27ca
+     - clock tree; its repair crashed (signal 11 in ``repair_design``) after the scan reorder in the same session
+     - -19.0
+     - -19.0
+     - -71.5
+     - not routed
+     - not routed
+     - not counted
+     - not counted
    * - back end run 2, commit 45a6b08
      - 5ee27ca
      - clock tree with repair

@@ -2,7 +2,7 @@
 Landing checks from a clean clone
 =========================================
 
-Run: ``bash .ci/run`` in a fresh clone beside the locked limits, with an empty ``HOME``. It passed on commit 6fdfd0c in 22 minutes, and again on commit 8f67d8f, with the directed cases M1 and L3 in the bench, in 24 minutes. The lines below are from the second run. The flow part rebuilt everything from RTL to the placed database.
+Run: ``bash .ci/run`` in a fresh clone beside the locked limits, with an empty ``HOME``. It passed on commit 6fdfd0c in 22 minutes, and again on commit 8f67d8f, with the directed cases M1 and L3 in the bench, in 24 minutes. A third run, on commit 9406483 after the first full sign-off, passed in 18 minutes. The lines below are from the second run. The flow part rebuilt everything from RTL to the placed database.
 
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``)::
 

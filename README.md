@@ -15,11 +15,11 @@ The design is **not signed off**. It has been taken to GDS once, with the detail
 | placed cells | about 50,000 | 50,876 after the tree and all repair | same run (`runs/backend-run2.rst`) |
 | setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +38.7 ps in `func`, +1,495 ps in `shift` | same run |
 | hold, FF and SS, extracted, `func` and `shift` | 0 ps | +1.2 ps at SS and +2.0 ps at FF, in both modes | same run |
-| equivalence of the final netlist to the RTL | pass | the final netlist equals the synthesized one (`equiv`). The check against the RTL (`rtl`) fails because registers that synthesis merged find no partner there (a `tool:` row in `signoff/pending`). The failing cones were proved equal by a probe, whose comparison is not yet in the repository | same run |
+| equivalence of the final netlist to the RTL | pass | the final netlist equals the synthesized one (`equiv`). The check against the RTL (`rtl`) fails because registers that synthesis merged find no partner there (a `tool:` row in `signoff/pending`). A probe's own comparison proved the failing cones equal, and 11,497 of 11,582 points in all, with 85 still open. That comparison is not yet in the repository | same run; the probe in `runs/backend-run2.rst` |
 | clean routing, DRC and LVS | no violation | after one router iteration: 7,390 markers in sign-off's routing check, 215 DRC errors of classes a stock block does not have, 796 shorts in LVS | same run; a second iteration left 38 shorts (`runs/backend-run2.rst`) |
 | registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 64.5 ps at SS (one write-data skid register), 31.0 ps at FF | same run, and `make check-clock` in it |
 | clock pin slew at TT | 60 ps | 90.7 ps at 7 of 9,553 clock pins | same run |
-| power on the bench's workload at 850 MHz | none set | 68.2 mW at TT, of which 54.2 mW in the macros | same run |
+| power on the bench's workload at 850 MHz | none set | 68.2 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | same run |
 | SLVT share | 25% of cells | 0.15% (76 of 50,876 cells) | `make check-slvt` in the same run |
 | core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 49.8% | floorplan report of the same run |
 | static IR drop per rail | 3% | 2.92% (20.4 mV), fed over the block's M9 pins | same run |
@@ -27,7 +27,7 @@ The design is **not signed off**. It has been taken to GDS once, with the detail
 
 ## Status
 
-The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL is frozen at commit 5ee27ca, and `rtl/` has not changed since. From here an RTL change needs a reason from a report, a review finding or a failing test. The first route to GDS stopped the detailed router after one iteration to reach sign-off within the day, so routing, DRC and LVS fail on its 13,357 open violations. A second iteration brought them down to 1,361, and a full route is the next step. The late functional change (flush priority) is not started. `signoff/pending` lists the open items with their figures. `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
+The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL is frozen at commit 5ee27ca, and `rtl/` has not changed since. From here an RTL change needs a reason from a report, a review finding or a failing test. The first route to GDS stopped the detailed router after one iteration to reach sign-off within the day, so routing, DRC and LVS fail on its 13,357 open violations. A second iteration brought them down to 1,361, and a full route is the next step. The late functional change (flush priority) is not started. `signoff/pending` lists the open items with their figures. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
 
 ## Layout of the repository
 
@@ -54,7 +54,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. It took 24 minutes from a clean clone of commit 8f67d8f.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. It took 18 minutes from a clean clone of commit 9406483.
 
 Other targets:
 
