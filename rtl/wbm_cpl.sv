@@ -246,7 +246,7 @@ module wbm_cpl (
     data[111:96] = entry[45:30];
     data[120]    = entry[46];
     data[122]    = entry[46];
-    return data;
+    expand = data;
   endfunction
 
   assign bypass     = build_valid && fifo_count == 7'd0 && !fifo_data_valid && out_count != 2'd3;

@@ -28,7 +28,7 @@ module wbm_crc32c (
         end
       end
     end
-    return rows;
+    update_matrix = rows;
   endfunction
 
   localparam logic [32*288-1:0] MATRIX = update_matrix();

@@ -53,11 +53,11 @@ module wbm_csr (
   // Saturating event count with write clear; an event in the clearing cycle is kept
   function automatic logic [15:0] count_event(logic [15:0] count, logic event_seen, logic clear);
     if (clear) begin
-      return 16'(event_seen);
+      count_event = {15'd0, event_seen};
     end else if (event_seen && count != 16'hFFFF) begin
-      return count + 16'd1;
+      count_event = count + 16'd1;
     end else begin
-      return count;
+      count_event = count;
     end
   endfunction
 

@@ -233,14 +233,14 @@ module wbm_desc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_valid       <= 1'b0;
-      err_resp_event   <= 1'b0;
       error_free_valid <= 1'b0;
     end else begin
       land_valid       <= landing_valid;
-      err_resp_event   <= landing_valid && landing_error;
       error_free_valid <= landing_valid && landing_error;
     end
   end
+
+  assign err_resp_event = error_free_valid;
 
   always_ff @(posedge clk) begin
     if (landing_valid) begin

@@ -19,7 +19,8 @@ module wbm_grant_arb #(
 
   // Pointer state
   logic [GROUPS-1:0] group_at;
-  logic [GROUPS-1:0] group_above;
+  logic [GROUPS-1:2] group_above;
+  logic [GROUPS-1:0] above_mask;
   logic [15:0]       entry_mask;
 
   // Per-group terms
@@ -73,11 +74,15 @@ module wbm_grant_arb #(
     end
   end
 
+  // Groups above the pointer. Group 0 is never above it, and group 1 is above
+  // it exactly when the pointer is in group 0, so only the rest are flops.
+  assign above_mask = {group_above, group_at[0], 1'b0};
+
   // Group choice: the pointer group above the pointer, then the groups above
   // it, then from group 0 again with nothing masked
   always_comb begin
     pointer_hit  = |use_masked;
-    above_hit    = any_all & group_above;
+    above_hit    = any_all & above_mask;
     any_above    = |above_hit;
     any_eligible = |any_all;
     for (int g = 0; g < GROUPS; g++) begin
@@ -124,7 +129,7 @@ module wbm_grant_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_at    <= GROUPS'(1);
-      group_above <= ~GROUPS'(1);
+      group_above <= '1;
       entry_mask  <= '1;
       grant_valid <= 1'b0;
       grant_index <= '0;
@@ -132,7 +137,7 @@ module wbm_grant_arb #(
       grant_valid <= grant_now;
       if (grant_now) begin
         group_at    <= group_select;
-        group_above <= group_above_next;
+        group_above <= group_above_next[GROUPS-1:2];
         entry_mask  <= entry_mask_next;
         grant_index <= {group_number, entry_number};
       end

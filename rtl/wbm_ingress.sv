@@ -321,20 +321,28 @@ module wbm_ingress #(
     end
   end
 
+  // The buffer holds the base and slot only, and the address and ID are built
+  // from them. Storing the slot twice gave duplicate flops.
+  logic [17:0] address_base;
+  logic [9:0]  address_slot;
+
   wbm_out_buffer #(
-    .WIDTH (50)
+    .WIDTH (28)
   ) u_aw_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (address_push),
     .in_ready  (address_ready),
-    .in_data   ({dram_base, slot_number, 12'h000, slot_number}),
+    .in_data   ({dram_base, slot_number}),
     .out_valid (axi_awvalid),
     .out_ready (axi_awready),
-    .out_data  ({axi_awaddr, axi_awid}),
+    .out_data  ({address_base, address_slot}),
     .count     (address_count)
   );
+
+  assign axi_awaddr = {address_base, address_slot, 12'h000};
+  assign axi_awid   = address_slot;
 
   assign axi_awlen   = 8'd127;
   assign axi_awsize  = 3'd5;
@@ -462,12 +470,17 @@ module wbm_ingress #(
     .gated_clk (descriptor_clk)
   );
 
+  // Only the live fields are flops. Bits 127:110 and 15 are zero.
+  logic [109:16] descriptor_high;
+  logic [14:0]   descriptor_low;
+
   always_ff @(posedge descriptor_clk) begin
-    desc_wr_slot <= chunk_slot;
-    desc_wr_data <= {8'd0, 10'd0, chunk_index, chunk_tag,
-                     ~(crc_next ^ stage3_crc_data), chunk_lba,
-                     1'b0, chunk_fua, chunk_nsid, chunk_slot};
+    descriptor_high <= {chunk_index, chunk_tag, ~(crc_next ^ stage3_crc_data), chunk_lba};
+    descriptor_low  <= {chunk_fua, chunk_nsid, chunk_slot};
   end
+
+  assign desc_wr_data = {18'd0, descriptor_high, 1'b0, descriptor_low};
+  assign desc_wr_slot = descriptor_low[9:0];
 
   // Data errors: a dropped chunk and a misplaced last can fall on one beat,
   // so the second event waits a cycle. At most one waits, because the 128th

@@ -271,18 +271,18 @@ module wbm_land #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_valid  <= 1'b0;
-      event_valid    <= 1'b0;
       event_landed   <= 1'b0;
       event_error    <= 1'b0;
       event_fua_down <= 1'b0;
     end else begin
       forward_valid  <= merge_valid;
-      event_valid    <= merge_valid;
       event_landed   <= merge_valid && &merged_word;
       event_error    <= merge_valid && merge_error;
       event_fua_down <= merge_valid && merge_error && merge_fua;
     end
   end
+
+  assign event_valid = forward_valid;
 
   always_ff @(posedge clk) begin
     if (merge_valid) begin

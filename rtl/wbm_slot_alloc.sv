@@ -37,18 +37,21 @@ module wbm_slot_alloc (
   logic       stage_second_valid;
   logic [9:0] stage_first_slot;
   logic [9:0] stage_second_slot;
+  logic       single_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_first_valid  <= 1'b0;
       stage_second_valid <= 1'b0;
-      slot_release       <= 2'd0;
+      single_release     <= 1'b0;
     end else begin
       stage_first_valid  <= done_free_valid || error_free_valid;
       stage_second_valid <= done_free_valid && error_free_valid;
-      slot_release       <= {1'b0, done_free_valid} + {1'b0, error_free_valid};
+      single_release     <= done_free_valid ^ error_free_valid;
     end
   end
+
+  assign slot_release = {stage_second_valid, single_release};
 
   always_ff @(posedge clk) begin
     stage_first_slot  <= done_free_valid ? done_free_slot : error_free_slot;
@@ -113,7 +116,8 @@ module wbm_slot_alloc (
   logic [9:0]  returned_slot;
   logic        popped;
   logic [1:0]  prefetch_valid;
-  logic [9:0]  prefetch_slot [2];
+  logic [9:0]  prefetch_head_slot;
+  logic [9:0]  prefetch_next_slot;
   logic [1:0]  kept_valid;
   logic [9:0]  kept_slot [2];
   logic        room_after;
@@ -123,8 +127,8 @@ module wbm_slot_alloc (
 
   always_comb begin
     kept_valid   = popped ? {1'b0, prefetch_valid[1]} : prefetch_valid;
-    kept_slot[0] = popped ? prefetch_slot[1] : prefetch_slot[0];
-    kept_slot[1] = prefetch_slot[1];
+    kept_slot[0] = popped ? prefetch_next_slot : prefetch_head_slot;
+    kept_slot[1] = prefetch_next_slot;
     if (read_returning) begin
       if (!kept_valid[0]) begin
         kept_valid[0] = 1'b1;
@@ -150,8 +154,8 @@ module wbm_slot_alloc (
   end
 
   always_ff @(posedge clk) begin
-    prefetch_slot[0] <= kept_slot[0];
-    prefetch_slot[1] <= kept_slot[1];
+    prefetch_head_slot <= kept_slot[0];
+    prefetch_next_slot <= kept_slot[1];
     if (read_start) begin
       read_macro <= read_pointer[2];
       read_field <= read_pointer[1:0];
@@ -159,7 +163,7 @@ module wbm_slot_alloc (
   end
 
   assign slot_available = prefetch_valid[0];
-  assign slot_number    = prefetch_slot[0];
+  assign slot_number    = prefetch_head_slot;
 
   // Pointers and counts
   always_ff @(posedge clk) begin
