@@ -87,4 +87,4 @@ It proved 585 of 585 outputs, 9,518 of 9,550 register next states and 1,361 of 1
 What was run and what was not
 =============================
 
-``make sim`` passed its thirteen runs and ``make trace`` matched in all thirteen. The function sign-off (``--only lock,design,bench,coverage,mutants``) passed, with the outline goal of the locked limits in place. Mutants caught 29 of 30 over all modules and 19 of 20 in control logic. The edit to ``wbm_grant_arb`` moved the draw there, and the new survivor is ``group_above[9]`` stuck at 1 on a grant, which changes the grant order only when the pointer is in group 10 or 11 and group 9 holds the first eligible entry after it. No bench run reaches that case. The ``rtl`` check ran on the synthesized netlist, loaded into an unplaced database because the check reads its netlist from ``files.odb``. No layout was built from the new RTL. The final netlist's own ``rtl`` result therefore rests on ``equiv`` (final against synthesized) passing after the next full run, and timing of the new netlist is not checked.
+``make sim`` passed its thirteen runs and ``make trace`` matched in all thirteen. The function sign-off (``--only lock,design,bench,coverage,mutants``) passed, with the outline goal of the locked limits in place. Mutants caught 29 of 30 over all modules and 19 of 20 in control logic. The edit to ``wbm_grant_arb`` moved the draw there, and the new survivor is ``group_above[9]`` stuck at 1 on a grant, which changes a grant only when the pointer is in group 10 or 11, nothing is eligible at or above it in that group, and group 9 holds an eligible entry. No bench run reaches that case. The ``rtl`` check ran on the synthesized netlist, loaded into an unplaced database because the check reads its netlist from ``files.odb``. No layout was built from the new RTL. The final netlist's own ``rtl`` result therefore rests on ``equiv`` (final against synthesized) passing after the next full run, and timing of the new netlist is not checked.
