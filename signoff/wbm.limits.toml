@@ -90,3 +90,9 @@ min = 1000
 [[goal]]
 figure = "bench_completion_latency_cycles"   # last write response to completion, no contention
 max = 12
+
+# Outline, fixed at RTL freeze: 1.4:1 for 50% starting utilization of the frozen RTL's cells and macros
+# (die 31,639 um2 with its 2.16 um margins in the first full pass).
+[[goal]]
+figure = "die_area_um2"
+max = 31700
