@@ -284,7 +284,9 @@ The core is a rectangle at 1.4:1, wide edges north and south, sized for 50% util
      -
      - 8,754.6
 
-With about 6,800 um2 of cells expected, the placed area is 15,555 um2 and the core at 50% is 31,110 um2. At 1.4:1 that gives a width of sqrt(1.4 x 31,110) = 208.7 um and a height of 149.1 um, which we round to whole rows (0.27 um) and sites. The outline is recomputed from the cell area of the first synthesis.
+With about 6,800 um2 of cells expected, the placed area is 15,555 um2 and the core at 50% is 31,110 um2. At 1.4:1 that gives a width of sqrt(1.4 x 31,110) = 208.7 um and a height of 149.1 um, which we round to whole rows (0.27 um) and sites.
+
+The outline was fixed at RTL freeze from the frozen netlist, whose cells take 6,261.6 um2. Cells and macros then need 15,016 um2, so the core at 50% is 30,033 um2. At 1.4:1 that is 205.05 x 146.47 um, which rounds up to 146.61 um (543 rows) by 205.308 um (3,802 sites). The die adds a 2.16 um margin on each side, 209.628 x 150.930 um or 31,639 um2, within the 31,700 um2 that the limits allow. These numbers stand in the flow's settings, so later runs and the late change keep the outline. The change that removed the duplicate registers moved the synthesized cell area to 6,290.5 um2, which starts the same core at 50.0%.
 
 .. list-table:: Regions
    :header-rows: 1

@@ -48,8 +48,10 @@ proc read_timing {} {
 }
 
 proc set_layers {} {
-  global signal_layers clock_layers
+  global signal_layers clock_layers place_padding
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  # A free site beside each cell leaves the router room for M2 pin access.
+  set_placement_padding -global -left $place_padding -right $place_padding
 }
 
 proc load_stage {odb} {

@@ -99,6 +99,60 @@ dict for {macro items} $pins_of {
   puts [format "Clock: %s fed from %s, leaf buffer %s was %.1f um away" $macro [$feed getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# Long leaves. The builder can put flops up to 130 um from their leaf buffer on a gated branch with few
+# sinks, and the far ones then see 90 ps of clock slew at TT (60 allowed). Flops beyond leaf_reach get a
+# buffer of their own at their centroid, fed like the macros from the net above the leaf.
+set leaf_reach [expr {round(45 * $dbu)}]
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set splits 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [$net getITerms] {
+    if {![regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set name [$net getName]_far
+  set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
+  set far_net [odb::dbNet_create $block $name]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $far_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr splits
+  puts "Clock: [llength $far] flops of [$net getName] moved to a buffer of their own"
+}
+puts "Clock: $splits long leaves split"
 detailed_placement
 
 # Chains stitched before the tree hop from leaf to leaf; order them by leaf now (flow/scan_order.tcl).

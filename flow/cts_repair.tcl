@@ -51,6 +51,62 @@ foreach buffer [$block getInsts] {
   puts [format "Clock: %s on %s, arrival %.0f ps against the registers' %.0f ps" [[$pin getInst] getName] \
     [[$input getNet] getName] $arrival $register_mean]
 }
+
+# Port registers must lie within 5% of the period of the registers' mean arrival at SS. One that the tree
+# put more than port_early ahead of the mean gets a clock buffer of its own (about 20 ps), fed from its leaf.
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|csr_.*)$} [get_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^(scan_out.*|csr_.*)$} [get_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $functional_inputs -endpoints_only -flat -levels 8] \
+               [get_fanin -to $functional_outputs -startpoints_only -flat -levels 8]] {
+  if {![catch {get_cells -of_objects $pin} cell]} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+set slow_mean [dict get $register_means slow]
+set port_early 35e-12
+set early_pins {}
+dict for {pin corners} $register_pins {
+  if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend early_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+dict for {leaf pins} $early_pins {
+  set name ${leaf}_port
+  set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $leaf]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Clock: [llength $pins] port registers on $leaf delayed by a buffer"
+}
+puts [format "Clock: %d port registers of %d, mean arrival %.1f ps at SS" [dict size $port_cells] \
+  [dict size $register_pins] [expr {$slow_mean * 1e12}]]
+if {[dict size $early_pins]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew > $reports/cts_skew.txt
 report_corner_timing $timing_report "after the tree"
 

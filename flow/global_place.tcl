@@ -5,11 +5,14 @@ load_stage $out/3_pdn.odb
 
 # A quick quadratic placement without the pins, so that the pins can follow their logic within
 # their regions
-global_placement -skip_io -skip_nesterov_place -density $place_density
+global_placement -skip_io -skip_nesterov_place -density $place_density -pad_left $place_padding -pad_right $place_padding
 pin_constraints
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-global_placement -timing_driven -density $place_density
+# Routability mode inflates cells where the routing estimate is crowded (the north-west corner, where the
+# write data turns from the west pins to the north pins).
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place_timing.txt

@@ -36,6 +36,8 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   hold_repair $hold_margin
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  # Slew and capacitance once more, because the hold cells came after the first repair.
+  repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

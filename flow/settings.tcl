@@ -15,8 +15,11 @@ set clock_gate_min   4
 set slvt_max_share   0.25
 
 # Floorplan
+# The outline was fixed at RTL freeze from the frozen netlist: 1.4:1 for 50% starting utilization.
 set core_utilization 0.50
 set core_aspect      1.4
+set core_width       205.308
+set core_height      146.610
 set core_margin      2.16
 set macro_halo       2.0
 set macro_pin_channel 8.0
@@ -39,4 +42,5 @@ set scan_exempt_cell DFFASRHQNx1_ASAP7_75t_R
 # Placement
 set place_vts        {RVT LVT SLVT}
 set place_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-set place_density    0.60
+set place_density    0.50
+set place_padding    1
