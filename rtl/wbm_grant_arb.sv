@@ -30,8 +30,10 @@ module wbm_grant_arb #(
   logic [15:0]       below_masked    [GROUPS];
   logic [15:0]       first_used      [GROUPS];
   logic [15:0]       below_used      [GROUPS];
-  logic [GROUPS-1:0] any_all;
-  logic [GROUPS-1:0] any_masked;
+  // The group any terms stay named nets through synthesis, so that a change to the
+  // grant order can gate them on the routed database.
+  (* keep *) logic [GROUPS-1:0] any_all;
+  (* keep *) logic [GROUPS-1:0] any_masked;
   logic [GROUPS-1:0] use_masked;
 
   // Group choice
