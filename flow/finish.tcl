@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist of wbm, and timing on extracted parasitics
 source flow/common.tcl
 source flow/corners.tcl
-load_corner_stage $out/9_route.odb
+load_corner_stage $out/10_repair.odb
 set final $out/final
 file mkdir $final
 
