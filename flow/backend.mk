@@ -67,11 +67,12 @@ $(FLOW_FINAL)/wbm.gds: $(FLOW_STAMPS)/gds
 	$(call flow_run,gds,$(FLOW_KLAYOUT) -r flow/gds.py -rd in_def=$(FLOW_FINAL)/wbm.def -rd out_gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty='^(fakeram|fakeregfile)_')
 
-# Picture of the routed layout for the README
+# Picture of the routed design for the README, cells coloured by unit
 layout-image: $(FLOW_FINAL)/wbm.png
 
-$(FLOW_FINAL)/wbm.png: $(FLOW_FINAL)/wbm.gds flow/layout_image.py
-	$(FLOW_KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@
+$(FLOW_FINAL)/wbm.png: $(FLOW_FINAL)/wbm.odb flow/layout_image.py
+	$(FLOW_OPENROAD) -python flow/layout_image.py $< $(FLOW_FINAL)/wbm_boxes.txt
+	$(FLOW_KLAYOUT) -r flow/layout_image.py -rd boxes=$(FLOW_FINAL)/wbm_boxes.txt -rd image=$@
 
 # Views: every corner in a session of its own, so that no view mixes corners
 $(VIEWS_OUT)/wbm.gds: $(FLOW_FINAL)/wbm.gds

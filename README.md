@@ -2,7 +2,7 @@
 
 Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine of an enterprise NVMe SSD controller. It admits host write commands, places their data in 4 KiB slots of a capacitor-backed DRAM buffer through an AXI4 write master, tracks the write responses, and returns each completion once the data is safe: a plain write once all its data has landed, a FUA write once every slot is programmed in NAND, a flush once every earlier write of its namespace has landed. Landed slots go to the NAND scheduler as descriptors with a CRC-32C. The block is one flat ASAP7 level at 850 MHz with 192 entries and 11 SRAM macros, planned at about 50,000 placed cells.
 
-![wbm routed: M4 red, M5 green, M6 blue, M9 straps grey](runs/routed.png)
+![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
 The design is **not signed off**. It has been taken to GDS once, with the detailed route stopped after its first iteration, and run through the whole sign-off (`runs/backend-run2.rst`). The table gives each target of the requirements against the latest measured figure, and `signoff/pending` lists what is still open.
 
