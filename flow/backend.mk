@@ -2,7 +2,7 @@
 # Included by the top-level Makefile after flow/flow.mk, whose variables and stage macro it uses.
 
 FLOW_FINAL    := $(FLOW_OUT)/final
-VIEWS_OUT     ?= build/views
+VIEWS_OUT     ?= $(FLOW_OUT)/views
 VIEW_CORNERS  := slow fast
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_OWN   ?=
