@@ -11,6 +11,7 @@ SIGNOFF_OWN := check-floorplan checks
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tb/tb.mk
 include tb/trace.mk
 include model/model.mk
@@ -24,6 +25,7 @@ help:
 	@echo "make model       Murphi models of the ordering rules (outside CI)"
 	@echo "make flow-ci     synthesis through global placement"
 	@echo "make signoff     full rebuild to GDS and the whole sign-off (hours)"
+	@echo "make handoff     views, timing, IR drop and trace result for chip integration"
 
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
