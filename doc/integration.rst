@@ -2,7 +2,14 @@
 Bowerbird-WBM integration notes
 =================================
 
-``wbm`` is one flat hard block with its own clock tree, power grid and scan chains. This note lists what the top must provide so that the block works as the Bowerbird-WBM interface describes. The port list and every field are in that document.
+``wbm`` is one flat hard block with its own clock tree, power grid and scan chains. This note gives what the top must provide so that the block works as the Bowerbird-WBM interface describes. The port list and every field are in that document, and the files that chip integration receives are listed in the Bowerbird-WBM hand-off.
+
+Instantiation
+=============
+
+The block is instantiated as module ``wbm`` with its default ``N_ENTRIES = 192``. The hardened layout exists for that size only, so the parameter must not be overridden. The netlist has no supply ports. ``VDD`` and ``VSS`` are joined at the block's M9 pins (see `Supply and IR drop`_).
+
+The 11 SRAMs are the kit's ``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeregfile_64x64``. The kit has no layout for them, so they are empty cells in the block's GDS, and the top's stream must treat them the same way. For flat timing or gate-level simulation, the top reads the netlist and SPEF with the kit's cell views, the macros' typical views and the block's own macro models in ``rtl/models/``.
 
 Clocks
 ======
@@ -13,28 +20,28 @@ Clocks
    * - clock
      - functional
      - scan shift
-     - notes
+     - ports
    * - ``core_clk``
      - 850 MHz
      - 100 MHz
-     - every port except the register port
+     - every other port
    * - ``reg_clk``
      - 100 MHz
      - 100 MHz
-     - ``csr_*`` and ``reg_rst_n`` only, asynchronous to ``core_clk``
+     - ``csr_*``, ``reg_rst_n`` and ``scan_in[7]``, ``scan_out[7]``
 
-The two clocks are never related, and the block contains its own synchronisers between them. The port budgets of the block count from the mean arrival of the clock at the block's port registers, so the top times its side of each interface against the same point.
+The two clocks are never related, and the block contains its own synchronisers between them. Each clock has one tree inside the block, with the macros on the registers' tree. The Liberty views carry the tree's insertion delay, and the top balances its own clock against them. Each view is written with only its own corner loaded, so the fast view gives the fast clock-to-output.
 
 Resets
 ======
 
-Both resets are active low, may be asserted asynchronously and are released through a synchroniser inside the block, in their own domain.
+Both resets are active low. They are asserted asynchronously and released through a synchroniser inside the block, in their own domain. From assertion, without waiting for an edge, every ready and valid output of that domain is low, so no port completes a transfer while the logic behind it is in reset.
 
-A reset of the ``core_clk`` domain is a reset of the whole domain at the top. The decoder, the write-data source, the DRAM controller's write port and the NAND scheduler must be reset with the block. After such a reset the block cannot know how many W beats the controller still expects or which B and program-done messages are stale, so a partner that survives the reset corrupts the buffer.
+A reset of the ``core_clk`` domain is a reset of the whole domain at the top. The decoder, the write-data source, the DRAM controller's write port and the NAND scheduler must be reset with the block. After such a reset the block cannot know how many W beats the controller still expects or which B and program-done messages are stale, so a partner that survives the reset corrupts the buffer. The rule and its reasons are in the Bowerbird-WBM specification (section Resets) and the interface (section Reset of ``core_clk``'s domain).
 
-This reset also loses every landed slot that is still waiting for its NAND program. The top must therefore assert ``core_rst_n`` after power-up only once commands have stopped and the ``COMMITTED`` register reads 0. Any other use of the reset loses buffered writes that the host has already seen completed.
+This reset also loses every landed slot that is still waiting for its NAND program, and those writes have already been completed to the host. The top must therefore assert ``core_rst_n`` after power-up only once commands have stopped and the ``COMMITTED`` register reads 0. Any other use of the reset loses buffered data. After release the block fills its free-slot FIFO, and ``cmd_ready`` first rises within 300 cycles.
 
-A reset of ``reg_clk``'s domain alone restarts the register handshake. The registers keep their values.
+A reset of ``reg_clk``'s domain alone restarts the register handshake. The registers keep their values, and the first access after release may take 20 ``reg_clk`` cycles instead of 10.
 
 Command decoder
 ===============
@@ -42,6 +49,38 @@ Command decoder
 * A write tag is below ``N_ENTRIES - 16`` (176 in this build) and is reused only after the completion carrying it has left on ``cpl_``.
 * The data of a command is sent only after its ``cmd_`` handshake. The block may otherwise drop it as data for an unknown tag.
 * Each chunk is sent once, as 128 consecutive beats.
+
+Port budgets
+============
+
+The block's constraints give the top a share of every port path, counted from the mean arrival of the port's clock at the block's registers. For an input, the share runs from the top's launching edge to the block's pin. For an output, it runs from the pin to the top's capturing edge, setup included. The written SDC of each mode names the register clock pin that stands for the mean arrival. Hold is checked with a minimum delay of 0 at every port, so an input must not change before that reference, and the top's own paths from an output must cover its hold. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and every output to drive 10 fF.
+
+.. list-table:: Shares of the top in the ``func`` mode
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - share (ps)
+   * - ``cmd_*``, ``wdat_*``
+     - west
+     - 530
+   * - ``axi_*``
+     - north
+     - 590
+   * - ``cpl_*``
+     - south
+     - 470
+   * - ``drn_*``
+     - east
+     - 640
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - west and south
+     - 471 (40% of the period)
+   * - ``csr_*``, ``reg_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - south
+     - 4,000 on ``reg_clk``
+
+In the ``shift`` mode both clocks run at 100 MHz and every port has a share of 4,000 ps.
 
 Scan
 ====
@@ -62,10 +101,90 @@ Scan
 
 Every flop is on a chain except the six reset synchroniser flops (one pair for each domain's reset and one pair that brings the ``core_clk`` reset into the register port), which have no scan form. In functional use ``scan_en`` and ``test_mode`` are held at 0.
 
+The chains are stitched after placement and ordered by clock leaf, so their length and order follow the layout. In the base revision the seven ``core_clk`` chains hold 1,352 or 1,353 flops each and the ``reg_clk`` chain 78, which is 9,547 in all. The scan flops (``SDFHx1_ASAP7_75t_R`` and its sizes) have only an inverted output, so a chain may invert its data between ``scan_in`` and ``scan_out``. The hand-off lists each chain's length, its inversion and the order of its flops, and patterns are generated from the netlist of the revision in use.
+
 Physical
 ========
 
-* Signals use M1 to M7. Every third M7 track over the whole block belongs to the top's PCIe-to-DRAM bus. The block draws them as routing obstructions in its own database and leaves them open in its LEF, so the top can route there.
-* M8 and M9 carry the power mesh. The supply pins are on M9.
-* Pins by interface: ``cmd_`` and ``wdat_`` on the west edge, ``axi_`` on the north edge, ``cpl_`` and ``csr_`` on the south edge, ``drn_`` on the east edge.
-* Static IR drop inside the block is held to its share of the 3% per rail.
+The block is 209.628 um wide and 150.93 um tall, with its wide edges north and south. Signals use M1 to M7, and M8 and M9 carry the power mesh.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+   * - ``cmd_*``
+     - west, south part
+     - M4
+     - 130
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - west, middle
+     - M4
+     - 4
+   * - ``wdat_*``
+     - west, north part
+     - M4
+     - 273
+   * - ``axi_aw*``, ``axi_w*``
+     - north, west half
+     - M5
+     - 324
+   * - ``axi_b*``
+     - north, west of the bitmap macro
+     - M5
+     - 14
+   * - ``cpl_*``
+     - south, east of the completion FIFO
+     - M5
+     - 130
+   * - ``csr_*``, ``reg_clk``, ``reg_rst_n``
+     - south, east of the completions
+     - M5
+     - 77
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - south, east of the register port
+     - M5
+     - 16
+   * - ``drn_*``
+     - east, below the descriptor banks
+     - M4
+     - 110
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track over the whole block belongs to the top's PCIe-to-DRAM bus, about 1,090 of the core's 3,260 vertical tracks at a 64 nm pitch. The block draws them as routing obstructions in its own database and never routes on them. Its LEF shows only the block's own M7 shapes (the via pads between M6 and M8 and a few short wires), so the reserved tracks are open to the top's router.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are pins on M9, ten vertical straps each, 1.6 um wide at a pitch of 21.6 um, from y = 2.15 um to 148.78 um. Each ``VDD`` strap lies 5.4 um east of a ``VSS`` strap. The top's mesh lands on these straps.
+
+The requirements hold static IR drop to 3% on each rail. The Bowerbird-WBM specification (section Power grid) measures it from the block's M9 pins and gives the whole 3% to the block. The sign-off run of the base revision (run record Back end, second run) read 2.92% on ``VDD`` (20.4 mV of 0.7 V), fed over the M9 pins. The same run measured 68.2 mW at TT on the bench's workload.
+
+Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.08% (about 0.6 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's own IR report comes from OpenROAD with default switching activity and reads higher than the sign-off figure, as the Bowerbird-WBM hand-off explains.
+
+ECO revision
+============
+
+The block ships in a second revision with flush priority, the late change of the requirements. Once any flush has waited 64 eligible cycles, flushes take every grant until none is waiting. Its rules are in the Bowerbird-WBM specification (section Flush priority (ECO revision)) and the interface (section ECO revision). It is built as a functional ECO on the routed base database, so for the top it differs from the base as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO revision against the base
+   * - ports, pins, outline, M7 reservation and supply pins
+     - the same
+   * - clock tree
+     - the same. The new flop joins an existing ``core_clk`` leaf.
+   * - flops
+     - one more (``flush_priority`` in ``wbm_gate``), on an existing ``core_clk`` chain, which grows by one flop
+   * - behaviour at the ports
+     - the grant order only. While flush priority holds, only flushes are granted. Port timing, fields and the latency bound are unchanged.
+   * - ``ID`` register
+     - 0x57424D02 in place of 0x57424D01, so that software can tell the revisions apart
+
+The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them.
