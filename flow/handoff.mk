@@ -27,7 +27,7 @@ handoff: $(HANDOFF_FILES)
 	    echo "handoff: $$file is missing or empty"; missing=$$((missing + 1)); \
 	  fi; \
 	done; \
-	[ $$missing -eq 0 ] || { echo "handoff: $$missing files missing or empty, $(HANDOFF_OUT) is incomplete"; exit 1; }
+	[ $$missing -eq 0 ] || { echo "handoff: $(HANDOFF_OUT) is incomplete ($$missing missing or empty)"; exit 1; }
 
 # Database and views, copied so that the folder stands alone
 $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE)): $(HANDOFF_OUT)/%: $(FLOW_FINAL)/%

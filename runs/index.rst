@@ -130,6 +130,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
 
 Records:
 
+* ``handoff-base.rst``: the first hand-off of the base revision, with its timing by mode and corner, the IR report and two scan-input hold misses at FF.
 * ``backend-run2.rst``: scan chains ordered by clock leaf, hold repair with delay cells, the first route to GDS and the full sign-off.
 * ``backend-run1.rst``: the first clock tree and global route, the detailed route that did not finish, and the checks on the global-routed database.
 * ``sizing.rst``: cell counts by unit and the choice of ``N_ENTRIES``.
