@@ -56,7 +56,7 @@ The kit has one extraction rule set for every corner, so one SPEF serves SS and 
 
 The Liberty views are written from a copy of the ``func`` SDC without its ``set_driving_cell``. The timing model would otherwise count the driving cell into every arc, and the top would read better hold from the block than flat timing gives. The SDC files in the folder are the full constraints, driving cells included. Their port delays refer to the register clock pin that stands nearest the mean clock arrival, as the port budgets of the integration notes describe.
 
-The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over every M9 pin shape. The macros draw the specification's figures for IR analysis (18.5 mW for the 11). The cells take OpenSTA's default switching activity, because the bench's workload activity is only read by the sign-off command. Their power, and with it the drop, is therefore higher than in the sign-off run, and the report is a bound rather than the sign-off figure. The sign-off figure is written by ``make signoff`` into ``build/signoff/full`` and is quoted in the README.
+The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over every M9 pin shape. The macros draw the specification's figures for IR analysis (18.5 mW for the 11). The cells take OpenSTA's default switching activity, because only the sign-off command runs the bench's workload for activity. On this block the default activity gives the cells more power than the workload does, so the drop comes out higher than in the sign-off run, and the report is not the sign-off figure. The sign-off figure is written by ``make signoff`` into ``build/signoff/full`` and is quoted in the README.
 
 Not in the folder
 =================
