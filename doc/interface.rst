@@ -436,3 +436,46 @@ Where requests meet
      - the counter reads 1
    * - two eligible entries at one grant
      - the rotating priority picks one. The order is free.
+
+ECO revision
+============
+
+The block ships in two revisions, which differ only in the grant rule and the ``ID`` value. The ports, their timing, the fields and the other registers are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - base revision
+     - ECO revision
+   * - ``ID``
+     - 0x57424D01
+     - 0x57424D02
+   * - grant
+     - one rotation over all eligible entries
+     - the same rotation, except that while flush priority holds only flushes are granted
+   * - wait of an eligible write
+     - at most ``N_ENTRIES`` grants
+     - at most ``N_ENTRIES`` grants outside priority, plus every flush granted under priority and one idle cycle for each episode
+   * - latency bound without contention
+     - 12 cycles
+     - 12 cycles. A cycle in which priority holds counts as contention.
+   * - ``FLUSH_WAIT``
+     - flushes granted after waiting 64 or more eligible cycles
+     - the same. Every priority episode counts at least one flush.
+
+Flush priority begins at the edge after the first cycle in which a waiting flush has waited 64 eligible cycles, so a write can still be granted in that cycle and none is granted after it. Priority then holds while any flush is eligible, including flushes that become eligible during it. It ends after the first cycle in which no flush is eligible. Priority still holds in that cycle, so it gives no grant. A reset of ``core_clk``'s domain ends it at once. A reset of ``reg_clk``'s domain does not affect it.
+
+.. list-table:: Where requests meet, ECO revision only
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a write and a flush eligible while priority holds
+     - the flush is granted first, whichever became eligible first
+   * - the last waiting flush granted and a new flush eligible in the next cycle
+     - priority holds and the new flush is granted before any write
+   * - two flushes eligible while priority holds
+     - the rotating priority picks one. The order is free.

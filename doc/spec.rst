@@ -211,7 +211,91 @@ The grant loop runs from the eligible flops through the rotating select to the c
 
 The flop figures are read from the kit's SS Liberty (0.63 V, 100 C) at 20 ps slew and about 3 fF of load. The loop has about 14 gate levels: the 16-input group-any (2), the group select (4), the entry select (4), the one-hot clear (2 buffer levels to 192 entries) and the pointer encode (2, in parallel with the clear). At about 40 ps a level that is near 560 ps, which leaves room for wire across the entry array. The tracker flops that feed eligibility are placed next to the gate for that reason.
 
-The late change needs one flop for the priority state, set by the OR of the flush entries' saturated wait counts, and an AND gate on each write group's any term. The base keeps the wait counts (they serve ``FLUSH_WAIT``) and the 40 ps reserve, so the change fits in the ECO.
+The late change (section Flush priority) needs one flop for the priority state, set by the OR of the flush entries' saturated wait counts, and an AND gate on each write group's any term. The base keeps the wait counts (they serve ``FLUSH_WAIT``) and the 40 ps reserve, so the change fits in the ECO.
+
+Flush priority (ECO revision)
+=============================
+
+Two revisions of the block ship. The base revision grants flushes and writes in one rotation. In the ECO revision, once any flush has waited 64 eligible cycles, flushes take every grant until none is waiting. The ECO revision is the base RTL with the patches in ``eco/`` applied (``make eco-rtl``), and it is built as a functional ECO on the routed base database. Its clock tree, macros and pins are those of the base, and its one new flop joins an existing clock leaf and scan chain.
+
+Priority state
+--------------
+
+The state is one flop, ``flush_priority`` in ``wbm_gate``. In every cycle it is loaded with
+
+``(flush_priority | flush_overdue) & flush_waiting``
+
+where ``flush_overdue`` is the OR over the 16 flush entries of an eligible entry whose wait count reads 64, and ``flush_waiting`` is the OR of the 16 flush eligible flops. While the flop is set, the arbiter ANDs the any terms of the 11 write groups with its inverse, so only the flush group can win the grant. Both terms come from flops, and the mask comes straight from ``flush_priority``, so the grant loop gains one gate level and nothing else.
+
+A flush is waiting, as for ``FLUSH_WAIT``, in every cycle in which it is eligible and not granted. Its wait count reads 64 in the cycle after its 64th waiting cycle. The rules that follow from the equation are these.
+
+* **Set.** The flop is set at the edge after the first cycle in which an eligible flush's count reads 64. That cycle is still decided by the rotation, so one write can be granted in it, and writes lose the grant from the next cycle, the flush's 66th eligible cycle. We accept the cycle of delay because taking the count into the mask directly would add three gate levels to the loop.
+* **New flushes.** A flush that becomes eligible while priority holds (a new flush with no earlier write outstanding, or one whose last blocking write lands) keeps the flop set and is granted under priority like the others. A steady stream of flushes therefore keeps writes waiting for as long as it lasts.
+* **Last waiting flush.** The flop reads the eligible flops of the current cycle, not the grant, so it is still set in the cycle after the last waiting flush is granted. If no other flush has become eligible by then, that cycle gives no grant at all, and the flop clears at its end. Clearing the flop at the grant's own edge would put the grant's fan-out into the flop's input and past the loop's reserve, so we accept one idle grant cycle at the end of each episode.
+* **Grant stopped.** While the completion FIFO is full no entry is granted, but wait counts still run and the flop is still set and held.
+* **Order among flushes.** The rotation among the flush entries is the base one, starting from the pointer. After the episode the pointer stands in the flush pool, so the next write grant starts again from tag 0.
+* **Reset of** ``core_clk``'s **domain.** The flop is cleared with the entries, wait counts and ``FLUSH_WAIT``. After release the grant rotates from entry 0 as in the base.
+* **Reset of** ``reg_clk``'s **domain.** Nothing in the grant path changes. The flop, the wait counts and ``FLUSH_WAIT`` live in ``core_clk`` and keep running.
+
+The table follows one episode. The completion FIFO is full from cycle 100 until cycle 200, a flush in entry 176 becomes eligible at cycle 100, and a second flush becomes eligible in entry 185 at cycle 201.
+
+.. list-table:: One priority episode
+   :header-rows: 1
+   :widths: 10 18 14 58
+
+   * - cycle
+     - count of 176
+     - priority
+     - grant
+   * - 100
+     - 0
+     - 0
+     - none, FIFO full
+   * - 164
+     - 64
+     - 0
+     - none, FIFO full. With room, the rotation would decide.
+   * - 165
+     - 64
+     - 1
+     - none, FIFO full
+   * - 200
+     - 64
+     - 1
+     - entry 176, the FIFO has room again. ``FLUSH_WAIT`` counts it.
+   * - 201
+     - 64
+     - 1
+     - entry 185, which became eligible under priority
+   * - 202
+     - 64
+     - 1
+     - none, since no flush is eligible and writes are masked
+   * - 203
+     - 64
+     - 0
+     - the rotation, from tag 0
+
+The count of a granted entry stays at 64 until the entry is loaded again, so ``flush_overdue`` takes the eligible flop into its AND.
+
+Effect on writes, rate and latency
+----------------------------------
+
+While priority holds no write is granted. The base bound, that an eligible entry waits for at most ``N_ENTRIES`` grants, still holds for flushes and for writes outside priority. A write that is eligible when an episode begins waits until the episode ends, which takes one grant for every flush that is or becomes eligible before then, and the idle cycle.
+
+Grants still come at one a cycle while anything is eligible, except for the idle cycle that ends an episode. A new episode needs a flush that becomes eligible after the last one ended and then waits 64 cycles, so idle cycles are at least 66 cycles apart, and at least 984 of every 1,000 cycles give a grant while entries are eligible. The bench measures the burst and flush-stream rates again on the ECO revision.
+
+The 12-cycle bound from the last response to ``cpl_valid`` without contention, and our budget of 10, are unchanged. Priority begins only when a flush has waited, which is contention, and a cycle in which priority holds counts as contention for every write eligible in it.
+
+What software sees
+------------------
+
+The ports and the register map are the same in both revisions. ``FLUSH_WAIT`` keeps its meaning and counts the flushes granted with their wait count at 64, so every episode counts at least one flush and software can read from it how often writes were held back. No status bit shows the priority state, since it lasts only tens of cycles. ``ID`` reads 0x57424D02 in the ECO revision, so that a driver can tell which grant rule applies.
+
+ECO budget
+----------
+
+The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop, about 20 gates for ``flush_overdue`` and the flop's input, 22 AND gates on the write groups' any terms (the plain and the pointer-masked one for each of the 11 groups), and a few gates for the two ``ID`` bits. The rest of the 400 is left for timing and hold repair around the new cells.
 
 Flush, FUA and error rules
 ==========================
