@@ -15,6 +15,7 @@ include tb/tb.mk
 include tb/trace.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci ci-function ci-model ci-flow ci-early
 
@@ -22,6 +23,7 @@ help:
 	@echo "make ci          checks run on every landing (see README)"
 	@echo "make sim         testbench runs on the RTL"
 	@echo "make model       Murphi models of the ordering rules (outside CI)"
+	@echo "make eco-sim     testbench runs on the ECO revision (flush priority)"
 	@echo "make flow-ci     synthesis through global placement"
 	@echo "make signoff     full rebuild to GDS and the whole sign-off (hours)"
 

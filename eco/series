@@ -1,0 +1,2 @@
+bench.patch
+model.patch
