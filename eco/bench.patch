@@ -1,11 +1,3 @@
-diff -ruN a/tb/runs.list b/tb/runs.list
---- a/tb/runs.list
-+++ b/tb/runs.list
-@@ -11,3 +11,4 @@
- +test=core_reset +seed=9
- +test=reg_reset +seed=5
- +test=registers
-++test=priority
 diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 --- a/tb/wbm_tb.sv
 +++ b/tb/wbm_tb.sv
@@ -46,7 +38,15 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
            c_passed[e]++;
            if (c_passed[e] > worst_passed) worst_passed = c_passed[e];
            if (c_passed[e] > N_ENTRIES - 1)
-@@ -2818,6 +2830,192 @@
+@@ -1942,6 +1954,7 @@
+     end
+     l3_case();
+     check_idle_registers();
++    priority_cases();
+   endtask
+ 
+   // A flush F of nsid 6 is eligible but held from its grant while 16 more flushes of nsid 6 are admitted,
+@@ -2818,6 +2831,193 @@
      check_idle_registers();
    endtask
  
@@ -118,7 +118,8 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    tick(100);
 +  endtask
 +
-+  task automatic test_priority();
++  // Flush priority, at the end of the flush run
++  task automatic priority_cases();
 +    logic [31:0] active, v;
 +    bit finished;
 +    int first, f, n, x, s, granted;
@@ -238,12 +239,4 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +
    // ------------------------------------------------------------------
    // Clocks
- 
-@@ -2902,6 +3100,7 @@
-       "core_reset":   test_core_reset();
-       "reg_reset":    test_reg_reset();
-       "registers":    test_registers();
-+      "priority":     test_priority();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
  
