@@ -1,2 +1,3 @@
+rtl.patch
 bench.patch
 model.patch
