@@ -1,0 +1,3 @@
+rtl.patch
+bench.patch
+model.patch
