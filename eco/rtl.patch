@@ -130,15 +130,15 @@ diff -ruN a/rtl/wbm_grant_arb.sv b/rtl/wbm_grant_arb.sv
  
    // Pointer state
    logic [GROUPS-1:0] group_at;
-@@ -33,6 +36,7 @@
-   logic [GROUPS-1:0] any_all;
-   logic [GROUPS-1:0] any_masked;
+@@ -35,6 +38,7 @@
+   (* keep *) logic [GROUPS-1:0] any_all;
+   (* keep *) logic [GROUPS-1:0] any_masked;
    logic [GROUPS-1:0] use_masked;
 +  logic [GROUPS-1:0] group_held;
  
    // Group choice
    logic              pointer_hit;
-@@ -52,13 +56,16 @@
+@@ -54,13 +58,16 @@
    logic [3:0]        group_number;
  
    // Group terms, in parallel. A group uses its masked terms only when it
