@@ -188,6 +188,8 @@ Grant loop
 
 The grant loop runs from the eligible flops through the rotating select to the clear of the granted entry and the update of the pointer, and it closes in one cycle so that no entry is granted twice and one completion leaves every cycle. The grant index is registered, in the functional RTL as well, and that register, not the arbiter, drives the completion context address, so the macro's fan-out is outside the loop. In the restructured form (``wbm_grant_arb``) the group-any terms of the 12 groups of 16 and the pointer mask are computed in parallel, then the group is chosen, then the entry within it. It changes only logic within the cycle, so its traces equal the functional form's (``rtl/functional/``).
 
+The pointer is the entry after the last grant. It is 0 after reset and after a grant of entry 191. A grant takes the first eligible entry at or above the pointer or, when there is none, the lowest eligible entry. For example, after a grant in the flush pool, with only tags 20 and 150 eligible, tag 20 is granted first and tag 150 next. The interface leaves this order free to the neighbours. The latency run checks the rule where the rotation wraps past entry 191.
+
 .. list-table:: Cycle budget of the grant loop at 850 MHz, SS corner
    :header-rows: 1
    :widths: 60 20

@@ -1777,6 +1777,92 @@ module wbm_tb;
     note($sformatf("an eligible entry was passed by at most %0d entries that became eligible later", worst_passed));
   endtask
 
+  // Tags 150 and 20 become eligible behind a stopped completion port. The last grant before the stop is in
+  // tags 160 to 175 (round 0) or in the flush pool (round 1), with nothing eligible at or above the pointer.
+  // The rotation wraps past entry 191, so tag 20 must be the first grant after the stop and tag 150 the next,
+  // although tag 150 landed first.
+  task automatic rotation_wrap();
+    int high, low, first, start, capacity, high_place, low_place;
+    logic [31:0] active;
+    string last_group;
+    capacity = 0;
+    for (int round = 0; round < 2; round++) begin
+      last_group = (round == 0) ? "tags 160 to 175" : "the flush pool";
+      cpl_hold = 1'b1;
+      start = cpl_order.size();
+      high = make_write(1, 1'b0, 1, 150, 1'b1);
+      low = make_write(1, 1'b0, 2, 20, 1'b1);
+      queue_cmd(high);
+      queue_cmd(low);
+
+      // granted at once: 56 writes in round 0, one less than the port holds in round 1
+      first = cmd_count;
+      for (int t = 32; t < ((round == 0) ? 88 : 31 + capacity); t++) queue_cmd(make_write(1, 1'b0, t % 8, t));
+      for (int n = 0; !all_eligible(first, cmd_count - first); n++) begin
+        tick(1);
+        if (n > 20000) fail("the writes that fill the completion FIFO did not land");
+      end
+      tick(20);
+
+      if (round == 0) begin
+        // tags 175 down to 160 land one by one, so those left when the grant stops lie below the last grant
+        first = cmd_count;
+        for (int i = 0; i < 16; i++) queue_cmd(make_write(1, 1'b0, i % 8, 175 - i, 1'b1));
+        wait_admitted(first + 15, 2000);
+        for (int i = 0; i < 16; i++) begin
+          release_data(first + i);
+          for (int n = 0; !c_eligible[first + i]; n++) begin
+            tick(1);
+            if (n > 3000) fail("a write of tags 160 to 175 did not land");
+          end
+          tick(10);
+        end
+        tick(50);
+
+        // ACTIVE counts tags 150 and 20 and the writes left waiting
+        csr_rd(REG_ACTIVE, active);
+        capacity = 74 - int'(active);
+        if (capacity < 57 || capacity > 72)
+          fail($sformatf("bench: ACTIVE reads %0d behind the stopped port, which then holds %0d completions, not 57 to 72", active, capacity));
+      end else begin
+        queue_cmd(make_flush(12));
+        wait_admitted(cmd_count - 1, 2000);
+        tick(50);
+        active = 2;
+        csr_expect(REG_ACTIVE, active);
+      end
+
+      // tag 150 lands first, then tag 20, and neither is granted
+      release_data(high);
+      for (int n = 0; !c_eligible[high]; n++) begin
+        tick(1);
+        if (n > 3000) fail("tag 150 did not land");
+      end
+      tick(20);
+      release_data(low);
+      for (int n = 0; !c_eligible[low]; n++) begin
+        tick(1);
+        if (n > 3000) fail("tag 20 did not land");
+      end
+      tick(50);
+      csr_expect(REG_ACTIVE, active);
+      cpl_hold = 1'b0;
+      wait_idle(20000);
+
+      high_place = -1;
+      low_place = -1;
+      for (int i = start; i < cpl_order.size(); i++) begin
+        if (cpl_order[i] == high) high_place = i - start;
+        if (cpl_order[i] == low) low_place = i - start;
+      end
+      if (low_place != capacity || high_place != capacity + 1)
+        fail($sformatf("after %0d grants ending in %s, tag 20 must be granted next and tag 150 after it, but they left at places %0d and %0d",
+                       capacity, last_group, low_place, high_place));
+      note($sformatf("rotation past entry 191 from %s: tag 20 and tag 150 left at places %0d and %0d of %0d, right after the %0d that the stopped port held",
+                     last_group, low_place, high_place, cpl_order.size() - start, capacity));
+    end
+  endtask
+
   task automatic test_latency();
     b_delay_min = 0;
     b_delay_max = 24;
@@ -1819,6 +1905,7 @@ module wbm_tb;
       tick(urange(0, 7));
     end
     grant_order();
+    rotation_wrap();
     check_idle_registers();
     $display("FIGURE completion_latency_cycles %0d", worst_latency);
     note($sformatf("%0d isolated completions measured", latency_samples));
