@@ -114,3 +114,41 @@ Second review
      - serious
      - The core reset enters ``reg_clk`` as a flag. While it is set the port ignores acknowledges, and the access is reissued after release.
      - ``test=core_reset``
+
+Review of the ECO revision
+==========================
+
+The flush priority change was reviewed against the requirements, the specification's section Flush priority, the interface's section ECO revision and the three ECO patches. The cases were traced through the patched ``wbm_gate`` and both forms of ``wbm_grant_arb`` in simulation, with cycle e as the first cycle in which the flush is eligible. The fixes in this table are proposed and not yet in the patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - Writes at tags 0 to 69 are landed, the pointer stands at tag 0 and a flush in entry 176 becomes eligible in cycle e. The rotation grants tags 0 to 63 in cycles e to e+63, so the flush has waited 64 eligible cycles and its count reads 64 in cycle e+64. The rotation still grants write tag 64 in that cycle, and priority takes effect only in e+65. The requirement has flushes take every grant once a flush has waited 64 eligible cycles, so every episode that starts behind writes breaks it by one grant. The specification cannot accept that cycle on the customer's behalf.
+     - serious
+     - Hold the writes with ``flush_hold``, the OR over the flush entries of eligible AND (count at 64 OR ``flush_priority``), and load the flop with the same term. It takes three levels from flops. Applied to the group select (the write groups' select ANDed with its inverse, the flush group's ORed with it), it is ready well before the group choice and adds one level to the loop, the same as the patch's mask on the any terms. The bench and the reference model then drop their allowance of one cycle. A trial of this form granted the flush in e+64 and matched the plain form over 1,000,000 random cycles. Its timing has not been run.
+     - ``test=flush``, with a case of 70 writes ahead of the flush and a bench check in every run that no write is granted while an eligible flush's count reads 64. ``make eco-trace``.
+   * - ECO-2
+     - In the case of ECO-1 the flush is granted in e+65. In e+66 the flop is still set, no flush is eligible, five writes are eligible and nothing is granted. With exactly 64 writes ahead, the rotation grants the flush itself in e+64 at count 64, the flop is set anyway and e+65 gives no grant, so the episode costs a cycle without granting anything under priority. While a backlog of writes lasts, a flush that becomes eligible again in e+66 and repeats this loses one grant in 66 cycles (985 per 1,000). The requirement asks for one completion per cycle and does not ask for the idle cycle.
+     - minor
+     - The ``flush_hold`` term of ECO-1 is false when no flush is eligible, so the rotation goes on in that cycle and no cycle is lost. The specification's rule for the last waiting flush and the interface's idle cycle go.
+     - ``test=workload`` or ``test=flush`` with a backlog of 64 eligible writes and a flush every 66 cycles, and a bench check that every cycle with an eligible entry and room in the completion FIFO gives a grant
+   * - ECO-3
+     - Tags 0 to 150 are granted, so the pointer stands after tag 150. Write tag 150 lands again, then tags 151 to 175 and 0 to 99, and they are granted until the completion FIFO fills with the pointer after tag 99. While the port is stopped a flush in entry 176 saturates and tags 0 to 99 land again. When grants resume, the flush is granted under priority, the pointer moves into the flush pool and the rotation starts again at tag 0. Tag 150 is granted after 225 grants outside priority, against the interface's bound of ``N_ENTRIES`` (192). The base grants it first after the stall. The bench's count of later entries that pass a write would fail this legal case.
+     - minor
+     - No RTL fix fits the budget. Keeping the write position across an episode needs another pointer of at least 8 flops, and holding the pointer still under priority would let low flush entries pass a high one without limit. The specification and the interface should state that each episode restarts the rotation at tag 0, so the bound of ``N_ENTRIES`` grants applies before the first episode and again after each one. The interface's row for a write's wait should also say plainly that there is no limit while flushes keep becoming eligible. The bench restarts a write's count when an episode ends.
+     - ``test=flush``, with this case added to the priority cases and the bench's pass count
+
+Cases worked without a fault:
+
+* A new flush that becomes eligible while priority holds, including one of another namespace, is granted under priority, as the requirement asks. A flush that becomes eligible in the cycle after the idle cycle finds the flop clear and takes its turn in the rotation. Among flushes under priority, an eligible flush waits for at most 15 other flush grants.
+* Writes can wait for as long as flushes keep becoming eligible, which is what the requirement asks, and the specification says so in the rule for new flushes. There is no deadlock, because a flush becomes eligible on landing alone and never waits for a write's grant.
+* The restructured arbiter and the plain form gave the same grant and index in every cycle of 2,000,000 random cycles, with dense and sparse eligible patterns, the pointer in a write group and in the flush group, wrap-around, the grant stopped, and priority set in about a third of the cycles.
+* A ``core_clk`` reset clears the flop with the entries and wait counts at the first edge, and the pointer restarts at entry 0. A ``reg_clk`` reset reaches nothing in the grant path. ``FLUSH_WAIT`` counts at least one flush for each episode, since the flush that starts it stays at 64 until it is granted, and ``ID`` reads 0x57424D02.
+* Counted by hand, the patch needs one flop and about 60 gates: 16 AND and 5 OR gates for ``flush_overdue``, 5 for ``flush_waiting`` (none if the flush group's any term is reused), two for the flop's input and reset, 22 AND gates on the any terms, about three buffers for the fan-out of ``flush_priority`` and a few gates for the two ``ID`` bits. The form of ECO-1 needs about 40. Both fit the budget of 150 gates and 4 flops. This assumes that the any terms survive synthesis as nets, which has not been checked on the routed database.
