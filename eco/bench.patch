@@ -1,34 +1,44 @@
 diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 --- a/tb/wbm_tb.sv
 +++ b/tb/wbm_tb.sv
-@@ -21,6 +21,9 @@
+@@ -21,6 +21,20 @@
    // more than 12 cycles after it.
    localparam int ELIG_SKEW = 12;
  
 +  // Once a flush has waited this many eligible cycles, no write is granted until no flush is eligible
 +  localparam int PRIORITY_WAIT = 64;
 +
++  // With the completion FIFO empty, an entry granted in cycle g is shown from cycle g + 3. A cycle
++  // without cpl_valid after this many cycles of cpl_ready high therefore had no grant five cycles before.
++  localparam int GRANT_SEEN = 8;
++
++  // A burst of responses can hold the landing pipeline back by more than ELIG_SKEW, so a missing grant
++  // is only judged against entries that the bench has seen eligible for this long.
++  localparam int GRANT_MARGIN = 64;
++
++  // Writes that wait behind the stopped port in the backlog case of the flush run
++  localparam int BACKLOG_WRITES = 150;
++
    localparam logic [7:0] REG_ID           = 8'h00;
    localparam logic [7:0] REG_HOLDUP_LIMIT = 8'h01;
    localparam logic [7:0] REG_DRAM_BASE    = 8'h02;
-@@ -32,7 +35,7 @@
-   localparam logic [7:0] REG_ERR_RESP     = 8'h08;
-   localparam logic [7:0] REG_FLUSH_WAIT   = 8'h09;
-   localparam logic [7:0] REG_CPL_COUNT    = 8'h0A;
--  localparam logic [31:0] ID_VALUE        = 32'h57424D01;
-+  localparam logic [31:0] ID_VALUE        = 32'h57424D02;
- 
-   // command states
-   localparam int ST_QUEUED  = 0;
-@@ -743,7 +746,16 @@
+@@ -352,6 +366,7 @@
+   longint ctr_clear_req [4];
+   longint ctr_clear_ack [4];
+   longint ready_count = 0;
++  int     cpl_ready_run = 0;
+   int     worst_passed = 0;
+   int     worst_latency = 0;
+   int     latency_samples = 0;
+@@ -743,7 +758,16 @@
        foreach (live_q[i]) begin
          int e;
          e = live_q[i];
 -        if (e != s && c_state[e] == ST_LIVE && c_eligible[e] && c_elig_cyc[s] > c_elig_cyc[e] + ELIG_SKEW) begin
-+        // The block's priority flop is set at the latest 1 + PRIORITY_WAIT + ELIG_SKEW cycles after the bench saw
-+        // the flush eligible, and a write that the bench sees eligible later is never granted while the flush waits.
++        // The block sees the flush eligible at most ELIG_SKEW cycles after the bench, so its count reads 64
++        // before a write that the bench sees eligible this much later can be granted.
 +        if (e != s && c_state[e] == ST_LIVE && c_eligible[e] && c_op[e] == 2'd1 && c_op[s] == 2'd0
-+            && c_elig_cyc[s] > c_elig_cyc[e] + ELIG_SKEW + PRIORITY_WAIT + 1)
++            && c_elig_cyc[s] >= c_elig_cyc[e] + ELIG_SKEW + PRIORITY_WAIT)
 +          fail($sformatf("%s, eligible since cycle %0d, was passed by %s, eligible since cycle %0d",
 +                         cmd_name(e), c_elig_cyc[e], cmd_name(s), c_elig_cyc[s]));
 +
@@ -38,7 +48,50 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
            c_passed[e]++;
            if (c_passed[e] > worst_passed) worst_passed = c_passed[e];
            if (c_passed[e] > N_ENTRIES - 1)
-@@ -1942,6 +1954,7 @@
+@@ -754,6 +778,11 @@
+       if (ready_count - c_elig_mark[s] > LIVE_BOUND)
+         fail($sformatf("%s became eligible at cycle %0d and waited %0d cycles of cpl_ready high for its completion",
+                        cmd_name(s), c_elig_cyc[s], ready_count - c_elig_mark[s]));
++
++      // A flush that may have been granted under priority ends an episode, and the rotation then starts
++      // again from tag 0. The bound on a write's passes restarts with it.
++      if (c_op[s] == 2'd1 && cyc - c_elig_cyc[s] > PRIORITY_WAIT)
++        foreach (live_q[i]) if (c_op[live_q[i]] == 2'd0) c_passed[live_q[i]] = 0;
+       if (c_measure[s]) begin
+         latency_samples++;
+         if (c_latency[s] > worst_latency) worst_latency = c_latency[s];
+@@ -1147,6 +1176,14 @@
+ 
+   function automatic void periodic_checks();
+     committed_hist[cyc % 4096] = committed;
++    if (cpl_ready_run >= GRANT_SEEN && !cpl_valid)
++      foreach (live_q[i]) begin
++        int s;
++        s = live_q[i];
++        if (c_eligible[s] && c_state[s] == ST_LIVE && c_elig_cyc[s] + GRANT_MARGIN <= cyc)
++          fail($sformatf("no completion at cycle %0d after %0d cycles of cpl_ready high, while %s waits, eligible since cycle %0d",
++                         cyc, cpl_ready_run, cmd_name(s), c_elig_cyc[s]));
++      end
+     if (!cmd_ready_seen) begin
+       if (cmd_ready) cmd_ready_seen = 1'b1;
+       else if (cyc > 301) fail("cmd_ready did not rise within 300 cycles of the core reset release");
+@@ -1214,6 +1251,7 @@
+       if (!in_reset) reset_scoreboard();
+       in_reset = 1'b1;
+       core_up = 1'b0;
++      cpl_ready_run = 0;
+       quiet_drivers();
+     end else begin
+       if (in_reset) begin
+@@ -1231,6 +1269,7 @@
+       if (since_release < 3) since_release++;
+       else core_up = 1'b1;
+       if (cpl_ready) ready_count++;
++      cpl_ready_run = cpl_ready ? cpl_ready_run + 1 : 0;
+ 
+       check_stability();
+       take_completion();
+@@ -2029,6 +2068,7 @@
      end
      l3_case();
      check_idle_registers();
@@ -46,7 +99,7 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
    endtask
  
    // A flush F of nsid 6 is eligible but held from its grant while 16 more flushes of nsid 6 are admitted,
-@@ -2818,6 +2831,193 @@
+@@ -2905,6 +2945,255 @@
      check_idle_registers();
    endtask
  
@@ -118,6 +171,79 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    tick(100);
 +  endtask
 +
++  // The completion FIFO fills with flushes behind a stopped port, each granted at once, until one is left waiting
++  task automatic fill_port_with_flushes(output int f);
++    logic [31:0] active;
++    int s;
++    cpl_hold = 1'b1;
++    for (int i = 0; i < 56; i++) queue_cmd(make_flush(8 + i % 8));
++    wait_admitted(cmd_count - 1, 4000);
++    tick(40);
++    f = NOBODY;
++    for (int i = 0; i < 20 && f == NOBODY; i++) begin
++      s = make_flush(8 + i % 8);
++      queue_cmd(s);
++      wait_admitted(s, 2000);
++      tick(20);
++      csr_rd(REG_ACTIVE, active);
++      if (active != 0) f = s;
++    end
++    if (f == NOBODY) fail("bench: the completion FIFO did not fill with flushes");
++  endtask
++
++  // A backlog of writes at tags 0 up waits behind the stopped port with the flush that the fill left waiting.
++  // Once the port opens that flush goes first and the rotation starts again at tag 0. Two more flushes then
++  // become eligible 66 cycles apart, each with more than 64 writes ahead of it in the rotation, so each
++  // must be granted in the cycle in which its count reads 64, and the writes go on in the next cycle.
++  task automatic flushes_in_backlog();
++    int first, f, n, granted, writes;
++    int flushes [$];
++    int between [$];
++    int phase [$];
++    csr_wr(REG_FLUSH_WAIT, 0);
++    first = cmd_count;
++    fill_port_with_flushes(f);
++    flushes.push_back(f);
++    for (int i = 0; i < BACKLOG_WRITES; i++) queue_cmd(make_write(1, 1'b0, i % 4, i));
++    n = cmd_count;
++    for (int k = 0; !all_eligible(n - BACKLOG_WRITES, BACKLOG_WRITES); k++) begin
++      tick(1);
++      if (k > 40000) fail("bench: the backlog of writes did not land");
++    end
++    granted_behind_port(first, granted);
++
++    // flushes of namespaces without writes, eligible from their admission
++    cpl_hold = 1'b0;
++    tick(8);
++    for (int k = 0; k < 2; k++) begin
++      f = make_flush(13 + k);
++      queue_cmd(f);
++      wait_admitted(f, 2000);
++      flushes.push_back(f);
++      while (cyc < c_elig_cyc[f] + 66) tick(1);
++    end
++    foreach (flushes[i]) wait_done(flushes[i], 4000);
++    wait_idle(20000);
++
++    foreach (cpl_order[i]) if (cpl_order[i] >= first) phase.push_back(cpl_order[i]);
++    if (phase.size() <= granted || phase[granted] != flushes[0])
++      fail($sformatf("backlog: %s was not the first grant after the port opened", cmd_name(flushes[0])));
++    writes = 0;
++    for (int i = granted + 1; i < phase.size(); i++) begin
++      if (c_op[phase[i]] == 2'd1) begin
++        between.push_back(writes);
++        writes = 0;
++      end else begin
++        writes++;
++      end
++    end
++    if (between.size() != 2 || writes == 0)
++      fail($sformatf("backlog: %0d flushes were granted after the first, and %0d writes after the last", between.size(), writes));
++    note($sformatf("backlog: %0d completions waited behind the port, then the waiting flush, %0d writes, a flush, %0d writes, a flush and %0d writes",
++                   granted, between[0], between[1], writes));
++    csr_expect(REG_FLUSH_WAIT, 3);
++  endtask
++
 +  // Flush priority, at the end of the flush run
 +  task automatic priority_cases();
 +    logic [31:0] active, v;
@@ -135,20 +261,7 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    // The flush that then stays in entry 176 can only be reached by wrapping round the pool.
 +    csr_wr(REG_FLUSH_WAIT, 0);
 +    first = cmd_count;
-+    cpl_hold = 1'b1;
-+    for (int i = 0; i < 56; i++) queue_cmd(make_flush(8 + i % 8));
-+    wait_admitted(cmd_count - 1, 4000);
-+    tick(40);
-+    f = NOBODY;
-+    for (int i = 0; i < 20 && f == NOBODY; i++) begin
-+      s = make_flush(8 + i % 8);
-+      queue_cmd(s);
-+      wait_admitted(s, 2000);
-+      tick(20);
-+      csr_rd(REG_ACTIVE, active);
-+      if (active != 0) f = s;
-+    end
-+    if (f == NOBODY) fail("bench: the completion FIFO did not fill with flushes");
++    fill_port_with_flushes(f);
 +    for (int i = 0; i < 40; i++) queue_cmd(make_write(urange(1, 2), 1'b0, i % 4));
 +    n = cmd_count;
 +    while (cyc < c_elig_cyc[f] + 100 || !all_eligible(n - 40, 40)) tick(1);
@@ -189,6 +302,8 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    set.push_back(f);
 +    release_under_priority(first, granted, set, "flush in entry 185");
 +    csr_expect(REG_FLUSH_WAIT, 1);
++
++    flushes_in_backlog();
 +
 +    // reg_rst_n while priority holds, with a read cut short, then an access in the first reg_clk
 +    // cycle after release. Priority and FLUSH_WAIT live in core_clk and go on.
