@@ -118,7 +118,7 @@ Second review
 Review of the ECO revision
 ==========================
 
-The flush priority change was reviewed against the requirements, the specification's section Flush priority, the interface's section ECO revision and the three ECO patches. The cases were traced through the patched ``wbm_gate`` and both forms of ``wbm_grant_arb`` in simulation, with cycle e as the first cycle in which the flush is eligible. The fixes in this table are proposed and not yet in the patches.
+The flush priority change was reviewed against the requirements, the specification's section Flush priority, the interface's section ECO revision and the three ECO patches. The cases were traced through the patched ``wbm_gate`` and both forms of ``wbm_grant_arb`` in simulation, with cycle e as the first cycle in which the flush is eligible. The fixes in this table are now in the patches, and the last two columns say what was done and which run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -132,18 +132,18 @@ The flush priority change was reviewed against the requirements, the specificati
    * - ECO-1
      - Writes at tags 0 to 69 are landed, the pointer stands at tag 0 and a flush in entry 176 becomes eligible in cycle e. The rotation grants tags 0 to 63 in cycles e to e+63, so the flush has waited 64 eligible cycles and its count reads 64 in cycle e+64. The rotation still grants write tag 64 in that cycle, and priority takes effect only in e+65. The requirement has flushes take every grant once a flush has waited 64 eligible cycles, so every episode that starts behind writes breaks it by one grant. The specification cannot accept that cycle on the customer's behalf.
      - serious
-     - Hold the writes with ``flush_hold``, the OR over the flush entries of eligible AND (count at 64 OR ``flush_priority``), and load the flop with the same term. It takes three levels from flops. Applied to the group select (the write groups' select ANDed with its inverse, the flush group's ORed with it), it is ready well before the group choice and adds one level to the loop, the same as the patch's mask on the any terms. The bench and the reference model then drop their allowance of one cycle. A trial of this form granted the flush in e+64 and matched the plain form over 1,000,000 random cycles. Its timing has not been run.
-     - ``test=flush``, with a case of 70 writes ahead of the flush and a bench check in every run that no write is granted while an eligible flush's count reads 64. ``make eco-trace``.
+     - Writes are held by ``flush_hold``, the OR over the flush entries of eligible AND (count at 64 OR ``flush_priority``), and the flop is loaded with the same term. The gating stays on the write groups' any terms, the nets that the base keeps by name, so on the path from the flush entries' flops it adds two levels to the loop instead of one. The bench and the reference model dropped their allowance of one cycle. Timing has not been run.
+     - ``test=flush``, backlog case (two flushes, each with more than 64 writes ahead of it in the rotation), and an assertion in ``wbm_gate`` in every run that no write is granted while ``flush_hold`` is true. It fails on the former patch. ``make eco-trace`` matches in all 13 runs.
    * - ECO-2
      - In the case of ECO-1 the flush is granted in e+65. In e+66 the flop is still set, no flush is eligible, five writes are eligible and nothing is granted. With exactly 64 writes ahead, the rotation grants the flush itself in e+64 at count 64, the flop is set anyway and e+65 gives no grant, so the episode costs a cycle without granting anything under priority. While a backlog of writes lasts, a flush that becomes eligible again in e+66 and repeats this loses one grant in 66 cycles (985 per 1,000). The requirement asks for one completion per cycle and does not ask for the idle cycle.
      - minor
-     - The ``flush_hold`` term of ECO-1 is false when no flush is eligible, so the rotation goes on in that cycle and no cycle is lost. The specification's rule for the last waiting flush and the interface's idle cycle go.
-     - ``test=workload`` or ``test=flush`` with a backlog of 64 eligible writes and a flush every 66 cycles, and a bench check that every cycle with an eligible entry and room in the completion FIFO gives a grant
+     - Fixed with ECO-1. ``flush_hold`` is false once no flush is eligible, so the rotation grants in that cycle. The specification's rule for the last waiting flush and the interface's idle cycle are gone.
+     - ``test=flush``, backlog case (a flush eligible again 66 cycles after the last, more than 64 writes waiting), and an assertion in ``wbm_gate`` in every run that every cycle with an eligible entry and grants enabled gives a grant. It fails on the former patch in the flush run, ahead of the priority cases.
    * - ECO-3
      - Tags 0 to 150 are granted, so the pointer stands after tag 150. Write tag 150 lands again, then tags 151 to 175 and 0 to 99, and they are granted until the completion FIFO fills with the pointer after tag 99. While the port is stopped a flush in entry 176 saturates and tags 0 to 99 land again. When grants resume, the flush is granted under priority, the pointer moves into the flush pool and the rotation starts again at tag 0. Tag 150 is granted after 225 grants outside priority, against the interface's bound of ``N_ENTRIES`` (192). The base grants it first after the stall. The bench's count of later entries that pass a write would fail this legal case.
      - minor
-     - No RTL fix fits the budget. Keeping the write position across an episode needs another pointer of at least 8 flops, and holding the pointer still under priority would let low flush entries pass a high one without limit. The specification and the interface should state that each episode restarts the rotation at tag 0, so the bound of ``N_ENTRIES`` grants applies before the first episode and again after each one. The interface's row for a write's wait should also say plainly that there is no limit while flushes keep becoming eligible. The bench restarts a write's count when an episode ends.
-     - ``test=flush``, with this case added to the priority cases and the bench's pass count
+     - No RTL fix fits the budget. Keeping the write position across an episode needs another pointer of at least 8 flops, and holding the pointer still under priority would let low flush entries pass a high one without limit. The specification and the interface now state that each episode restarts the rotation at tag 0, that the bound of ``N_ENTRIES`` grants applies before the first episode and again after each one, and that a write's wait has no limit while flushes keep becoming eligible. The bench restarts a write's pass count when a flush that may have been granted under priority completes.
+     - The bench's pass count in every run. The case itself is not yet in the bench, because it needs more than 191 grants past one write around an episode, with writes landing at one chunk in 128 cycles.
 
 Cases worked without a fault:
 

@@ -440,7 +440,7 @@ Where requests meet
 ECO revision
 ============
 
-The block ships in two revisions, which differ only in the grant rule and the ``ID`` value. The ports, their timing, the fields and the other registers are the same.
+The block ships in two revisions, which differ only in the grant rule. The ports, their timing, the fields and the registers are the same, and both revisions read the same ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -449,15 +449,12 @@ The block ships in two revisions, which differ only in the grant rule and the ``
    * - item
      - base revision
      - ECO revision
-   * - ``ID``
-     - 0x57424D01
-     - 0x57424D02
    * - grant
      - one rotation over all eligible entries
      - the same rotation, except that while flush priority holds only flushes are granted
    * - wait of an eligible write
      - at most ``N_ENTRIES`` grants
-     - at most ``N_ENTRIES`` grants outside priority, plus every flush granted under priority and one idle cycle for each episode
+     - at most ``N_ENTRIES`` grants before the first priority episode, and again from the end of each episode, since each episode restarts the rotation at tag 0. There is no limit while flushes keep becoming eligible.
    * - latency bound without contention
      - 12 cycles
      - 12 cycles. A cycle in which priority holds counts as contention.
@@ -465,7 +462,7 @@ The block ships in two revisions, which differ only in the grant rule and the ``
      - flushes granted after waiting 64 or more eligible cycles
      - the same. Every priority episode counts at least one flush.
 
-Flush priority begins at the edge after the first cycle in which a waiting flush has waited 64 eligible cycles, so a write can still be granted in that cycle and none is granted after it. Priority then holds while any flush is eligible, including flushes that become eligible during it. It ends after the first cycle in which no flush is eligible. Priority still holds in that cycle, so it gives no grant. A reset of ``core_clk``'s domain ends it at once. A reset of ``reg_clk``'s domain does not affect it.
+Flush priority begins in the first cycle in which an eligible flush has waited 64 eligible cycles, and no write is granted from that cycle on. Priority then holds while any flush is eligible, including flushes that become eligible during it. It ends in the first cycle in which no flush is eligible, and that cycle is granted by the rotation, so an eligible write is granted in it. With an entry eligible and room in the completion FIFO, every cycle gives a grant, during an episode and after it. A reset of ``core_clk``'s domain ends it at once. A reset of ``reg_clk``'s domain does not affect it.
 
 .. list-table:: Where requests meet, ECO revision only
    :header-rows: 1

@@ -213,7 +213,7 @@ The pointer is the entry after the last grant. It is 0 after reset and after a g
 
 The flop figures are read from the kit's SS Liberty (0.63 V, 100 C) at 20 ps slew and about 3 fF of load. The loop has about 14 gate levels: the 16-input group-any (2), the group select (4), the entry select (4), the one-hot clear (2 buffer levels to 192 entries) and the pointer encode (2, in parallel with the clear). At about 40 ps a level that is near 560 ps, which leaves room for wire across the entry array. The tracker flops that feed eligibility are placed next to the gate for that reason.
 
-The late change (section Flush priority) needs one flop for the priority state, set by the OR of the flush entries' saturated wait counts, and an AND gate on each write group's any term. The base keeps the wait counts (they serve ``FLUSH_WAIT``) and the 40 ps reserve, so the change fits in the ECO.
+The late change (section Flush priority) needs one flop for the priority state, a hold term formed from the flush entries' eligible flops and saturated wait counts, and an AND gate on each write group's any terms. The base keeps the wait counts (they serve ``FLUSH_WAIT``), the any terms as named nets and the 40 ps reserve. The hold term costs more than the reserve on one path, as the section Flush priority explains.
 
 Flush priority (ECO revision)
 =============================
@@ -223,81 +223,91 @@ Two revisions of the block ship. The base revision grants flushes and writes in 
 Priority state
 --------------
 
-The state is one flop, ``flush_priority`` in ``wbm_gate``. In every cycle it is loaded with
+Writes are held out of the grant in every cycle in which
 
-``(flush_priority | flush_overdue) & flush_waiting``
+``flush_hold = |(eligible[191:176] & (flush_saturated | {16{flush_priority}}))``
 
-where ``flush_overdue`` is the OR over the 16 flush entries of an eligible entry whose wait count reads 64, and ``flush_waiting`` is the OR of the 16 flush eligible flops. While the flop is set, the arbiter ANDs the any terms of the 11 write groups with its inverse, so only the flush group can win the grant. Both terms come from flops, and the mask comes straight from ``flush_priority``, so the grant loop gains one gate level and nothing else.
+is true. ``flush_saturated`` is bit 6 of each flush entry's wait count, and ``flush_priority`` is one flop in ``wbm_gate``, loaded with ``flush_hold`` at every edge and cleared by the gate's synchronous reset. While ``flush_hold`` is true, the arbiter ANDs the plain and the pointer-masked any terms of the 11 write groups with its inverse, so only the flush group can win the grant. All its inputs are flops.
 
 A flush is waiting, as for ``FLUSH_WAIT``, in every cycle in which it is eligible and not granted. Its wait count reads 64 in the cycle after its 64th waiting cycle. The rules that follow from the equation are these.
 
-* **Set.** The flop is set at the edge after the first cycle in which an eligible flush's count reads 64. That cycle is still decided by the rotation, so one write can be granted in it, and writes lose the grant from the next cycle, the flush's 66th eligible cycle. We accept the cycle of delay because taking the count into the mask directly would add three gate levels to the loop.
-* **New flushes.** A flush that becomes eligible while priority holds (a new flush with no earlier write outstanding, or one whose last blocking write lands) keeps the flop set and is granted under priority like the others. A steady stream of flushes therefore keeps writes waiting for as long as it lasts.
-* **Last waiting flush.** The flop reads the eligible flops of the current cycle, not the grant, so it is still set in the cycle after the last waiting flush is granted. If no other flush has become eligible by then, that cycle gives no grant at all, and the flop clears at its end. Clearing the flop at the grant's own edge would put the grant's fan-out into the flop's input and past the loop's reserve, so we accept one idle grant cycle at the end of each episode.
+* **Set.** Writes are held from the first cycle in which an eligible flush's count reads 64, so the grant of that cycle already goes to a flush. For example, with tags 0 to 69 eligible, the pointer at tag 0 and a flush in entry 176 eligible from cycle e, the rotation grants tags 0 to 63 in cycles e to e+63, the flush in e+64 and tag 64 in e+65.
+* **Across grants.** The flop carries the hold into the next cycle, so once the saturated flush is granted, the flushes still eligible keep writes out. A flush that becomes eligible while priority holds (a new flush with no earlier write outstanding, or one whose last blocking write lands) is granted under priority like the others. A steady stream of flushes therefore keeps writes waiting for as long as it lasts.
+* **End.** The hold ends in the first cycle in which no flush is eligible. The rotation decides that cycle as usual, so a write can be granted in it and no grant cycle is lost, and the flop clears at its end. A flush that becomes eligible in the cycle just after the last waiting flush's grant still finds the flop set and is granted under priority.
 * **Grant stopped.** While the completion FIFO is full no entry is granted, but wait counts still run and the flop is still set and held.
 * **Order among flushes.** The rotation among the flush entries is the base one, starting from the pointer. After the episode the pointer stands in the flush pool, so the next write grant starts again from tag 0.
 * **Reset of** ``core_clk``'s **domain.** The flop is cleared with the entries, wait counts and ``FLUSH_WAIT``. After release the grant rotates from entry 0 as in the base.
 * **Reset of** ``reg_clk``'s **domain.** Nothing in the grant path changes. The flop, the wait counts and ``FLUSH_WAIT`` live in ``core_clk`` and keep running.
 
-The table follows one episode. The completion FIFO is full from cycle 100 until cycle 200, a flush in entry 176 becomes eligible at cycle 100, and a second flush becomes eligible in entry 185 at cycle 201.
+The table follows one episode. The completion FIFO is full from cycle 100 until cycle 200, a flush in entry 176 becomes eligible at cycle 100, a second flush becomes eligible in entry 185 at cycle 201, and writes are eligible throughout.
 
 .. list-table:: One priority episode
    :header-rows: 1
-   :widths: 10 18 14 58
+   :widths: 10 16 14 14 46
 
    * - cycle
      - count of 176
-     - priority
+     - ``flush_priority``
+     - ``flush_hold``
      - grant
    * - 100
+     - 0
      - 0
      - 0
      - none, FIFO full
    * - 164
      - 64
      - 0
-     - none, FIFO full. With room, the rotation would decide.
+     - 1
+     - none, FIFO full. With room, a flush would be granted.
    * - 165
      - 64
+     - 1
      - 1
      - none, FIFO full
    * - 200
      - 64
      - 1
+     - 1
      - entry 176, the FIFO has room again. ``FLUSH_WAIT`` counts it.
    * - 201
      - 64
+     - 1
      - 1
      - entry 185, which became eligible under priority
    * - 202
      - 64
      - 1
-     - none, since no flush is eligible and writes are masked
+     - 0
+     - a write, the rotation from tag 0
    * - 203
      - 64
      - 0
-     - the rotation, from tag 0
+     - 0
+     - the rotation
 
-The count of a granted entry stays at 64 until the entry is loaded again, so ``flush_overdue`` takes the eligible flop into its AND.
+The count of a granted entry stays at 64 until the entry is loaded again, so every term of ``flush_hold`` takes the entry's eligible flop.
 
 Effect on writes, rate and latency
 ----------------------------------
 
-While priority holds no write is granted. The base bound, that an eligible entry waits for at most ``N_ENTRIES`` grants, still holds for flushes and for writes outside priority. A write that is eligible when an episode begins waits until the episode ends, which takes one grant for every flush that is or becomes eligible before then, and the idle cycle.
+While priority holds no write is granted. The base bound, that an eligible entry waits for at most ``N_ENTRIES`` grants, still holds for flushes. For a write it holds until the first episode and then again from the end of each episode, because every episode restarts the rotation at tag 0. A write at tag 150 that saw 125 grants before an episode can see tags 0 to 149 granted again after it. A write's wait therefore has no limit while flushes keep becoming eligible, since flushes take every grant until none is waiting.
 
-Grants still come at one a cycle while anything is eligible, except for the idle cycle that ends an episode. A new episode needs a flush that becomes eligible after the last one ended and then waits 64 cycles, so idle cycles are at least 66 cycles apart, and at least 984 of every 1,000 cycles give a grant while entries are eligible. The bench measures the burst and flush-stream rates again on the ECO revision.
+Grants still come at one a cycle while an entry is eligible and the completion FIFO has room, during an episode and after it. The bench measures the burst and flush-stream rates again on the ECO revision.
 
 The 12-cycle bound from the last response to ``cpl_valid`` without contention, and our budget of 10, are unchanged. Priority begins only when a flush has waited, which is contention, and a cycle in which priority holds counts as contention for every write eligible in it.
 
 What software sees
 ------------------
 
-The ports and the register map are the same in both revisions. ``FLUSH_WAIT`` keeps its meaning and counts the flushes granted with their wait count at 64, so every episode counts at least one flush and software can read from it how often writes were held back. No status bit shows the priority state, since it lasts only tens of cycles. ``ID`` reads 0x57424D02 in the ECO revision, so that a driver can tell which grant rule applies.
+The ports and the register map, ``ID`` included, are the same in both revisions. The ``ID`` value is folded into the register read logic and has no net of its own that an ECO on the routed database could reach, so software cannot tell the revisions apart by it. ``FLUSH_WAIT`` keeps its meaning and counts the flushes granted with their wait count at 64, so every episode counts at least one flush and software can read from it how often writes were held back. No status bit shows the priority state, since it lasts only tens of cycles.
 
 ECO budget
 ----------
 
-The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop, about 20 gates for ``flush_overdue`` and the flop's input, 22 AND gates on the write groups' any terms (the plain and the pointer-masked one for each of the 11 groups), and a few gates for the two ``ID`` bits. The rest of the 400 is left for timing and hold repair around the new cells.
+The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop and about 50 gates. ``flush_hold`` reads the 16 flush eligible flops (``eligible[176]`` to ``eligible[191]``), bit 6 of the 16 wait counts and the new flop, with 16 OR-AND gates, four 4-input NOR gates and one 4-input AND gate that gives its inverse. The 22 any-term nets that the base keeps by name (``any_all`` and ``any_masked`` of groups 0 to 10) each get a 2-input AND with that inverse, the flop's input takes one gate for the synchronous reset, and about three buffers drive the 23 loads. The rest of the 400 is left for timing and hold repair around the new cells.
+
+The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps, but the timing of the ECO revision has not been run.
 
 Flush, FUA and error rules
 ==========================
