@@ -2,9 +2,28 @@
 ECO revision: function checks on the RTL
 ===========================================
 
-The ECO revision (flush priority) was built from the RTL of commit 6c67303, the one without duplicate registers, with the three patches of ``eco/`` applied under ``build/eco`` (``make eco-rtl``). Everything below ran in one working tree on that RTL, at 850 MHz and ``N_ENTRIES = 192``.
+The ECO revision (flush priority) is the RTL of commit 6c67303, the one without duplicate registers, with the three patches of ``eco/`` applied under ``build/eco`` (``make eco-rtl``). Everything below ran in one working tree on that RTL, at 850 MHz and ``N_ENTRIES = 192``.
 
-The RTL patch adds the priority flop to ``wbm_gate``, gates the any terms of the eleven write groups in both forms of the arbiter, and sets ``ID`` to 0x57424D02. The bench patch adds the priority cases to the end of the flush run, because sign-off runs at most twelve bench runs and takes an extra bench only for coverage and mutants. It also adds a check to every run that no write passes a flush that has waited 64 eligible cycles. The model patch adds the same rule to the reference model, with a hand-written log that breaks it.
+Cause
+=====
+
+The review of the ECO revision (design review, rows ECO-1 to ECO-3) found two faults in the first RTL patch. Its priority flop was set at the edge after the first cycle in which an eligible flush's count read 64, so the rotation still granted one write in that cycle (ECO-1). The flop also read only the eligible flops, so it stayed set for a cycle after the last waiting flush was granted, and that cycle gave no grant while writes were eligible (ECO-2). The bench and the reference model allowed both. The patch also changed ``ID`` to 0x57424D02, which an ECO on the routed database cannot do, because the value is folded into the register read logic and has no net of its own.
+
+Fix
+===
+
+Writes are now held by ``flush_hold``, the OR over the 16 flush entries of eligible AND (count at 64 OR ``flush_priority``), and the flop is loaded with ``flush_hold``. The term gates the plain and pointer-masked any terms of the 11 write groups in both forms of the arbiter, so the flush is granted in the cycle in which its count first reads 64, and once no flush is eligible the rotation grants in the same cycle. We kept the flop. Without it the hold would end when the saturated flush is granted, while other flushes may still be eligible.
+
+``wbm_gate`` of the ECO revision carries two assertions in every run: no write is granted while ``flush_hold`` is true, and every cycle with an eligible entry and grants enabled gives a grant. A testbench at the ports cannot do this, since it sees an entry become eligible only within 12 cycles and a grant only after the completion FIFO. The bench itself drops its allowance of one cycle, restarts a write's pass count when a flush that may have been granted under priority completes (ECO-3), and fails when no completion is shown after 8 cycles of ``cpl_ready`` high while an entry has been eligible for 64 cycles. The flush run gained a backlog case. A flush is left waiting behind the stopped port with 150 writes at tags 0 to 149, and once the port opens two more flushes become eligible 66 cycles apart, each with more than 64 writes ahead of it in the rotation. The model patch drops its cycle of allowance too. ``ID`` reads 0x57424D01 in both revisions, and the change is gone from every patch and document.
+
+The flush run prints::
+
+    NOTE flush in entry 176: 63 completions waited behind the port, then 2 flushes, then 64 writes
+    NOTE flush in entry 185: 63 completions waited behind the port, then 10 flushes, then 42 writes
+    NOTE backlog: 63 completions waited behind the port, then the waiting flush, 71 writes, a flush, 67 writes, a flush and 12 writes
+    NOTE reg_rst_n under priority: 63 completions waited behind the port, then 1 flushes, then 41 writes
+
+``FLUSH_WAIT`` reads 3 after the backlog case, one for each flush.
 
 Results
 =======
@@ -14,10 +33,10 @@ Results
    :widths: 40 30 30
 
    * - check
-     - base revision
-     - ECO revision
-   * - bench runs passed (``make sim``, ``make eco-sim``)
-     - 13 of 13
+     - former patch
+     - this patch
+   * - ``make eco-sim``, runs passed
+     - 13 of 13 with the former checks. With the new checks the flush run fails at 79.4 us, where no entry is granted in the cycle after an episode (ECO-2), and with that assertion removed at 143.7 us in the backlog case, where a write is granted while a flush's count reads 64 (ECO-1). Only the flush and workload runs were tried, and the workload run passes.
      - 13 of 13
    * - write-data beats per 1,000 cycles, sustained
      - 1000
@@ -28,58 +47,32 @@ Results
    * - last response to completion, no contention
      - 10 cycles
      - 10 cycles
-   * - most entries that passed an eligible entry (latency run)
-     - 123
-     - 120
-   * - trace comparison, restructured against functional (``make trace``, ``make eco-trace``)
-     - not run here
+   * - ``make eco-trace``, restructured against functional
      - 13 runs match, 3,709 trace points
-   * - reference model tests (``make eco-model``)
-     - not run here
+     - 13 runs match, 3,869 trace points
+   * - ``make eco-model``
      - 30 passed
+     - 30 passed
+   * - ``model/check_log.py`` on the ``+log`` output of the flush, workload and latency runs
+     - not run on the former patch with these checks
+     - no violation, worst uncontended latency 11 of 12 cycles (flush run)
    * - ``signoff run signoff/wbm_eco.toml --only lock,design,bench``
-     - not run here
-     - PASS (lock 1 of 1, design 14 of 14, bench 16 of 16)
-   * - ``signoff run signoff/wbm_eco.toml --only coverage,mutants``
-     - not run here
-     - PASS, 98.8% of lines and 98.2% of branches, mutants 28 of 30 and 19 of 20 in control logic
-   * - fresh synthesis, cells (flops)
-     - 45,925 (9,553)
-     - 45,799 (9,554)
+     - PASS
+     - PASS (lock 1 of 1, design 14 of 14, bench 16 of 16, verdict PARTIAL as ``--only`` leaves the rest out)
 
-The priority cases in the ECO flush run printed::
+The figures of the former patch other than the failing runs are those of its own run, before this change. It was checked again in a copy outside ``build/eco``, with the new bench patch and the two assertions added to its ``wbm_gate``. Its flush run gave::
 
-    NOTE flush in entry 176: 63 completions waited behind the port, then 2 flushes, then 64 writes
-    NOTE flush in entry 185: 63 completions waited behind the port, then 10 flushes, then 42 writes
-    NOTE reg_rst_n under priority: 63 completions waited behind the port, then 1 flushes, then 41 writes
+    [79449000] %Error: wbm_gate.sv:221: Assertion failed in wbm_tb.dut.u_gate: 'assert' failed.
 
-In the first case the completion FIFO fills with flushes that each take entry 176, so the grant pointer stands just above 176, and the flush left in entry 176 can only be reached by wrapping round the pool. A second flush admitted under priority takes entry 177 and is granted before any write, long before its own count saturates. In the second case nine flushes hold entries 176 to 184 behind a write whose data is held, the FIFO fills with writes of tags 5 to 84, and the grant stops with eligible writes above the pointer in its own group. The nine become eligible under priority, and all ten flushes go before every write. ``FLUSH_WAIT`` reads 1 after each case. The core reset under priority is followed by a write shown in the first cycle after release and a flush behind it, which complete within the bound, with ``FLUSH_WAIT`` at 0.
+and with only the first assertion::
 
-We also checked the ``+log`` output of the ECO's workload, latency, flush, registers and first core reset runs with the ECO's reference model (``model/check_log.py`` of the patched copy). It found no violation, and the worst uncontended latency was 11 of 12 cycles, in the flush run.
+    [143703000] %Error: wbm_gate.sv:220: Assertion failed in wbm_tb.dut.u_gate: 'assert' failed.
 
-Two mutants survived. ``group_above[9]`` stuck at 1 is the base's own survivor, which no bench run reaches. The new one is ``|masked_eligible[g]`` stuck at 0 in the any term of the pointer's group, on the line that the ECO changed, so the draw moved there. It makes the grant skip the eligible entries above the pointer in the pointer's own group and go on to the next group. That changes the order among eligible entries, which the interface leaves free, and no run holds one entry back long enough to pass the bound of ``N_ENTRIES`` grants. The trace comparison with the functional form would show it, but sign-off does not count that comparison.
+With both assertions removed, the new bench alone passes the former patch. Its port checks are too coarse for a single cycle, so the assertions are what catch ECO-1 and ECO-2.
 
-The fresh synthesis numbers only show that the ECO netlist has its one new flop. ABC maps the whole design again, so its cell difference (126 fewer in the ECO) is noise and says nothing about the ECO's gate count. The count that the budget limits must come from the patch on the routed database.
-
-Checks seen to fail
-===================
-
-Each check was run once on a bad input:
-
-* The ECO bench on the base RTL (with only ``ID`` changed) fails in the L3 case of the flush run::
-
-      BENCH FAIL core cycle 71362, 83962284: flush cid 0253 nsid 6, eligible since cycle 66373, was passed by     write tag 28 cid 0254 (1 chunks), eligible since cycle 66639
-
-* The restructured arbiter with the write groups' pointer-masked any terms left ungated fails the entry 185 case::
-
-      BENCH FAIL core cycle 101715, 119658000: flush in entry 185:     write tag 68 cid 0321 (1 chunks) took grant 0 after the port opened, while 10 flushes waited under priority
-
-* ``make eco-rtl`` on a tree in which a line under a hunk of the RTL patch had changed stopped with ``Hunk #2 FAILED at 87``, ``eco: eco/rtl.patch does not apply``, and left no stamp, so nothing else was built from that copy.
-* The reference model reports ``bad_flush_priority.log``, a write that completes ahead of a flush that was ready 287 cycles before it. On the ``+log`` output of the base revision's flush run (base bench on base RTL, with the ``ID`` read changed to the ECO's value) it reports the same L3 case::
-
-      line 4088, cycle 71362: completion of write tag 28 (cid 0x254, admitted at cycle 66377), ready at cycle 66639, ahead of flush of namespace 6 (cid 0x253, admitted at cycle 66373), which was ready at cycle 66373 and holds writes back under flush priority
+On the base revision ``make sim`` passes 13 of 13 with the same figures, and ``make trace`` matches in all 13 runs (3,499 trace points). The base RTL, bench and model are unchanged.
 
 Not run
 =======
 
-Gate-level simulation, equivalence, structure and crossings of the ECO netlist, and everything on the layout, need the ECO on the routed base database, which does not exist yet. The timing of the mask on the grant loop is therefore not measured, and the 40 ps reserve is still an estimate. The Murphi models were not run again. The message model leaves out the rotating grant and the landing model the completion path after the grant, so neither covers the change. The base trace comparison was not rerun on the rebased RTL here.
+The ECO-3 case itself (a write passed by more than 191 grants around one episode) is not in the bench. It needs more than 191 writes granted past one write, with writes landing at one chunk in 128 cycles, and is left for a paced-port case. Coverage and mutants were not run again on these patches. Gate-level simulation, equivalence, structure and crossings of the ECO netlist, and everything on the layout, need the ECO on the routed base database, which does not exist yet. The timing of ``flush_hold`` on the grant loop is therefore not measured, and the estimate of two extra gate levels on the path from the flush entries' flops is not checked. ``make eco-synth`` was not run, so the survival of the 22 kept any-term nets and the gate count of about 50 are not checked on a netlist. The Murphi models were not run again, since neither covers the rotating grant.
