@@ -185,6 +185,6 @@ The block ships in a second revision with flush priority, the late change of the
    * - behaviour at the ports
      - the grant order only. While flush priority holds, only flushes are granted. Port timing, fields and the latency bound are unchanged.
    * - ``ID`` register
-     - 0x57424D02 in place of 0x57424D01, so that software can tell the revisions apart
+     - the same (0x57424D01), so software cannot tell the revisions apart by it
 
 The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them.

@@ -440,7 +440,7 @@ Where requests meet
 ECO revision
 ============
 
-The block ships in two revisions, which differ only in the grant rule and the ``ID`` value. The ports, their timing, the fields and the other registers are the same.
+The block ships in two revisions, which differ only in the grant rule. The ports, their timing, the fields and the registers are the same, and ``ID`` reads 0x57424D01 in both.
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +449,6 @@ The block ships in two revisions, which differ only in the grant rule and the ``
    * - item
      - base revision
      - ECO revision
-   * - ``ID``
-     - 0x57424D01
-     - 0x57424D02
    * - grant
      - one rotation over all eligible entries
      - the same rotation, except that while flush priority holds only flushes are granted

@@ -290,12 +290,12 @@ The 12-cycle bound from the last response to ``cpl_valid`` without contention, a
 What software sees
 ------------------
 
-The ports and the register map are the same in both revisions. ``FLUSH_WAIT`` keeps its meaning and counts the flushes granted with their wait count at 64, so every episode counts at least one flush and software can read from it how often writes were held back. No status bit shows the priority state, since it lasts only tens of cycles. ``ID`` reads 0x57424D02 in the ECO revision, so that a driver can tell which grant rule applies.
+The ports and the register map are the same in both revisions. ``FLUSH_WAIT`` keeps its meaning and counts the flushes granted with their wait count at 64, so every episode counts at least one flush and software can read from it how often writes were held back. No status bit shows the priority state, since it lasts only tens of cycles. ``ID`` reads 0x57424D01 in both revisions. The block ID is folded into the register read logic and has no net of its own that the ECO could change, and a new value would cost gates outside the ECO budget. A driver therefore cannot tell the revisions apart from the registers.
 
 ECO budget
 ----------
 
-The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop, about 20 gates for ``flush_overdue`` and the flop's input, 22 AND gates on the write groups' any terms (the plain and the pointer-masked one for each of the 11 groups), and a few gates for the two ``ID`` bits. The rest of the 400 is left for timing and hold repair around the new cells.
+The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop, about 20 gates for ``flush_overdue`` and the flop's input, and 22 AND gates on the write groups' any terms (the plain and the pointer-masked one for each of the 11 groups). The rest of the 400 is left for timing and hold repair around the new cells.
 
 Flush, FUA and error rules
 ==========================

@@ -11,15 +11,6 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
    localparam logic [7:0] REG_ID           = 8'h00;
    localparam logic [7:0] REG_HOLDUP_LIMIT = 8'h01;
    localparam logic [7:0] REG_DRAM_BASE    = 8'h02;
-@@ -32,7 +35,7 @@
-   localparam logic [7:0] REG_ERR_RESP     = 8'h08;
-   localparam logic [7:0] REG_FLUSH_WAIT   = 8'h09;
-   localparam logic [7:0] REG_CPL_COUNT    = 8'h0A;
--  localparam logic [31:0] ID_VALUE        = 32'h57424D01;
-+  localparam logic [31:0] ID_VALUE        = 32'h57424D02;
- 
-   // command states
-   localparam int ST_QUEUED  = 0;
 @@ -743,7 +746,16 @@
        foreach (live_q[i]) begin
          int e;

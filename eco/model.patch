@@ -12,15 +12,6 @@ diff -ruN a/model/test_wbm_model.py b/model/test_wbm_model.py
 diff -ruN a/model/wbm_model.py b/model/wbm_model.py
 --- a/model/wbm_model.py
 +++ b/model/wbm_model.py
-@@ -30,7 +30,7 @@
- REG_ERR_RESP = 0x08
- REG_FLUSH_WAIT = 0x09
- REG_CPL_COUNT = 0x0A
--ID_VALUE = 0x57424D01
-+ID_VALUE = 0x57424D02
- REGISTER_NAMES = {
-     REG_ID: "ID",
-     REG_HOLDUP_LIMIT: "HOLDUP_LIMIT",
 @@ -55,6 +55,11 @@
  FILL_CYCLES = 300
  FLUSH_WAIT_CYCLES = 64
@@ -50,92 +41,13 @@ diff -ruN a/model/wbm_model.py b/model/wbm_model.py
          # No contention: every earlier completion had left by the time this one became eligible.
          if self.last_taken is None or self.last_taken <= ready:
              latency = event.cycle - ready
-diff -ruN a/tests/cases/bad_burst_address.log b/tests/cases/bad_burst_address.log
---- a/tests/cases/bad_burst_address.log
-+++ b/tests/cases/bad_burst_address.log
-@@ -1,6 +1,6 @@
- # The burst to slot 2 carries address base 1 while DRAM_BASE is 0.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_cpl_before_last_b.log b/tests/cases/bad_cpl_before_last_b.log
---- a/tests/cases/bad_cpl_before_last_b.log
-+++ b/tests/cases/bad_cpl_before_last_b.log
-@@ -1,6 +1,6 @@
- # The write of tag 5 is presented at cycle 310, but its chunk 1 (slot 0) lands only at cycle 320.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_descriptor_crc.log b/tests/cases/bad_descriptor_crc.log
---- a/tests/cases/bad_descriptor_crc.log
-+++ b/tests/cases/bad_descriptor_crc.log
-@@ -1,6 +1,6 @@
- # The descriptor of slot 0 carries CRC 28d76295, but the chunk sent into slot 0 had CRC 28d76294.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_drain_order.log b/tests/cases/bad_drain_order.log
---- a/tests/cases/bad_drain_order.log
-+++ b/tests/cases/bad_drain_order.log
-@@ -1,6 +1,6 @@
- # Slot 1 lands at cycle 280 and slot 0 at 300, but slot 0's descriptor is sent first.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_dropped_completion.log b/tests/cases/bad_dropped_completion.log
---- a/tests/cases/bad_dropped_completion.log
-+++ b/tests/cases/bad_dropped_completion.log
-@@ -9,7 +9,7 @@
- LOG 60 CSRR 02 00000015
- LOG 70 CSRR 20 00000000
- LOG 80 CSRW 00 12345678
--LOG 90 CSRR 00 57424d01
-+LOG 90 CSRR 00 57424d02
- LOG 300 CMD 00000000000000000001002f00000102
- LOG 301 CMD 00000000000000000001002e0000b000
- LOG 302 CMD 00000000000005000001003000000300
-diff -ruN a/tests/cases/bad_error_status.log b/tests/cases/bad_error_status.log
---- a/tests/cases/bad_error_status.log
-+++ b/tests/cases/bad_error_status.log
-@@ -1,6 +1,6 @@
- # The only chunk of tag 6 gets SLVERR, but its completion reports success.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_flush_before_landing.log b/tests/cases/bad_flush_before_landing.log
---- a/tests/cases/bad_flush_before_landing.log
-+++ b/tests/cases/bad_flush_before_landing.log
-@@ -1,7 +1,7 @@
- # The flush of namespace 1 is presented at cycle 290, before the write of tag 5, admitted ahead
- # of it in the same namespace, lands at cycle 300.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
 diff -ruN a/tests/cases/bad_flush_priority.log b/tests/cases/bad_flush_priority.log
 --- a/tests/cases/bad_flush_priority.log
 +++ b/tests/cases/bad_flush_priority.log
 @@ -0,0 +1,38 @@
 +# The flush of namespace 3 is ready at its handshake, but write tag 5, ready at cycle 300, completes ahead of it.
 +LOG 0 RESET
-+LOG 5 CSRR 00 57424d02
++LOG 5 CSRR 00 57424d01
 +LOG 10 CMD 00000000000010000002123400110500
 +LOG 11 CMD 00000000000020000002123500020600
 +LOG 12 CMD 00000000000000000002123600010001
@@ -171,48 +83,3 @@ diff -ruN a/tests/cases/bad_flush_priority.log b/tests/cases/bad_flush_priority.
 +LOG 720 CSRR 05 00000000
 +LOG 730 CSRR 0a 00000004
 +LOG 740 CSRR 06 00000000
-diff -ruN a/tests/cases/bad_latency.log b/tests/cases/bad_latency.log
---- a/tests/cases/bad_latency.log
-+++ b/tests/cases/bad_latency.log
-@@ -1,6 +1,6 @@
- # The write of tag 6 lands at cycle 405, with nothing else pending, and is presented 13 cycles later.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/bad_missing_completion.log b/tests/cases/bad_missing_completion.log
---- a/tests/cases/bad_missing_completion.log
-+++ b/tests/cases/bad_missing_completion.log
-@@ -1,6 +1,6 @@
- # The write of tag 6 lands but is never presented.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001
-diff -ruN a/tests/cases/good_drops_registers.log b/tests/cases/good_drops_registers.log
---- a/tests/cases/good_drops_registers.log
-+++ b/tests/cases/good_drops_registers.log
-@@ -10,7 +10,7 @@
- LOG 60 CSRR 02 00000015
- LOG 70 CSRR 20 00000000
- LOG 80 CSRW 00 12345678
--LOG 90 CSRR 00 57424d01
-+LOG 90 CSRR 00 57424d02
- LOG 300 CMD 00000000000000000001002f00000102
- LOG 301 CMD 00000000000000000001002e0000b000
- LOG 302 CMD 00000000000005000001003000000300
-diff -ruN a/tests/cases/good_write_flush.log b/tests/cases/good_write_flush.log
---- a/tests/cases/good_write_flush.log
-+++ b/tests/cases/good_write_flush.log
-@@ -1,6 +1,6 @@
- # Two plain writes, a flush that waits for the write of its namespace and one that does not.
- LOG 0 RESET
--LOG 5 CSRR 00 57424d01
-+LOG 5 CSRR 00 57424d02
- LOG 10 CMD 00000000000010000002123400110500
- LOG 11 CMD 00000000000020000002123500020600
- LOG 12 CMD 00000000000000000002123600010001

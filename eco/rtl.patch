@@ -38,18 +38,6 @@ diff -ruN a/rtl/functional/wbm_grant_arb.sv b/rtl/functional/wbm_grant_arb.sv
          found  = 1'b1;
          chosen = 8'(index);
        end
-diff -ruN a/rtl/wbm_csr.sv b/rtl/wbm_csr.sv
---- a/rtl/wbm_csr.sv
-+++ b/rtl/wbm_csr.sv
-@@ -39,7 +39,7 @@
-   localparam logic [7:0] ADDR_FLUSH_WAIT   = 8'h09;
-   localparam logic [7:0] ADDR_CPL_COUNT    = 8'h0A;
- 
--  localparam logic [31:0] BLOCK_ID = 32'h57424D01;
-+  localparam logic [31:0] BLOCK_ID = 32'h57424D02;
- 
-   logic        write_access;
-   logic [15:0] err_cmd;
 diff -ruN a/rtl/wbm_gate.sv b/rtl/wbm_gate.sv
 --- a/rtl/wbm_gate.sv
 +++ b/rtl/wbm_gate.sv

@@ -4,7 +4,9 @@ ECO revision: function checks on the RTL
 
 The ECO revision (flush priority) was built from the RTL of commit 6c67303, the one without duplicate registers, with the three patches of ``eco/`` applied under ``build/eco`` (``make eco-rtl``). Everything below ran in one working tree on that RTL, at 850 MHz and ``N_ENTRIES = 192``.
 
-The RTL patch adds the priority flop to ``wbm_gate``, gates the any terms of the eleven write groups in both forms of the arbiter, and sets ``ID`` to 0x57424D02. The bench patch adds the priority cases to the end of the flush run, because sign-off runs at most twelve bench runs and takes an extra bench only for coverage and mutants. It also adds a check to every run that no write passes a flush that has waited 64 eligible cycles. The model patch adds the same rule to the reference model, with a hand-written log that breaks it.
+The RTL patch adds the priority flop to ``wbm_gate``, gates the any terms of the eleven write groups in both forms of the arbiter, and in the version run here also set ``ID`` to 0x57424D02. The bench patch adds the priority cases to the end of the flush run, because sign-off runs at most twelve bench runs and takes an extra bench only for coverage and mutants. It also adds a check to every run that no write passes a flush that has waited 64 eligible cycles. The model patch adds the same rule to the reference model, with a hand-written log that breaks it.
+
+The ``ID`` change was later taken out of all three patches. The block ID is folded into the register read logic and has no net of its own in the routed database, and a new value would cost gates outside the ECO budget, so ``ID`` reads 0x57424D01 in both revisions. With the regenerated patches, ``make eco-rtl`` applied them without fuzz, all 13 runs of ``make eco-sim`` passed with the same figures as below (1000 beats and 1000 completions per 1,000 cycles, 10 cycles of latency), and the 30 tests of ``make eco-model`` passed. Every other result in this record comes from the patches with the ``ID`` change.
 
 Results
 =======
