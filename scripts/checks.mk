@@ -7,12 +7,16 @@ CHECKS_SPEF  ?= $(if $(filter build/flow/final/wbm.odb,$(CHECKS_DB)),build/flow/
 CHECKS_OUT   := build/checks
 # The specification's SLVT limit
 CHECKS_SLVT_LIMIT := 0.25
+# The specification's ECO budget, against the base's final database
+CHECKS_ECO_DB     ?= build/eco/flow/final/wbm.odb
+CHECKS_ECO_BASE   ?= build/flow/final/wbm.odb
+CHECKS_ECO_LIMITS := CHECK_GATES=150 CHECK_FLOPS=4 CHECK_CHANGES=400
 CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_MISS  := scripts/expect_miss.sh
 
 .PHONY: checks checks-selftest check-fourstate check-fourstate-selftest check-scan-shift check-scan-shift-selftest \
-        check-slvt check-slvt-selftest check-clock check-clock-selftest
+        check-slvt check-slvt-selftest check-clock check-clock-selftest check-eco check-eco-selftest
 
 checks: check-fourstate check-scan-shift check-slvt check-clock
 checks-selftest: check-fourstate-selftest check-scan-shift-selftest check-slvt-selftest check-clock-selftest
@@ -73,3 +77,16 @@ check-clock:
 check-clock-selftest:
 	@$(CHECKS_MISS) own_port_skew_ss $(CHECKS_OUT)/selftest/clock_late_flop.log \
 	  $(call checks_clock,SS,tests/cases/clock_bad_late_flop.tcl)
+
+# ECO budget and macros of the ECO revision
+check-eco:
+	@mkdir -p $(CHECKS_OUT)
+	@CHECK_DB=$(CHECKS_ECO_DB) CHECK_BASE=$(CHECKS_ECO_BASE) $(CHECKS_ECO_LIMITS) \
+	  $(CHECKS_OPENROAD) -threads 1 scripts/check_eco.tcl > $(CHECKS_OUT)/eco.log 2>&1; \
+	  status=$$?; grep '^CHECK' $(CHECKS_OUT)/eco.log || echo "CHECK own_eco FAIL - no verdict (see $(CHECKS_OUT)/eco.log)"; \
+	  exit $$(( status ? status : 4 - $$(grep -c '^CHECK own_eco_.* PASS' $(CHECKS_OUT)/eco.log) ))
+
+check-eco-selftest:
+	@$(CHECKS_MISS) own_eco_macros $(CHECKS_OUT)/selftest/eco_bad_budget.log env CHECK_DB=$(CHECKS_ECO_DB) \
+	  CHECK_BASE=$(CHECKS_ECO_BASE) $(CHECKS_ECO_LIMITS) CHECK_DAMAGE=tests/cases/eco_bad_budget.tcl \
+	  $(CHECKS_OPENROAD) -threads 1 scripts/check_eco.tcl

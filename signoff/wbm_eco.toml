@@ -1,6 +1,6 @@
 # Sign-off configuration of the block wbm, ECO revision (flush priority)
-# The RTL and bench are the patched copy under build/eco (make eco-rtl). The ECO's
-# database, GDS and frozen start are a draft until the ECO script on the routed base exists.
+# The RTL and bench are the patched copy under build/eco (make eco-rtl), the layout is the ECO on the
+# base's final database (make eco, make eco-gds), and the netlist to match is the patched RTL's (make eco-synth).
 include = "signoff/wbm.limits.toml"
 design = "designs/wbm_eco.json"
 patience = 4
@@ -20,6 +20,24 @@ start = "build/flow/final/wbm.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_gate.flush_priority*"]
 reason = "functional ECO of the flush priority on the routed base; only the priority flop joins the clock tree"
+
+# ECO budget of the specification: 150 gates and 4 flops added, 400 cells added, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 154
+
+[[goal]]
+figure = "cells_resized"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 400
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 400
 
 [[mode]]
 name = "func"

@@ -1,0 +1,262 @@
+# Flush-priority ECO: netlist edit and legalization of the new cells, on a loaded base database
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_cells {}
+set eco_nets {}
+
+# Names in the database carry escaped brackets.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc touch {net} {
+  global eco_nets
+  dict set eco_nets [$net getName] $net
+}
+
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  touch $net
+  return $net
+}
+
+# New cell at the mean location of the cells on the given nets; the legalizer moves it to a free site.
+proc new_cell {master name connections} {
+  global block db eco_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "ECO: cannot create $name ($master)"
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach {pin net} $connections {
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  $inst setPlacementStatus PLACED
+  lappend eco_cells $inst
+  return $inst
+}
+
+proc flop_named {name} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string first "[escaped $name]\$" [$inst getName]] == 0 && [regexp {^SDF} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "ECO: no scan flop $name"
+}
+
+proc threshold {inst} {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt
+  return $vt
+}
+
+# Flush entries: eligible flops 176 to 191, saturated wait bit 6 of each entry's count (flat bit 7 f + 6)
+set entries 16
+set writes 176
+set eligible_n {}
+set saturated_n {}
+for {set f 0} {$f < $entries} {incr f} {
+  lappend eligible_n [[[flop_named "u_gate.eligible\[[expr {$writes + $f}]\]"] findITerm QN] getNet]
+  lappend saturated_n [[[flop_named "u_gate.flush_wait\[[expr {7 * $f + 6}]\]"] findITerm QN] getNet]
+}
+
+# Chain link between two u_gate flops nearest the flush entries, with an ungated clock leaf
+set sum_x 0
+set sum_y 0
+foreach net [concat $eligible_n $saturated_n] {
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set center_x [expr {$sum_x / (2 * $entries)}]
+set center_y [expr {$sum_y / (2 * $entries)}]
+set best ""
+set best_distance 0
+foreach inst [$block getInsts] {
+  if {![string match u_gate.* [$inst getName]] || ![regexp {^SDFHx[123]_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$clock_driver ne "NULL" && [regexp {^ICG} [[[$clock_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach pin [[[$inst findITerm QN] getNet] getITerms] {
+    set next [$pin getInst]
+    if {[[$pin getMTerm] getName] ne "SI" || ![string match u_gate.* [$next getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $inst $pin]
+      set best_distance $distance
+    }
+  }
+}
+if {$best eq ""} {
+  error "ECO: no scan link between two u_gate flops"
+}
+lassign $best chain_before chain_after_si
+puts "ECO: priority flop joins the chain after [$chain_before getName], before [[$chain_after_si getInst] getName]"
+
+# Synchronised core reset, from the buffer of its tree nearest the flush entries
+set reset_nets {}
+set pending [list [$block findNet core_rst_n_sync]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend reset_nets $net
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set reset_net ""
+foreach net $reset_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  if {$reset_net eq "" || $distance < $reset_distance} {
+    set reset_net $net
+    set reset_distance $distance
+  }
+}
+puts "ECO: reset from [$reset_net getName], one of [llength $reset_nets] nets of the core reset tree"
+
+# Priority flop, named as synthesis names it so that registers pair by name
+set flop_vt [threshold $chain_before]
+set priority_n [new_net {u_gate.flush_priority$_SDFF_PN0__QN}]
+set priority_d [new_net {u_gate.flush_priority$_SDFF_PN0__D}]
+set scan_in [[$chain_before findITerm QN] getNet]
+$chain_after_si disconnect
+$chain_after_si connect $priority_n
+set flop [new_cell SDFHx1_ASAP7_75t_$flop_vt {u_gate.flush_priority$_SDFF_PN0_} [list \
+  CLK [[$chain_before findITerm CLK] getNet] SE [[$chain_before findITerm SE] getNet] SI $scan_in D $priority_d]]
+[$flop findITerm QN] connect $priority_n
+lassign [$chain_before getLocation] x y
+$flop setLocation $x $y
+
+# Overdue: OR over the entries of saturated and eligible, in pairs from the inverted flop outputs
+set pairs {}
+for {set k 0} {$k < $entries / 2} {incr k} {
+  set net [new_net u_gate.flush_overdue_pair_$k]
+  set first [expr {2 * $k}]
+  set second [expr {2 * $k + 1}]
+  set gate [new_cell OAI22x1_ASAP7_75t_R u_gate.flush_overdue_pair_$k [list \
+    A1 [lindex $saturated_n $first] A2 [lindex $eligible_n $first] \
+    B1 [lindex $saturated_n $second] B2 [lindex $eligible_n $second]]]
+  [$gate findITerm Y] connect $net
+  lappend pairs $net
+}
+set halves {}
+for {set k 0} {$k < 2} {incr k} {
+  set net [new_net u_gate.flush_overdue_half_$k]
+  set inputs [lrange $pairs [expr {4 * $k}] [expr {4 * $k + 3}]]
+  set gate [new_cell OR4x1_ASAP7_75t_R u_gate.flush_overdue_half_$k [list \
+    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
+  [$gate findITerm Y] connect $net
+  lappend halves $net
+}
+set overdue_n [new_net u_gate.flush_overdue_n]
+set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_overdue_n [list A [lindex $halves 0] B [lindex $halves 1]]]
+[$gate findITerm Y] connect $overdue_n
+
+# Waiting: no entry eligible is the AND of the inverted eligible flops
+set quads {}
+for {set k 0} {$k < 4} {incr k} {
+  set net [new_net u_gate.flush_idle_quad_$k]
+  set inputs [lrange $eligible_n [expr {4 * $k}] [expr {4 * $k + 3}]]
+  set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_quad_$k [list \
+    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
+  [$gate findITerm Y] connect $net
+  lappend quads $net
+}
+set idle [new_net u_gate.flush_idle]
+set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle [list \
+  A [lindex $quads 0] B [lindex $quads 1] C [lindex $quads 2] D [lindex $quads 3]]]
+[$gate findITerm Y] connect $idle
+
+# Next state: (priority or overdue) and waiting, cleared by the synchronous reset
+set hold [new_net u_gate.flush_priority_hold]
+set gate [new_cell AOI21x1_ASAP7_75t_R u_gate.flush_priority_hold [list A1 $priority_n A2 $overdue_n B $idle]]
+[$gate findITerm Y] connect $hold
+set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_reset [list A $hold B $reset_net]]
+[$gate findITerm Y] connect $priority_d
+
+# Write-group mask: an AND between each any term's driver and its loads, so the named net carries the
+# gated term as in the changed RTL. One buffer takes the 22 loads off the flop.
+set mask_n [new_net u_gate.flush_priority_mask_n]
+set buffer [new_cell BUFx4_ASAP7_75t_R u_gate.flush_priority_mask_buffer [list A $priority_n]]
+[$buffer findITerm Y] connect $mask_n
+set dead_ends 0
+set sum_mask_x 0
+set sum_mask_y 0
+foreach term {any_all any_masked} {
+  for {set group 0} {$group < 11} {incr group} {
+    set named [$block findNet [escaped "u_gate.u_grant_arb.$term\[$group\]"]]
+    if {$named eq "NULL"} {
+      error "ECO: no net u_gate.u_grant_arb.$term\[$group\]"
+    }
+    set driver [driver_of $named]
+    set loads [expr {[llength [$named getITerms]] - 1}]
+    if {$loads == 0} {
+      incr dead_ends
+      puts "ECO: warning, $term\[$group\] drives no cell, so its mask does not reach the group choice"
+    }
+    set ungated [new_net u_gate.u_grant_arb.${term}_ungated_$group]
+    $driver disconnect
+    $driver connect $ungated
+    touch $named
+    set gate [new_cell AND2x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
+      [list A $ungated B $mask_n]]
+    [$gate findITerm Y] connect $named
+    lassign [[$driver getInst] getLocation] x y
+    $gate setLocation $x $y
+    incr sum_mask_x $x
+    incr sum_mask_y $y
+  }
+}
+$buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
+puts "ECO: [llength $eco_cells] cells added, $dead_ends of 22 masked any terms without loads"
+
+# Only the new cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
