@@ -58,6 +58,26 @@ proc new_cell {master name connections} {
   return $inst
 }
 
+# A clock gate anywhere between the core_clk port and this net, through the tree's buffers and inverters
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
 proc flop_named {name} {
   global block
   foreach inst [$block getInsts] {
@@ -99,8 +119,7 @@ foreach inst [$block getInsts] {
   if {![string match u_gate.* [$inst getName]] || ![regexp {^SDFHx[123]_} [[$inst getMaster] getName]]} {
     continue
   }
-  set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
-  if {$clock_driver ne "NULL" && [regexp {^ICG} [[[$clock_driver getInst] getMaster] getName]]} {
+  if {[behind_clock_gate [[$inst findITerm CLK] getNet]]} {
     continue
   }
   foreach pin [[[$inst findITerm QN] getNet] getITerms] {
