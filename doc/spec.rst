@@ -297,6 +297,8 @@ ECO budget
 
 The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop, about 20 gates for ``flush_overdue`` and the flop's input, and 22 AND gates on the write groups' any terms (the plain and the pointer-masked one for each of the 11 groups). The rest of the 400 is left for timing and hold repair around the new cells.
 
+``make eco`` builds the ECO revision on the base's final database and then runs ``make check-eco``, which counts the gates and flops added and the cells resized or moved against the base and checks that every macro keeps its place and orientation. The ECO's sign-off configuration bounds the same figures from its own comparison with the base.
+
 Flush, FUA and error rules
 ==========================
 

@@ -30,7 +30,7 @@ proc new_net {name} {
   return $net
 }
 
-# New cell at the mean location of the cells on the given nets; the legalizer moves it to a free site.
+# New cell, named apart from every net, at the mean location of the cells on the given nets; the legalizer moves it to a free site.
 proc new_cell {master name connections} {
   global block db eco_cells
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -188,7 +188,7 @@ for {set k 0} {$k < $entries / 2} {incr k} {
   set net [new_net u_gate.flush_overdue_pair_$k]
   set first [expr {2 * $k}]
   set second [expr {2 * $k + 1}]
-  set gate [new_cell OAI22x1_ASAP7_75t_R u_gate.flush_overdue_pair_$k [list \
+  set gate [new_cell OAI22x1_ASAP7_75t_R u_gate.flush_overdue_pair_gate_$k [list \
     A1 [lindex $saturated_n $first] A2 [lindex $eligible_n $first] \
     B1 [lindex $saturated_n $second] B2 [lindex $eligible_n $second]]]
   [$gate findITerm Y] connect $net
@@ -198,13 +198,13 @@ set halves {}
 for {set k 0} {$k < 2} {incr k} {
   set net [new_net u_gate.flush_overdue_half_$k]
   set inputs [lrange $pairs [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell OR4x1_ASAP7_75t_R u_gate.flush_overdue_half_$k [list \
+  set gate [new_cell OR4x1_ASAP7_75t_R u_gate.flush_overdue_half_gate_$k [list \
     A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
   lappend halves $net
 }
 set overdue_n [new_net u_gate.flush_overdue_n]
-set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_overdue_n [list A [lindex $halves 0] B [lindex $halves 1]]]
+set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_overdue_n_gate [list A [lindex $halves 0] B [lindex $halves 1]]]
 [$gate findITerm Y] connect $overdue_n
 
 # Waiting: no entry eligible is the AND of the inverted eligible flops
@@ -212,21 +212,21 @@ set quads {}
 for {set k 0} {$k < 4} {incr k} {
   set net [new_net u_gate.flush_idle_quad_$k]
   set inputs [lrange $eligible_n [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_quad_$k [list \
+  set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_quad_gate_$k [list \
     A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
   lappend quads $net
 }
 set idle [new_net u_gate.flush_idle]
-set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle [list \
+set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_gate [list \
   A [lindex $quads 0] B [lindex $quads 1] C [lindex $quads 2] D [lindex $quads 3]]]
 [$gate findITerm Y] connect $idle
 
 # Next state: (priority or overdue) and waiting, cleared by the synchronous reset
 set hold [new_net u_gate.flush_priority_hold]
-set gate [new_cell AOI21x1_ASAP7_75t_R u_gate.flush_priority_hold [list A1 $priority_n A2 $overdue_n B $idle]]
+set gate [new_cell AOI21x1_ASAP7_75t_R u_gate.flush_priority_hold_gate [list A1 $priority_n A2 $overdue_n B $idle]]
 [$gate findITerm Y] connect $hold
-set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_reset [list A $hold B $reset_net]]
+set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_reset_gate [list A $hold B $reset_net]]
 [$gate findITerm Y] connect $priority_d
 
 # Write-group mask: an AND between each any term's driver and its loads, so the named net carries the
