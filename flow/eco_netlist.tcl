@@ -96,17 +96,17 @@ proc threshold {inst} {
 # Flush entries: eligible flops 176 to 191, saturated wait bit 6 of each entry's count (flat bit 7 f + 6)
 set entries 16
 set writes 176
-set eligible_n {}
+set eligible_flops {}
 set saturated_n {}
 for {set f 0} {$f < $entries} {incr f} {
-  lappend eligible_n [[[flop_named "u_gate.eligible\[[expr {$writes + $f}]\]"] findITerm QN] getNet]
+  lappend eligible_flops [flop_named "u_gate.eligible\[[expr {$writes + $f}]\]"]
   lappend saturated_n [[[flop_named "u_gate.flush_wait\[[expr {7 * $f + 6}]\]"] findITerm QN] getNet]
 }
 
 # Chain link between two u_gate flops nearest the flush entries, with an ungated clock leaf
 set sum_x 0
 set sum_y 0
-foreach net [concat $eligible_n $saturated_n] {
+foreach net [concat [lmap flop $eligible_flops {[$flop findITerm QN] getNet}] $saturated_n] {
   lassign [[[driver_of $net] getInst] getLocation] x y
   incr sum_x $x
   incr sum_y $y
@@ -168,6 +168,20 @@ foreach net $reset_nets {
   }
 }
 puts "ECO: reset from [$reset_net getName], one of [llength $reset_nets] nets of the core reset tree"
+
+# The eligible flops of the flush entries start the grant loop, so each gets a buffer beside it that takes
+# the new loads and their wire off its output.
+set eligible_n {}
+for {set f 0} {$f < $entries} {incr f} {
+  set flop [lindex $eligible_flops $f]
+  set net [new_net u_gate.flush_eligible_n_$f]
+  set buffer [new_cell BUFx2_ASAP7_75t_[threshold $flop] u_gate.flush_eligible_buffer_$f \
+    [list A [[$flop findITerm QN] getNet]]]
+  [$buffer findITerm Y] connect $net
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  lappend eligible_n $net
+}
 
 # Priority flop, named as synthesis names it so that registers pair by name
 set flop_vt [threshold $chain_before]
