@@ -44,7 +44,10 @@ Each of the 22 write-group any terms gets an ``AND2x2`` between its driver and i
      - 21.6 / 10.3
      - 21.6 / 10.3
 
-Timing is from global-route parasitics in a fresh session for each database. ``make check-eco`` printed::
+Timing is from global-route parasitics in a fresh session for each database. The scan shift check on the edited database passed all eight chains, with chain 5 one flop longer and its inversion changed::
+
+    CHECK own_scan_shift PASS 8/8 chains shifted, lengths 1352/1353/1353/1352/1353/1354/1353/78, on build/ecodev/flow/eco_grt.odb
+ ``make check-eco`` printed::
 
     CHECK own_eco_gates PASS 57 gates added, limit 150 (build/ecodev/flow/eco_grt.odb against build/ecodev/8_grt.odb)
     CHECK own_eco_flops PASS 1 flops added, limit 4: u_gate.flush_priority$_SDFF_PN0_
@@ -79,4 +82,4 @@ With a missing database every line fails and the check exits with 2. Before the 
 Not run
 =======
 
-The stage has not run on the base's final database, so its detailed route, fill, extraction, timing on extracted parasitics and ``make eco-gds`` are not tested. ``signoff run signoff/wbm_eco.toml --only lock,design,equiv,rtl`` on the ECO's final database was not run. Neither were the scan shift check on the ECO netlist, the frozen comparison and the goals. The ECO cannot be equivalent to the patched RTL until the base is synthesized with the any terms as real cut points.
+The stage has not run on the base's final database, so its detailed route, fill, extraction, timing on extracted parasitics and ``make eco-gds`` are not tested. ``signoff run signoff/wbm_eco.toml --only lock,design,equiv,rtl`` on the ECO's final database was not run. Neither were the frozen comparison and the goals. The ECO cannot be equivalent to the patched RTL until the base is synthesized with the any terms as real cut points.
