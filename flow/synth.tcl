@@ -53,6 +53,9 @@ set units [regexp -all -inline {\S+} [tee -q -s result.string select -list-mod $
 foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit
 }
+# The arbiter's group any terms keep their own level, so that their nets drive the group choice in the
+# netlist and a late change can gate them there. Flattened, logic mapping copied the OR terms instead.
+setattr -mod -set keep_hierarchy 1 wbm_group_any*
 
 # Generic synthesis. No early ABC pass and no adder map: at this size the kit's full adders made
 # the slowest paths.
@@ -116,6 +119,7 @@ close $file
 foreach unit $units {
   setattr -mod -unset keep_hierarchy $unit
 }
+setattr -mod -unset keep_hierarchy wbm_group_any*
 flatten
 opt_clean -purge
 tee -o $reports/synth_stat.txt stat {*}$liberty_args

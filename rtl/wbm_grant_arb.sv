@@ -30,8 +30,8 @@ module wbm_grant_arb #(
   logic [15:0]       below_masked    [GROUPS];
   logic [15:0]       first_used      [GROUPS];
   logic [15:0]       below_used      [GROUPS];
-  // The group any terms stay named nets through synthesis, so that a change to the
-  // grant order can gate them on the routed database.
+  // The group any terms come from a module that synthesis keeps as a level of its
+  // own, so that a change to the grant order can gate them on the routed database.
   (* keep *) logic [GROUPS-1:0] any_all;
   (* keep *) logic [GROUPS-1:0] any_masked;
   logic [GROUPS-1:0] use_masked;
@@ -53,14 +53,21 @@ module wbm_grant_arb #(
   logic [3:0]        entry_number;
   logic [3:0]        group_number;
 
+  wbm_group_any #(
+    .GROUPS (GROUPS)
+  ) u_group_any (
+    .eligible   (eligible),
+    .entry_mask (entry_mask),
+    .any_all    (any_all),
+    .any_masked (any_masked)
+  );
+
   // Group terms, in parallel. A group uses its masked terms only when it
   // holds the pointer and has an eligible entry at or above it.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_eligible[g]  = eligible[16*g +: 16];
       masked_eligible[g] = group_eligible[g] & entry_mask;
-      any_all[g]         = |group_eligible[g];
-      any_masked[g]      = |masked_eligible[g];
       for (int k = 0; k < 16; k++) begin
         below_all[g][k]    = |(group_eligible[g] & ((16'd1 << k) - 16'd1));
         below_masked[g][k] = |(masked_eligible[g] & ((16'd1 << k) - 16'd1));
