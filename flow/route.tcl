@@ -10,10 +10,11 @@ if {$step eq "global"} {
 
   # Routing resources. M7 loses every third track to the bus obstructions, which the router
   # counts by itself; the lower layers are derated for pin access and the M1 and M2 rails.
-  # The first detailed route left most of its violations on M2 and M3 at 0.45 and 0.30.
-  set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.20
+  # At 0.50 and 0.35 the global route filled 46% of M2 and 6% of M5, and the detailed router's
+  # violations were mostly M2 end-of-line conflicts between signal nets, so more of the wiring goes up.
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.50
+  set_global_routing_layer_adjustment M4-M7 0.15
 
   # Stop at any overflow, and keep the congested database for a look at the map.
   pin_access
