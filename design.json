@@ -14,6 +14,7 @@
     "rtl/wbm_desc.sv",
     "rtl/wbm_drain.sv",
     "rtl/wbm_csr_cdc.sv",
+    "rtl/wbm_group_any.sv",
     "rtl/wbm_grant_arb.sv",
     "rtl/wbm_gate.sv",
     "rtl/wbm_land.sv",

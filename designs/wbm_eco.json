@@ -14,6 +14,7 @@
     "build/eco/rtl/wbm_desc.sv",
     "build/eco/rtl/wbm_drain.sv",
     "build/eco/rtl/wbm_csr_cdc.sv",
+    "build/eco/rtl/wbm_group_any.sv",
     "build/eco/rtl/wbm_grant_arb.sv",
     "build/eco/rtl/wbm_gate.sv",
     "build/eco/rtl/wbm_land.sv",
