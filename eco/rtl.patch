@@ -117,22 +117,36 @@ diff -ruN a/rtl/wbm_grant_arb.sv b/rtl/wbm_grant_arb.sv
    output logic [N_ENTRIES-1:0] grant,
    output logic                 grant_valid,
    output logic [7:0]           grant_index
-@@ -54,13 +56,15 @@
-   logic [3:0]        group_number;
+@@ -32,6 +34,8 @@
+   logic [15:0]       below_used      [GROUPS];
+   // The group any terms come from a module that synthesis keeps as a level of its
+   // own, so that a change to the grant order can gate them on the routed database.
++  (* keep *) logic [GROUPS-1:0] any_all_ungated;
++  (* keep *) logic [GROUPS-1:0] any_masked_ungated;
+   (* keep *) logic [GROUPS-1:0] any_all;
+   (* keep *) logic [GROUPS-1:0] any_masked;
+   logic [GROUPS-1:0] use_masked;
+@@ -58,16 +62,20 @@
+   ) u_group_any (
+     .eligible   (eligible),
+     .entry_mask (entry_mask),
+-    .any_all    (any_all),
+-    .any_masked (any_masked)
++    .any_all    (any_all_ungated),
++    .any_masked (any_masked_ungated)
+   );
  
    // Group terms, in parallel. A group uses its masked terms only when it
 -  // holds the pointer and has an eligible entry at or above it.
-+  // holds the pointer and has an eligible entry at or above it. Only the write
-+  // groups' any terms take flush_hold, because they are the nets that stay
-+  // named on the routed database.
++  // holds the pointer and has an eligible entry at or above it. The write
++  // groups' any terms take flush_hold after the kept level, where the ECO on
++  // the routed database gates them too.
    always_comb begin
      for (int g = 0; g < GROUPS; g++) begin
        group_eligible[g]  = eligible[16*g +: 16];
        masked_eligible[g] = group_eligible[g] & entry_mask;
--      any_all[g]         = |group_eligible[g];
--      any_masked[g]      = |masked_eligible[g];
-+      any_all[g]         = |group_eligible[g] & (g == GROUPS - 1 || !flush_hold);
-+      any_masked[g]      = |masked_eligible[g] & (g == GROUPS - 1 || !flush_hold);
++      any_all[g]         = any_all_ungated[g] & (g == GROUPS - 1 || !flush_hold);
++      any_masked[g]      = any_masked_ungated[g] & (g == GROUPS - 1 || !flush_hold);
        for (int k = 0; k < 16; k++) begin
          below_all[g][k]    = |(group_eligible[g] & ((16'd1 << k) - 16'd1));
          below_masked[g][k] = |(masked_eligible[g] & ((16'd1 << k) - 16'd1));
