@@ -169,20 +169,6 @@ foreach net $reset_nets {
 }
 puts "ECO: reset from [$reset_net getName], one of [llength $reset_nets] nets of the core reset tree"
 
-# The eligible flops of the flush entries start the grant loop, so each gets a buffer beside it that takes
-# the new loads and their wire off its output.
-set eligible_n {}
-for {set f 0} {$f < $entries} {incr f} {
-  set flop [lindex $eligible_flops $f]
-  set net [new_net u_gate.flush_eligible_n_$f]
-  set buffer [new_cell BUFx2_ASAP7_75t_[threshold $flop] u_gate.flush_eligible_buffer_$f \
-    [list A [[$flop findITerm QN] getNet]]]
-  [$buffer findITerm Y] connect $net
-  lassign [$flop getLocation] x y
-  $buffer setLocation $x $y
-  lappend eligible_n $net
-}
-
 # Priority flop, named as synthesis names it so that registers pair by name
 set flop_vt [threshold $chain_before]
 set priority_n [new_net {u_gate.flush_priority$_SDFF_PN0__QN}]
@@ -196,59 +182,65 @@ set flop [new_cell SDFHx1_ASAP7_75t_$flop_vt {u_gate.flush_priority$_SDFF_PN0_} 
 lassign [$chain_before getLocation] x y
 $flop setLocation $x $y
 
-# Overdue: OR over the entries of saturated and eligible, in pairs from the inverted flop outputs
+# Overdue pairs: saturated and eligible for two entries in one OAI22 from the inverted flop outputs. Each gate
+# sits between its four flops, so the eligible flops, which start the grant loop, see only a short stub.
 set pairs {}
 for {set k 0} {$k < $entries / 2} {incr k} {
   set net [new_net u_gate.flush_overdue_pair_$k]
   set first [expr {2 * $k}]
   set second [expr {2 * $k + 1}]
-  set gate [new_cell OAI22x1_ASAP7_75t_R u_gate.flush_overdue_pair_gate_$k [list \
-    A1 [lindex $saturated_n $first] A2 [lindex $eligible_n $first] \
-    B1 [lindex $saturated_n $second] B2 [lindex $eligible_n $second]]]
+  set eligible_first [[[lindex $eligible_flops $first] findITerm QN] getNet]
+  set eligible_second [[[lindex $eligible_flops $second] findITerm QN] getNet]
+  set gate [new_cell OAI22x1_ASAP7_75t_L u_gate.flush_overdue_pair_gate_$k [list \
+    A1 [lindex $saturated_n $first] A2 $eligible_first B1 [lindex $saturated_n $second] B2 $eligible_second]]
   [$gate findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach input [list [lindex $saturated_n $first] $eligible_first [lindex $saturated_n $second] $eligible_second] {
+    lassign [[[driver_of $input] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
   lappend pairs $net
 }
 set halves {}
 for {set k 0} {$k < 2} {incr k} {
   set net [new_net u_gate.flush_overdue_half_$k]
   set inputs [lrange $pairs [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell OR4x1_ASAP7_75t_R u_gate.flush_overdue_half_gate_$k [list \
+  set gate [new_cell OR4x1_ASAP7_75t_L u_gate.flush_overdue_half_gate_$k [list \
     A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
   lappend halves $net
 }
-set overdue_n [new_net u_gate.flush_overdue_n]
-set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_overdue_n_gate [list A [lindex $halves 0] B [lindex $halves 1]]]
-[$gate findITerm Y] connect $overdue_n
 
-# Waiting: no entry eligible is the AND of the inverted eligible flops
-set quads {}
-for {set k 0} {$k < 4} {incr k} {
-  set net [new_net u_gate.flush_idle_quad_$k]
-  set inputs [lrange $eligible_n [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_quad_gate_$k [list \
-    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
-  [$gate findITerm Y] connect $net
-  lappend quads $net
+# Waiting is the flush group's own any term, which the arbiter already forms from the same eligible flops.
+set waiting [$block findNet [escaped "u_gate.u_grant_arb.any_all\[11\]"]]
+if {$waiting eq "NULL"} {
+  error "ECO: no net u_gate.u_grant_arb.any_all\[11\]"
 }
-set idle [new_net u_gate.flush_idle]
-set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_gate [list \
-  A [lindex $quads 0] B [lindex $quads 1] C [lindex $quads 2] D [lindex $quads 3]]]
-[$gate findITerm Y] connect $idle
+set priority [new_net u_gate.flush_priority_q]
+set gate [new_cell INVx1_ASAP7_75t_L u_gate.flush_priority_q_gate [list A $priority_n]]
+[$gate findITerm Y] connect $priority
 
-# Next state: (priority or overdue) and waiting, cleared by the synchronous reset
-set hold [new_net u_gate.flush_priority_hold]
-set gate [new_cell AOI21x1_ASAP7_75t_R u_gate.flush_priority_hold_gate [list A1 $priority_n A2 $overdue_n B $idle]]
-[$gate findITerm Y] connect $hold
-set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_reset_gate [list A $hold B $reset_net]]
+# Hold, inverted: no overdue pair, and not priority while a flush is waiting
+set hold_n [new_net u_gate.flush_hold_n]
+set hold_gate [new_cell AOI211x1_ASAP7_75t_L u_gate.flush_hold_n_gate [list \
+  A1 $priority A2 $waiting B [lindex $halves 0] C [lindex $halves 1]]]
+[$hold_gate findITerm Y] connect $hold_n
+
+# Next state: hold, cleared by the synchronous reset
+set reset_active [new_net u_gate.flush_priority_reset]
+set gate [new_cell INVx1_ASAP7_75t_R u_gate.flush_priority_reset_gate [list A $reset_net]]
+[$gate findITerm Y] connect $reset_active
+set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_priority_next_gate [list A $hold_n B $reset_active]]
 [$gate findITerm Y] connect $priority_d
 
-# Write-group mask: an AND between each any term's driver and its loads, so the named net carries the
-# gated term as in the changed RTL. One buffer takes the 22 loads off the flop.
-set mask_n [new_net u_gate.flush_priority_mask_n]
-set buffer [new_cell BUFx4_ASAP7_75t_R u_gate.flush_priority_mask_buffer [list A $priority_n]]
+# Write-group mask: an AND at the output of each write group's any-term cell in the kept level, so that every
+# load of the term sees it gated. One buffer takes the 22 loads off the hold gate.
+set mask_n [new_net u_gate.flush_hold_mask_n]
+set buffer [new_cell BUFx4_ASAP7_75t_L u_gate.flush_hold_mask_buffer [list A $hold_n]]
 [$buffer findITerm Y] connect $mask_n
-set dead_ends 0
 set sum_mask_x 0
 set sum_mask_y 0
 foreach term {any_all any_masked} {
@@ -257,19 +249,29 @@ foreach term {any_all any_masked} {
     if {$named eq "NULL"} {
       error "ECO: no net u_gate.u_grant_arb.$term\[$group\]"
     }
-    set driver [driver_of $named]
-    set loads [expr {[llength [$named getITerms]] - 1}]
-    if {$loads == 0} {
-      incr dead_ends
-      puts "ECO: warning, $term\[$group\] drives no cell, so its mask does not reach the group choice"
+
+    # Repair may have put buffers between the kept cell and the named net.
+    set term_net $named
+    set driver [driver_of $term_net]
+    while {$driver ne "NULL" && ![string match u_gate.u_grant_arb.u_group_any.* [[$driver getInst] getName]] &&
+           [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set term_net [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $term_net]
     }
-    set ungated [new_net u_gate.u_grant_arb.${term}_ungated_$group]
+    if {$driver eq "NULL" || ![string match u_gate.u_grant_arb.u_group_any.* [[$driver getInst] getName]]} {
+      error "ECO: $term\[$group\] is not driven from u_gate.u_grant_arb.u_group_any"
+    }
+    if {[llength [$term_net getITerms]] < 2} {
+      error "ECO: $term\[$group\] drives no cell, so its mask would not reach the group choice"
+    }
+
+    set ungated [new_net [escaped "u_gate.u_grant_arb.${term}_ungated\[$group\]"]]
     $driver disconnect
     $driver connect $ungated
-    touch $named
+    touch $term_net
     set gate [new_cell AND2x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
       [list A $ungated B $mask_n]]
-    [$gate findITerm Y] connect $named
+    [$gate findITerm Y] connect $term_net
     lassign [[$driver getInst] getLocation] x y
     $gate setLocation $x $y
     incr sum_mask_x $x
@@ -277,7 +279,7 @@ foreach term {any_all any_masked} {
   }
 }
 $buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
-puts "ECO: [llength $eco_cells] cells added, $dead_ends of 22 masked any terms without loads"
+puts "ECO: [llength $eco_cells] cells added"
 
 # Only the new cells move in legalization.
 set locked {}
