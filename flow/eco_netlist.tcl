@@ -182,65 +182,89 @@ set flop [new_cell SDFHx1_ASAP7_75t_$flop_vt {u_gate.flush_priority$_SDFF_PN0_} 
 lassign [$chain_before getLocation] x y
 $flop setLocation $x $y
 
-# Overdue pairs: saturated and eligible for two entries in one OAI22 from the inverted flop outputs. Each gate
-# sits between its four flops, so the eligible flops, which start the grant loop, see only a short stub.
-set pairs {}
-for {set k 0} {$k < $entries / 2} {incr k} {
-  set net [new_net u_gate.flush_overdue_pair_$k]
-  set first [expr {2 * $k}]
-  set second [expr {2 * $k + 1}]
-  set eligible_first [[[lindex $eligible_flops $first] findITerm QN] getNet]
-  set eligible_second [[[lindex $eligible_flops $second] findITerm QN] getNet]
-  set gate [new_cell OAI22x1_ASAP7_75t_L u_gate.flush_overdue_pair_gate_$k [list \
-    A1 [lindex $saturated_n $first] A2 $eligible_first B1 [lindex $saturated_n $second] B2 $eligible_second]]
+# Hold terms: eligible and (saturated or priority) for each entry, one AOI21 on the inverted flop outputs. The
+# gate sits on its eligible flop, because those flops start the grant loop and already drive long wires.
+set priority_fanout [new_net u_gate.flush_priority_n_buffered]
+set priority_buffer [new_cell BUFx6f_ASAP7_75t_L u_gate.flush_priority_buffer [list A $priority_n]]
+[$priority_buffer findITerm Y] connect $priority_fanout
+set terms {}
+set sum_x 0
+set sum_y 0
+for {set f 0} {$f < $entries} {incr f} {
+  set flop [lindex $eligible_flops $f]
+  set net [new_net u_gate.flush_hold_term_$f]
+  set gate [new_cell AOI21x1_ASAP7_75t_L u_gate.flush_hold_term_gate_$f [list \
+    A1 [lindex $saturated_n $f] A2 $priority_fanout B [[$flop findITerm QN] getNet]]]
+  [$gate findITerm Y] connect $net
+  lassign [$flop getLocation] x y
+  $gate setLocation $x $y
+  incr sum_x $x
+  incr sum_y $y
+  lappend terms $net
+}
+$priority_buffer setLocation [expr {$sum_x / $entries}] [expr {$sum_y / $entries}]
+
+# Four terms to an OR4, taken in order of the eligible flops across the row so that each quad is short, and
+# the inverted hold as two halves, NOR2 of two neighbouring quads each
+set order [lsort -integer -index 1 [lmap flop $eligible_flops term $terms {list $term [lindex [$flop getLocation] 0]}]]
+set terms [lmap item $order {lindex $item 0}]
+set quads {}
+set quad_gates {}
+for {set k 0} {$k < 4} {incr k} {
+  set net [new_net u_gate.flush_hold_quad_$k]
+  set inputs [lrange $terms [expr {4 * $k}] [expr {4 * $k + 3}]]
+  set gate [new_cell OR4x1_ASAP7_75t_L u_gate.flush_hold_quad_gate_$k [list \
+    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
   set sum_x 0
   set sum_y 0
-  foreach input [list [lindex $saturated_n $first] $eligible_first [lindex $saturated_n $second] $eligible_second] {
+  foreach input $inputs {
     lassign [[[driver_of $input] getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
   $gate setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
-  lappend pairs $net
+  lappend quads $net
+  lappend quad_gates $gate
 }
-set halves {}
+set halves_n {}
+set half_gates {}
 for {set k 0} {$k < 2} {incr k} {
-  set net [new_net u_gate.flush_overdue_half_$k]
-  set inputs [lrange $pairs [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell OR4x1_ASAP7_75t_L u_gate.flush_overdue_half_gate_$k [list \
-    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
+  set net [new_net u_gate.flush_hold_half_n_$k]
+  set gate [new_cell NOR2x1_ASAP7_75t_L u_gate.flush_hold_half_gate_$k [list \
+    A [lindex $quads [expr {2 * $k}]] B [lindex $quads [expr {2 * $k + 1}]]]]
   [$gate findITerm Y] connect $net
-  lappend halves $net
+  lassign [[lindex $quad_gates [expr {2 * $k}]] getLocation] first_x first_y
+  lassign [[lindex $quad_gates [expr {2 * $k + 1}]] getLocation] second_x second_y
+  $gate setLocation [expr {($first_x + $second_x) / 2}] [expr {($first_y + $second_y) / 2}]
+  lappend halves_n $net
+  lappend half_gates $gate
 }
-
-# Waiting is the flush group's own any term, which the arbiter already forms from the same eligible flops.
-set waiting [$block findNet [escaped "u_gate.u_grant_arb.any_all\[11\]"]]
-if {$waiting eq "NULL"} {
-  error "ECO: no net u_gate.u_grant_arb.any_all\[11\]"
-}
-set priority [new_net u_gate.flush_priority_q]
-set gate [new_cell INVx1_ASAP7_75t_L u_gate.flush_priority_q_gate [list A $priority_n]]
-[$gate findITerm Y] connect $priority
-
-# Hold, inverted: no overdue pair, and not priority while a flush is waiting
-set hold_n [new_net u_gate.flush_hold_n]
-set hold_gate [new_cell AOI211x1_ASAP7_75t_L u_gate.flush_hold_n_gate [list \
-  A1 $priority A2 $waiting B [lindex $halves 0] C [lindex $halves 1]]]
-[$hold_gate findITerm Y] connect $hold_n
 
 # Next state: hold, cleared by the synchronous reset
-set reset_active [new_net u_gate.flush_priority_reset]
-set gate [new_cell INVx1_ASAP7_75t_R u_gate.flush_priority_reset_gate [list A $reset_net]]
-[$gate findITerm Y] connect $reset_active
-set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_priority_next_gate [list A $hold_n B $reset_active]]
+set hold [new_net u_gate.flush_hold]
+set gate [new_cell NAND2x1_ASAP7_75t_R u_gate.flush_hold_gate [list A [lindex $halves_n 0] B [lindex $halves_n 1]]]
+[$gate findITerm Y] connect $hold
+set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_next_gate [list A $hold B $reset_net]]
 [$gate findITerm Y] connect $priority_d
 
-# Write-group mask: an AND at the output of each write group's any-term cell in the kept level, so that every
-# load of the term sees it gated. One buffer takes the 22 loads off the hold gate.
-set mask_n [new_net u_gate.flush_hold_mask_n]
-set buffer [new_cell BUFx4_ASAP7_75t_L u_gate.flush_hold_mask_buffer [list A $hold_n]]
-[$buffer findITerm Y] connect $mask_n
+# Write-group mask: an AND3 with both inverted halves at the output of each write group's any-term cell in the
+# kept level, so that every load of the term sees it gated. The flush entries lie about 100 um from the write
+# groups' any terms, so each half is driven across by a buffer beside its gate and fanned out by a second one
+# among the masks.
+set mask_n {}
+set mask_buffers {}
+for {set k 0} {$k < 2} {incr k} {
+  set net [new_net u_gate.flush_hold_wire_n_$k]
+  set buffer [new_cell BUFx6f_ASAP7_75t_L u_gate.flush_hold_wire_buffer_$k [list A [lindex $halves_n $k]]]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $half_gates $k] getLocation]
+  set mask [new_net u_gate.flush_hold_mask_n_$k]
+  set buffer [new_cell BUFx8_ASAP7_75t_L u_gate.flush_hold_mask_buffer_$k [list A $net]]
+  [$buffer findITerm Y] connect $mask
+  lappend mask_n $mask
+  lappend mask_buffers $buffer
+}
 set sum_mask_x 0
 set sum_mask_y 0
 foreach term {any_all any_masked} {
@@ -269,8 +293,8 @@ foreach term {any_all any_masked} {
     $driver disconnect
     $driver connect $ungated
     touch $term_net
-    set gate [new_cell AND2x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
-      [list A $ungated B $mask_n]]
+    set gate [new_cell AND3x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
+      [list A $ungated B [lindex $mask_n 0] C [lindex $mask_n 1]]]
     [$gate findITerm Y] connect $term_net
     lassign [[$driver getInst] getLocation] x y
     $gate setLocation $x $y
@@ -278,7 +302,9 @@ foreach term {any_all any_masked} {
     incr sum_mask_y $y
   }
 }
-$buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
+foreach buffer $mask_buffers {
+  $buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
+}
 puts "ECO: [llength $eco_cells] cells added"
 
 # Only the new cells move in legalization.
