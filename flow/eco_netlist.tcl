@@ -182,10 +182,14 @@ set flop [new_cell SDFHx1_ASAP7_75t_$flop_vt {u_gate.flush_priority$_SDFF_PN0_} 
 lassign [$chain_before getLocation] x y
 $flop setLocation $x $y
 
+# The hold adds five levels to the grant loop ahead of the masks, which LVT does not close at SS, so every gate
+# from the hold terms to the masks is SLVT.
+set loop_vt SL
+
 # Hold terms: eligible and (saturated or priority) for each entry, one AOI21 on the inverted flop outputs. The
 # gate sits on its eligible flop, because those flops start the grant loop and already drive long wires.
 set priority_fanout [new_net u_gate.flush_priority_n_buffered]
-set priority_buffer [new_cell BUFx6f_ASAP7_75t_L u_gate.flush_priority_buffer [list A $priority_n]]
+set priority_buffer [new_cell BUFx6f_ASAP7_75t_$loop_vt u_gate.flush_priority_buffer [list A $priority_n]]
 [$priority_buffer findITerm Y] connect $priority_fanout
 set terms {}
 set sum_x 0
@@ -193,7 +197,7 @@ set sum_y 0
 for {set f 0} {$f < $entries} {incr f} {
   set flop [lindex $eligible_flops $f]
   set net [new_net u_gate.flush_hold_term_$f]
-  set gate [new_cell AOI21x1_ASAP7_75t_L u_gate.flush_hold_term_gate_$f [list \
+  set gate [new_cell AOI21x1_ASAP7_75t_$loop_vt u_gate.flush_hold_term_gate_$f [list \
     A1 [lindex $saturated_n $f] A2 $priority_fanout B [[$flop findITerm QN] getNet]]]
   [$gate findITerm Y] connect $net
   lassign [$flop getLocation] x y
@@ -213,7 +217,7 @@ set quad_gates {}
 for {set k 0} {$k < 4} {incr k} {
   set net [new_net u_gate.flush_hold_quad_$k]
   set inputs [lrange $terms [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell OR4x1_ASAP7_75t_L u_gate.flush_hold_quad_gate_$k [list \
+  set gate [new_cell OR4x1_ASAP7_75t_$loop_vt u_gate.flush_hold_quad_gate_$k [list \
     A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
   set sum_x 0
@@ -231,7 +235,7 @@ set halves_n {}
 set half_gates {}
 for {set k 0} {$k < 2} {incr k} {
   set net [new_net u_gate.flush_hold_half_n_$k]
-  set gate [new_cell NOR2x1_ASAP7_75t_L u_gate.flush_hold_half_gate_$k [list \
+  set gate [new_cell NOR2x1_ASAP7_75t_$loop_vt u_gate.flush_hold_half_gate_$k [list \
     A [lindex $quads [expr {2 * $k}]] B [lindex $quads [expr {2 * $k + 1}]]]]
   [$gate findITerm Y] connect $net
   lassign [[lindex $quad_gates [expr {2 * $k}]] getLocation] first_x first_y
@@ -256,11 +260,11 @@ set mask_n {}
 set mask_buffers {}
 for {set k 0} {$k < 2} {incr k} {
   set net [new_net u_gate.flush_hold_wire_n_$k]
-  set buffer [new_cell BUFx6f_ASAP7_75t_L u_gate.flush_hold_wire_buffer_$k [list A [lindex $halves_n $k]]]
+  set buffer [new_cell BUFx6f_ASAP7_75t_$loop_vt u_gate.flush_hold_wire_buffer_$k [list A [lindex $halves_n $k]]]
   [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[[lindex $half_gates $k] getLocation]
   set mask [new_net u_gate.flush_hold_mask_n_$k]
-  set buffer [new_cell BUFx8_ASAP7_75t_L u_gate.flush_hold_mask_buffer_$k [list A $net]]
+  set buffer [new_cell BUFx8_ASAP7_75t_$loop_vt u_gate.flush_hold_mask_buffer_$k [list A $net]]
   [$buffer findITerm Y] connect $mask
   lappend mask_n $mask
   lappend mask_buffers $buffer
@@ -293,7 +297,7 @@ foreach term {any_all any_masked} {
     $driver disconnect
     $driver connect $ungated
     touch $term_net
-    set gate [new_cell AND3x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
+    set gate [new_cell AND3x2_ASAP7_75t_$loop_vt u_gate.u_grant_arb.${term}_mask_$group \
       [list A $ungated B [lindex $mask_n 0] C [lindex $mask_n 1]]]
     [$gate findITerm Y] connect $term_net
     lassign [[$driver getInst] getLocation] x y
