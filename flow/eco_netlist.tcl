@@ -187,7 +187,7 @@ $flop setLocation $x $y
 set loop_vt SL
 
 # Hold terms: eligible and (saturated or priority) for each entry, one AOI21 on the inverted flop outputs. The
-# gate sits on its eligible flop, because those flops start the grant loop and already drive long wires.
+# gate sits halfway between the entry's eligible and saturated flops, since both start the grant loop now.
 set priority_fanout [new_net u_gate.flush_priority_n_buffered]
 set priority_buffer [new_cell BUFx6f_ASAP7_75t_$loop_vt u_gate.flush_priority_buffer [list A $priority_n]]
 [$priority_buffer findITerm Y] connect $priority_fanout
@@ -201,7 +201,8 @@ for {set f 0} {$f < $entries} {incr f} {
     A1 [lindex $saturated_n $f] A2 $priority_fanout B [[$flop findITerm QN] getNet]]]
   [$gate findITerm Y] connect $net
   lassign [$flop getLocation] x y
-  $gate setLocation $x $y
+  lassign [[[driver_of [lindex $saturated_n $f]] getInst] getLocation] saturated_x saturated_y
+  $gate setLocation [expr {($x + $saturated_x) / 2}] [expr {($y + $saturated_y) / 2}]
   incr sum_x $x
   incr sum_y $y
   lappend terms $net
