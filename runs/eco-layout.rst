@@ -2,84 +2,156 @@
 ECO revision: flush priority on the base layout
 ===============================================
 
-The ECO stage (``make eco``, ``flow/eco.tcl`` with ``flow/eco_netlist.tcl``) takes the base's final database, removes the fill, edits the netlist by odb, legalizes only the new cells, routes the touched nets again and writes the ECO revision under ``build/eco/flow/final``. It was developed on copies of the base's placed database (``6_place.odb``) and of its global-route database (``8_grt.odb``, clock tree built) from the rebuild with the kept any-term nets (RTL 627f623), with 3 threads. On the global-route copy the stage ran up to the end of the incremental global route. The base's final database did not exist yet, so the detailed route, fill, extraction and GDS of the stage have not run.
+The ECO stage (``make eco``, ``flow/eco.tcl`` with ``flow/eco_netlist.tcl``) takes the base's final database, removes the fill, edits the netlist by odb, legalizes only the new cells, routes the touched nets again and writes the ECO revision under ``build/eco/flow/final``. The base was rebuilt with the grant arbiter's any terms in a module of their own (RTL be5e1db), and its final database did not exist yet. The netlist edit was therefore run, with 3 threads, on copies of that rebuild's placed database (``6_place.odb``) and of its global-route database (``8_grt.odb``, clock tree built), up to the end of the incremental global route. Timing is from global-route parasitics in a fresh session for each database, unless a row says otherwise.
+
+Cause
+=====
+
+The earlier edit could not be equivalent. Logic mapping built the group choice from its own copies of the OR terms, so 13 of the 22 kept write-group nets drove nothing and 543 registers failed ``equiv``. The base now keeps ``wbm_group_any`` as a level through logic mapping. In its synthesized netlist each of the 24 any-term nets is driven by a cell of ``u_gate.u_grant_arb.u_group_any`` and has loads (1 to 8). The RTL patch gates that module's outputs for the 11 write groups with ``!flush_hold`` and leaves the module itself unchanged, so the ECO synthesis keeps the ungated terms as the module's outputs too.
+
+The design review's fix (rows ECO-1 and ECO-2) also changed the logic. ``flush_hold`` is now the OR over the flush entries of eligible AND (saturated OR ``flush_priority``), it gates the any terms directly, and the flop is loaded with it. The earlier edit still built the priority from the OR of saturated and eligible and gated the terms with the flop's output.
 
 Netlist edit
 ============
 
-The priority flop is an ``SDFHx1_ASAP7_75t_R`` named ``u_gate.flush_priority$_SDFF_PN0_``, as synthesis of the patched RTL names it. It takes the clock leaf and scan enable of the nearest ``u_gate`` flop whose leaf has no clock gate above it, and joins that flop's scan link. On ``8_grt.odb`` this was ``clknet_leaf_212_core_clk_regs``, between ``flush_wait[69]`` and ``flush_wait[68]``. Its reset comes from the buffer of the core reset tree nearest the flush entries (``net5429``).
-
-The next state is built from the inverted outputs of the flush entries' eligible flops (176 to 191) and of bit 6 of each entry's wait count. Eight ``OAI22x1`` give the pairs of saturated-and-eligible terms, two ``OR4x1`` and a ``NOR2x1`` give the inverted overdue term, five ``AND4x1`` give "no flush eligible", and an ``AOI21x1`` and an ``AND2x2`` with the reset give the flop's input. The first version loaded each eligible flop with two more gates, which slowed the grant loop by 60 ps at SS (the flop's output slew went to 173 ps). A ``BUFx2`` beside each eligible flop now takes those loads, and the setup slack at global route is the base's again.
-
-Each of the 22 write-group any terms gets an ``AND2x2`` between its driver and its loads, with the priority flop's inverted output through one ``BUFx4``, so the named net carries the gated term as in the patched RTL.
+The hold is built from the inverted outputs (QN) of the 16 eligible flops (176 to 191), of bit 6 of each flush entry's wait count and of the priority flop.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 24 66
+
+   * - cells
+     - type
+     - function
+   * - 16
+     - ``AOI21x1``
+     - eligible AND (saturated OR priority) for one entry, placed halfway between the entry's eligible and saturated flops
+   * - 1
+     - ``BUFx6f``
+     - the priority flop's QN to the 16 terms
+   * - 4
+     - ``OR4x1``
+     - four terms each, taken in order of the eligible flops along the row so that every group is short
+   * - 2
+     - ``NOR2x1``
+     - two groups each, giving ``flush_hold`` inverted in two halves
+   * - 2 + 2
+     - ``BUFx6f``, ``BUFx8``
+     - per half, a driver beside the NOR2 across about 100 um to the write groups, and a fan-out buffer among the masks
+   * - 22
+     - ``AND3x2``
+     - both halves AND each write group's any term, at the output of its cell in ``u_group_any``, so every load of the named net sees the gated term
+   * - 2
+     - ``NAND2x1``, ``AND2x2``
+     - ``flush_hold``, and the synchronous core reset for the flop's D
+   * - 1
+     - ``SDFHx1``
+     - ``u_gate.flush_priority$_SDFF_PN0_``, named as synthesis names it
+
+That is 46 logic gates and 5 buffers, against the review's estimate of about 47 gates and a few buffers. Every cell from the terms to the masks is SLVT, as the specification allows where LVT does not close a path (section Threshold voltages). The flop and the next-state gates are RVT. On ``8_grt.odb`` the flop took ``clknet_leaf_217_core_clk_regs`` and joined the scan chain between ``flush_wait[87]`` and ``flush_wait[88]``, and its reset came from ``net5029`` of the core reset tree. The largest legalization move was 1.1 um.
+
+Timing
+======
+
+We tried the forms below in this order. The first follows the earlier edit's layout: eight ``OAI22x1`` pairs of saturated-and-eligible terms, two ``OR4x1``, an ``AOI211x1`` with the flush group's own any term standing for "a flush is waiting", and one ``BUFx4`` to 22 ``AND2x2`` masks. The flush entries lie at x = 110 to 190 um and the write groups' any terms at x = 48 to 103 um, so every weak gate on that span cost about 100 ps.
+
+.. list-table:: Setup WNS at SS, all paths (ps)
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - form
+     - ``6_place``
+     - ``8_grt``
+   * - base
+     - +24.8
+     - +1.2
+   * - OAI22 pairs, the flush group's any term, AOI211, one BUFx4, AND2 masks, LVT
+     - -324.5
+     - not run
+   * - one AOI21 per entry beside its eligible flop, groups in row order, driver and fan-out buffer per half, AND3 masks, LVT
+     - -50.4
+     - -98.3
+   * - the same with SLVT from the terms to the masks
+     - not run
+     - -33.2
+   * - the same with each term halfway between its entry's two flops
+     - not run
+     - +1.2
+
+The ``6_place`` column is from placement parasitics with an ideal clock. At -98.3 ps the worst path started at a saturated flop on a late clock leaf, whose QN took 174 ps into 13.5 fF because the term sat 45 um away beside the eligible flop::
+
+    559.46 ^ u_gate.flush_wait[34]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+    733.74 ^ u_gate.flush_wait[34]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+    798.28 v u_gate.flush_hold_term_gate_4/Y (AOI21x1_ASAP7_75t_L)
+    ...
+    1009.82 ^ u_gate.flush_hold_mask_buffer_0/Y (BUFx8_ASAP7_75t_L)
+    1090.85 ^ u_gate.u_grant_arb.any_all_mask_1/Y (AND3x2_ASAP7_75t_L)
+    -98.31   slack (VIOLATED)
+
+In the final form the worst path of the grant loop starts at the priority flop and passes the hold gates. The worst path through an ungated term has +25.8 ps, and it is the base's worst loop path (``eligible[22]`` to ``eligible[120]``), now 15 ps faster than in the base. Its ``OR3x1`` of ``any_all[1]`` drives only the mask, and the ``AND3x2`` drives the 10.8 fF of the group choice with a 50 ps slew instead of 104 ps.
+
+.. list-table:: Global route, SS and FF, 5% OCV
+   :header-rows: 1
+   :widths: 50 25 25
 
    * - figure
-     - base, global route
-     - ECO, global route
-   * - gates added (limit 150)
+     - base ``8_grt``
+     - ECO
+   * - setup WNS / TNS at SS, all paths (ps)
+     - +1.2 / 0
+     - +1.2 / 0
+   * - grant loop, worst setup slack at SS (ps)
+     - +10.8, ``eligible[22]`` to ``eligible[120]``
+     - +16.2, ``flush_priority`` to ``eligible[120]``
+   * - ``eligible[22]`` to ``eligible[120]`` (ps)
+     - +10.8
+     - +25.8
+   * - hold WNS at SS / FF (ps)
+     - 20.9 / 15.0
+     - 20.9 / 15.0
+   * - hold through the new cells at FF (ps)
      - ``-``
-     - 57
-   * - flops added (limit 4)
+     - +34.2
+   * - gates / flops added (limits 150 / 4)
      - ``-``
-     - 1
+     - 51 / 1
    * - cells added, resized or moved (limit 400)
      - ``-``
-     - 58, none resized or moved
-   * - macros at the base's place
-     - 11
-     - 11
-   * - nets routed again
-     - ``-``
-     - 115
-   * - largest legalization move
-     - ``-``
-     - 1.4 um
-   * - setup WNS / TNS at SS (ps)
-     - -1.3 / -1.3
-     - -1.3 / -1.3
-   * - hold WNS at SS / FF (ps)
-     - 21.6 / 10.3
-     - 21.6 / 10.3
+     - 52, none resized or moved
+   * - SLVT cells
+     - 114 of 51,749 (0.22%)
+     - 163 of 51,801 (0.31%)
+   * - slew, capacitance and fanout violators
+     - 0
+     - 0
 
-Timing is from global-route parasitics in a fresh session for each database. The scan shift check on the edited database passed all eight chains, with chain 5 one flop longer and its inversion changed::
+Every edited net has a global route in the written database. Setup of the priority flop's own D has 610 ps of slack.
 
-    CHECK own_scan_shift PASS 8/8 chains shifted, lengths 1352/1353/1353/1352/1353/1354/1353/78, on build/ecodev/flow/eco_grt.odb
- ``make check-eco`` printed::
+Checks
+======
 
-    CHECK own_eco_gates PASS 57 gates added, limit 150 (build/ecodev/flow/eco_grt.odb against build/ecodev/8_grt.odb)
+Sign-off's equivalence check against the ECO synthesis (``make eco-synth``, 46,025 cells) passes on the edited global-route database. The toml's database was pointed at the copy with ``-D database=...``::
+
+    PASS  equiv        6 of 6 items passed, 60 s
+            note: compared only with scan_en = 0, test_mode = 0
+    SIGNOFF PARTIAL wbm_eco (not signed off): 3 passed
+
+``make check-eco`` against the copied ``8_grt.odb`` and the scan shift check on the edited database printed::
+
+    CHECK own_eco_gates PASS 51 gates added, limit 150 (build/ecotest/eco_grt2.odb against build/base/8_grt.odb)
     CHECK own_eco_flops PASS 1 flops added, limit 4: u_gate.flush_priority$_SDFF_PN0_
-    CHECK own_eco_changes PASS 58 instances added, resized or moved, limit 400: 0 resized, 0 moved, 0 removed
+    CHECK own_eco_changes PASS 52 instances added, resized or moved, limit 400: 0 resized, 0 moved, 0 removed
     CHECK own_eco_macros PASS 11/11 macros at the base's location and orientation
+    CHECK own_scan_shift PASS 8/8 chains shifted, lengths 1352/1353/1353/1352/1353/1354/1353/78, on build/ecotest/eco_grt2.odb
 
-The any terms do not carry the grant loop
-=========================================
+``make check-eco-selftest`` on the same pair moves one macro by 10 um and adds 151 buffers in memory, and the check reports both::
 
-Sign-off's equivalence check on the edited global-route database fails::
-
-    FAIL  equiv        5 of 6 items passed, 102 s
-            fail registers: 543 of 9554 registers' next states differ from the synthesised netlist: u_gate.eligible[0], ...
-
-The priority flop pairs with the patched RTL's flop and its next state is proved equal. The 543 registers that differ are the arbiter's outputs and what they load: 192 ``eligible``, 176 ``write_active``, 16 ``flush_active``, 112 ``flush_wait``, and the pointer and grant registers of the arbiter.
-
-The cause lies in the base netlist. The ``(* keep *)`` attribute keeps the 24 any-term nets by name, but logic mapping builds the group choice from its own copies of the OR terms. In the placed database, 13 of the 22 write-group nets drive no cell at all (``any_all[0]``, ``any_all[8]`` and ``any_masked[0]`` to ``any_masked[10]``). The stage prints a warning for each net without loads. On ``5_scan.odb``, a count of the nets that carry one write group's eligibility into logic shared with other groups gave 42 to 54 for each group, so no change within the budget can hold the write groups out of this netlist.
-
-As a trial, outside the repository, the 24 any terms were moved into a module of their own, kept as a level through logic mapping in the same way as the units and flattened afterwards. In that synthesis every one of the 24 nets has loads (1 to 8). The same netlist edit on that unplaced netlist, with the patched RTL changed to match and synthesized, passed ``equiv`` (6 of 6, 42 s). That synthesis has 45,672 cells against 45,500 for the base's, and its timing was not measured.
-
-Checks seen to fail
-===================
-
-``make check-eco-selftest`` moves one macro by 10 um and adds 151 buffers in memory, and the check reports it::
-
-    CHECK own_eco_gates FAIL 192 gates added, limit 150 (...)
+    CHECK own_eco_gates FAIL 202 gates added, limit 150 (...)
     CHECK own_eco_macros FAIL 10/11 macros at the base's location and orientation
-    CHECK own_eco_macros_selftest PASS 1 the bad input was reported: own_eco_macros FAIL 10/11 macros at the base's location and orientation
 
-With a missing database every line fails and the check exits with 2. Before the new cells were named apart from their nets, ``equiv`` could not read the netlist (``Cannot add cell `\u_gate.flush_idle' because a signal with the same name was already created``).
+On the function side, ``make eco-rtl`` applies the three patches without fuzz, ``make eco-sim`` passes 13 of 13 runs, ``make eco-trace`` matches in all 13 (3,869 trace points), and ``make eco-model`` passes 30 tests.
 
 Not run
 =======
 
-The stage has not run on the base's final database, so its detailed route, fill, extraction, timing on extracted parasitics and ``make eco-gds`` are not tested. ``signoff run signoff/wbm_eco.toml --only lock,design,equiv,rtl`` on the ECO's final database was not run. Neither were the frozen comparison and the goals. The ECO cannot be equivalent to the patched RTL until the base is synthesized with the any terms as real cut points.
+The base's final database does not exist yet, so ``make eco`` itself, with its detailed route, fill, extraction and GDS, has not run. The stage's first steps were repeated on the copies by a driver outside the repository. Timing is from global-route parasitics in ``func`` only, and the ``shift`` mode and extracted parasitics were not run. Of ``signoff/wbm_eco.toml`` only lock, design and equiv ran, so gate-level simulation, the RTL comparison, structure, crossings, the frozen comparison and the goals are still open.
