@@ -169,20 +169,6 @@ foreach net $reset_nets {
 }
 puts "ECO: reset from [$reset_net getName], one of [llength $reset_nets] nets of the core reset tree"
 
-# The eligible flops of the flush entries start the grant loop, so each gets a buffer beside it that takes
-# the new loads and their wire off its output.
-set eligible_n {}
-for {set f 0} {$f < $entries} {incr f} {
-  set flop [lindex $eligible_flops $f]
-  set net [new_net u_gate.flush_eligible_n_$f]
-  set buffer [new_cell BUFx2_ASAP7_75t_[threshold $flop] u_gate.flush_eligible_buffer_$f \
-    [list A [[$flop findITerm QN] getNet]]]
-  [$buffer findITerm Y] connect $net
-  lassign [$flop getLocation] x y
-  $buffer setLocation $x $y
-  lappend eligible_n $net
-}
-
 # Priority flop, named as synthesis names it so that registers pair by name
 set flop_vt [threshold $chain_before]
 set priority_n [new_net {u_gate.flush_priority$_SDFF_PN0__QN}]
@@ -196,59 +182,94 @@ set flop [new_cell SDFHx1_ASAP7_75t_$flop_vt {u_gate.flush_priority$_SDFF_PN0_} 
 lassign [$chain_before getLocation] x y
 $flop setLocation $x $y
 
-# Overdue: OR over the entries of saturated and eligible, in pairs from the inverted flop outputs
-set pairs {}
-for {set k 0} {$k < $entries / 2} {incr k} {
-  set net [new_net u_gate.flush_overdue_pair_$k]
-  set first [expr {2 * $k}]
-  set second [expr {2 * $k + 1}]
-  set gate [new_cell OAI22x1_ASAP7_75t_R u_gate.flush_overdue_pair_gate_$k [list \
-    A1 [lindex $saturated_n $first] A2 [lindex $eligible_n $first] \
-    B1 [lindex $saturated_n $second] B2 [lindex $eligible_n $second]]]
-  [$gate findITerm Y] connect $net
-  lappend pairs $net
-}
-set halves {}
-for {set k 0} {$k < 2} {incr k} {
-  set net [new_net u_gate.flush_overdue_half_$k]
-  set inputs [lrange $pairs [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell OR4x1_ASAP7_75t_R u_gate.flush_overdue_half_gate_$k [list \
-    A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
-  [$gate findITerm Y] connect $net
-  lappend halves $net
-}
-set overdue_n [new_net u_gate.flush_overdue_n]
-set gate [new_cell NOR2x1_ASAP7_75t_R u_gate.flush_overdue_n_gate [list A [lindex $halves 0] B [lindex $halves 1]]]
-[$gate findITerm Y] connect $overdue_n
+# The hold adds five levels to the grant loop ahead of the masks, which LVT does not close at SS, so every gate
+# from the hold terms to the masks is SLVT.
+set loop_vt SL
 
-# Waiting: no entry eligible is the AND of the inverted eligible flops
+# Hold terms: eligible and (saturated or priority) for each entry, one AOI21 on the inverted flop outputs. The
+# gate sits halfway between the entry's eligible and saturated flops, since both start the grant loop now.
+set priority_fanout [new_net u_gate.flush_priority_n_buffered]
+set priority_buffer [new_cell BUFx6f_ASAP7_75t_$loop_vt u_gate.flush_priority_buffer [list A $priority_n]]
+[$priority_buffer findITerm Y] connect $priority_fanout
+set terms {}
+set sum_x 0
+set sum_y 0
+for {set f 0} {$f < $entries} {incr f} {
+  set flop [lindex $eligible_flops $f]
+  set net [new_net u_gate.flush_hold_term_$f]
+  set gate [new_cell AOI21x1_ASAP7_75t_$loop_vt u_gate.flush_hold_term_gate_$f [list \
+    A1 [lindex $saturated_n $f] A2 $priority_fanout B [[$flop findITerm QN] getNet]]]
+  [$gate findITerm Y] connect $net
+  lassign [$flop getLocation] x y
+  lassign [[[driver_of [lindex $saturated_n $f]] getInst] getLocation] saturated_x saturated_y
+  $gate setLocation [expr {($x + $saturated_x) / 2}] [expr {($y + $saturated_y) / 2}]
+  incr sum_x $x
+  incr sum_y $y
+  lappend terms $net
+}
+$priority_buffer setLocation [expr {$sum_x / $entries}] [expr {$sum_y / $entries}]
+
+# Four terms to an OR4, taken in order of the eligible flops across the row so that each quad is short, and
+# the inverted hold as two halves, NOR2 of two neighbouring quads each
+set order [lsort -integer -index 1 [lmap flop $eligible_flops term $terms {list $term [lindex [$flop getLocation] 0]}]]
+set terms [lmap item $order {lindex $item 0}]
 set quads {}
+set quad_gates {}
 for {set k 0} {$k < 4} {incr k} {
-  set net [new_net u_gate.flush_idle_quad_$k]
-  set inputs [lrange $eligible_n [expr {4 * $k}] [expr {4 * $k + 3}]]
-  set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_quad_gate_$k [list \
+  set net [new_net u_gate.flush_hold_quad_$k]
+  set inputs [lrange $terms [expr {4 * $k}] [expr {4 * $k + 3}]]
+  set gate [new_cell OR4x1_ASAP7_75t_$loop_vt u_gate.flush_hold_quad_gate_$k [list \
     A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3]]]
   [$gate findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach input $inputs {
+    lassign [[[driver_of $input] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / 4}] [expr {$sum_y / 4}]
   lappend quads $net
+  lappend quad_gates $gate
 }
-set idle [new_net u_gate.flush_idle]
-set gate [new_cell AND4x1_ASAP7_75t_R u_gate.flush_idle_gate [list \
-  A [lindex $quads 0] B [lindex $quads 1] C [lindex $quads 2] D [lindex $quads 3]]]
-[$gate findITerm Y] connect $idle
+set halves_n {}
+set half_gates {}
+for {set k 0} {$k < 2} {incr k} {
+  set net [new_net u_gate.flush_hold_half_n_$k]
+  set gate [new_cell NOR2x1_ASAP7_75t_$loop_vt u_gate.flush_hold_half_gate_$k [list \
+    A [lindex $quads [expr {2 * $k}]] B [lindex $quads [expr {2 * $k + 1}]]]]
+  [$gate findITerm Y] connect $net
+  lassign [[lindex $quad_gates [expr {2 * $k}]] getLocation] first_x first_y
+  lassign [[lindex $quad_gates [expr {2 * $k + 1}]] getLocation] second_x second_y
+  $gate setLocation [expr {($first_x + $second_x) / 2}] [expr {($first_y + $second_y) / 2}]
+  lappend halves_n $net
+  lappend half_gates $gate
+}
 
-# Next state: (priority or overdue) and waiting, cleared by the synchronous reset
-set hold [new_net u_gate.flush_priority_hold]
-set gate [new_cell AOI21x1_ASAP7_75t_R u_gate.flush_priority_hold_gate [list A1 $priority_n A2 $overdue_n B $idle]]
+# Next state: hold, cleared by the synchronous reset
+set hold [new_net u_gate.flush_hold]
+set gate [new_cell NAND2x1_ASAP7_75t_R u_gate.flush_hold_gate [list A [lindex $halves_n 0] B [lindex $halves_n 1]]]
 [$gate findITerm Y] connect $hold
-set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_reset_gate [list A $hold B $reset_net]]
+set gate [new_cell AND2x2_ASAP7_75t_R u_gate.flush_priority_next_gate [list A $hold B $reset_net]]
 [$gate findITerm Y] connect $priority_d
 
-# Write-group mask: an AND between each any term's driver and its loads, so the named net carries the
-# gated term as in the changed RTL. One buffer takes the 22 loads off the flop.
-set mask_n [new_net u_gate.flush_priority_mask_n]
-set buffer [new_cell BUFx4_ASAP7_75t_R u_gate.flush_priority_mask_buffer [list A $priority_n]]
-[$buffer findITerm Y] connect $mask_n
-set dead_ends 0
+# Write-group mask: an AND3 with both inverted halves at the output of each write group's any-term cell in the
+# kept level, so that every load of the term sees it gated. The flush entries lie about 100 um from the write
+# groups' any terms, so each half is driven across by a buffer beside its gate and fanned out by a second one
+# among the masks.
+set mask_n {}
+set mask_buffers {}
+for {set k 0} {$k < 2} {incr k} {
+  set net [new_net u_gate.flush_hold_wire_n_$k]
+  set buffer [new_cell BUFx6f_ASAP7_75t_$loop_vt u_gate.flush_hold_wire_buffer_$k [list A [lindex $halves_n $k]]]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $half_gates $k] getLocation]
+  set mask [new_net u_gate.flush_hold_mask_n_$k]
+  set buffer [new_cell BUFx8_ASAP7_75t_$loop_vt u_gate.flush_hold_mask_buffer_$k [list A $net]]
+  [$buffer findITerm Y] connect $mask
+  lappend mask_n $mask
+  lappend mask_buffers $buffer
+}
 set sum_mask_x 0
 set sum_mask_y 0
 foreach term {any_all any_masked} {
@@ -257,27 +278,39 @@ foreach term {any_all any_masked} {
     if {$named eq "NULL"} {
       error "ECO: no net u_gate.u_grant_arb.$term\[$group\]"
     }
-    set driver [driver_of $named]
-    set loads [expr {[llength [$named getITerms]] - 1}]
-    if {$loads == 0} {
-      incr dead_ends
-      puts "ECO: warning, $term\[$group\] drives no cell, so its mask does not reach the group choice"
+
+    # Repair may have put buffers between the kept cell and the named net.
+    set term_net $named
+    set driver [driver_of $term_net]
+    while {$driver ne "NULL" && ![string match u_gate.u_grant_arb.u_group_any.* [[$driver getInst] getName]] &&
+           [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set term_net [[[$driver getInst] findITerm A] getNet]
+      set driver [driver_of $term_net]
     }
-    set ungated [new_net u_gate.u_grant_arb.${term}_ungated_$group]
+    if {$driver eq "NULL" || ![string match u_gate.u_grant_arb.u_group_any.* [[$driver getInst] getName]]} {
+      error "ECO: $term\[$group\] is not driven from u_gate.u_grant_arb.u_group_any"
+    }
+    if {[llength [$term_net getITerms]] < 2} {
+      error "ECO: $term\[$group\] drives no cell, so its mask would not reach the group choice"
+    }
+
+    set ungated [new_net [escaped "u_gate.u_grant_arb.${term}_ungated\[$group\]"]]
     $driver disconnect
     $driver connect $ungated
-    touch $named
-    set gate [new_cell AND2x2_ASAP7_75t_[threshold [$driver getInst]] u_gate.u_grant_arb.${term}_mask_$group \
-      [list A $ungated B $mask_n]]
-    [$gate findITerm Y] connect $named
+    touch $term_net
+    set gate [new_cell AND3x2_ASAP7_75t_$loop_vt u_gate.u_grant_arb.${term}_mask_$group \
+      [list A $ungated B [lindex $mask_n 0] C [lindex $mask_n 1]]]
+    [$gate findITerm Y] connect $term_net
     lassign [[$driver getInst] getLocation] x y
     $gate setLocation $x $y
     incr sum_mask_x $x
     incr sum_mask_y $y
   }
 }
-$buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
-puts "ECO: [llength $eco_cells] cells added, $dead_ends of 22 masked any terms without loads"
+foreach buffer $mask_buffers {
+  $buffer setLocation [expr {$sum_mask_x / 22}] [expr {$sum_mask_y / 22}]
+}
+puts "ECO: [llength $eco_cells] cells added"
 
 # Only the new cells move in legalization.
 set locked {}
