@@ -54,7 +54,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. It took 18 minutes from a clean clone of commit 9406483.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. Its parts took 8 minutes (function sign-off) and 20 minutes (flow through placement, run beside it) from a clean clone of commit 382d165, with two routing runs beside them.
 
 Other targets:
 
@@ -64,7 +64,10 @@ Other targets:
 | `make trace` | every bench run on the restructured and the functional grant loop, comparing all outputs in every cycle |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make flow-ci` | synthesis, floorplan, power grid, global placement, scan, placement |
-| `make route`, `make gds`, `make views` | clock tree, routing, GDS and the hand-off views |
+| `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last hold and slew repair on the routed database with incremental routing, GDS, and the views |
+| `make handoff` | the hand-off folder of the base revision, `build/handoff/base` (`doc/handoff.rst` lists its files) |
+| `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
+| `make eco`, `make check-eco` | the late change as an edit of the base's final database (`flow/eco.tcl`), and its budget check against the base |
 | `make signoff` | the whole rebuild to GDS and the full sign-off with the project's own checks (hours). `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration, as in the recorded run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
