@@ -1,4 +1,8 @@
-# Last repair of wbm on the routed database: hold, slew and capacitance on extracted parasitics
+# Last repair of wbm on the routed database, on extracted parasitics and without new wires
+#
+# A threshold swap keeps a cell's footprint and pins, so the routing stays as it is. An edit that adds or
+# moves cells needs the detailed router again, and on this database its first iteration rerouted the whole
+# block and grew to 615,936 violations before it was stopped.
 source flow/common.tcl
 source flow/corners.tcl
 load_corner_stage $out/9_route.odb
@@ -15,79 +19,46 @@ proc extract {name} {
   }
 }
 
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
 extract 9_route
 report_corner_timing $timing_report "routed, extracted, before repair"
 
-# Routed cells stay where they are. Only the cells that the repair adds may move in legalization.
-set before [cell_state]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Setup: faster thresholds only
+repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp
+
+# Hold: cells of LVT or SLVT on a short path go back to RVT, as long as setup still holds.
+proc swap_threshold {inst vt} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt name
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return 0
   }
+  $inst swapMaster $master
+  return 1
 }
 
-# Hold with a small margin, since these parasitics are the sign-off's own kind; then the electrical
-# limits last, so that no cell comes after them.
-global_route -start_incremental
-hold_repair 5
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
-# repair_design builds its wire trees from placement, since the guides kept in the database no longer
-# match the routed nets (RSZ-0074).
-estimate_parasitics -placement
-repair_design
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose cells were added, resized or moved lose their wires and are routed again.
-set after [cell_state]
-set touched {}
-set added 0
-set changed 0
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  if {[dict exists $before $name]} {
-    incr changed
-  } else {
-    incr added
-  }
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+set hold_margin 2
+set swapped 0
+foreach corner {fast slow} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> vt]} {
+        continue
+      }
+      set setup_before [worst_slack -max]
+      swap_threshold $inst R
+      if {[worst_slack -max] < min(0.0, $setup_before)} {
+        swap_threshold $inst $vt
+      } else {
+        incr swapped
+      }
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Repair: $added cells added, $changed resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
-global_connect
+puts "Repair: $swapped cells of short paths back to RVT"
 
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "Repair: unrouted nets remain"
-}
-
-extract 10_repair
-report_corner_timing $timing_report "after repair and incremental routing, extracted"
+report_corner_timing $timing_report "after threshold swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt
 save_stage 10_repair
