@@ -22,10 +22,8 @@ proc extract {name} {
 extract 9_route
 report_corner_timing $timing_report "routed, extracted, before repair"
 
-# Setup: faster thresholds only
-repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp
-
-# Hold: cells of LVT or SLVT on a short path go back to RVT, as long as setup still holds.
+# Threshold swaps by our own loop: repair_timing's swap calls the global router's callback, which has no
+# routes loaded here and crashed (signal 11 in GlobalRouter::addDirtyNet).
 proc swap_threshold {inst vt} {
   set name [[$inst getMaster] getName]
   regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt name
@@ -37,27 +35,45 @@ proc swap_threshold {inst vt} {
   return 1
 }
 
-set hold_margin 2
-set swapped 0
-foreach corner {fast slow} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+# Cells on the failing paths of one check, each swapped once and kept only if the other check holds
+proc swap_paths {check corner margin faster} {
+  set other [expr {$check eq "max" ? "-min" : "-max"}]
+  set swapped 0
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
                       -group_path_count 200 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || ![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
         continue
       }
-      set setup_before [worst_slack -max]
-      swap_threshold $inst R
-      if {[worst_slack -max] < min(0.0, $setup_before)} {
+      dict set seen [$inst getName] 1
+      if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] || ![dict exists $faster $vt]} {
+        continue
+      }
+      set other_before [worst_slack $other]
+      swap_threshold $inst [dict get $faster $vt]
+      if {[worst_slack $other] < min(0.0, $other_before)} {
         swap_threshold $inst $vt
       } else {
         incr swapped
       }
     }
   }
+  return $swapped
 }
-puts "Repair: $swapped cells of short paths back to RVT"
+
+# Setup takes the next faster threshold, hold takes RVT back on LVT and SLVT cells of short paths.
+set margin 2
+set setup_swaps 0
+set hold_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  incr setup_swaps [swap_paths max slow $margin {R L L SL}]
+  incr hold_swaps [swap_paths min fast $margin {L R SL R}]
+  incr hold_swaps [swap_paths min slow $margin {L R SL R}]
+}
+puts "Repair: $setup_swaps cells to faster thresholds, $hold_swaps cells of short paths back to RVT"
+
 
 report_corner_timing $timing_report "after threshold swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt

@@ -69,4 +69,28 @@ Global route
 Detailed route
 ==============
 
-B's first router iteration took 50 minutes and left 11,453 violations, against 13,357 in 51 minutes in the second run. The lower density alone did not cure the router. The markers of the second run were mostly M2 end-of-line keep-out between two signal nets, spread over the gate and admission logic, so C moves wiring off M2 at global route.
+B's route ran to zero violations in 2 h 20 min. The first iteration took 50 minutes and left 11,453 violations, against 13,357 in 51 minutes in the second run, so the lower density alone did not cure the router. The second iteration brought them to 895 (63 minutes), the third to 349 (20 minutes), the fourth to 2 and the fifth to none.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 11453.
+    [INFO DRT-0199]   Number of violations = 895.
+    [INFO DRT-0199]   Number of violations = 349.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The make that ran it reported ``Terminated`` after the database was written. The database reads back whole (52,006 of 52,210 nets wired, the rest being supply and unconnected nets), and its stamp matched, so the later stages took it as it was. We did not find what sent the signal.
+
+The markers of the second run were mostly M2 end-of-line keep-out between two signal nets, spread over the gate and admission logic, so C moves wiring off M2 at global route (table above). C's first iteration left 10,758 violations in about the same time, so the adjustments change the first iteration little. C was still routing when this record was written.
+
+Repair on the routed database
+=============================
+
+Extracted, B missed setup at SS by 16.9 ps at one endpoint (``u_admit.alloc_valid``, from ``cmd_data``) and hold at FF by 0.4 ps, against -1.3 and +10.3 ps on global-route parasitics.
+
+The first form of ``flow/route_repair.tcl`` added three hold cells, resized two cells and re-routed the ten nets they touched through an incremental global route and the detailed router. The router did not keep the routed nets. Its first iteration went over the whole block again and had 615,936 violations and 23 GB at 30%, so it was stopped::
+
+    Completing 30% with 615936 violations.
+    elapsed time = 00:16:12, memory = 23127.27 (MB).
+
+The stage now changes thresholds only, which keeps every footprint and pin, so no wire moves. ``repair_timing -sequence vt_swap`` crashed in the global router's callback (``GlobalRouter::addDirtyNet``, signal 11), which has no routes loaded in this session, so the swaps are a loop of our own over the failing paths: faster thresholds on setup paths, RVT back on LVT and SLVT cells of short paths, each kept only if the other check still holds.
