@@ -94,3 +94,54 @@ The first form of ``flow/route_repair.tcl`` added three hold cells, resized two 
     elapsed time = 00:16:12, memory = 23127.27 (MB).
 
 The stage now changes thresholds only, which keeps every footprint and pin, so no wire moves. ``repair_timing -sequence vt_swap`` crashed in the global router's callback (``GlobalRouter::addDirtyNet``, signal 11), which has no routes loaded in this session, so the swaps are a loop of our own over the failing paths: faster thresholds on setup paths, RVT back on LVT and SLVT cells of short paths, each kept only if the other check still holds.
+
+Timing on extracted parasitics
+==============================
+
+Seven threshold swaps took setup at SS from -16.9 to +34.5 ps. Hold at FF stayed at -0.4 ps, because its one short path (``u_ingress.descriptor_high[90]`` to a write-data pin of ``u_desc_ram2``) has only RVT cells. The five worst setup paths at SS after the repair, from ``reports/final_worst.txt``::
+
+    u_gate.u_grant_arb.grant_index[3]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_R) 1559.12 1524.61   34.50 (MET)
+    u_gate.flush_wait[68]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1539.47 1503.86   35.61 (MET)
+    u_gate.u_grant_arb.grant_index[0]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_R) 1556.72 1518.87   37.85 (MET)
+    u_admit.u_admit_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1337.25 1298.98   38.27 (MET)
+    drn_desc[50] (output)                 953.87  913.28   40.59 (MET)
+
+The grant loop is the block's worst path, at +34.5 ps, so it keeps 5.5 ps less than the 40 ps that the plan sets aside for the late change. On global-route parasitics it had +65.9 ps. Its clock arrives 94 ps later at the launching eligible flops than at the capturing pointer flops.
+
+Sign-off of run B
+=================
+
+``make signoff SIGNOFF_FLAGS=--record`` in B's working tree gave SIGNOFF FAIL, with 22 checks passed, slack failed and routing, drc, lvs, clocks and electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 2 (one router iteration)
+     - run B
+   * - rtl
+     - fail (merged registers)
+     - pass
+   * - setup at SS, hold at FF
+     - +38.7 ps, +2.0 ps
+     - +34.5 ps, -0.4 ps (one endpoint)
+   * - clock pin slew at TT
+     - 90.7 ps at 7 pins
+     - 55.3 ps, none over
+   * - port registers at SS
+     - 64.5 ps (early)
+     - 63.2 ps (late), 3 of 1,587 over
+   * - slew at SS
+     - 1 pin, 0.341 ns
+     - 1 pin, 0.336 ns
+   * - IR drop
+     - 2.92%
+     - 2.90% (VSS), 2.86% (VDD)
+   * - power at TT
+     - 68.2 mW
+     - 68.3 mW
+   * - router violations
+     - 13,357
+     - 0
+
+The routing, drc and lvs checks failed on shapes the router never left: 16,204 M2 minimum-area markers, 2,256 M3 corner-spacing markers and 13,330 V1 enclosure errors. The router adds small patches for those rules, and the extraction in the repair stage drops them from the database it runs on. That database was the one saved, so the finished layout had none. The repair stage now chooses its swaps on the extracted copy and applies them in a second session to a fresh copy of the routed database (commit 18744a7). The GDS also lacked 9 M2 shapes of the database near the east edge, which this does not explain yet.
