@@ -127,9 +127,115 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 1,361 (916 in sign-off's check)
      - 50,876
      - 7,746
+   * - back end run 3 A, commit 92267b0
+     - 6c67303
+     - clock tree with repair
+     - +3.1
+     - 0
+     - +14.7
+     - not routed
+     - not routed
+     - 51,356
+     - 7,797
+   * - back end run 3 A, commit 92267b0
+     - 6c67303
+     - global route after repair
+     - +0.9
+     - 0
+     - +13.9
+     - 0
+     - not routed
+     - 51,459
+     - 7,808
+   * - back end run 3 A, commit 92267b0
+     - 6c67303
+     - detailed route, stopped at 80% of its first iteration to free memory for B
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 5,836 at 80%
+     - 51,459
+     - 7,808
+   * - back end run 3 B, commit 627f623 with the scripts of 3089ce5
+     - 627f623
+     - clock tree with repair
+     - -1.3
+     - -1.3
+     - +14.7
+     - not routed
+     - not routed
+     - 50,922
+     - 7,751
+   * - back end run 3 B, commit 627f623 with the scripts of 3089ce5
+     - 627f623
+     - global route after repair
+     - -1.3
+     - -1.3
+     - +10.3
+     - 0
+     - not routed
+     - 51,094
+     - 7,769
+   * - back end run 3 B, commit 627f623 with the scripts of 3089ce5
+     - 627f623
+     - detailed route to the end (five iterations, 2 h 20 min); extracted
+     - -16.9
+     - -16.9
+     - -0.4
+     - 0
+     - 0 in the router
+     - 51,094
+     - 7,769
+   * - back end run 3 B, repair and sign-off with the scripts of 2732d84
+     - 627f623
+     - threshold swaps on the routed database; extracted; full sign-off
+     - +34.5
+     - 0
+     - -0.4 (one endpoint)
+     - 0
+     - 16,204 M2 minimum-area markers and 13,330 V1 enclosure errors, patches lost to extraction
+     - 51,094
+     - 7,769
+   * - back end run 3 C, commit 92e11d5
+     - be5e1db
+     - clock tree with repair
+     - +3.6
+     - 0
+     - +10.5
+     - not routed
+     - not routed
+     - 51,715
+     - 7,824
+   * - back end run 3 C, commit 92e11d5
+     - be5e1db
+     - global route after repair (M2 0.65, M3 0.50)
+     - +1.2
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 51,749
+     - 7,827
+   * - back end run 3 C, commit 92e11d5
+     - be5e1db
+     - detailed route, first two iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 10,758, then 827
+     - 51,749
+     - 7,827
 
 Records:
 
+* ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-off of run B.
+* ``rtl-duplicates.rst``: duplicate registers removed from the RTL, so that the ``rtl`` check pairs every register.
+* ``grant-mutant.rst``: the bench case that catches the grant arbiter's surviving mutant.
+* ``csr-mutant.rst``: the register crossing's surviving mutant, which cannot change an output.
+* ``eco-function.rst``: the late change's bench, trace comparison and function sign-off, before and after its review.
+* ``eco-layout.rst``: the late change as an edit of the global-routed base, its budget and equivalence.
 * ``handoff-base.rst``: the first hand-off of the base revision, with its timing by mode and corner, the IR report and two scan-input hold misses at FF.
 * ``backend-run2.rst``: scan chains ordered by clock leaf, hold repair with delay cells, the first route to GDS and the full sign-off.
 * ``backend-run1.rst``: the first clock tree and global route, the detailed route that did not finish, and the checks on the global-routed database.
