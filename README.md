@@ -4,30 +4,39 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
-The design is **not signed off**. It has been taken to GDS once, with the detailed route stopped after its first iteration, and run through the whole sign-off (`runs/backend-run2.rst`). The table gives each target of the requirements against the latest measured figure, and `signoff/pending` lists what is still open.
+The design is **not signed off**. The latest full sign-off ran on the third back end run (B in `runs/backend-run3.rst`), routed to zero router violations. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | `make signoff` from a clean clone of commit 46e21dd |
-| completions per 1,000 cycles, in a burst | 1000 | 1000 | same run |
-| last write response to completion, no contention | 12 cycles | 10 | same run |
-| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | same run |
-| placed cells | about 50,000 | 50,876 after the tree and all repair | same run (`runs/backend-run2.rst`) |
-| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +38.7 ps in `func`, +1,495 ps in `shift` | same run |
-| hold, FF and SS, extracted, `func` and `shift` | 0 ps | +1.2 ps at SS and +2.0 ps at FF, in both modes | same run |
-| equivalence of the final netlist to the RTL | pass | the final netlist equals the synthesized one (`equiv`). The check against the RTL (`rtl`) fails because registers that synthesis merged find no partner there (a `tool:` row in `signoff/pending`). A probe's own comparison proved the failing cones equal, and 11,497 of 11,582 points in all, with 85 still open. That comparison is not yet in the repository | same run; the probe in `runs/backend-run2.rst` |
-| clean routing, DRC and LVS | no violation | after one router iteration: 7,390 markers in sign-off's routing check, 215 DRC errors of classes a stock block does not have, 796 shorts in LVS | same run; a second iteration left 38 shorts (`runs/backend-run2.rst`) |
-| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 64.5 ps at SS (one write-data skid register), 31.0 ps at FF | same run, and `make check-clock` in it |
-| clock pin slew at TT | 60 ps | 90.7 ps at 7 of 9,553 clock pins | same run |
-| power on the bench's workload at 850 MHz | none set | 68.2 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | same run |
-| SLVT share | 25% of cells | 0.15% (76 of 50,876 cells) | `make check-slvt` in the same run |
-| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 49.8% | floorplan report of the same run |
-| static IR drop per rail | 3% | 2.92% (20.4 mV), fed over the block's M9 pins | same run |
-| grant loop in one cycle | one cycle | met: setup passes at SS with extracted parasitics | same run |
+| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | run B: `make signoff SIGNOFF_FLAGS=--record` in the working tree of commit 9000774 (the RTL of 627f623 with the repair and finish scripts of 2732d84) |
+| completions per 1,000 cycles, in a burst | 1000 | 1000 | run B |
+| last write response to completion, no contention | 12 cycles | 10 | run B |
+| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | run B |
+| bench mutants caught | as the sign-off sets | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | function sign-off from a clean clone of commit 382d165 |
+| placed cells | about 50,000 | 51,094 after the tree and all repair | run B |
+| die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um) | run B, outline fixed in `flow/settings.tcl` |
+| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +34.5 ps in `func` (the grant loop), +1,439 ps in `shift` | run B |
+| hold, FF and SS, extracted, `func` and `shift` | 0 ps | -0.4 ps at FF in both modes, at one of 20,375 endpoints (a write-data pin of a descriptor macro); +17.7 ps at SS | run B |
+| equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | run B |
+| clean routing, DRC and LVS | no violation | the router ended at 0 violations, but the repaired database had lost the router's patches to extraction: 16,204 M2 minimum-area and 2,256 M3 corner markers in sign-off's routing check, 13,330 V1 enclosure and 787 corner errors in DRC, and 9 M2 shapes of the database missing from the GDS (LVS). The repair now keeps the patches, and its rerun is recorded below the table | run B |
+| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 63.2 ps at SS (`u_desc.u_b_buffer.in_ready`, late), 37.8 ps at FF | run B, `make check-clock` |
+| clock pin slew at TT | 60 ps | 55.3 ps, no pin over | run B |
+| slew, capacitance and fanout | Liberty and SDC limits | one pin over the slew limit at SS, 0.336 ns against 0.32 ns (`u_cpl.build_entry[10]`) | run B |
+| clock insertion delay at SS and FF (own figure) | none set | 436.5 ps mean at SS (371.5 to 500.0 over 9,471 flops), 237.6 ps at FF | run B, `make check-clock` |
+| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 310.1 ps at SS, 166.0 ps at FF (to a clock gate's pin); the flops' arrivals spread over 128.5 ps at SS | run B, `make check-clock` |
+| power on the bench's workload at 850 MHz | none set | 68.3 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | run B |
+| SLVT share | 25% of cells | 0.20% (101 of 51,094 cells) | run B, `make check-slvt` |
+| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 49.9% | floorplan report of run B |
+| static IR drop per rail | 3% | 2.86% on VDD, 2.90% on VSS, fed over the block's M9 pins | run B |
+| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +34.5 ps at SS, extracted: the grant loop is the block's worst setup path (`u_gate.u_grant_arb.grant_index[3]`) | run B, `reports/final_worst.txt` |
 
 ## Status
 
-The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL is frozen at commit 5ee27ca, and `rtl/` has not changed since. From here an RTL change needs a reason from a report, a review finding or a failing test. The first route to GDS stopped the detailed router after one iteration to reach sign-off within the day, so routing, DRC and LVS fail on its 13,357 open violations. A second iteration brought them down to 1,361, and a full route is the next step. The late functional change (flush priority) is not started. `signoff/pending` lists the open items with their figures. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
+The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). Run B has the RTL of 627f623. Its netlist cannot take the late change, because logic mapping copied the any terms, so the next base is run C on the RTL of be5e1db, whose route was still running when this was written.
+
+The detailed route now reaches zero violations, in 2 h 20 min on run B. The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The late change (flush priority) has its specification, review, patches, bench, trace comparison and the script that edits the routed database (`eco/`, `flow/eco.tcl`). Its edit was proved equivalent to its synthesis on run C's global-routed database. It has not been run on a routed base or signed off, because no base that can take it has been routed and signed off yet. `make signoff` rebuilds the base only.
+
+Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
 
 ## Layout of the repository
 
