@@ -13,11 +13,12 @@ ROUTE_ITERATIONS ?=
 FLOW_BACKEND  := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_KLAYOUT  := klayout -zz
 
-.PHONY: cts global-route route finish gds views signoff layout-image
+.PHONY: cts global-route route route-repair finish gds views signoff layout-image
 
 cts: $(FLOW_OUT)/7_cts.odb
 global-route: $(FLOW_OUT)/8_grt.odb
 route: $(FLOW_OUT)/9_route.odb
+route-repair: $(FLOW_OUT)/10_repair.odb
 finish: $(FLOW_FINAL)/wbm.odb
 gds: $(FLOW_FINAL)/wbm.gds
 views: $(VIEWS_OUT)/wbm.gds $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)/wbm.sdc $(VIEWS_OUT)/wbm.spef \
@@ -36,8 +37,11 @@ $(FLOW_STAMPS)/global_route: $(FLOW_OUT)/7_cts.odb flow-force
 $(FLOW_STAMPS)/detail_route: $(FLOW_OUT)/8_grt.odb flow-force
 	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/8_grt.odb "=detail $(ROUTE_ITERATIONS)"
 
-$(FLOW_STAMPS)/finish: $(FLOW_OUT)/9_route.odb flow-force
-	@$(FLOW_STAMP) $@ flow/finish.tcl $(FLOW_BACKEND) $(FLOW_OUT)/9_route.odb
+$(FLOW_STAMPS)/route_repair: $(FLOW_OUT)/9_route.odb flow-force
+	@$(FLOW_STAMP) $@ flow/route_repair.tcl $(FLOW_BACKEND) $(FLOW_OUT)/9_route.odb
+
+$(FLOW_STAMPS)/finish: $(FLOW_OUT)/10_repair.odb flow-force
+	@$(FLOW_STAMP) $@ flow/finish.tcl $(FLOW_BACKEND) $(FLOW_OUT)/10_repair.odb
 
 $(FLOW_STAMPS)/gds: $(FLOW_FINAL)/wbm.odb flow-force
 	@$(FLOW_STAMP) $@ flow/gds.py $(FLOW_FINAL)/wbm.def
@@ -58,6 +62,9 @@ $(FLOW_OUT)/8_grt.odb: $(FLOW_STAMPS)/global_route
 $(FLOW_OUT)/9_route.odb: $(FLOW_STAMPS)/detail_route
 	$(call flow_run,detail_route,env FLOW_ROUTE_STEP=detail FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(FLOW_OPENROAD) flow/route.tcl)
+
+$(FLOW_OUT)/10_repair.odb: $(FLOW_STAMPS)/route_repair
+	$(call flow_run,route_repair,$(FLOW_OPENROAD) flow/route_repair.tcl)
 
 $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS)/finish
 	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)

@@ -1,0 +1,80 @@
+# Last repair of wbm on the routed database, on extracted parasitics and without new wires
+#
+# A threshold swap keeps a cell's footprint and pins, so the routing stays as it is. An edit that adds or
+# moves cells needs the detailed router again, and on this database its first iteration rerouted the whole
+# block and grew to 615,936 violations before it was stopped.
+source flow/common.tcl
+source flow/corners.tcl
+load_corner_stage $out/9_route.odb
+set block [ord::get_db_block]
+set timing_report $reports/route_repair_timing.txt
+file delete $timing_report
+
+proc extract {name} {
+  global platform_dir out corner_libraries
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+extract 9_route
+report_corner_timing $timing_report "routed, extracted, before repair"
+
+# Threshold swaps by our own loop: repair_timing's swap calls the global router's callback, which has no
+# routes loaded here and crashed (signal 11 in GlobalRouter::addDirtyNet).
+proc swap_threshold {inst vt} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt name
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Cells on the failing paths of one check, each swapped once and kept only if the other check holds
+proc swap_paths {check corner margin faster} {
+  set other [expr {$check eq "max" ? "-min" : "-max"}]
+  set swapped 0
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] || ![dict exists $faster $vt]} {
+        continue
+      }
+      set other_before [worst_slack $other]
+      swap_threshold $inst [dict get $faster $vt]
+      if {[worst_slack $other] < min(0.0, $other_before)} {
+        swap_threshold $inst $vt
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+# Setup takes the next faster threshold, hold takes RVT back on LVT and SLVT cells of short paths.
+set margin 2
+set setup_swaps 0
+set hold_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  incr setup_swaps [swap_paths max slow $margin {R L L SL}]
+  incr hold_swaps [swap_paths min fast $margin {L R SL R}]
+  incr hold_swaps [swap_paths min slow $margin {L R SL R}]
+}
+puts "Repair: $setup_swaps cells to faster thresholds, $hold_swaps cells of short paths back to RVT"
+
+
+report_corner_timing $timing_report "after threshold swaps"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt
+save_stage 10_repair
