@@ -81,7 +81,31 @@ B's route ran to zero violations in 2 h 20 min. The first iteration took 50 minu
 
 The make that ran it reported ``Terminated`` after the database was written. The database reads back whole (52,006 of 52,210 nets wired, the rest being supply and unconnected nets), and its stamp matched, so the later stages took it as it was. We did not find what sent the signal.
 
-The markers of the second run were mostly M2 end-of-line keep-out between two signal nets, spread over the gate and admission logic, so C moves wiring off M2 at global route (table above). C's first iteration left 10,758 violations in about the same time, so the adjustments change the first iteration little. C was still routing when this record was written.
+The markers of the second run were mostly M2 end-of-line keep-out between two signal nets, spread over the gate and admission logic, so C moves wiring off M2 at global route (table above). C's route also ran to zero, in 2 h 18 min against B's 2 h 20 min, so the adjustments changed the router's time very little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - B: violations, minutes
+     - C: violations, minutes
+   * - 1
+     - 11,453, 50
+     - 10,758, 46
+   * - 2
+     - 895, 63
+     - 827, 67
+   * - 3
+     - 349, 20
+     - 264, 20
+   * - 4
+     - 2, 7
+     - 4, 6
+   * - 5
+     - 0
+     - 0
+
+Both ran beside another route or a landing check for most of their time. Aiming at a route that ends in 90 minutes needs a different cause than M2 crowding or density, and the second and third iterations, which take 80 minutes of the two hours, are where to look next.
 
 Repair on the routed database
 =============================

@@ -219,12 +219,12 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 7,827
    * - back end run 3 C, commit 92e11d5
      - be5e1db
-     - detailed route, first two iterations
-     - not timed
-     - not timed
-     - not timed
+     - detailed route to the end (five iterations, 2 h 18 min)
+     - +1.2 (global-route parasitics)
      - 0
-     - 10,758, then 827
+     - +15.0
+     - 0
+     - 0 in the router
      - 51,749
      - 7,827
 
