@@ -2,7 +2,7 @@
 # Included by the top-level Makefile after flow/flow.mk, whose variables and stage macro it uses.
 
 FLOW_FINAL    := $(FLOW_OUT)/final
-VIEWS_OUT     ?= build/views
+VIEWS_OUT     ?= $(FLOW_OUT)/views
 VIEW_CORNERS  := slow fast
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_OWN   ?=
@@ -64,7 +64,8 @@ $(FLOW_OUT)/9_route.odb: $(FLOW_STAMPS)/detail_route
 	  $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_OUT)/10_repair.odb: $(FLOW_STAMPS)/route_repair
-	$(call flow_run,route_repair,$(FLOW_OPENROAD) flow/route_repair.tcl)
+	$(call flow_run,route_repair,sh -c "FLOW_REPAIR_STEP=choose $(FLOW_OPENROAD) flow/route_repair.tcl && \
+	  FLOW_REPAIR_STEP=apply $(FLOW_OPENROAD) flow/route_repair.tcl")
 
 $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS)/finish
 	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)
@@ -74,11 +75,12 @@ $(FLOW_FINAL)/wbm.gds: $(FLOW_STAMPS)/gds
 	$(call flow_run,gds,$(FLOW_KLAYOUT) -r flow/gds.py -rd in_def=$(FLOW_FINAL)/wbm.def -rd out_gds=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty='^(fakeram|fakeregfile)_')
 
-# Picture of the routed layout for the README
+# Picture of the routed design for the README, cells coloured by unit
 layout-image: $(FLOW_FINAL)/wbm.png
 
-$(FLOW_FINAL)/wbm.png: $(FLOW_FINAL)/wbm.gds flow/layout_image.py
-	$(FLOW_KLAYOUT) -r flow/layout_image.py -rd gds=$< -rd image=$@
+$(FLOW_FINAL)/wbm.png: $(FLOW_FINAL)/wbm.odb flow/layout_image.py
+	$(FLOW_OPENROAD) -python flow/layout_image.py $< $(FLOW_FINAL)/wbm_boxes.txt
+	$(FLOW_KLAYOUT) -r flow/layout_image.py -rd boxes=$(FLOW_FINAL)/wbm_boxes.txt -rd image=$@
 
 # Views: every corner in a session of its own, so that no view mixes corners
 $(VIEWS_OUT)/wbm.gds: $(FLOW_FINAL)/wbm.gds

@@ -5,8 +5,30 @@
 # block and grew to 615,936 violations before it was stopped.
 source flow/common.tcl
 source flow/corners.tcl
+set swap_file $out/route_repair_swaps.txt
+
+# Second session: a fresh copy of the routed database takes the chosen swaps. Extraction drops the router's
+# patches (minimum-area and via-enclosure shapes) from the database it runs on, so that one is never saved.
+if {$::env(FLOW_REPAIR_STEP) eq "apply"} {
+  read_views
+  read_db $out/9_route.odb
+  set block [ord::get_db_block]
+  set channel [open $swap_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $channel
+  save_stage 10_repair
+  exit
+}
+
 load_corner_stage $out/9_route.odb
 set block [ord::get_db_block]
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 set timing_report $reports/route_repair_timing.txt
 file delete $timing_report
 
@@ -77,4 +99,12 @@ puts "Repair: $setup_swaps cells to faster thresholds, $hold_swaps cells of shor
 
 report_corner_timing $timing_report "after threshold swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt
-save_stage 10_repair
+
+# First session: the swaps that were kept
+set channel [open $swap_file w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [dict get $original [$inst getName]]} {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $channel
