@@ -168,4 +168,6 @@ Sign-off of run B
      - 13,357
      - 0
 
-The routing, drc and lvs checks failed on shapes the router never left: 16,204 M2 minimum-area markers, 2,256 M3 corner-spacing markers and 13,330 V1 enclosure errors. The router adds small patches for those rules, and the extraction in the repair stage drops them from the database it runs on. That database was the one saved, so the finished layout had none. The repair stage now chooses its swaps on the extracted copy and applies them in a second session to a fresh copy of the routed database (commit 18744a7). The GDS also lacked 9 M2 shapes of the database near the east edge, which this does not explain yet.
+The routing, drc and lvs checks failed on shapes the router never left: 16,204 M2 minimum-area markers, 2,256 M3 corner-spacing markers and 13,330 V1 enclosure errors. The router adds small patches for those rules, and the extraction in the repair stage drops them from the database it runs on. That database was the one saved, so the finished layout had none. The repair stage now chooses its swaps on the extracted copy and applies them in a second session to a fresh copy of the routed database (commit 18744a7). The GDS also lacked 9 M2 shapes of the database near the east edge.
+
+The rerun of B's repair and sign-off with that change (working tree of commit a4465d1 on the branch of run B, whose tree main records) passed routing, drc and lvs: the router's patches were back, and so were the 9 M2 shapes. Those three checks still reported FAIL, only because the pending list of that tree named them and sign-off asks for such rows to go. B's real misses were hold at FF (-0.4 ps at one endpoint), one pin over the slew limit at SS (0.336 ns) and a port register 63.2 ps late at SS.
