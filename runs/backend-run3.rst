@@ -171,3 +171,25 @@ Sign-off of run B
 The routing, drc and lvs checks failed on shapes the router never left: 16,204 M2 minimum-area markers, 2,256 M3 corner-spacing markers and 13,330 V1 enclosure errors. The router adds small patches for those rules, and the extraction in the repair stage drops them from the database it runs on. That database was the one saved, so the finished layout had none. The repair stage now chooses its swaps on the extracted copy and applies them in a second session to a fresh copy of the routed database (commit 18744a7). The GDS also lacked 9 M2 shapes of the database near the east edge.
 
 The rerun of B's repair and sign-off with that change (working tree of commit a4465d1 on the branch of run B, whose tree main records) passed routing, drc and lvs: the router's patches were back, and so were the 9 M2 shapes. Those three checks still reported FAIL, only because the pending list of that tree named them and sign-off asks for such rows to go. B's real misses were hold at FF (-0.4 ps at one endpoint), one pin over the slew limit at SS (0.336 ns) and a port register 63.2 ps late at SS.
+
+Sign-off of run C
+=================
+
+Run C is the base that can take the late change. Extracted, it met setup (+16.3 ps at SS in the flow's own timing, whose worst path is a clock gate's enable) and hold (+3.4 ps at FF) with no threshold swap. The five worst setup paths at SS from ``reports/final_worst.txt``::
+
+    u_drain.u_done_buffer.u_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1387.89 1371.58   16.31 (MET)
+    u_desc.u_desc_ram1.g_word128.u_macro/wd_in[66] (fakeram_256x128) 1555.32 1527.26   28.06 (MET)
+    u_admit.u_admit_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1303.96 1269.07   34.89 (MET)
+    u_desc.u_desc_ram1.g_word128.u_macro/wd_in[71] (fakeram_256x128) 1555.32 1519.37   35.94 (MET)
+    u_ingress.u_wdat_buffer.u_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1332.55 1295.72   36.83 (MET)
+
+The grant loop's worst path (``u_gate.eligible[27]`` to ``u_gate.eligible[120]``) has +50.5 ps, so it keeps the 40 ps that the late change needs. On global-route parasitics the ECO edit of ``runs/eco-layout.rst`` took that loop from +10.8 to +16.2 ps.
+
+``make signoff SIGNOFF_FLAGS=--record`` in the working tree (scripts of commit 18744a7) passed every check but ``clocks``. Routing, drc, lvs, slack and electrical reported FAIL only because the pending list still named them, and the list was cut to the one open row before a last ``signoff run --record`` on the same database. The project's own checks all passed, the port-register skew at 53.4 ps.
+
+``clocks`` misses by a little on two items:
+
+* One port register, ``u_desc.tail_desc[53]``, is clocked 59.1 ps before the mean at SS, against 58.8 ps. The tree delays port registers that placement estimates put more than 35 ps early, and this one was not. Sign-off's port set has 1,587 registers against our 1,574.
+* Nine clock pins of ``u_admit.admit_lba`` see 67.5 ps of slew at TT, against 60 ps. The long-leaf split gives flops beyond 45 um of their leaf buffer a buffer of their own, and these lie within that reach on a leaf with a heavier load.
+
+Both need a new clock tree, which means another route of 2 h 20 min, and were left for the next run.

@@ -227,10 +227,30 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0 in the router
      - 51,749
      - 7,827
+   * - back end run 3 B, second repair and sign-off (tree a4465d1)
+     - 627f623
+     - threshold swaps applied to a fresh routed database; extracted; full sign-off
+     - +34.5
+     - 0
+     - -0.4 (one endpoint)
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 51,094
+     - 7,769
+   * - back end run 3 C, scripts of 18744a7
+     - be5e1db
+     - routed repair (no swap needed); extracted; full sign-off
+     - +28.1 (sign-off)
+     - 0
+     - +3.4
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 51,749
+     - 7,827
 
 Records:
 
-* ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-off of run B.
+* ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-offs of runs B and C.
 * ``rtl-duplicates.rst``: duplicate registers removed from the RTL, so that the ``rtl`` check pairs every register.
 * ``grant-mutant.rst``: the bench case that catches the grant arbiter's surviving mutant.
 * ``csr-mutant.rst``: the register crossing's surviving mutant, which cannot change an output.

@@ -4,37 +4,41 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
-The design is **not signed off**. The latest full sign-off ran on the third back end run (B in `runs/backend-run3.rst`), routed to zero router violations. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
+The design is **not signed off**. Every sign-off check passes on run C (`runs/backend-run3.rst`) except `clocks`: one port register is 0.3 ps outside its limit and nine clock pins are over the slew limit at TT. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
+
+Run C is `make signoff SIGNOFF_FLAGS=--record` in the working tree at commit 18744a7 (RTL of be5e1db), followed by `signoff run signoff/wbm.toml --record` on the same database once the pending list named only what was still open. Later commits change documents only.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | run B: `make signoff SIGNOFF_FLAGS=--record` in the working tree of commit 9000774 (the RTL of 627f623 with the repair and finish scripts of 2732d84) |
-| completions per 1,000 cycles, in a burst | 1000 | 1000 | run B |
-| last write response to completion, no contention | 12 cycles | 10 | run B |
-| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | run B |
-| bench mutants caught | as the sign-off sets | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | function sign-off from a clean clone of commit 382d165 |
-| placed cells | about 50,000 | 51,094 after the tree and all repair | run B |
-| die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um) | run B, outline fixed in `flow/settings.tcl` |
-| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +34.5 ps in `func` (the grant loop), +1,439 ps in `shift` | run B |
-| hold, FF and SS, extracted, `func` and `shift` | 0 ps | -0.4 ps at FF in both modes, at one of 20,375 endpoints (a write-data pin of a descriptor macro); +17.7 ps at SS | run B |
-| equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | run B |
-| clean routing, DRC and LVS | no violation | the router ended at 0 violations, but the repaired database had lost the router's patches to extraction: 16,204 M2 minimum-area and 2,256 M3 corner markers in sign-off's routing check, 13,330 V1 enclosure and 787 corner errors in DRC, and 9 M2 shapes of the database missing from the GDS (LVS). The repair now keeps the patches, and its rerun is recorded below the table | run B |
-| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 63.2 ps at SS (`u_desc.u_b_buffer.in_ready`, late), 37.8 ps at FF | run B, `make check-clock` |
-| clock pin slew at TT | 60 ps | 55.3 ps, no pin over | run B |
-| slew, capacitance and fanout | Liberty and SDC limits | one pin over the slew limit at SS, 0.336 ns against 0.32 ns (`u_cpl.build_entry[10]`) | run B |
-| clock insertion delay at SS and FF (own figure) | none set | 436.5 ps mean at SS (371.5 to 500.0 over 9,471 flops), 237.6 ps at FF | run B, `make check-clock` |
-| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 310.1 ps at SS, 166.0 ps at FF (to a clock gate's pin); the flops' arrivals spread over 128.5 ps at SS | run B, `make check-clock` |
-| power on the bench's workload at 850 MHz | none set | 68.3 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | run B |
-| SLVT share | 25% of cells | 0.20% (101 of 51,094 cells) | run B, `make check-slvt` |
-| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 49.9% | floorplan report of run B |
-| static IR drop per rail | 3% | 2.86% on VDD, 2.90% on VSS, fed over the block's M9 pins | run B |
-| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +34.5 ps at SS, extracted: the grant loop is the block's worst setup path (`u_gate.u_grant_arb.grant_index[3]`) | run B, `reports/final_worst.txt` |
+| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | run C |
+| completions per 1,000 cycles, in a burst | 1000 | 1000 | run C |
+| last write response to completion, no contention | 12 cycles | 10 | run C |
+| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | run C |
+| bench mutants caught | 85% of all, 70% in control logic | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | run C |
+| placed cells | about 50,000 | 51,749 after the tree and all repair | run C |
+| die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um) | run C, outline fixed in `flow/settings.tcl` |
+| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +28.1 ps in `func`, +1,298 ps in `shift` | run C |
+| hold, FF and SS, extracted, `func` and `shift` | 0 ps | +3.4 ps at FF and +0.9 ps at SS, in both modes | run C |
+| equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | run C |
+| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | run C |
+| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 59.1 ps at SS (`u_desc.tail_desc[53]`, early), 1 of 1,587; the project's own port set gives 53.4 ps at SS and 32.5 ps at FF | run C, and `make check-clock` in it |
+| clock pin slew at TT | 60 ps | 67.5 ps at 9 of 9,553 pins (`u_admit.admit_lba[*]`) | run C |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.302 ns against 0.32 ns at SS | run C |
+| clock insertion delay at SS and FF (own figure) | none set | 444.6 ps mean at SS (369.1 to 500.3 ps over 9,471 flops), 241.6 ps at FF | run C, `make check-clock` |
+| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 313.1 ps at SS, 168.4 ps at FF (to a clock gate's pin); the flops' arrivals spread over 131.2 ps at SS | run C, `make check-clock` |
+| power on the bench's workload at 850 MHz | none set | 68.4 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | run C |
+| SLVT share | 25% of cells | 0.22% (114 of 51,749 cells) | run C, `make check-slvt` |
+| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 50.1% | floorplan report of run C |
+| static IR drop per rail | 3% | 2.87% on VDD, 2.90% on VSS, fed over the block's M9 pins | run C |
+| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +50.5 ps at SS, extracted (`u_gate.eligible[27]` to `u_gate.eligible[120]`) | run C, `reports/final_worst.txt` |
 
 ## Status
 
-The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). Run B has the RTL of 627f623. Its netlist cannot take the late change, because logic mapping copied the any terms, so the next base is run C on the RTL of be5e1db, whose route was still running when this was written.
+The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
 
-The detailed route now reaches zero violations, in 2 h 20 min on run B. The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The late change (flush priority) has its specification, review, patches, bench, trace comparison and the script that edits the routed database (`eco/`, `flow/eco.tcl`). Its edit was proved equivalent to its synthesis on run C's global-routed database. It has not been run on a routed base or signed off, because no base that can take it has been routed and signed off yet. `make signoff` rebuilds the base only.
+The detailed route reaches zero violations in about 2 h 20 min (runs B and C). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. Run B, on the RTL of 627f623, missed hold by 0.4 ps and a port register by 4.4 ps, and its netlist cannot take the late change, so run C is the base.
+
+The late change (flush priority) has its specification, review, patches, bench, trace comparison and the script that edits the routed database (`eco/`, `flow/eco.tcl`). Its edit was proved equivalent to its synthesis on run C's global-routed database, with 51 gates and one flop. It has not yet been run on run C's routed database or signed off, and `make signoff` rebuilds the base only.
 
 Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
 
