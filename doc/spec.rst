@@ -213,7 +213,7 @@ The pointer is the entry after the last grant. It is 0 after reset and after a g
 
 The flop figures are read from the kit's SS Liberty (0.63 V, 100 C) at 20 ps slew and about 3 fF of load. The loop has about 14 gate levels: the 16-input group-any (2), the group select (4), the entry select (4), the one-hot clear (2 buffer levels to 192 entries) and the pointer encode (2, in parallel with the clear). At about 40 ps a level that is near 560 ps, which leaves room for wire across the entry array. The tracker flops that feed eligibility are placed next to the gate for that reason.
 
-The late change (section Flush priority) needs one flop for the priority state, a hold term formed from the flush entries' eligible flops and saturated wait counts, and an AND gate on each write group's any terms. The base keeps the wait counts (they serve ``FLUSH_WAIT``), the any terms as named nets and the 40 ps reserve. The hold term costs more than the reserve on one path, as the section Flush priority explains.
+The late change (section Flush priority) needs one flop for the priority state, a hold term formed from the flush entries' eligible flops and saturated wait counts, and an AND gate on each write group's any terms. The base keeps the wait counts (they serve ``FLUSH_WAIT``), the any terms as the outputs of a module of their own (``wbm_group_any``), which synthesis keeps as a level so that their nets drive the group choice, and the 40 ps reserve. The hold term is two levels longer than the reserve allows on paper (section Flush priority). In the routed base the loop keeps +50.5 ps at SS, and on global-route parasitics the edit, with its gates in SLVT and buffered across the array, took the loop from +10.8 to +16.2 ps.
 
 Flush priority (ECO revision)
 =============================
@@ -307,7 +307,7 @@ ECO budget
 
 The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop and about 50 gates. ``flush_hold`` reads the 16 flush eligible flops (``eligible[176]`` to ``eligible[191]``), bit 6 of the 16 wait counts and the new flop, with 16 OR-AND gates, four 4-input NOR gates and one 4-input AND gate that gives its inverse. The 22 any-term nets that the base keeps by name (``any_all`` and ``any_masked`` of groups 0 to 10) each get a 2-input AND with that inverse, the flop's input takes one gate for the synchronous reset, and about three buffers drive the 23 loads. The rest of the 400 is left for timing and hold repair around the new cells.
 
-The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps, but the timing of the ECO revision has not been run.
+The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps. On the base's global-routed database the edit met timing (the loop at +16.2 ps against the base's +10.8 ps), and the routed ECO revision has not been timed yet.
 
 Flush, FUA and error rules
 ==========================
