@@ -67,7 +67,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. Its parts took 8 minutes (function sign-off) and 20 minutes (flow through placement, run beside it) from a clean clone of commit 382d165, with two routing runs beside them.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` took 27 minutes from a clean clone of commit e3ae0aa with an empty `HOME`, beside a full sign-off run.
 
 Other targets:
 
