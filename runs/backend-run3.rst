@@ -185,7 +185,7 @@ Run C is the base that can take the late change. Extracted, it met setup (+16.3 
 
 The grant loop's worst path (``u_gate.eligible[27]`` to ``u_gate.eligible[120]``) has +50.5 ps, so it keeps the 40 ps that the late change needs. On global-route parasitics the ECO edit of ``runs/eco-layout.rst`` took that loop from +10.8 to +16.2 ps.
 
-``make signoff SIGNOFF_FLAGS=--record`` in the working tree (scripts of commit 18744a7) passed every check but ``clocks``. Routing, drc, lvs, slack and electrical reported FAIL only because the pending list still named them, and the list was cut to the one open row before a last ``signoff run --record`` on the same database. The project's own checks all passed, the port-register skew at 53.4 ps.
+``make signoff SIGNOFF_FLAGS=--record`` in the working tree (scripts of commit 18744a7) passed every check but ``clocks``. Routing, drc, lvs, slack and electrical reported FAIL only because the pending list still named them, and the list was cut to the one open row before a last ``signoff run --record`` on the same database. That run ended ``SIGNOFF OPEN wbm (not signed off): 27 passed; open: clocks`` and renewed ``runs/signoff.csv``. The project's own checks all passed, the port-register skew at 53.4 ps.
 
 ``clocks`` misses by a little on two items:
 

@@ -4,7 +4,7 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
-The design is **not signed off**. Every sign-off check passes on run C (`runs/backend-run3.rst`) except `clocks`: one port register is 0.3 ps outside its limit and nine clock pins are over the slew limit at TT. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
+The design is **not signed off**. The last sign-off of run C (`runs/backend-run3.rst`) ended SIGNOFF OPEN: 27 checks passed, and `clocks` stayed open, because one port register is 0.3 ps outside its limit and nine clock pins are over the slew limit at TT. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
 
 Run C is `make signoff SIGNOFF_FLAGS=--record` in the working tree at commit 18744a7 (RTL of be5e1db), followed by `signoff run signoff/wbm.toml --record` on the same database once the pending list named only what was still open. Later commits change documents only.
 
