@@ -187,6 +187,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0 in the router
      - 51,094
      - 7,769
+   * - back end run 3 B, first routed repair (scripts of 3089ce5, failed)
+     - 627f623
+     - three hold cells and ten nets re-routed; the detailed router rerouted the whole block and was stopped at 30% of its first iteration
+     - -16.9
+     - -16.9
+     - -0.4
+     - 0
+     - 615,936 at 30%, 23 GB
+     - 51,097
+     - not counted
+   * - back end run 3 B, second routed repair (scripts of 874714f, failed)
+     - 627f623
+     - repair_timing -sequence vt_swap crashed (signal 11 in GlobalRouter::addDirtyNet), with and without the guides cleared
+     - -16.9
+     - -16.9
+     - -0.4
+     - 0
+     - 0 in the router
+     - 51,094
+     - 7,769
    * - back end run 3 B, repair and sign-off with the scripts of 2732d84
      - 627f623
      - threshold swaps on the routed database; extracted; full sign-off
@@ -261,6 +281,6 @@ Records:
 * ``backend-run1.rst``: the first clock tree and global route, the detailed route that did not finish, and the checks on the global-routed database.
 * ``sizing.rst``: cell counts by unit and the choice of ``N_ENTRIES``.
 * ``placed-logic.rst``: size, structure, crossings, equivalence and gate-level simulation on the placed database.
-* ``landing-checks.rst``: the landing checks from a clean clone.
+* ``landing-checks.rst``: the landing checks from a clean clone, and the failed and passing runs of 21 December.
 * ``free-fifo-mask.rst``: a fault that only the Yosys-read RTL showed, found by the mutants check.
 * ``core-reset-starved-chunk.rst``: a ``test=core_reset`` timeout caused by the bench's data source, and its wait limit.

@@ -33,3 +33,15 @@ Known weaknesses of the bench
 * ``+test=core_reset +seed=9`` failed with ``write tag 9 cid 003b (2 chunks) was not completed in time``. The bench's data source had starved chunk 1 of that write, and the block was not at fault. The source now has a wait limit in that run, and the seed is in the run list (``core-reset-starved-chunk.rst``).
 * The sampling point of read data within one register handshake is free, so mutant 104 of the draw survives (above).
 * Counter saturation, the wrap of ``CPL_COUNT`` and a ``DRAM_BASE`` write with bursts in flight are not exercised.
+
+Landing checks of 21 December
+=============================
+
+The first clean-clone run after the any terms moved into ``rtl/wbm_group_any.sv`` (commit be5e1db) failed in the function sign-off::
+
+    ERROR mutants      0 of 1 items passed, 23 s
+            error run: the RTL uses wbm_group_any, which is not defined with those ports (a macro needs its [[macro]] entry)
+
+``design.json`` keeps its own file list, and the new module was only in ``rtl/files.f``. Commit 382d165 adds it to both design files. The function sign-off then passed in 8 minutes, with mutants at 30 of 30 and 19 of 20 in control logic. The flow through placement, the floorplan check and its bad inputs passed in 20 minutes beside it.
+
+``.ci/run`` then passed from a clean clone of commit e3ae0aa with an empty ``HOME`` in 26 min 51 s, while a full sign-off ran beside it. The later commits change only the README, ``runs/`` and ``doc/spec.rst``.

@@ -80,7 +80,7 @@ Other targets:
 | `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last hold and slew repair on the routed database with incremental routing, GDS, and the views |
 | `make handoff` | the hand-off folder of the base revision, `build/handoff/base` (`doc/handoff.rst` lists its files) |
 | `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
-| `make eco`, `make check-eco` | the late change as an edit of the base's final database (`flow/eco.tcl`), and its budget check against the base |
+| `make eco`, `make check-eco` | the late change as an edit of the base's final database (`flow/eco.tcl`), and its budget check against the base; so far run only up to the incremental global route, on run C's global-routed database |
 | `make signoff` | the whole rebuild to GDS and the full sign-off with the project's own checks (hours). `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration, as in the recorded run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
