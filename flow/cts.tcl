@@ -101,9 +101,14 @@ dict for {macro items} $pins_of {
 }
 
 # Long leaves. The builder can put flops up to 130 um from their leaf buffer on a gated branch with few
-# sinks, and the far ones then see 90 ps of clock slew at TT (60 allowed). Flops beyond leaf_reach get a
-# buffer of their own at their centroid, fed like the macros from the net above the leaf.
+# sinks, and the far ones then see 90 ps of clock slew at TT (60 allowed). Flops beyond leaf_reach get
+# buffers of their own, fed like the macros from the net above the leaf. The far flops of one leaf can lie
+# on opposite sides of the die (run C: u_admit.admit_clk had far flops at x = 5 um and x = 182 um, and one
+# buffer at their centroid, x = 84 um, gave 67.5 ps at TT), so they are grouped first: the far flop
+# farthest from the leaf buffer seeds a group, which takes every far flop within cluster_reach of the
+# seed, and each group gets its buffer at its own centroid.
 set leaf_reach [expr {round(45 * $dbu)}]
+set cluster_reach [expr {round(40 * $dbu)}]
 set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set splits 0
 foreach net [$block getNets] {
@@ -121,38 +126,56 @@ foreach net [$block getNets] {
   }
   lassign [$driver getLocation] driver_x driver_y
   set far {}
-  set sum_x 0
-  set sum_y 0
   foreach pin [$net getITerms] {
     if {![regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
       continue
     }
     lassign [[$pin getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
-      lappend far $pin
-      incr sum_x $x
-      incr sum_y $y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_reach} {
+      lappend far [list $pin $x $y $distance]
     }
   }
-  if {[llength $far] == 0} {
-    continue
+  set far [lsort -integer -decreasing -index 3 $far]
+  set group_index 0
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed_pin seed_x seed_y
+    set group {}
+    set rest {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      lassign $item pin x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach} {
+        lappend group $pin
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set name [$net getName]_far
+    if {$group_index > 0} {
+      append name $group_index
+    }
+    incr group_index
+    set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $far_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+    puts "Clock: [llength $group] flops of [$net getName] moved to a buffer of their own ($name)"
   }
-  set name [$net getName]_far
-  set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
-  set far_net [odb::dbNet_create $block $name]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $far_net
-  foreach pin $far {
-    $pin disconnect
-    $pin connect $far_net
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-  incr splits
-  puts "Clock: [llength $far] flops of [$net getName] moved to a buffer of their own"
 }
-puts "Clock: $splits long leaves split"
+puts "Clock: $splits far groups split from their leaves"
 detailed_placement
 
 # Chains stitched before the tree hop from leaf to leaf; order them by leaf now (flow/scan_order.tcl).

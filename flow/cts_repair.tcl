@@ -54,28 +54,27 @@ foreach buffer [$block getInsts] {
 
 # Port registers must lie within 5% of the period of the registers' mean arrival at SS. One that the tree
 # put more than port_early ahead of the mean gets a clock buffer of its own (about 20 ps), fed from its leaf.
-set functional_inputs {}
+# The port registers are those that sign-off counts: every register that a timed path joins to a port, at
+# any depth of logic, the scan inputs and outputs included (in func the first flop of each chain is timed
+# from its scan_in port). Run C took only functional ports within 8 levels, and missed the first flop of a
+# chain, u_desc.tail_desc[53], which ended 59.1 ps early (58.8 allowed). Clocks and the inputs held by case
+# analysis (scan_en, test_mode) start no data path.
+set port_inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|csr_.*)$} [get_name $port]]} {
-    lappend functional_inputs $port
-  }
-}
-set functional_outputs {}
-foreach port [all_outputs] {
-  if {![regexp {^(scan_out.*|csr_.*)$} [get_name $port]]} {
-    lappend functional_outputs $port
+  if {![regexp {^(core_clk|reg_clk|scan_en|test_mode)$} [get_name $port]]} {
+    lappend port_inputs $port
   }
 }
 set port_cells {}
-foreach pin [concat [get_fanout -from $functional_inputs -endpoints_only -flat -levels 8] \
-               [get_fanin -to $functional_outputs -startpoints_only -flat -levels 8]] {
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
   if {![catch {get_cells -of_objects $pin} cell]} {
     dict set port_cells [get_full_name $cell] 1
   }
 }
 lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
 set slow_mean [dict get $register_means slow]
-set port_early 35e-12
+set port_early 30e-12
 set early_pins {}
 dict for {pin corners} $register_pins {
   if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {
