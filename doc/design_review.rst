@@ -143,7 +143,7 @@ The flush priority change was reviewed against the requirements, the specificati
      - Tags 0 to 150 are granted, so the pointer stands after tag 150. Write tag 150 lands again, then tags 151 to 175 and 0 to 99, and they are granted until the completion FIFO fills with the pointer after tag 99. While the port is stopped a flush in entry 176 saturates and tags 0 to 99 land again. When grants resume, the flush is granted under priority, the pointer moves into the flush pool and the rotation starts again at tag 0. Tag 150 is granted after 225 grants outside priority, against the interface's bound of ``N_ENTRIES`` (192). The base grants it first after the stall. The bench's count of later entries that pass a write would fail this legal case.
      - minor
      - No RTL fix fits the budget. Keeping the write position across an episode needs another pointer of at least 8 flops, and holding the pointer still under priority would let low flush entries pass a high one without limit. The specification and the interface now state that each episode restarts the rotation at tag 0, that the bound of ``N_ENTRIES`` grants applies before the first episode and again after each one, and that a write's wait has no limit while flushes keep becoming eligible. The bench restarts a write's pass count when a flush that may have been granted under priority completes.
-     - The bench's pass count in every run. The case itself is not yet in the bench, because it needs more than 191 grants past one write around an episode, with writes landing at one chunk in 128 cycles.
+     - ``test=flush``, rotation restart case, and the bench's pass count in every run. The pointer stands above tag 150 when it lands, tags 0 to 149 land after it, and the tags freed before the flush's grant land again, so tag 150 completes after 235 grants outside priority (149 before the flush and 86 after it). The tags differ from the failing case because a tag whose completion waits in the stopped FIFO cannot land again. The case fails without the pass-count restart, at the 192nd pass. ``make eco-trace`` matches in all 13 runs.
 
 Cases worked without a fault:
 

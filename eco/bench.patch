@@ -99,7 +99,7 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
    endtask
  
    // A flush F of nsid 6 is eligible but held from its grant while 16 more flushes of nsid 6 are admitted,
-@@ -2905,6 +2945,255 @@
+@@ -2905,6 +2945,386 @@
      check_idle_registers();
    endtask
  
@@ -244,6 +244,136 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    csr_expect(REG_FLUSH_WAIT, 3);
 +  endtask
 +
++  // Tag 150 lands behind the stopped port with the pointer above it, and tags 0 to 149 land after it, so the
++  // rotation grants them first. The port stops again just short of tag 150 and a flush saturates. Granted under
++  // priority, the flush moves the pointer into the pool and the rotation starts again at tag 0, so the tags freed
++  // meanwhile go ahead of tag 150 once more. Tag 150 thus waits for more than N_ENTRIES - 1 grants outside
++  // priority, which is legal because the bound restarts with each episode.
++  task automatic rotation_restart();
++    logic [31:0] active;
++    int s, w, f, waiting, budget, sent, resumed, place, passing, before_flush;
++    int early [$], below [$], late [$], held [$], phase [$];
++    csr_wr(REG_FLUSH_WAIT, 0);
++
++    // Flushes take the first 48 places, fewer than the completion FIFO holds, and tags 151 to 175 land one by
++    // one for the rest, so the grant stops inside those tags.
++    cpl_hold = 1'b1;
++    for (int i = 0; i < 48; i++) queue_cmd(make_flush(8 + i % 8));
++    wait_admitted(cmd_count - 1, 4000);
++    for (int t = 151; t < WRITE_TAGS; t++) begin
++      s = make_write(1, 1'b0, t % 4, t);
++      queue_cmd(s);
++      for (int n = 0; !c_eligible[s]; n++) begin
++        tick(1);
++        if (n > 3000) fail("bench: a write of tags 151 to 175 did not land");
++      end
++    end
++    tick(50);
++    csr_rd(REG_ACTIVE, active);
++    waiting = int'(active);
++    if (waiting < 1 || waiting > 24)
++      fail($sformatf("bench: %0d of tags 151 to 175 wait behind the stopped port, so the grant did not stop inside them", waiting));
++
++    // tag 150, then tags 0 to 149 after it
++    w = make_write(1, 1'b0, 0, 150);
++    queue_cmd(w);
++    for (int n = 0; !c_eligible[w]; n++) begin
++      tick(1);
++      if (n > 3000) fail("bench: tag 150 did not land");
++    end
++    tick(ELIG_SKEW + 8);
++    csr_expect(REG_ACTIVE, 32'(waiting + 1));
++    for (int t = 0; t < 150; t++) begin
++      early.push_back(make_write(1, 1'b0, t % 4, t));
++      queue_cmd(early[t]);
++    end
++    for (int n = 0; !all_eligible(early[0], early.size()); n++) begin
++      tick(1);
++      if (n > 40000) fail("bench: tags 0 to 149 did not land");
++    end
++    tick(50);
++    csr_expect(REG_ACTIVE, 32'(waiting + 151));
++
++    // The port takes two completions fewer than the entries ahead of tag 150, because the grant can run one
++    // entry past the completions taken. cpl_ready for the next edge is already set, so a handshake due at
++    // that edge is counted before the stop.
++    budget = waiting + 148;
++    sent = cpl_order.size();
++    cpl_hold = 1'b0;
++    for (int n = 0; cpl_order.size() - sent + int'(cpl_valid && cpl_ready) < budget; n++) begin
++      tick(1);
++      if (n > 5000) fail("bench: the completions ahead of tag 150 did not leave");
++    end
++    cpl_hold = 1'b1;
++    tick(50);
++
++    // the last one or two of tags 0 to 149 wait with tag 150
++    csr_rd(REG_ACTIVE, active);
++    if (active < 2 || active > 3)
++      fail($sformatf("bench: ACTIVE reads %0d once the port stopped again, so tag 150 was granted or the stop came early", active));
++    foreach (early[i]) begin
++      if (i > early.size() - int'(active)) below.push_back(early[i]);
++      else if (c_state[early[i]] != ST_DONE) held.push_back(early[i]);
++    end
++
++    // the flush saturates behind the stopped port, and the free tags below 150 land again
++    f = make_flush(12);
++    queue_cmd(f);
++    wait_admitted(f, 2000);
++    for (int t = 0; t < 150; t++)
++      if (tag_owner[t] == NOBODY) begin
++        late.push_back(make_write(1, 1'b0, t % 4, t));
++        queue_cmd(late[late.size() - 1]);
++      end
++    for (int n = 0; !all_eligible(late[0], late.size()); n++) begin
++      tick(1);
++      if (n > 40000) fail("bench: the free tags below 150 did not land again");
++    end
++    tick(50);
++    if (cyc < c_elig_cyc[f] + PRIORITY_WAIT + ELIG_SKEW) fail("bench: the flush had not waited 64 eligible cycles");
++    csr_expect(REG_ACTIVE, 32'(late.size() + below.size() + 2));
++
++    // grants resume
++    resumed = cpl_order.size();
++    cpl_hold = 1'b0;
++    wait_done(w, 4000);
++    wait_idle(20000);
++
++    for (int i = resumed; i < cpl_order.size(); i++) phase.push_back(cpl_order[i]);
++    place = -1;
++    foreach (phase[i]) if (phase[i] == f) place = i;
++    if (place != held.size())
++      fail($sformatf("restart: the flush left at place %0d after the port opened, behind %0d completions granted before the stop, so tag 150, next in the rotation, was not held out under priority",
++                     place, held.size()));
++    if (phase.size() != held.size() + late.size() + below.size() + 2)
++      fail($sformatf("restart: %0d completions after the port opened, expected %0d", phase.size(), held.size() + late.size() + below.size() + 2));
++    foreach (late[i])
++      if (phase[place + 1 + i] != late[i])
++        fail($sformatf("restart: grant %0d after the flush went to %s, but the rotation restarts at tag 0 and must give %s",
++                       i, cmd_name(phase[place + 1 + i]), cmd_name(late[i])));
++    foreach (below[i])
++      if (phase[place + 1 + late.size() + i] != below[i])
++        fail($sformatf("restart: %s left out of rotation order after the flush", cmd_name(below[i])));
++    if (phase[phase.size() - 1] != w || c_state[w] != ST_DONE)
++      fail($sformatf("restart: tag 150 was not granted right after the %0d writes below it", late.size() + below.size()));
++
++    // writes granted outside priority while tag 150 waited
++    passing = 0;
++    before_flush = 0;
++    for (int i = 0; i < cpl_order.size(); i++) begin
++      s = cpl_order[i];
++      if (s > w && c_op[s] == 2'd0 && c_elig_cyc[s] > c_elig_cyc[w] + ELIG_SKEW && c_cpl_cyc[s] < c_cpl_cyc[w]) begin
++        passing++;
++        if (c_cpl_cyc[s] < c_cpl_cyc[f]) before_flush++;
++      end
++    end
++    if (passing <= N_ENTRIES - 1)
++      fail($sformatf("bench: tag 150 was passed by only %0d writes outside priority, within the bound of one rotation", passing));
++    note($sformatf("restart: tag 150 eligible at cycle %0d, passed by %0d writes before the flush and %0d after it, shown at cycle %0d with a pass count of %0d",
++                   c_elig_cyc[w], before_flush, passing - before_flush, c_cplv_cyc[w], c_passed[w]));
++    csr_expect(REG_FLUSH_WAIT, 1);
++  endtask
++
 +  // Flush priority, at the end of the flush run
 +  task automatic priority_cases();
 +    logic [31:0] active, v;
@@ -304,6 +434,7 @@ diff -ruN a/tb/wbm_tb.sv b/tb/wbm_tb.sv
 +    csr_expect(REG_FLUSH_WAIT, 1);
 +
 +    flushes_in_backlog();
++    rotation_restart();
 +
 +    // reg_rst_n while priority holds, with a read cut short, then an access in the first reg_clk
 +    // cycle after release. Priority and FLUSH_WAIT live in core_clk and go on.
