@@ -2,21 +2,19 @@
 Bowerbird-WBM hand-off
 =======================
 
-Chip integration receives each revision of ``wbm`` as one folder, built from that revision's routed database by ``make handoff``. The base revision goes to ``build/handoff/base``. The ECO revision has a flow folder of its own, and its folder is built with ::
+Chip integration receives each revision of ``wbm`` as one folder, built from that revision's routed database. ``make handoff`` writes the base revision's folder, ``build/handoff/base``. ``make handoff-eco`` writes the ECO revision's, ``build/handoff/eco``, from the ECO's final database in ``build/eco/flow/final`` by the same rules. Its trace comparison is ``make eco-trace``, on the patched RTL.
 
-    make handoff HANDOFF_REVISION=eco FLOW_OUT=build/eco/flow
+The base views come from the flow's own rules (``make views``), which write them beside the database in ``build/flow/views``. The ECO revision's views are written by ``make eco-views`` into ``build/eco/flow/views``, by the same script. Both are copied into the hand-off folder so that it stands alone. Timing, IR drop and the scan chains are written by OpenROAD sessions of their own, with one mode and one corner in each timing session. The make ends by listing every file with its size, and it fails if any of them is missing or empty. Nothing in the folder is committed.
 
-which writes ``build/handoff/eco``. If the ECO revision's trace comparison runs under a make target other than ``trace``, that target is named with ``HANDOFF_TRACE``.
-
-The views come from the flow's own rules (``make views``), which write them beside the database in the flow folder's ``views``, and are copied into the hand-off folder so that it stands alone. Timing, IR drop and the scan chains are written by OpenROAD sessions of their own, with one mode and one corner in each timing session. The make ends by listing every file with its size, and it fails if any of them is missing or empty. Nothing in the folder is committed.
-
-.. list-table:: Make target, for the README's table
+.. list-table:: Make targets, for the README's table
    :header-rows: 1
 
    * - target
      - what it does
    * - ``make handoff``
-     - the hand-off folder of one revision (``build/handoff/base``, or ``build/handoff/eco`` with ``HANDOFF_REVISION=eco FLOW_OUT=build/eco/flow``): database, netlist, SPEF, GDS, LEF, Liberty at SS and FF, SDC by mode, timing by mode and corner, IR drop, scan chains and the trace comparison
+     - the base revision's folder, ``build/handoff/base``: database, netlist, SPEF, GDS, LEF, Liberty at SS and FF, SDC by mode, timing by mode and corner, IR drop, scan chains and the trace comparison
+   * - ``make handoff-eco``
+     - the same files for the ECO revision (flush priority), in ``build/handoff/eco``
 
 Contents
 ========
@@ -47,7 +45,7 @@ Contents
    * - ``scan_chains.txt``, ``scan_order.txt``
      - each chain's clock, length, inversion and output port, and the order of its flops
    * - ``trace.txt``
-     - the output of ``make trace``, which runs every bench run on the restructured and the functional grant loop and compares all outputs in every cycle
+     - the output of ``make trace`` (``make eco-trace`` for the ECO revision), which runs every bench run on the restructured and the functional grant loop and compares all outputs in every cycle
 
 Notes on the files
 ==================
@@ -56,11 +54,11 @@ The kit has one extraction rule set for every corner, so one SPEF serves SS and 
 
 The Liberty views are written from a copy of the ``func`` SDC without its ``set_driving_cell``. The timing model would otherwise count the driving cell into every arc, and the top would read better hold from the block than flat timing gives. The SDC files in the folder are the full constraints, driving cells included. Their port delays refer to the register clock pin that stands nearest the mean clock arrival, as the port budgets of the integration notes describe.
 
-The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over every M9 pin shape. The macros draw the specification's figures for IR analysis (18.5 mW for the 11). The cells take OpenSTA's default switching activity, because only the sign-off command runs the bench's workload for activity. On this block the default activity gives the cells more power than the workload does, so the drop comes out higher than in the sign-off run, and the report is not the sign-off figure. The sign-off figure is written by ``make signoff`` into ``build/signoff/full`` and is quoted in the README.
+The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over every M9 pin shape. The macros draw the specification's figures for IR analysis (18.5 mW for the 11). The cells take OpenSTA's default switching activity, because only the sign-off command runs the bench's workload for activity. On this block the default activity gives the cells more power than the workload does, so the drop comes out higher than in the sign-off run, and the report is not the sign-off figure. The sign-off figure is written by ``make signoff`` into ``build/signoff/full`` for the base and ``build/signoff/eco`` for the ECO revision, and is quoted in the README.
 
 Not in the folder
 =================
 
 * A SPEF for each corner, since the kit has a single rule set.
 * A TT Liberty view. The flow times the block at SS and FF only.
-* The sign-off verdict. ``make handoff`` takes whatever database the flow folder holds, and the README says whether that database is signed off.
+* The sign-off verdict. ``make handoff`` and ``make handoff-eco`` take whatever database the flow folders hold, and the README says whether that database is signed off.

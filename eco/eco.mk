@@ -64,3 +64,50 @@ $(ECO_FINAL)/wbm.gds: $(ECO_FINAL)/wbm.def flow/gds.py
 	@$(FLOW_KLAYOUT) -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	  -rd empty='^(fakeram|fakeregfile)_' > $(ECO_FLOW)/logs/eco_gds.log 2>&1 || \
 	  { tail -n 40 $(ECO_FLOW)/logs/eco_gds.log; echo "flow: eco gds failed, see $(ECO_FLOW)/logs/eco_gds.log"; exit 1; }
+
+# Sign-off of the ECO revision: the project's own checks on the ECO database and its patched RTL, then the
+# command on signoff/wbm_eco.toml. A failing check does not stop the rest.
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_CHECKS_VARS := CHECKS_DB=$(ECO_FINAL)/wbm.odb CHECKS_SPEF=$(ECO_FINAL)/wbm.spef CHECKS_OUT=build/checks/eco \
+                   CHECKS_RTL_LISTS="$(ECO_DIR)/files.f rtl/models.f"
+
+.PHONY: eco-checks signoff-eco handoff-eco
+
+eco-checks: $(ECO_FINAL)/wbm.odb $(ECO_STAMP)
+	@$(MAKE) --no-print-directory -k checks $(ECO_CHECKS_VARS)
+
+signoff-eco: eco-synth eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(SIGNOFF) run signoff/wbm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# Views of the ECO revision, each corner in a session of its own as for the base
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_VIEW_ENV := $(ECO_ENV) VIEWS_OUT=$(ECO_VIEWS)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/wbm.gds $(ECO_VIEWS)/wbm.lef $(ECO_VIEWS)/wbm.v $(ECO_VIEWS)/wbm.sdc $(ECO_VIEWS)/wbm.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/wbm_$(corner).lib)
+
+$(ECO_VIEWS)/wbm.gds: $(ECO_FINAL)/wbm.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/wbm.lef $(ECO_VIEWS)/wbm.v $(ECO_VIEWS)/wbm.sdc $(ECO_VIEWS)/wbm.spef &: $(ECO_FINAL)/wbm.odb flow/views.tcl \
+  $(FLOW_BACKEND)
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "flow: eco views"
+	@env $(ECO_VIEW_ENV) VIEW_CORNER= $(FLOW_OPENROAD) flow/views.tcl > $(ECO_FLOW)/logs/views.log 2>&1 || \
+	  { tail -n 40 $(ECO_FLOW)/logs/views.log; echo "flow: eco views failed, see $(ECO_FLOW)/logs/views.log"; exit 1; }
+
+$(ECO_VIEWS)/wbm_%.lib: $(ECO_VIEWS)/wbm.spef
+	@echo "flow: eco views $*"
+	@env $(ECO_VIEW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1 || \
+	  { tail -n 40 $(ECO_FLOW)/logs/views_$*.log; echo "flow: eco views $* failed, see $(ECO_FLOW)/logs/views_$*.log"; exit 1; }
+
+# Hand-off folder of the ECO revision, build/handoff/eco, by the rules of flow/handoff.mk
+handoff-eco: eco-views
+	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(ECO_FINAL) \
+	  HANDOFF_VIEWS=$(ECO_VIEWS)

@@ -1,8 +1,11 @@
 # Hand-off of one revision of wbm to chip integration, from its final database and views.
-# Included by the top-level Makefile after flow/backend.mk. Another revision names its own flow folder:
-#   make handoff HANDOFF_REVISION=eco FLOW_OUT=build/eco/flow
+# Included by the top-level Makefile after flow/backend.mk. Another revision names its own final database and
+# views, whose rules are its own (make handoff-eco, eco/eco.mk):
+#   make handoff HANDOFF_REVISION=eco HANDOFF_FINAL=build/eco/flow/final HANDOFF_VIEWS=build/eco/flow/views
 
 HANDOFF_REVISION ?= base
+HANDOFF_FINAL    ?= $(FLOW_FINAL)
+HANDOFF_VIEWS    ?= $(VIEWS_OUT)
 HANDOFF_OUT      := build/handoff/$(HANDOFF_REVISION)
 HANDOFF_MODES    := func shift
 # The make target whose output is kept as the trace comparison's result
@@ -14,7 +17,7 @@ HANDOFF_TIMING   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORN
 HANDOFF_FILES    := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE) $(HANDOFF_VIEWS) \
                     $(foreach mode,$(HANDOFF_MODES),wbm_$(mode).sdc) $(HANDOFF_TIMING) ir_drop.txt scan_chains.txt \
                     scan_order.txt trace.txt)
-HANDOFF_ENV      := FLOW_FINAL=$(FLOW_FINAL) HANDOFF_SPEF=$(VIEWS_OUT)/wbm.spef
+HANDOFF_ENV      := FLOW_FINAL=$(HANDOFF_FINAL) HANDOFF_SPEF=$(HANDOFF_VIEWS)/wbm.spef
 
 .PHONY: handoff handoff-force
 
@@ -30,35 +33,35 @@ handoff: $(HANDOFF_FILES)
 	[ $$missing -eq 0 ] || { echo "handoff: $(HANDOFF_OUT) is incomplete ($$missing missing or empty)"; exit 1; }
 
 # Database and views, copied so that the folder stands alone
-$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE)): $(HANDOFF_OUT)/%: $(FLOW_FINAL)/%
+$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE)): $(HANDOFF_OUT)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)): $(HANDOFF_OUT)/%: $(VIEWS_OUT)/%
+$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Timing, one mode and corner a session. The slow session also writes the mode's resolved SDC.
-$(HANDOFF_OUT)/timing/%_slow.txt $(HANDOFF_OUT)/wbm_%.sdc: $(VIEWS_OUT)/wbm.spef constraints/wbm_%.sdc \
+$(HANDOFF_OUT)/timing/%_slow.txt $(HANDOFF_OUT)/wbm_%.sdc: $(HANDOFF_VIEWS)/wbm.spef constraints/wbm_%.sdc \
   flow/handoff_timing.tcl
-	$(call flow_run,handoff_$*_slow,env $(HANDOFF_ENV) FLOW_SDC=constraints/wbm_$*.sdc HANDOFF_MODE=$* \
+	$(call flow_run,handoff_$(HANDOFF_REVISION)_$*_slow,env $(HANDOFF_ENV) FLOW_SDC=constraints/wbm_$*.sdc HANDOFF_MODE=$* \
 	  HANDOFF_CORNER=slow HANDOFF_TIMING_REPORT=$(HANDOFF_OUT)/timing/$*_slow.txt HANDOFF_SDC=$(HANDOFF_OUT)/wbm_$*.sdc \
 	  $(FLOW_OPENROAD) flow/handoff_timing.tcl)
 
-$(HANDOFF_OUT)/timing/%_fast.txt: $(VIEWS_OUT)/wbm.spef constraints/wbm_%.sdc flow/handoff_timing.tcl
-	$(call flow_run,handoff_$*_fast,env $(HANDOFF_ENV) FLOW_SDC=constraints/wbm_$*.sdc HANDOFF_MODE=$* \
+$(HANDOFF_OUT)/timing/%_fast.txt: $(HANDOFF_VIEWS)/wbm.spef constraints/wbm_%.sdc flow/handoff_timing.tcl
+	$(call flow_run,handoff_$(HANDOFF_REVISION)_$*_fast,env $(HANDOFF_ENV) FLOW_SDC=constraints/wbm_$*.sdc HANDOFF_MODE=$* \
 	  HANDOFF_CORNER=fast HANDOFF_TIMING_REPORT=$@ $(FLOW_OPENROAD) flow/handoff_timing.tcl)
 
-$(HANDOFF_OUT)/ir_drop.txt: $(VIEWS_OUT)/wbm.spef flow/handoff_ir.tcl
-	$(call flow_run,handoff_ir,env $(HANDOFF_ENV) HANDOFF_IR_REPORT=$@ $(FLOW_OPENROAD) flow/handoff_ir.tcl)
+$(HANDOFF_OUT)/ir_drop.txt: $(HANDOFF_VIEWS)/wbm.spef flow/handoff_ir.tcl
+	$(call flow_run,handoff_$(HANDOFF_REVISION)_ir,env $(HANDOFF_ENV) HANDOFF_IR_REPORT=$@ $(FLOW_OPENROAD) flow/handoff_ir.tcl)
 
 # Scan chains as stitched: length, inversions and order of every chain
-$(HANDOFF_OUT)/scan_chains.txt $(HANDOFF_OUT)/scan_order.txt &: $(FLOW_FINAL)/wbm.odb scripts/scan_netlist.tcl
-	$(call flow_run,handoff_scan,env CHECK_DB=$(FLOW_FINAL)/wbm.odb CHECK_OUT=$(FLOW_OUT)/handoff_scan \
+$(HANDOFF_OUT)/scan_chains.txt $(HANDOFF_OUT)/scan_order.txt &: $(HANDOFF_FINAL)/wbm.odb scripts/scan_netlist.tcl
+	$(call flow_run,handoff_$(HANDOFF_REVISION)_scan,env CHECK_DB=$(HANDOFF_FINAL)/wbm.odb CHECK_OUT=build/handoff/work/$(HANDOFF_REVISION)/scan \
 	  $(FLOW_OPENROAD) scripts/scan_netlist.tcl)
 	@mkdir -p $(HANDOFF_OUT)
-	cp $(FLOW_OUT)/handoff_scan/chains.txt $(HANDOFF_OUT)/scan_chains.txt
-	cp $(FLOW_OUT)/handoff_scan/chain_order.txt $(HANDOFF_OUT)/scan_order.txt
+	cp build/handoff/work/$(HANDOFF_REVISION)/scan/chains.txt $(HANDOFF_OUT)/scan_chains.txt
+	cp build/handoff/work/$(HANDOFF_REVISION)/scan/chain_order.txt $(HANDOFF_OUT)/scan_order.txt
 
 # The comparison is run again every time, since it follows the RTL rather than the database.
 $(HANDOFF_OUT)/trace.txt: handoff-force

@@ -4,9 +4,11 @@ CHECKS_DB    ?= build/flow/final/wbm.odb
 CHECKS_SDC   ?= constraints/wbm_func.sdc
 # The final database's extracted parasitics go with it; any other database is estimated from placement.
 CHECKS_SPEF  ?= $(if $(filter build/flow/final/wbm.odb,$(CHECKS_DB)),build/flow/final/wbm.spef)
-CHECKS_OUT   := build/checks
+CHECKS_OUT   ?= build/checks
 # The specification's SLVT limit
 CHECKS_SLVT_LIMIT := 0.25
+# The RTL of the four-state run: the base's, or the ECO revision's patched copy
+CHECKS_RTL_LISTS ?= rtl/files.f rtl/models.f
 # The specification's ECO budget, against the base's final database
 CHECKS_ECO_DB     ?= build/eco/flow/final/wbm.odb
 CHECKS_ECO_BASE   ?= build/flow/final/wbm.odb
@@ -23,7 +25,7 @@ checks-selftest: check-fourstate-selftest check-scan-shift-selftest check-slvt-s
 
 # Four-state reset run of the RTL in Icarus
 check-fourstate:
-	@$(CHECKS_PYTHON) scripts/check_fourstate.py --notes --out $(CHECKS_OUT)/fourstate
+	@$(CHECKS_PYTHON) scripts/check_fourstate.py --notes --lists $(CHECKS_RTL_LISTS) --out $(CHECKS_OUT)/fourstate
 
 check-fourstate-selftest:
 	@$(CHECKS_MISS) own_fourstate $(CHECKS_OUT)/selftest/fourstate_no_reset.log \
