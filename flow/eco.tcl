@@ -11,6 +11,62 @@ remove_fillers
 global_route -start_incremental
 source flow/eco_netlist.tcl
 
+# Nets whose M1, V1 or M2 wiring lies over a new cell give way as well, so that the new pins can be
+# reached. Each is marked for the global router by reconnecting one of its pins. Clock nets stay.
+set pin_layers {M1 M2 V1}
+set cell_boxes {}
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $eco_nets [$net getName]]} {
+    continue
+  }
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  set hit 0
+  while {!$hit && [$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : "above"}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {[lsearch -exact $pin_layers $layer] < 0} {
+        continue
+      }
+      foreach box $cell_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    set pin [lindex [$net getITerms] 0]
+    $pin disconnect
+    $pin connect $net
+    touch $net
+    incr crossing
+  }
+}
+puts "ECO: $crossing nets with wiring over the new cells"
+
 # Every net with a new or moved pin loses its wires and is routed again.
 dict for {name net} $eco_nets {
   set wire [$net getWire]
@@ -20,9 +76,81 @@ dict for {name net} $eco_nets {
 }
 puts "ECO: [dict size $eco_nets] nets routed again"
 global_route -end_incremental
+
+# On a routed block the detailed router sweeps every region three times before it repairs anything
+# (52 minutes a sweep here). Every other routed net is therefore held as special wiring, which the
+# router keeps fixed, and its own wire is detached until routing is done. Its guides go, because the
+# router would read them as those of a regular net (DRT-0218).
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } else {
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        set height [expr {[$shape yMax] - [$shape yMin]}]
+        set direction [expr {$width >= $height ? 1 : 2}]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          STRIPE $direction
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  lappend held [list $net $wire]
+}
+puts "ECO: [llength $held] routed nets held as special wiring"
+
+# The base's access points next to new cells without any make the router crash as it writes them back
+# (signal 11 in dbITerm::setAccessPoint), so every instance's pin access is computed again.
+set masters {}
+set access_slots 0
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set slot 0} {$slot < $access_slots} {incr slot} {
+        $mpin clearPinAccess $slot
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+puts "ECO: pin access cleared on [dict size $masters] masters, $access_slots slots"
+
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+foreach item $held {
+  lassign $item net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 check_antennas -report_file $reports/eco_antennas.txt
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "ECO: unrouted nets remain"
 }
 
