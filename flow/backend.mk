@@ -65,6 +65,7 @@ $(FLOW_OUT)/9_route.odb: $(FLOW_STAMPS)/detail_route
 
 $(FLOW_OUT)/10_repair.odb: $(FLOW_STAMPS)/route_repair
 	$(call flow_run,route_repair,sh -c "FLOW_REPAIR_STEP=choose $(FLOW_OPENROAD) flow/route_repair.tcl && \
+	  FLOW_REPAIR_STEP=single $(FLOW_OPENROAD) flow/route_repair.tcl && \
 	  FLOW_REPAIR_STEP=apply $(FLOW_OPENROAD) flow/route_repair.tcl")
 
 $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS)/finish

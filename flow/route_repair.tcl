@@ -7,43 +7,6 @@ source flow/common.tcl
 source flow/corners.tcl
 set swap_file $out/route_repair_swaps.txt
 
-# Second session: a fresh copy of the routed database takes the chosen swaps. Extraction drops the router's
-# patches (minimum-area and via-enclosure shapes) from the database it runs on, so that one is never saved.
-if {$::env(FLOW_REPAIR_STEP) eq "apply"} {
-  read_views
-  read_db $out/9_route.odb
-  set block [ord::get_db_block]
-  set channel [open $swap_file]
-  foreach line [split [string trim [read $channel]] \n] {
-    lassign $line name master
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  }
-  close $channel
-  save_stage 10_repair
-  exit
-}
-
-load_corner_stage $out/9_route.odb
-set block [ord::get_db_block]
-set original {}
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
-set timing_report $reports/route_repair_timing.txt
-file delete $timing_report
-
-proc extract {name} {
-  global platform_dir out corner_libraries
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$name.spef
-  foreach corner [dict keys $corner_libraries] {
-    read_spef -corner $corner $out/$name.spef
-  }
-}
-
-extract 9_route
-report_corner_timing $timing_report "routed, extracted, before repair"
-
 # Threshold swaps by our own loop: repair_timing's swap calls the global router's callback, which has no
 # routes loaded here and crashed (signal 11 in GlobalRouter::addDirtyNet).
 proc swap_threshold {inst vt} {
@@ -85,6 +48,88 @@ proc swap_paths {check corner margin faster} {
   return $swapped
 }
 
+proc read_swaps {block} {
+  global swap_file
+  set channel [open $swap_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $channel
+}
+
+proc write_swaps {block original} {
+  global swap_file
+  set channel [open $swap_file w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [dict get $original [$inst getName]]} {
+      puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  close $channel
+}
+
+proc masters {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+# Second session: a fresh copy of the routed database takes the chosen swaps. Extraction drops the router's
+# patches (minimum-area and via-enclosure shapes) from the database it runs on, so that one is never saved.
+if {$::env(FLOW_REPAIR_STEP) eq "apply"} {
+  read_views
+  read_db $out/9_route.odb
+  read_swaps [ord::get_db_block]
+  save_stage 10_repair
+  exit
+}
+
+# Third session, between the other two: hold at SS with the slow corner alone, as sign-off times it. The
+# port budgets count from the register nearest the mean clock arrival of every corner loaded
+# (at_mean_arrival), so with both corners the input ports are timed against another register. On the release
+# run's routed database, hold from scan_in[2] to u_gate.fua_left[15] read +8.6 ps with both corners, -10.9 ps
+# with SS alone and -5.4 ps in sign-off. Only swaps back to RVT are made here: they slow the fast corner too,
+# so hold at FF can only gain, and setup at SS is checked after every swap.
+if {$::env(FLOW_REPAIR_STEP) eq "single"} {
+  load_corner_stage $out/9_route.odb 1 {slow}
+  set block [ord::get_db_block]
+  set original [masters $block]
+  read_swaps $block
+  read_spef -corner slow $out/9_route.spef
+  set timing_report $reports/route_repair_timing.txt
+  report_corner_timing $timing_report "slow corner alone, after the swaps of both corners"
+  set hold_swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    incr hold_swaps [swap_paths min slow 2 {L R SL R}]
+  }
+  puts "Repair: $hold_swaps cells of short paths back to RVT, slow corner alone"
+  report_corner_timing $timing_report "slow corner alone, after its hold swaps"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical_slow.txt
+  write_swaps $block $original
+  exit
+}
+
+load_corner_stage $out/9_route.odb
+set block [ord::get_db_block]
+set original [masters $block]
+set timing_report $reports/route_repair_timing.txt
+file delete $timing_report
+
+proc extract {name} {
+  global platform_dir out corner_libraries
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+extract 9_route
+report_corner_timing $timing_report "routed, extracted, before repair"
+
 # Setup takes the next faster threshold, hold takes RVT back on LVT and SLVT cells of short paths.
 set margin 2
 set setup_swaps 0
@@ -101,10 +146,4 @@ report_corner_timing $timing_report "after threshold swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt
 
 # First session: the swaps that were kept
-set channel [open $swap_file w]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne [dict get $original [$inst getName]]} {
-    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
-  }
-}
-close $channel
+write_swaps $block $original
