@@ -12,9 +12,9 @@ HANDOFF_MODES    := func shift
 HANDOFF_TRACE    ?= trace
 
 HANDOFF_DATABASE := wbm.odb wbm.def
-HANDOFF_VIEWS    := wbm.v wbm.gds wbm.lef wbm.spef $(foreach corner,$(VIEW_CORNERS),wbm_$(corner).lib)
+HANDOFF_VIEW_FILES := wbm.v wbm.gds wbm.lef wbm.spef $(foreach corner,$(VIEW_CORNERS),wbm_$(corner).lib)
 HANDOFF_TIMING   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),timing/$(mode)_$(corner).txt))
-HANDOFF_FILES    := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE) $(HANDOFF_VIEWS) \
+HANDOFF_FILES    := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE) $(HANDOFF_VIEW_FILES) \
                     $(foreach mode,$(HANDOFF_MODES),wbm_$(mode).sdc) $(HANDOFF_TIMING) ir_drop.txt scan_chains.txt \
                     scan_order.txt trace.txt)
 HANDOFF_ENV      := FLOW_FINAL=$(HANDOFF_FINAL) HANDOFF_SPEF=$(HANDOFF_VIEWS)/wbm.spef
@@ -37,7 +37,7 @@ $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE)): $(HANDOFF_OUT)/%: $(HANDOFF_FI
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
+$(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEW_FILES)): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
