@@ -80,10 +80,13 @@ global_route -end_incremental
 # On a routed block the detailed router sweeps every region three times before it repairs anything
 # (52 minutes a sweep here). Every other routed net is therefore held as special wiring, which the
 # router keeps fixed, and its own wire is detached until routing is done. Its guides go, because the
-# router would read them as those of a regular net (DRT-0218).
+# router would read them as those of a regular net (DRT-0218). The guides of nets with a pin in the window of
+# the rule check below are kept, so that such a net can be routed again in a later round.
 set held_extra {}
+set held_guides {}
 proc hold_routed_nets {} {
-  global block held_extra
+  global block held_extra held_guides window
+  lassign $window wx1 wy1 wx2 wy2
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set held {}
@@ -119,6 +122,17 @@ proc hold_routed_nets {} {
         lassign $extra layer x1 y1 x2 y2
         set direction [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
+      }
+    }
+    if {![dict exists $held_guides [$net getName]]} {
+      foreach pin [$net getITerms] {
+        set pin_box [[$pin getInst] getBBox]
+        if {[$pin_box xMax] > $wx1 && [$pin_box xMin] < $wx2 && [$pin_box yMax] > $wy1 && [$pin_box yMin] < $wy2} {
+          dict set held_guides [$net getName] [lmap guide [$net getGuides] {
+            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+          }]
+          break
+        }
       }
     }
     $wire detach
@@ -179,11 +193,12 @@ proc route_released {round} {
 # lays next to a held net can break them (the release run's first ECO: 17 markers in sign-off's routing
 # check, each between a routed net and a held one). Each round writes the database, checks the rules in the
 # window of the routed nets in a session of its own (flow/eco_check.tcl), and keeps the markers that the
-# same check does not show on the base. The marker's nets that this stage routes are routed again, on the
-# guides of their first global route. A held net keeps its wires; for the round its held wiring gains a box
-# over the marker, larger on each side by 0.1 um in the first round, 0.2 in the second and so on, which the
-# router keeps clear. (A routing blockage there left the route as it was, a box of 0.1 um moved it by one
-# track, not far enough, and held nets released with their partners lost their guides and stayed unrouted.) Markers of one net alone are left to sign-off: the router
+# same check does not show on the base. Every signal net of such a marker is routed again, the held partner
+# too, on its saved guides: a routed net's own wire next to its pin access stays where it was, so the partner
+# has to move (release run: with only the routed nets routed again, 15 of the 17 markers stayed in place). A
+# clock net keeps its wires; for the round its held wiring gains a box over the marker, larger on each side by
+# 0.1 um in the first round, 0.2 in the second and so on, which the router keeps clear. (A routing blockage
+# there left the route as it was, and a box of 0.1 um moved it by one track, not far enough.) Markers of one net alone are left to sign-off: the router
 # accepts them on its own nets, and in the release run the five of them, at one spot of one net, were not
 # among sign-off's markers.
 proc eco_window {} {
@@ -251,15 +266,15 @@ dict for {name net} $eco_nets {
   }]
 }
 
-route_released 0
 set window [eco_window]
 puts "ECO: rule check window $window"
+route_released 0
 set base_markers {}
 foreach marker [window_markers $::env(ECO_BASE) $window eco_check_base] {
   dict set base_markers $marker 1
 }
 puts "ECO: [dict size $base_markers] markers in the window on the base"
-set rounds 4
+set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
   write_db $out/eco_check.odb
   set markers {}
@@ -288,7 +303,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$net eq "NULL"} {
         error "ECO: a marker names the unknown net $name"
       }
-      if {[dict exists $eco_guides [$net getName]]} {
+      if {[$net getSigType] ne "CLOCK" && ([dict exists $eco_guides [$net getName]] || \
+                                           [dict exists $held_guides [$net getName]])} {
         dict set again [$net getName] $net
       } else {
         lassign $box x1 y1 x2 y2
@@ -303,12 +319,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
     if {![llength [$net getGuides]]} {
-      foreach guide [dict get $eco_guides $name] {
+      set saved [expr {[dict exists $eco_guides $name] ? [dict get $eco_guides $name] : [dict get $held_guides $name]}]
+      foreach guide $saved {
         odb::dbGuide_create $net {*}$guide
       }
     }
   }
-  puts "ECO: round $round routes [dict size $again] nets again, [dict size $held_extra] held nets keep a box clear"
+  puts "ECO: round $round routes [dict size $again] nets again, [dict size $held_extra] clock nets keep a box clear"
   route_released $round
 }
 set held_extra {}
