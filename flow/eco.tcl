@@ -80,13 +80,10 @@ global_route -end_incremental
 # On a routed block the detailed router sweeps every region three times before it repairs anything
 # (52 minutes a sweep here). Every other routed net is therefore held as special wiring, which the
 # router keeps fixed, and its own wire is detached until routing is done. Its guides go, because the
-# router would read them as those of a regular net (DRT-0218). The guides of nets with a pin in the window of
-# the rule check below are kept, so that such a net can be routed again in a later round.
+# router would read them as those of a regular net (DRT-0218).
 set held_extra {}
-set held_guides {}
 proc hold_routed_nets {} {
-  global block held_extra held_guides window
-  lassign $window wx1 wy1 wx2 wy2
+  global block held_extra
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set held {}
@@ -122,17 +119,6 @@ proc hold_routed_nets {} {
         lassign $extra layer x1 y1 x2 y2
         set direction [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
-      }
-    }
-    if {![dict exists $held_guides [$net getName]]} {
-      foreach pin [$net getITerms] {
-        set pin_box [[$pin getInst] getBBox]
-        if {[$pin_box xMax] > $wx1 && [$pin_box xMin] < $wx2 && [$pin_box yMax] > $wy1 && [$pin_box yMin] < $wy2} {
-          dict set held_guides [$net getName] [lmap guide [$net getGuides] {
-            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-          }]
-          break
-        }
       }
     }
     $wire detach
@@ -194,7 +180,7 @@ proc route_released {round} {
 # check, each between a routed net and a held one). Each round writes the database, checks the rules in the
 # window of the routed nets in a session of its own (flow/eco_check.tcl), and keeps the markers that the
 # same check does not show on the base. Every signal net of such a marker is routed again, the held partner
-# too, on its saved guides: a routed net's own wire next to its pin access stays where it was, so the partner
+# too, on guides made from its own wire: a routed net's own wire next to its pin access stays where it was, so the partner
 # has to move (release run: with only the routed nets routed again, 15 of the 17 markers stayed in place). A
 # clock net keeps its wires; for the round its held wiring gains a box over the marker, larger on each side by
 # 0.1 um in the first round, 0.2 in the second and so on, which the router keeps clear. (A routing blockage
@@ -257,6 +243,50 @@ proc window_markers {odb window name} {
   return $found
 }
 
+# Guides for a net that was held: the base's guides no longer reach its pins (DRT-0218, "Guide is not
+# connected to design"), so they are made from the net's own wire, each shape's box widened to whole global
+# routing cells, on both layers of a via.
+proc wire_guides {net} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin [$net getWire]
+  set boxes {}
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      set x1 [expr {max([$die xMin], [lindex $xs 0] + $step_x * int(floor(([$shape xMin] - [lindex $xs 0]) / double($step_x))))}]
+      set y1 [expr {max([$die yMin], [lindex $ys 0] + $step_y * int(floor(([$shape yMin] - [lindex $ys 0]) / double($step_y))))}]
+      set x2 [expr {min([$die xMax], [lindex $xs 0] + $step_x * int(ceil(([$shape xMax] - [lindex $xs 0]) / double($step_x))))}]
+      set y2 [expr {min([$die yMax], [lindex $ys 0] + $step_y * int(ceil(([$shape yMax] - [lindex $ys 0]) / double($step_y))))}]
+      foreach layer $layers {
+        dict set boxes [list [$layer getName] $x1 $y1 $x2 $y2] $layer
+      }
+    }
+  }
+  dict for {key layer} $boxes {
+    lassign $key name x1 y1 x2 y2
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+  return [dict size $boxes]
+}
+
 # The guides of the routed nets, kept so that a net can be routed again in a later round after it has been
 # held (holding clears a net's guides)
 set eco_guides {}
@@ -303,8 +333,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       if {$net eq "NULL"} {
         error "ECO: a marker names the unknown net $name"
       }
-      if {[$net getSigType] ne "CLOCK" && ([dict exists $eco_guides [$net getName]] || \
-                                           [dict exists $held_guides [$net getName]])} {
+      if {[$net getSigType] ne "CLOCK"} {
         dict set again [$net getName] $net
       } else {
         lassign $box x1 y1 x2 y2
@@ -314,15 +343,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   dict for {name net} $again {
+    $net clearGuides
+    if {[dict exists $eco_guides $name]} {
+      foreach guide [dict get $eco_guides $name] {
+        odb::dbGuide_create $net {*}$guide
+      }
+    } else {
+      wire_guides $net
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-    }
-    if {![llength [$net getGuides]]} {
-      set saved [expr {[dict exists $eco_guides $name] ? [dict get $eco_guides $name] : [dict get $held_guides $name]}]
-      foreach guide $saved {
-        odb::dbGuide_create $net {*}$guide
-      }
     }
   }
   puts "ECO: round $round routes [dict size $again] nets again, [dict size $held_extra] clock nets keep a box clear"
