@@ -245,7 +245,7 @@ proc window_markers {odb window name} {
 
 # Guides for a net that was held: the base's guides no longer reach its pins (DRT-0218, "Guide is not
 # connected to design"), so they are made from the net's own wire, each shape's box widened to whole global
-# routing cells, on both layers of a via.
+# routing cells, on both layers of a via, M1 taken as M2.
 proc wire_guides {net} {
   global block
   set grid [$block getGCellGrid]
@@ -276,6 +276,10 @@ proc wire_guides {net} {
       set x2 [expr {min([$die xMax], [lindex $xs 0] + $step_x * int(ceil(([$shape xMax] - [lindex $xs 0]) / double($step_x))))}]
       set y2 [expr {min([$die yMax], [lindex $ys 0] + $step_y * int(ceil(([$shape yMax] - [lindex $ys 0]) / double($step_y))))}]
       foreach layer $layers {
+        # Signals route from M2 up, so a pin's M1 end is guided on M2.
+        if {[$layer getRoutingLevel] < 2} {
+          set layer [[ord::get_db_tech] findLayer M2]
+        }
         dict set boxes [list [$layer getName] $x1 $y1 $x2 $y2] $layer
       }
     }
