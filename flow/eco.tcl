@@ -245,7 +245,7 @@ proc window_markers {odb window name} {
 
 # Guides for a net that was held: the base's guides no longer reach its pins (DRT-0218, "Guide is not
 # connected to design"), so they are made from the net's own wire, each shape's box widened to whole global
-# routing cells, on both layers of a via, M1 taken as M2.
+# routing cells, on both layers of a via, and each pin whole on M1 and M2.
 proc wire_guides {net} {
   global block
   set grid [$block getGCellGrid]
@@ -276,12 +276,20 @@ proc wire_guides {net} {
       set x2 [expr {min([$die xMax], [lindex $xs 0] + $step_x * int(ceil(([$shape xMax] - [lindex $xs 0]) / double($step_x))))}]
       set y2 [expr {min([$die yMax], [lindex $ys 0] + $step_y * int(ceil(([$shape yMax] - [lindex $ys 0]) / double($step_y))))}]
       foreach layer $layers {
-        # Signals route from M2 up, so a pin's M1 end is guided on M2.
-        if {[$layer getRoutingLevel] < 2} {
-          set layer [[ord::get_db_tech] findLayer M2]
-        }
         dict set boxes [list [$layer getName] $x1 $y1 $x2 $y2] $layer
       }
+    }
+  }
+  # Every pin whole, on M1 and M2, so that the router finds each pin inside a guide (DRT-0215)
+  set tech [ord::get_db_tech]
+  foreach pin [$net getITerms] {
+    set pin_box [$pin getBBox]
+    set x1 [expr {max([$die xMin], [lindex $xs 0] + $step_x * int(floor(([$pin_box xMin] - [lindex $xs 0]) / double($step_x))))}]
+    set y1 [expr {max([$die yMin], [lindex $ys 0] + $step_y * int(floor(([$pin_box yMin] - [lindex $ys 0]) / double($step_y))))}]
+    set x2 [expr {min([$die xMax], [lindex $xs 0] + $step_x * int(ceil(([$pin_box xMax] - [lindex $xs 0]) / double($step_x))))}]
+    set y2 [expr {min([$die yMax], [lindex $ys 0] + $step_y * int(ceil(([$pin_box yMax] - [lindex $ys 0]) / double($step_y))))}]
+    foreach name {M1 M2} {
+      dict set boxes [list $name $x1 $y1 $x2 $y2] [$tech findLayer $name]
     }
   }
   dict for {key layer} $boxes {
