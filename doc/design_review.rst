@@ -151,4 +151,4 @@ Cases worked without a fault:
 * Writes can wait for as long as flushes keep becoming eligible, which is what the requirement asks, and the specification says so in the rule for new flushes. There is no deadlock, because a flush becomes eligible on landing alone and never waits for a write's grant.
 * The restructured arbiter and the plain form gave the same grant and index in every cycle of 2,000,000 random cycles, with dense and sparse eligible patterns, the pointer in a write group and in the flush group, wrap-around, the grant stopped, and priority set in about a third of the cycles.
 * A ``core_clk`` reset clears the flop with the entries and wait counts at the first edge, and the pointer restarts at entry 0. A ``reg_clk`` reset reaches nothing in the grant path. ``FLUSH_WAIT`` counts at least one flush for each episode, since the flush that starts it stays at 64 until it is granted. ``ID`` stays at 0x57424D01 in both revisions, since the value is folded into the register read logic and has no net of its own to change on the routed database.
-* Counted by hand, the patch needs one flop and about 60 gates: 16 AND and 5 OR gates for ``flush_overdue``, 5 for ``flush_waiting`` (none if the flush group's any term is reused), two for the flop's input and reset, 22 AND gates on the any terms, about three buffers for the fan-out of ``flush_priority``. The form of ECO-1 needs about 40. Both fit the budget of 150 gates and 4 flops. This assumes that the any terms survive synthesis as nets, which has not been checked on the routed database.
+* Counted by hand, the patch needs one flop and about 60 gates: 16 AND and 5 OR gates for ``flush_overdue``, 5 for ``flush_waiting`` (none if the flush group's any term is reused), two for the flop's input and reset, 22 AND gates on the any terms, about three buffers for the fan-out of ``flush_priority``. The form of ECO-1 needs about 40. Both fit the budget of 150 gates and 4 flops. This assumes that the any terms survive synthesis as nets, which has not been checked on the routed database. Later checked: in the base's synthesized netlist each of the 24 any-term nets is driven by a cell of the any-term module, and the edit of the routed base adds 51 gates and one flop (run records ECO revision: flush priority on the base layout, and ECO revision: detailed routing on the routed database).

@@ -162,9 +162,9 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are pins on M9, ten vertical straps each, 1.6 um wide at a pitch of 21.6 um, from y = 2.15 um to 148.78 um. Each ``VDD`` strap lies 5.4 um east of a ``VSS`` strap. The top's mesh lands on these straps.
 
-The requirements hold static IR drop to 3% on each rail. The Bowerbird-WBM specification (section Power grid) measures it from the block's M9 pins and gives the whole 3% to the block. The sign-off run of the base revision (run record Back end, second run) read 2.92% on ``VDD`` (20.4 mV of 0.7 V), fed over the M9 pins. The same run measured 68.2 mW at TT on the bench's workload.
+The requirements hold static IR drop to 3% on each rail. The Bowerbird-WBM specification (section Power grid) measures it from the block's M9 pins and gives the whole 3% to the block. The release sign-off of the base revision (run record Back end, fourth run) read 2.90% (20.3 mV of 0.7 V), fed over the M9 pins. The same run measured 68.4 mW at TT on the bench's workload.
 
-Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.08% (about 0.6 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's own IR report comes from OpenROAD with default switching activity and reads higher than the sign-off figure, as the Bowerbird-WBM hand-off explains.
+Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.10% (about 0.7 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's own IR report comes from OpenROAD with default switching activity and reads higher than the sign-off figure, as the Bowerbird-WBM hand-off explains.
 
 ECO revision
 ============
@@ -187,4 +187,4 @@ The block ships in a second revision with flush priority, the late change of the
    * - ``ID`` register
      - the same. The value is folded into the register read logic, where the ECO cannot reach it, so software cannot tell the revisions apart by it.
 
-The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them.
+The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them. In release 1.0 the base revision is signed off and the ECO revision is not: 17 spacing and end-of-line markers remain in its routing where the change's nets meet untouched ones (Bowerbird-WBM README, section Release 1.0). Its views are complete, but its layout must not be taped out until those are closed.

@@ -76,3 +76,8 @@ Not run
 =======
 
 The ECO-3 case itself (a write passed by more than 191 grants around one episode) is not in the bench. It needs more than 191 writes granted past one write, with writes landing at one chunk in 128 cycles, and is left for a paced-port case. Coverage and mutants were not run again on these patches. Gate-level simulation, equivalence, structure and crossings of the ECO netlist, and everything on the layout, need the ECO on the routed base database, which does not exist yet. The timing of ``flush_hold`` on the grant loop is therefore not measured, and the estimate of two extra gate levels on the path from the flush entries' flops is not checked. ``make eco-synth`` was not run, so the survival of the 22 kept any-term nets and the gate count of about 50 are not checked on a netlist. The Murphi models were not run again, since neither covers the rotating grant.
+
+Later
+=====
+
+The ECO-3 case was added afterwards as the rotation restart case of ``test=flush`` (commit d223944). It fails at the 192nd pass without the bench's pass-count restart, and with the restart ``make eco-sim`` passed 13 of 13 runs and ``make eco-trace`` matched in all 13. ``make eco-synth`` and the ECO on the routed base have run since; their figures are in the records ECO revision: flush priority on the base layout, and ECO revision: detailed routing on the routed database.

@@ -268,8 +268,56 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 51,749
      - 7,827
 
+   * - back end run 4 D, scripts of 8824532 (tree fixes), placement of C
+     - be5e1db
+     - tree, route to zero (2 h 21 min, machine shared), routed repair (no swap), extracted; no sign-off
+     - +25.2 (flow, extracted)
+     - 0
+     - +1.8 (flow, FF)
+     - 0
+     - 0 in the router
+     - 51,928
+     - 7,846
+   * - release run, first pass, commit 4c84c9d, empty build folder
+     - be5e1db
+     - everything from RTL; route to zero in 59 min; full sign-off of base and ECO
+     - +29.8 (sign-off)
+     - 0
+     - -5.4 at SS (one scan input)
+     - 0
+     - 0; routing, DRC and LVS pass (base)
+     - 51,928
+     - 7,846
+   * - release run, second pass, commit 4896446 (hold at SS alone)
+     - be5e1db
+     - routed repair (one swap) onward; full sign-off, SIGNOFF PASS wbm
+     - +29.8 (sign-off)
+     - 0
+     - +1.8 at FF, +8.6 at SS
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 51,928
+     - 7,846
+   * - release run, ECO revision, commit 23261a3, on the second pass's base
+     - be5e1db with the patches of ``eco/``
+     - ECO on the routed base, extracted; full sign-off, SIGNOFF OPEN wbm_eco (routing)
+     - +30.8 (sign-off)
+     - 0
+     - +1.8 at FF, +8.6 at SS
+     - 0
+     - 0 in the router; 17 markers in sign-off's routing check; DRC and LVS pass
+     - 51,980
+     - 7,852
+
+Release 1.0
+===========
+
+Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst``, ``eco-routed.rst``). The base revision ``wbm`` is signed off (``SIGNOFF PASS wbm: 28 passed``). The ECO revision ``wbm_eco`` is not (``SIGNOFF OPEN wbm_eco: 28 passed; open: routing``, 17 routing markers).
+
 Records:
 
+* ``backend-run4.rst``: the clock-tree fixes of run D, the route time, and the release run of the base with its hold fix and sign-off.
+* ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds, and its sign-off in the release run.
 * ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-offs of runs B and C.
 * ``rtl-duplicates.rst``: duplicate registers removed from the RTL, so that the ``rtl`` check pairs every register.
 * ``grant-mutant.rst``: the bench case that catches the grant arbiter's surviving mutant.

@@ -45,3 +45,7 @@ The first clean-clone run after the any terms moved into ``rtl/wbm_group_any.sv`
 ``design.json`` keeps its own file list, and the new module was only in ``rtl/files.f``. Commit 382d165 adds it to both design files. The function sign-off then passed in 8 minutes, with mutants at 30 of 30 and 19 of 20 in control logic. The flow through placement, the floorplan check and its bad inputs passed in 20 minutes beside it.
 
 ``.ci/run`` then passed from a clean clone of commit e3ae0aa with an empty ``HOME`` in 26 min 51 s, while a full sign-off ran beside it. The later commits change only the README, ``runs/`` and ``doc/spec.rst``.
+
+On 21 December ``.ci/run`` passed from a clean clone of commit 4c84c9d with an empty ``HOME`` in about 17 minutes, beside the first 17 minutes of the release run (``make signoff`` from an empty build folder). Function sign-off: lock N/A (no lock beside the clone), design, bench, coverage and mutants pass, mutants in 204 s. The flow through placement, the floorplan check and its bad inputs, the model tests, the early sign-off (placement, constrained, exceptions and sdc) and the trace self-test passed.
+
+``.ci/run`` passed again from a clean clone of commit 23261a3, the release's last change to scripts and makefiles, with an empty ``HOME``, in 15 min 09 s, beside the ECO revision's sign-off and hand-off. The later commits change only documents, ``runs/`` and ``signoff/pending``.

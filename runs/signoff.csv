@@ -2,16 +2,33 @@ name,figure,value
 wbm,bench_beat_rate_permille,1000
 wbm,bench_completion_latency_cycles,10
 wbm,bench_completion_rate_permille,1000
-wbm,cell_area_um2,7827.38
+wbm,cell_area_um2,7845.7
 wbm,core_area_um2,30100.2
 wbm,die_area_um2,31639.2
 wbm,excepted_endpoints,312
 wbm,exceptions,12
-wbm,hold_slack_ns,0.000888
+wbm,hold_slack_ns,0.001846
 wbm,max_delays_ns,11.176
 wbm,period_ns,1.176
-wbm,power_mw,68.3722
-wbm,setup_slack_ns,0.028058
+wbm,power_mw,68.4224
+wbm,setup_slack_ns,0.029755
 wbm,synth_cells,46276
 wbm,timed_endpoints,41822
-wbm,wire_length_um,401233
+wbm,wire_length_um,402793
+wbm_eco,bench_beat_rate_permille,1000
+wbm_eco,bench_completion_latency_cycles,10
+wbm_eco,bench_completion_rate_permille,1000
+wbm_eco,cell_area_um2,7851.72
+wbm_eco,core_area_um2,30100.2
+wbm_eco,die_area_um2,31639.2
+wbm_eco,eco_cells_changed,52
+wbm_eco,excepted_endpoints,312
+wbm_eco,exceptions,12
+wbm_eco,hold_slack_ns,0.00183
+wbm_eco,max_delays_ns,11.176
+wbm_eco,period_ns,1.176
+wbm_eco,power_mw,68.4247
+wbm_eco,setup_slack_ns,0.030822
+wbm_eco,synth_cells,46014
+wbm_eco,timed_endpoints,41826
+wbm_eco,wire_length_um,403692

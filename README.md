@@ -4,43 +4,49 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
-The design is **not signed off**. The last sign-off of run C (`runs/backend-run3.rst`) ended SIGNOFF OPEN: 27 checks passed, and `clocks` stayed open, because one port register is 0.3 ps outside its limit and nine clock pins are over the slew limit at TT. The table gives each target of the requirements against its measured figure, and `signoff/pending` lists what is still open.
+## Release 1.0
 
-Run C is `make signoff SIGNOFF_FLAGS=--record` in the working tree at commit 18744a7 (RTL of be5e1db), followed by `signoff run signoff/wbm.toml --record` on the same database once the pending list named only what was still open. Later commits change documents only.
+Release 1.0 is built from commit 23261a3, the last change to RTL, scripts and constraints; the commits after it change only documents and the pending list. It ships two revisions, each with its hand-off folder (`make handoff`, `make handoff-eco`):
 
-| target | limit | measured | source |
+* **Base: signed off.** `signoff run signoff/wbm.toml` ended `SIGNOFF PASS wbm: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), and every own check of `make signoff` passed.
+* **ECO revision (flush priority, the late change): not signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF OPEN wbm_eco (not signed off): 28 passed; open: routing`. Sign-off's routing check finds 17 spacing and end-of-line markers where the ECO's nets meet untouched ones (`signoff/pending`, `runs/eco-routed.rst`). Every other check passed, among them frozen, goals, equiv and rtl against the patched RTL, clocks, slack and drc, and so did every own check.
+
+The release run is `make signoff SIGNOFF_FLAGS=--record` in the working tree with an empty build folder, recorded in `runs/backend-run4.rst` (base) and `runs/eco-routed.rst` (ECO revision). It started at commit 4c84c9d and rebuilt everything from the RTL. Its first sign-off missed hold at SS by 5.4 ps on one scan input, so the routed repair now judges hold at SS with the slow corner alone (4896446), and `make signoff` ran again in the same folder. That pass rebuilt, by content, the stages from the routed repair on, and the base figures below come from it. The ECO revision was then rebuilt on that base and signed off by `make signoff-eco SIGNOFF_FLAGS=--record` at commit 23261a3, after rounds that re-check and re-route its routing had been tried and taken out. Later commits change only documents and the pending list.
+
+| target | limit | base | ECO revision |
 |---|---|---|---|
-| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | run C |
-| completions per 1,000 cycles, in a burst | 1000 | 1000 | run C |
-| last write response to completion, no contention | 12 cycles | 10 | run C |
-| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | run C |
-| bench mutants caught | 85% of all, 70% in control logic | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | run C |
-| placed cells | about 50,000 | 51,749 after the tree and all repair | run C |
-| die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um) | run C, outline fixed in `flow/settings.tcl` |
-| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +28.1 ps in `func`, +1,298 ps in `shift` | run C |
-| hold, FF and SS, extracted, `func` and `shift` | 0 ps | +3.4 ps at FF and +0.9 ps at SS, in both modes | run C |
-| equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | run C |
-| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | run C |
-| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 59.1 ps at SS (`u_desc.tail_desc[53]`, early), 1 of 1,587; the project's own port set gives 53.4 ps at SS and 32.5 ps at FF | run C, and `make check-clock` in it |
-| clock pin slew at TT | 60 ps | 67.5 ps at 9 of 9,553 pins (`u_admit.admit_lba[*]`) | run C |
-| slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.302 ns against 0.32 ns at SS | run C |
-| clock insertion delay at SS and FF (own figure) | none set | 444.6 ps mean at SS (369.1 to 500.3 ps over 9,471 flops), 241.6 ps at FF | run C, `make check-clock` |
-| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 313.1 ps at SS, 168.4 ps at FF (to a clock gate's pin); the flops' arrivals spread over 131.2 ps at SS | run C, `make check-clock` |
-| power on the bench's workload at 850 MHz | none set | 68.4 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | run C |
-| SLVT share | 25% of cells | 0.22% (114 of 51,749 cells) | run C, `make check-slvt` |
-| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 50.1% | floorplan report of run C |
-| static IR drop per rail | 3% | 2.87% on VDD, 2.90% on VSS, fed over the block's M9 pins | run C |
-| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +50.5 ps at SS, extracted (`u_gate.eligible[27]` to `u_gate.eligible[120]`) | run C, `reports/final_worst.txt` |
+| write-data beats per 1,000 cycles, sustained | 1000 | 1000 | 1000 |
+| completions per 1,000 cycles, in a burst | 1000 | 1000 | 1000 |
+| last write response to completion, no contention | 12 cycles | 10 | 10 |
+| line and branch coverage of the bench | 90% each | 98.8% of lines, 98.2% of branches | 98.8% of lines, 98.2% of branches |
+| bench mutants caught | 85% of all, 70% in control logic | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | 30 of 30, and 19 of 20 in control logic |
+| placed cells | about 50,000 | 51,928 after the tree and all repair | 51,980 |
+| die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um, outline fixed in `flow/settings.tcl`) | the same |
+| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +29.8 ps in `func`, +1,300.7 ps in `shift` | +30.8 ps in `func`, +1,298.7 ps in `shift` |
+| hold, FF, TT and SS, extracted, `func` and `shift` | 0 ps | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes |
+| equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | both pass, against the patched RTL and its synthesis |
+| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | **open**: the stage's router ended at 0, but sign-off's routing check finds 17 markers (10 corner spacing, 7 end-of-line, on M2 and M4); DRC and LVS pass |
+| registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 55.3 ps at SS (`u_desc.u_b_buffer.in_ready`), 0 of 1,587 over | 55.3 ps at SS, 0 of 1,587 over |
+| clock pin slew at TT | 60 ps | 46.1 ps, 0 of 9,553 pins over | 46.1 ps, none over |
+| slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.300 ns against 0.32 ns at SS | no pin over; worst slew 0.300 ns at SS |
+| clock insertion delay at SS and FF (own figure) | none set | 446.4 ps mean at SS (363.2 to 501.7 ps over 9,471 flops), 242.8 ps at FF | 446.5 ps mean at SS over 9,472 flops, 242.8 ps at FF |
+| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 322.8 ps at SS, 174.2 ps at FF (to a clock gate's pin); the flops' arrivals spread over 138.6 ps at SS in sign-off | 322.8 ps at SS, 174.2 ps at FF; 138.6 ps spread at SS in sign-off |
+| power on the bench's workload at 850 MHz | none set | 68.4 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | 68.4 mW at TT, 54.2 mW in the macros |
+| SLVT share | 25% of cells | 0.22% (115 of 51,928 cells) | 0.32% (164 of 51,980 cells) |
+| core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 50.1% (floorplan report) | the same |
+| static IR drop per rail | 3% | 2.90%, fed over the block's M9 pins | 2.90% |
+| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +48.5 ps at SS, extracted (`u_gate.eligible[22]` to `u_gate.eligible[157]`, `reports/final_worst.txt`) | +40.1 ps at SS, extracted, through the new masks (`u_gate.eligible[180]` to `u_gate.u_grant_arb.grant_index[2]`, `reports/eco_mask_paths.txt`) |
+| ECO budget: gates, flops, instances added, resized or moved | 150, 4, 400 | - | 51 gates, 1 flop, 52 instances added, none resized or moved (`make check-eco`, and sign-off's goals); clock tree, pins and outline unchanged (`frozen`) |
+
+Own figures come from `make checks` (clock insertion, skew, SLVT) and from the flow's reports in the same run; the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC).
 
 ## Status
 
-The specification, interface, models, RTL, testbench and the whole flow to GDS and hand-off views are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
+The specification, interface, models, RTL, testbench, the flow to GDS, the hand-off views and the late change as an ECO on the routed base are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
 
-The detailed route reaches zero violations in about 2 h 20 min (runs B and C). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. Run B, on the RTL of 627f623, missed hold by 0.4 ps and a port register by 4.4 ps, and its netlist cannot take the late change, so run C is the base.
+On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in minutes with every other routed net held as special wiring, and leaves 17 spacing markers beside held nets that only sign-off's routing check finds (`runs/eco-routed.rst`).
 
-The late change (flush priority) has its specification, review, patches, bench, trace comparison and the script that edits the routed database (`eco/`, `flow/eco.tcl`). Its edit was proved equivalent to its synthesis on run C's global-routed database, with 51 gates and one flop. It has not yet been run on run C's routed database or signed off, and `make signoff` rebuilds the base only.
-
-Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). `wbm` is one flat level, so there is no flat-timing script across a hierarchy.
+`signoff/pending` has one row, `wbm_eco:routing`: the ECO revision's 17 routing markers, with their cause and the attempts made. Nothing of the base is pending.
 
 ## Layout of the repository
 
@@ -67,7 +73,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` took 27 minutes from a clean clone of commit e3ae0aa with an empty `HOME`, beside a full sign-off run.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` passed from a clean clone of commit 23261a3 with an empty `HOME` in 15 minutes, beside the ECO revision's sign-off (`runs/landing-checks.rst`).
 
 Other targets:
 
@@ -77,11 +83,13 @@ Other targets:
 | `make trace` | every bench run on the restructured and the functional grant loop, comparing all outputs in every cycle |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make flow-ci` | synthesis, floorplan, power grid, global placement, scan, placement |
-| `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last hold and slew repair on the routed database with incremental routing, GDS, and the views |
+| `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last repair on the routed database (threshold swaps only, with hold at SS judged again with the slow corner alone), GDS, and the views |
 | `make handoff` | the hand-off folder of the base revision, `build/handoff/base` (`doc/handoff.rst` lists its files) |
 | `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
-| `make eco`, `make check-eco` | the late change as an edit of the base's final database (`flow/eco.tcl`), and its budget check against the base; so far run only up to the incremental global route, on run C's global-routed database |
-| `make signoff` | the whole rebuild to GDS and the full sign-off with the project's own checks (hours). `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration, as in the recorded run, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with every other net held, rule-check rounds, fill, extraction), its budget check against the base, and its GDS |
+| `make eco-checks`, `make signoff-eco` | the project's own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
+| `make eco-views`, `make handoff-eco` | the ECO revision's views, and its hand-off folder `build/handoff/eco` |
+| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (under three hours on this machine). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
 
