@@ -98,7 +98,9 @@ Rule-check rounds were then tried in the stage (commits 52b733a to c79a230, sinc
    * - the same with M1 taken as M2, then with each pin's whole box on M1 and M2 added
      - ``DRT-0218`` both times
 
-The held partners are the nets that have to move, and the router would not take them back as regular nets on any guides given to them by script; the global router, asked for new guides, gave none. The stage is back to one route with the untouched nets held (commit 23261a3), and the 17 markers stay open as ``wbm_eco:routing`` in the pending list. Not tried, for want of time: releasing, before the first route, every net with M2 to M4 wiring next to a new pin's access, so that such nets route on their own global-route guides as the released crossing nets do.
+The held partners are the nets that have to move, and the router would not take them back as regular nets on any guides given to them by script; the global router, asked for new guides, gave none. The stage is back to one route with the untouched nets held (commit 23261a3), and the 17 markers stay open as ``wbm_eco:routing`` in the pending list.
+
+One more form was tried after the release, outside the build (a copy of the stage on the release base, its result checked in a fresh session against the base's markers in the same window, not signed off). Before the first route it released every net with M1 to M4 wiring within 0.3 um of any pin of an edited net, 1,752 nets, which then routed on their own guides to 0 router violations in about 8 minutes. The check found 121 new markers between two nets in the window, against 17, spread over every place where a released net passes held ones. Releasing more nets beside held wiring makes more markers. Held wiring is the cause, so the next attempt is the first method on a quiet machine: every net regular, the router's three full sweeps (about 20 minutes each on this block when nothing else runs, by the base's route), then its repair iterations.
 
 Release ECO
 -----------
