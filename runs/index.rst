@@ -317,7 +317,7 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 Records:
 
 * ``backend-run4.rst``: the clock-tree fixes of run D, the route time, and the release run of the base with its hold fix and sign-off.
-* ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds, and its sign-off in the release run.
+* ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds that were tried and taken out, and its sign-off in the release run.
 * ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-offs of runs B and C.
 * ``rtl-duplicates.rst``: duplicate registers removed from the RTL, so that the ``rtl`` check pairs every register.
 * ``grant-mutant.rst``: the bench case that catches the grant arbiter's surviving mutant.

@@ -86,7 +86,7 @@ Other targets:
 | `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last repair on the routed database (threshold swaps only, with hold at SS judged again with the slow corner alone), GDS, and the views |
 | `make handoff` | the hand-off folder of the base revision, `build/handoff/base` (`doc/handoff.rst` lists its files) |
 | `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
-| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with every other net held, rule-check rounds, fill, extraction), its budget check against the base, and its GDS |
+| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with every other net held, fill, extraction), its budget check against the base, and its GDS |
 | `make eco-checks`, `make signoff-eco` | the project's own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
 | `make eco-views`, `make handoff-eco` | the ECO revision's views, and its hand-off folder `build/handoff/eco` |
 | `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (under three hours on this machine). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
