@@ -62,7 +62,7 @@ Run D's worst setup paths at SS were the enable of ``u_drain``'s done-buffer clo
 Route time
 ==========
 
-The aim was a detailed route that ends at zero in about 90 minutes. B lowered the placement density (2 h 20 min), C moved wiring off M2 and M3 at global route (2 h 18 min), and D, with the clock tree changed, took 2 h 21 min. All three shared the machine with another route, a landing check or ECO trials for most of their time. The release run's route, on the same placement and tree as D, ran with only the landing checks beside it for its first minutes and took 59 minutes, with the same violation counts after every iteration. The router's time here follows the load on the machine, not the design. The router's fixed schedule still makes its first three iterations sweep every region (``RipUpMode ALL``), which is 56 of the 59 minutes.
+The aim was a detailed route that ends at zero in about 90 minutes. B lowered the placement density (2 h 20 min), C moved wiring off M2 and M3 at global route (2 h 18 min), and D, with the clock tree changed, took 2 h 21 min. All three shared the machine with another route, a landing check or ECO trials for most of their time. The release run's route, on the same placement and tree as D, ran with nothing else on the machine (the landing checks had ended 7 minutes before it started) and took 59 minutes, with the same violation counts after every iteration. The router's time here follows the load on the machine, not the design. The router's fixed schedule still makes its first three iterations sweep every region (``RipUpMode ALL``), which is 56 of the 59 minutes.
 
 Release run
 ===========
@@ -166,7 +166,7 @@ The five worst setup paths at SS in the flow's extracted report (``reports/final
     u_desc.u_desc_ram2.g_word128.u_macro/wd_in[65] (fakeram_256x128) 1561.78 1524.58   37.21 (MET)
     u_land.data_nsid[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1514.22 1475.01   39.21 (MET)
 
-The grant loop's worst path, ``u_gate.eligible[22]`` to ``u_gate.eligible[157]``, has +48.5 ps at SS, so it keeps the 40 ps that the late change needs (design review, DR-7). ``make handoff`` then wrote every file of ``build/handoff/base``; its own timing sessions read, at SS, setup +25.2 ps and hold +3.4 ps in ``func``, and at FF hold +1.8 ps. Its IR report, at OpenROAD's default activity, reads 3.63% on ``VDD`` and 3.66% on ``VSS``, above sign-off's 2.90% on the bench's workload, as the hand-off notes explain.
+The grant loop's worst path, ``u_gate.eligible[22]`` to ``u_gate.eligible[157]``, has +48.5 ps at SS, so it keeps the 40 ps that the late change needs (design review, DR-7). ``make handoff`` first stopped at once (``No rule to make target 'wbm.v'``): the last session had named the views folder ``HANDOFF_VIEWS``, which was already the list of view files. With the list renamed (commit 52b733a) it wrote every file of ``build/handoff/base``; its own timing sessions read, at SS, setup +25.2 ps and hold +3.4 ps in ``func``, and at FF hold +1.8 ps. Its IR report, at OpenROAD's default activity, reads 3.63% on ``VDD`` and 3.66% on ``VSS``, above sign-off's 2.90% on the bench's workload, as the hand-off notes explain.
 
 The ECO revision built on this database is in the record ECO revision: detailed routing on the routed database.
 

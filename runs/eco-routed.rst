@@ -88,7 +88,7 @@ Rule-check rounds were then tried in the stage (commits 52b733a to c79a230, sinc
    * - held partners released too, with the global router asked for their guides
      - the partners got no guides and stayed unrouted (11 nets); the stage stopped at ``design_is_routed``
    * - box in the clock net's held wiring, 0.1 um then 0.2 um beyond the marker
-     - 0.1 um moved the route by one track; 0.2 um cleared the clock marker
+     - 0.1 um moved the route by one track; 0.2 um cleared the clock marker (in the run of the row above, whose partners stayed unrouted, so not a clean result)
    * - ECO's own nets routed again, held partners keeping a box clear
      - 17 markers, then 15 in the same places: the routed net's wire at its pin access does not move
    * - partners routed again on the base's saved guides

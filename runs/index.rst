@@ -298,6 +298,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0; routing, DRC and LVS pass
      - 51,928
      - 7,846
+   * - ECO rule-check rounds, commits 52b733a to c79a230 (failed, taken out in 23261a3)
+     - be5e1db with the patches of ``eco/``
+     - ECO stage on the release base with re-check and re-route rounds; stopped by DRT-0218 or left 15 markers; no sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 15 to 17 new markers in the stage's own check
+     - no database written
+     - no database written
    * - release run, ECO revision, commit 23261a3, on the second pass's base
      - be5e1db with the patches of ``eco/``
      - ECO on the routed base, extracted; full sign-off, SIGNOFF OPEN wbm_eco (routing)

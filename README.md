@@ -13,6 +13,8 @@ Release 1.0 is built from commit 23261a3, the last change to RTL, scripts and co
 
 The release run is `make signoff SIGNOFF_FLAGS=--record` in the working tree with an empty build folder, recorded in `runs/backend-run4.rst` (base) and `runs/eco-routed.rst` (ECO revision). It started at commit 4c84c9d and rebuilt everything from the RTL. Its first sign-off missed hold at SS by 5.4 ps on one scan input, so the routed repair now judges hold at SS with the slow corner alone (4896446), and `make signoff` ran again in the same folder. That pass rebuilt, by content, the stages from the routed repair on, and the base figures below come from it. The ECO revision was then rebuilt on that base and signed off by `make signoff-eco SIGNOFF_FLAGS=--record` at commit 23261a3, after rounds that re-check and re-route its routing had been tried and taken out. Later commits change only documents and the pending list.
 
+Sources: the base column is the release run's second pass at commit 4896446 (sign-off report `build/signoff/full`, the own checks of that `make signoff`, and the flow's reports of that build); the ECO column is `make signoff-eco` at commit 23261a3 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`). The core aspect and starting utilization come from the floorplan report of the first pass, which the second pass kept.
+
 | target | limit | base | ECO revision |
 |---|---|---|---|
 | write-data beats per 1,000 cycles, sustained | 1000 | 1000 | 1000 |
@@ -89,7 +91,7 @@ Other targets:
 | `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with every other net held, fill, extraction), its budget check against the base, and its GDS |
 | `make eco-checks`, `make signoff-eco` | the project's own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
 | `make eco-views`, `make handoff-eco` | the ECO revision's views, and its hand-off folder `build/handoff/eco` |
-| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (under three hours on this machine). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
+| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (in the release run about two hours to the base's verdict, from an empty build folder, and 32 minutes more for the ECO revision). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
 
