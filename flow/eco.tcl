@@ -77,44 +77,20 @@ dict for {name net} $eco_nets {
 puts "ECO: [dict size $eco_nets] nets routed again"
 global_route -end_incremental
 
-# On a routed block the detailed router sweeps every region three times before it repairs anything
-# (52 minutes a sweep here). Every other routed net is therefore held as special wiring, which the
-# router keeps fixed, and its own wire is detached until routing is done. Its guides go, because the
-# router would read them as those of a regular net (DRT-0218).
-set held {}
+# Every other routed net keeps its wire as regular routing, so that the router holds every rule against it,
+# but loses its guides: the router rips up no net without guides, so only the nets routed again move. Its
+# first three iterations then route only the nets without wires, and its repair iterations move only those.
+# (Holding the untouched nets as special wiring instead left 17 corner-spacing and end-of-line markers at
+# sign-off, since the router does not apply those rules against special wiring.)
+set held 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set shapes [odb::dbWirePathItr]
-  $shapes begin $wire
-  while {[$shapes getNextPath $path]} {
-    while {[$shapes getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
-      } else {
-        set width [expr {[$shape xMax] - [$shape xMin]}]
-        set height [expr {[$shape yMax] - [$shape yMin]}]
-        set direction [expr {$width >= $height ? 1 : 2}]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
-          STRIPE $direction
-      }
-    }
-  }
-  $wire detach
-  $net setSpecial
   $net clearGuides
-  lappend held [list $net $wire]
+  incr held
 }
-puts "ECO: [llength $held] routed nets held as special wiring"
+puts "ECO: $held routed nets kept without guides"
 
 # The base's access points next to new cells without any make the router crash as it writes them back
 # (signal 11 in dbITerm::setAccessPoint), so every instance's pin access is computed again.
@@ -139,16 +115,11 @@ foreach point [$block getAccessPoints] {
 }
 puts "ECO: pin access cleared on [dict size $masters] masters, $access_slots slots"
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+# A fresh reading of the base shows the router markers within single nets that sign-off does not count and
+# that no iteration can mend here, since those nets do not move; the repair iterations are therefore capped.
+set eco_route_iterations 20
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 
-foreach item $held {
-  lassign $item net wire
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed -verbose]} {
   error "ECO: unrouted nets remain"
