@@ -77,20 +77,104 @@ dict for {name net} $eco_nets {
 puts "ECO: [dict size $eco_nets] nets routed again"
 global_route -end_incremental
 
-# Every other routed net keeps its wire as regular routing, so that the router holds every rule against it,
-# but loses its guides: the router rips up no net without guides, so only the nets routed again move. Its
-# first three iterations then route only the nets without wires, and its repair iterations move only those.
-# (Holding the untouched nets as special wiring instead left 17 corner-spacing and end-of-line markers at
-# sign-off, since the router does not apply those rules against special wiring.)
-set held 0
+# Untouched nets with wiring within 1 um of the new routes' guides stay regular routing without guides.
+# The router rips up no net without guides, yet holds every spacing rule against it. The other untouched
+# nets are held as special wiring, which keeps a sweep to about 5 min (20 with every net regular)
+# and spares their pins the router's access check, which stopped an all-regular route with DRT-1231 on a
+# net far from the change. The router skips the corner-spacing and end-of-line rules against special
+# wiring, so a route that strays further than the reach from its guides can still meet a held net.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set bucket [expr {5 * $dbu}]
+set guide_boxes {}
+dict for {name net} $eco_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+      for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+        dict lappend guide_boxes "$i,$j" [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
+proc beside_new_routes {wire} {
+  global path path_shape bucket guide_boxes
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set sx1 [$shape xMin]
+      set sy1 [$shape yMin]
+      set sx2 [$shape xMax]
+      set sy2 [$shape yMax]
+      for {set i [expr {$sx1 / $bucket}]} {$i <= $sx2 / $bucket} {incr i} {
+        for {set j [expr {$sy1 / $bucket}]} {$j <= $sy2 / $bucket} {incr j} {
+          if {![dict exists $guide_boxes "$i,$j"]} {
+            continue
+          }
+          foreach box [dict get $guide_boxes "$i,$j"] {
+            lassign $box x1 y1 x2 y2
+            if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set kept {}
+set held {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
   $net clearGuides
-  incr held
+  if {[beside_new_routes $wire]} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    $wire detach
+    $copy attach $net
+    lappend kept [list $net $wire]
+    continue
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWirePathItr]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } else {
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        set height [expr {[$shape yMax] - [$shape yMin]}]
+        set direction [expr {$width >= $height ? 1 : 2}]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          STRIPE $direction
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire]
 }
-puts "ECO: $held routed nets kept without guides"
+puts "ECO: [llength $kept] routed nets beside the new routes kept as regular routing, [llength $held] held as special wiring"
 
 # The base's access points next to new cells without any make the router crash as it writes them back
 # (signal 11 in dbITerm::setAccessPoint), so every instance's pin access is computed again.
@@ -115,11 +199,57 @@ foreach point [$block getAccessPoints] {
 }
 puts "ECO: pin access cleared on [dict size $masters] masters, $access_slots slots"
 
-# A fresh reading of the base shows the router markers within single nets that sign-off does not count and
-# that no iteration can mend here, since those nets do not move; the repair iterations are therefore capped.
-set eco_route_iterations 20
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+# The router reads about 140 markers inside the untouched nets that no iteration can mend, since those nets
+# do not move. From iteration 17 on it also rips up nets beside markers whether they have guides or not,
+# so the route ends after iteration 10, by which the count has stopped falling.
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 10
 
+# The router writes the unchanged regular nets back in an encoding of its own, and sign-off's rule check
+# read two end-of-line markers from it where the base has none. Each gets its own wire back, unless its
+# shapes did change.
+proc wire_shapes {wire} {
+  global path path_shape
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        set layer [[$shape getTechLayer] getName]
+      } elseif {[$shape getTechVia] ne "NULL"} {
+        set layer [[$shape getTechVia] getName]
+      } else {
+        set layer [[$shape getVia] getName]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+set moved 0
+foreach item $kept {
+  lassign $item net wire
+  set routed [$net getWire]
+  if {[wire_shapes $routed] ne [wire_shapes $wire]} {
+    odb::dbWire_destroy $wire
+    incr moved
+    continue
+  }
+  odb::dbWire_destroy $routed
+  $wire attach $net
+}
+puts "ECO: [expr {[llength $kept] - $moved}] nets beside the new routes given their own wires back, $moved moved"
+
+foreach item $held {
+  lassign $item net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed -verbose]} {
   error "ECO: unrouted nets remain"
