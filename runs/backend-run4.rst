@@ -170,7 +170,16 @@ The grant loop's worst path, ``u_gate.eligible[22]`` to ``u_gate.eligible[157]``
 
 The ECO revision built on this database is in the record ECO revision: detailed routing on the routed database.
 
+Release 1.1: one make signoff from a clean clone
+================================================
+
+For release 1.1 we cloned commit 999cb60 into a fresh folder, linked its ``build`` to an empty folder and ran ``make signoff SIGNOFF_FLAGS=--record`` with an empty ``HOME``. The base scripts of 999cb60 are those of the release 1.0 second pass. The run rebuilt everything from the RTL and ended the base's part with every own check passing and::
+
+    SIGNOFF PASS wbm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` was not applicable because the clone lay outside the project's folder. Every base figure equalled the second pass's (setup +29.8 ps at SS, hold +1.8 ps at FF, port registers 55.3 ps, clock pin slew 46.1 ps, IR 2.90%, 68.4 mW, 51,928 cells), which again shows that the flow repeats exactly at 7 threads. The base's verdict came 1 h 45 min after the start. Its detailed route took 60 minutes of wall time, of which about 17 were a pause: we stopped the router's process while a trial ECO route used 22 GB beside it, since the two together would have come close to the machine's 48 GB. The ECO stage of 999cb60 was then stopped by hand, because that route had already stopped with DRT-1231 in the trial. The ECO revision of release 1.1 was signed off on this base at commit fa5db81 (record ECO revision: detailed routing on the routed database).
+
 Not run
 =======
 
-``make signoff`` was not run from a fresh clone in one piece: the release is the two passes above in one build folder, and the ECO revision's sign-off ran as ``make signoff-eco SIGNOFF_FLAGS=--record`` at commit 23261a3. The flow's own final report still times both corners in one session, so its hold at SS (+8.6 ps) is not sign-off's view; sign-off's figure is the one quoted.
+The flow's own final report still times both corners in one session, so its hold at SS (+8.6 ps) is not sign-off's view; sign-off's figure is the one quoted. ``make signoff`` has not yet run in one piece with a passing ECO stage, since the ECO revision's sign-off came from ``make signoff-eco`` in the same folder after a change to ``flow/eco.tcl``.

@@ -2,7 +2,7 @@
 ECO revision: detailed routing on the routed database
 =====================================================
 
-The ECO stage (``make eco``, ``flow/eco.tcl``) edits the base's final database, whose every net is routed and whose rows are filled. The netlist edit and the incremental global route are those of the ECO layout record. This record covers what follows them: the detailed route of the edited nets, fill, extraction and timing, first on run C's final database in a copy outside the release build, then in the release run.
+The ECO stage (``make eco``, ``flow/eco.tcl``) edits the base's final database, whose every net is routed and whose rows are filled. The netlist edit and the incremental global route are those of the ECO layout record. This record covers what follows them: the detailed route of the edited nets, fill, extraction and timing, first on run C's final database in a copy outside the release build, then in the release run of release 1.0, and last the route that keeps the untouched nets beside the new routes as regular wiring (release 1.1).
 
 First method: incremental detailed route
 ========================================
@@ -102,8 +102,8 @@ The held partners are the nets that have to move, and the router would not take 
 
 One more form was tried after the release, outside the build (a copy of the stage on the release base, its result checked in a fresh session against the base's markers in the same window, not signed off). Before the first route it released every net with M1 to M4 wiring within 0.3 um of any pin of an edited net, 1,752 nets, which then routed on their own guides to 0 router violations in about 8 minutes. The check found 121 new markers between two nets in the window, against 17, spread over every place where a released net passes held ones. Releasing more nets beside held wiring makes more markers. Held wiring is the cause, so the next attempt is the first method on a quiet machine: every net regular, the router's three full sweeps (about 20 minutes each on this block when nothing else runs, by the base's route), then its repair iterations.
 
-Release ECO
------------
+Release 1.0 ECO
+---------------
 
 With the stage of commit 23261a3 (that of 4c84c9d) on the second pass's base, ``make signoff-eco SIGNOFF_FLAGS=--record`` ran the ECO (52 cells, 70 nets released, 180 routed, 323, 30, 20 and 0 router violations in 2 min 58 s), its GDS, the own checks and sign-off:
 
@@ -142,9 +142,97 @@ The 17 routing markers are those of the first ECO, at the same places; they stan
 
 ``make handoff-eco`` then wrote every file of ``build/handoff/eco``. Its timing sessions read setup +25.2 ps and hold +3.4 ps at SS in ``func``, hold +1.8 ps at FF, and its IR report 3.63% and 3.66% at OpenROAD's default activity, as for the base.
 
+Regular wiring beside the new routes
+====================================
+
+The router has an incremental mode of its own. When a database holds routed regular nets, its first three iterations route only the nets without wires, and it rips up no net that has no guides. An untouched net whose guides are removed therefore stays where it is, while the router still holds every rule against it. We tried this after release 1.0, on the release base in ``build``, with 7 threads. The release 1.1 run of the base shared the machine during the first trials.
+
+**Every net regular** (commit 999cb60). All 52,711 untouched nets kept their wires and lost their guides. Iteration 0 took 20 minutes and 22 GB and ended at 2,063 router violations, 1,424 of them metal spacing on M1 and M2 between or inside untouched nets, which is the router's reading of the base and which sign-off does not count. Iteration 1 left 1,426. In iteration 2 the router stopped::
+
+    [ERROR DRT-1231] Pin u_land.write_seq\[308\]$_DFFE_PP_/D does not have access point
+
+The pin belongs to an untouched net far from the change. As far as we can read the router's source, it checks the access points of every pin that a regular net's wiring reaches in the region it works on, so with every net regular any untouched pin can stop it. We did not pursue the all-regular route further.
+
+**Regular beside the new routes, held elsewhere** (commit a1420aa). Only untouched nets with wiring within reach of the guides of the rerouted nets stay regular, without guides, and the rest are held as special wiring as before. Three findings shaped the stage. Each line below is one run of the stage followed by sign-off's routing check alone on its database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - stage
+     - router violations at the end
+     - sign-off routing markers
+     - cause
+   * - reach 0.3 um (6,969 regular nets), router to iteration 20
+     - 307 (126 from iteration 3 to 16, then 317 at 17)
+     - 299, on M2 to M5 and their vias
+     - from iteration 17 the router rips up nets beside markers whether they have guides or not: 948 of the base's nets had new wires, against the 128 that the stage reroutes
+   * - the same, router to iteration 10
+     - 126
+     - 9 at 2 places
+     - both nets of each marker untouched, with their shapes unchanged; the router had written them back in another encoding, which the check reads differently
+   * - the same, each regular net given its own wire back
+     - 126
+     - 1
+     - corner spacing on M4 between ``net5176`` (rerouted) and ``net5172`` (untouched)
+   * - reach 1.0 um (8,325 regular nets)
+     - 140
+     - 1, the same
+     - the same marker
+
+The router's 126 and 140 violations at the end all lie between or inside untouched nets (mostly metal spacing on M1 and M2), so none of them involves a net that it routed. Its route took 20 minutes in all (iteration 0 about 5 minutes, each repair iteration about a minute), and ``make check-eco`` passed on every run: 51 gates, 1 flop, 52 instances changed, no cell resized or moved, 11 of 11 macros in place. The stage's own shape comparison after the route found none of the 8,325 regular nets moved.
+
+The remaining marker is not yet explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. The next step is to compare the router's check and a fresh check of the same small box, on the database before and after the wires are written back.
+
+Release 1.1 ECO
+---------------
+
+In the release clone, with the base of the release run's ``make signoff`` at commit 999cb60, ``make signoff-eco SIGNOFF_FLAGS=--record`` at commit fa5db81 ran the ECO stage (52 cells, 70 nets released, 180 routed, 8,325 kept as regular wiring, router violations 790, 152, 145 and 140 from iteration 3 to 10, every regular net given its own wire back), its GDS, the own checks and sign-off, in 44 minutes::
+
+    OPEN  routing      5 of 6 items passed, 845 s
+            fail rules/Corner_Spacing/M4: 1 in .../violations.txt: net5172 and net5176 at 95.120 55.140 um
+    SIGNOFF OPEN wbm_eco (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (sign-off unless named)
+     - release 1.0
+     - release 1.1
+   * - routing markers
+     - 17
+     - 1
+   * - setup at SS, ``func`` / ``shift``
+     - +30.8 / +1,298.7 ps
+     - +30.1 / +1,296.8 ps
+   * - hold at SS / TT / FF, both modes
+     - +8.6 / +5.8 / +1.8 ps
+     - +7.9 / +5.8 / +1.8 ps
+   * - grant loop through the new masks (flow, extracted, SS)
+     - +40.1 ps
+     - +45.0 ps, the same path
+   * - port registers at SS, clock pin slew at TT
+     - 55.3 ps, 46.1 ps
+     - 55.3 ps, 46.1 ps
+   * - ``frozen``, goals, ``make check-eco``
+     - pass (52 cells changed)
+     - pass (52 cells changed)
+   * - IR drop, power at TT
+     - 2.90%, 68.4 mW
+     - 2.90%, 68.4 mW
+   * - own checks
+     - all pass
+     - all pass (SLVT 0.32%, insertion 446.5 ps at SS)
+
+``make handoff-eco`` then wrote every file of ``build/handoff/eco`` in 7 min 39 s. Its timing sessions read setup +25.2 ps and hold +3.4 ps at SS in ``func``, hold +1.8 ps at FF, and its IR report 3.63% and 3.66% at OpenROAD's default activity, the figures of release 1.0. Its trace comparison matched in every bench run.
+
 Weaknesses
 ==========
 
-* The router does not judge its corner-spacing and end-of-line rules against held nets, so the stage can end at 0 router violations with markers that only sign-off's routing check finds (17 in the release run).
+* The router does not judge its corner-spacing and end-of-line rules against held nets (17 markers in release 1.0, when every untouched net was held). Nets within 1 um of the new routes' guides are now kept regular for that reason, but a route that strays further from its guides in a repair iteration could still end beside a held net unseen.
+* Sign-off finds one corner-spacing marker between a rerouted net and a regular one that the router's own report does not list (release 1.1). Its cause is not known.
+* The router reads about 140 markers inside the untouched nets that it cannot mend, so its end state is never 0 violations and its own count does not judge the route. The stage's result is judged by sign-off's routing check.
+* The route is capped at iteration 10. Beyond 16 the router rips up untouched nets without guides, and the stage would then keep their new wires, since only nets whose shapes are unchanged get their own wire back.
 * The release-by-crossing rule looks at M1, V1 and M2 over the new cells only. A new pin that is blocked from above by M3 would show as a router violation or an unrouted net, and the stage stops on an unrouted net (``design_is_routed``).
 * The stage does no timing repair after the route. Its timing is read from the extracted design and judged by sign-off; a miss would need a repair step within the budget, which is not written.

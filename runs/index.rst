@@ -319,6 +319,52 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 51,980
      - 7,852
 
+   * - ECO route with every net regular, commit 999cb60 (failed)
+     - be5e1db with the patches of ``eco/``
+     - ECO stage on the release base; stopped with DRT-1231 in the router's iteration 2; no database written
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2,063, then 1,426 in the router (mostly its reading of the base)
+     - no database written
+     - no database written
+   * - ECO route with the nets beside the new routes regular, trials before a1420aa
+     - be5e1db with the patches of ``eco/``
+     - ECO stage on the release base, three forms; sign-off's routing check alone
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - many, then 9, then 1 marker in sign-off's routing check
+     - 51,980
+     - not counted
+   * - release run 1.1, base, clean clone of commit 999cb60, empty build folder
+     - be5e1db
+     - everything from RTL; full sign-off, SIGNOFF PASS wbm
+     - +29.8 (sign-off)
+     - 0
+     - +1.8 at FF, +8.6 at SS
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 51,928
+     - 7,846
+   * - release run 1.1, ECO revision, commit fa5db81, on that base
+     - be5e1db with the patches of ``eco/``
+     - ECO on the routed base, extracted; full sign-off, SIGNOFF OPEN wbm_eco (routing)
+     - +30.1 (sign-off)
+     - 0
+     - +1.8 at FF, +7.9 at SS
+     - 0
+     - 1 marker in sign-off's routing check; DRC and LVS pass
+     - 51,980
+     - 7,852
+
+Release 1.1
+===========
+
+Release 1.1 is built from commit fa5db81 (``backend-run4.rst`` for the base, ``eco-routed.rst`` for the ECO revision). The base revision ``wbm`` is signed off (``SIGNOFF PASS wbm: 27 passed``), rebuilt from the RTL by one ``make signoff`` in a clean clone. The ECO revision ``wbm_eco`` is not (``SIGNOFF OPEN wbm_eco: 27 passed; open: routing``, one routing marker).
+
 Release 1.0
 ===========
 
@@ -326,8 +372,8 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
-* ``backend-run4.rst``: the clock-tree fixes of run D, the route time, and the release run of the base with its hold fix and sign-off.
-* ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds that were tried and taken out, and its sign-off in the release run.
+* ``backend-run4.rst``: the clock-tree fixes of run D, the route time, the release 1.0 run of the base with its hold fix and sign-off, and the release 1.1 run from a clean clone.
+* ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds that were tried and taken out, the route that keeps the nets beside the new routes in place, and its sign-offs in releases 1.0 and 1.1.
 * ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-offs of runs B and C.
 * ``rtl-duplicates.rst``: duplicate registers removed from the RTL, so that the ``rtl`` check pairs every register.
 * ``grant-mutant.rst``: the bench case that catches the grant arbiter's surviving mutant.

@@ -24,11 +24,11 @@ wbm_eco,die_area_um2,31639.2
 wbm_eco,eco_cells_changed,52
 wbm_eco,excepted_endpoints,312
 wbm_eco,exceptions,12
-wbm_eco,hold_slack_ns,0.00183
+wbm_eco,hold_slack_ns,0.001827
 wbm_eco,max_delays_ns,11.176
 wbm_eco,period_ns,1.176
-wbm_eco,power_mw,68.4247
-wbm_eco,setup_slack_ns,0.030822
+wbm_eco,power_mw,68.4248
+wbm_eco,setup_slack_ns,0.030093
 wbm_eco,synth_cells,46014
 wbm_eco,timed_endpoints,41826
-wbm_eco,wire_length_um,403692
+wbm_eco,wire_length_um,403651

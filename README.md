@@ -4,16 +4,16 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ![wbm routed, standard cells coloured by unit, macros and the reserved M7 tracks](runs/routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit 23261a3, the last change to RTL, scripts and constraints; the commits after it change only documents and the pending list. It ships two revisions, each with its hand-off folder (`make handoff`, `make handoff-eco`):
+Release 1.1 is built from commit fa5db81; later commits change only documents, `runs/` and the wording of the pending row. It ships two revisions, each with its hand-off folder (`make handoff`, `make handoff-eco`):
 
-* **Base: signed off.** `signoff run signoff/wbm.toml` ended `SIGNOFF PASS wbm: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record), and every own check of `make signoff` passed.
-* **ECO revision (flush priority, the late change): not signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF OPEN wbm_eco (not signed off): 28 passed; open: routing`. Sign-off's routing check finds 17 spacing and end-of-line markers where the ECO's nets meet untouched ones (`signoff/pending`, `runs/eco-routed.rst`). Every other check passed, among them frozen, goals, equiv and rtl against the patched RTL, clocks, slack and drc, and so did every own check.
+* **Base: signed off.** `signoff run signoff/wbm.toml` ended `SIGNOFF PASS wbm: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check of `make signoff` passed.
+* **ECO revision (flush priority, the late change): not signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF OPEN wbm_eco (not signed off): 27 passed; open: routing`. Sign-off's routing check finds one corner-spacing marker on M4 between a net that the ECO routes and an untouched one (`signoff/pending`, `runs/eco-routed.rst`). Every other check passed, among them frozen, goals, equiv and rtl against the patched RTL, clocks, slack and drc, and so did every own check.
 
-The release run is `make signoff SIGNOFF_FLAGS=--record` in the working tree with an empty build folder, recorded in `runs/backend-run4.rst` (base) and `runs/eco-routed.rst` (ECO revision). It started at commit 4c84c9d and rebuilt everything from the RTL. Its first sign-off missed hold at SS by 5.4 ps on one scan input, so the routed repair now judges hold at SS with the slow corner alone (4896446), and `make signoff` ran again in the same folder. That pass rebuilt, by content, the stages from the routed repair on, and the base figures below come from it. The ECO revision was then rebuilt on that base and signed off by `make signoff-eco SIGNOFF_FLAGS=--record` at commit 23261a3, after rounds that re-check and re-route its routing had been tried and taken out. Later commits change only documents and the pending list.
+The release run started from a clean clone of commit 999cb60 with an empty build folder and an empty `HOME`. `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from the RTL and signed it off 1 h 45 min after the start, a 17-minute pause of its router included. Its ECO stage was then stopped by hand, since that commit's route had already stopped with DRT-1231 in a trial. The clone was moved to commit fa5db81, which changes only `flow/eco.tcl` and `signoff/pending`, and `make signoff-eco SIGNOFF_FLAGS=--record` rebuilt and signed off the ECO revision on that base in 44 minutes. `make handoff-eco` followed. The lock check was not applicable because the clone lay outside the project's folder. Release 1.0 (commit 23261a3) had the same base figures and 17 routing markers in the ECO revision.
 
-Sources: the base column is the release run's second pass at commit 4896446 (sign-off report `build/signoff/full`, the own checks of that `make signoff`, and the flow's reports of that build); the ECO column is `make signoff-eco` at commit 23261a3 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`). The core aspect and starting utilization come from the floorplan report of the first pass, which the second pass kept.
+Sources: the base column is that `make signoff` (sign-off report `build/signoff/full`, its own checks and the flow's reports of that build); the ECO column is the `make signoff-eco` at commit fa5db81 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`).
 
 | target | limit | base | ECO revision |
 |---|---|---|---|
@@ -24,10 +24,10 @@ Sources: the base column is the release run's second pass at commit 4896446 (sig
 | bench mutants caught | 85% of all, 70% in control logic | 30 of 30, and 19 of 20 in control logic (the survivor cannot change an output, `runs/csr-mutant.rst`) | 30 of 30, and 19 of 20 in control logic |
 | placed cells | about 50,000 | 51,928 after the tree and all repair | 51,980 |
 | die area | 31,700 um2 | 31,639 um2 (209.628 x 150.930 um, outline fixed in `flow/settings.tcl`) | the same |
-| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +29.8 ps in `func`, +1,300.7 ps in `shift` | +30.8 ps in `func`, +1,298.7 ps in `shift` |
-| hold, FF, TT and SS, extracted, `func` and `shift` | 0 ps | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes |
+| setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +29.8 ps in `func`, +1,300.7 ps in `shift` | +30.1 ps in `func`, +1,296.8 ps in `shift` |
+| hold, FF, TT and SS, extracted, `func` and `shift` | 0 ps | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes | +1.8 ps at FF, +5.8 ps at TT, +7.9 ps at SS, the same in both modes |
 | equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | both pass, against the patched RTL and its synthesis |
-| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | **open**: the stage's router ended at 0, but sign-off's routing check finds 17 markers (10 corner spacing, 7 end-of-line, on M2 and M4); DRC and LVS pass |
+| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | **open**: sign-off's routing check finds 1 marker (corner spacing on M4); DRC and LVS pass |
 | registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 55.3 ps at SS (`u_desc.u_b_buffer.in_ready`), 0 of 1,587 over | 55.3 ps at SS, 0 of 1,587 over |
 | clock pin slew at TT | 60 ps | 46.1 ps, 0 of 9,553 pins over | 46.1 ps, none over |
 | slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.300 ns against 0.32 ns at SS | no pin over; worst slew 0.300 ns at SS |
@@ -37,7 +37,7 @@ Sources: the base column is the release run's second pass at commit 4896446 (sig
 | SLVT share | 25% of cells | 0.22% (115 of 51,928 cells) | 0.32% (164 of 51,980 cells) |
 | core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 50.1% (floorplan report) | the same |
 | static IR drop per rail | 3% | 2.90%, fed over the block's M9 pins | 2.90% |
-| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +48.5 ps at SS, extracted (`u_gate.eligible[22]` to `u_gate.eligible[157]`, `reports/final_worst.txt`) | +40.1 ps at SS, extracted, through the new masks (`u_gate.eligible[180]` to `u_gate.u_grant_arb.grant_index[2]`, `reports/eco_mask_paths.txt`) |
+| grant loop in one cycle, with 40 ps kept for the late change | 40 ps of slack | +48.5 ps at SS, extracted (`u_gate.eligible[22]` to `u_gate.eligible[157]`, `reports/final_worst.txt`) | +45.0 ps at SS, extracted, through the new masks (`u_gate.eligible[180]` to `u_gate.u_grant_arb.grant_index[2]`, `reports/eco_mask_paths.txt`) |
 | ECO budget: gates, flops, instances added, resized or moved | 150, 4, 400 | - | 51 gates, 1 flop, 52 instances added, none resized or moved (`make check-eco`, and sign-off's goals); clock tree, pins and outline unchanged (`frozen`) |
 
 Own figures come from `make checks` (clock insertion, skew, SLVT) and from the flow's reports in the same run; the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC).
@@ -46,9 +46,9 @@ Own figures come from `make checks` (clock insertion, skew, SLVT) and from the f
 
 The specification, interface, models, RTL, testbench, the flow to GDS, the hand-off views and the late change as an ECO on the routed base are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
 
-On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in minutes with every other routed net held as special wiring, and leaves 17 spacing markers beside held nets that only sign-off's routing check finds (`runs/eco-routed.rst`).
+On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in about 20 minutes. Untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, and the rest are held as special wiring. One corner-spacing marker remains, between a new route and a net kept in place beside it, which the router's own report does not list (`runs/eco-routed.rst`).
 
-`signoff/pending` has one row, `wbm_eco:routing`: the ECO revision's 17 routing markers, with their cause and the attempts made. Nothing of the base is pending.
+`signoff/pending` has one row, `wbm_eco:routing`: the ECO revision's one routing marker, with its cause and the attempts made. Nothing of the base is pending.
 
 ## Layout of the repository
 
@@ -75,7 +75,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` passed from a clean clone of commit 23261a3 with an empty `HOME` in 15 minutes, beside the ECO revision's sign-off (`runs/landing-checks.rst`).
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` passed from a clean clone of commit fa5db81 with an empty `HOME` in 12 minutes (`runs/landing-checks.rst`).
 
 Other targets:
 
@@ -88,10 +88,10 @@ Other targets:
 | `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last repair on the routed database (threshold swaps only, with hold at SS judged again with the slow corner alone), GDS, and the views |
 | `make handoff` | the hand-off folder of the base revision, `build/handoff/base` (`doc/handoff.rst` lists its files) |
 | `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
-| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with every other net held, fill, extraction), its budget check against the base, and its GDS |
+| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with the nets beside them kept in place and the rest held, fill, extraction), its budget check against the base, and its GDS |
 | `make eco-checks`, `make signoff-eco` | the project's own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
 | `make eco-views`, `make handoff-eco` | the ECO revision's views, and its hand-off folder `build/handoff/eco` |
-| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (in the release run about two hours to the base's verdict, from an empty build folder, and 32 minutes more for the ECO revision). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
+| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (in the release 1.1 run 1 h 45 min to the base's verdict from an empty build folder, a 17-minute pause included, and 44 minutes for the ECO revision). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
 
