@@ -182,7 +182,7 @@ The pin belongs to an untouched net far from the change. As far as we can read t
 
 The router's 126 and 140 violations at the end all lie between or inside untouched nets (mostly metal spacing on M1 and M2), so none of them involves a net that it routed. Its route took 20 minutes in all (iteration 0 about 5 minutes, each repair iteration about a minute), and ``make check-eco`` passed on every run: 51 gates, 1 flop, 52 instances changed, no cell resized or moved, 11 of 11 macros in place. The stage's own shape comparison after the route found none of the 8,325 regular nets moved.
 
-The remaining marker is not yet explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. The next step is to compare the router's check and a fresh check of the same small box, on the database before and after the wires are written back.
+The remaining marker is not yet explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The next attempt is for the stage to check the rerouted area in a session of its own after the route, and to give each net in a new marker the other of its two encodings, repeating until no marker is new. It has not been written or run.
 
 Release 1.1 ECO
 ---------------

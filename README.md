@@ -46,7 +46,7 @@ Own figures come from `make checks` (clock insertion, skew, SLVT) and from the f
 
 The specification, interface, models, RTL, testbench, the flow to GDS, the hand-off views and the late change as an ECO on the routed base are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
 
-On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in about 20 minutes. Untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, and the rest are held as special wiring. One corner-spacing marker remains, between a new route and a net kept in place beside it, which the router's own report does not list (`runs/eco-routed.rst`).
+On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in about 20 minutes. Untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, and the rest are held as special wiring. One corner-spacing marker remains, between a new route and a net kept in place beside it. The router's own report does not list it, and sign-off's check finds it only with that net's own wire encoding, not with the router's encoding of the same shapes (`runs/eco-routed.rst`).
 
 `signoff/pending` has one row, `wbm_eco:routing`: the ECO revision's one routing marker, with its cause and the attempts made. Nothing of the base is pending.
 
