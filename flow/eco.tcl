@@ -204,9 +204,21 @@ puts "ECO: pin access cleared on [dict size $masters] masters, $access_slots slo
 # so the route ends after iteration 10, by which the count has stopped falling.
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 10
 
-# The router writes the unchanged regular nets back in an encoding of its own, and sign-off's rule check
-# read two end-of-line markers from it where the base has none. Each gets its own wire back, unless its
-# shapes did change.
+# The router writes the unchanged regular nets back in an encoding of its own. Sign-off's rule check reads
+# the same shapes differently in either encoding: the router's made two end-of-line markers that the base's
+# clears, and the base's made a corner-spacing marker beside a new route that the router's clears. The nets
+# in the router's own final markers therefore get their own wire back, and the rest keep the router's.
+set marked {}
+set channel [open $reports/eco_route_drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      dict set marked [string range $source 4 end] 1
+    }
+  }
+}
+close $channel
+
 proc wire_shapes {wire} {
   global path path_shape
   set shapes {}
@@ -229,18 +241,22 @@ proc wire_shapes {wire} {
 }
 
 set moved 0
+set restored 0
 foreach item $kept {
   lassign $item net wire
   set routed [$net getWire]
   if {[wire_shapes $routed] ne [wire_shapes $wire]} {
     odb::dbWire_destroy $wire
     incr moved
-    continue
+  } elseif {[dict exists $marked [$net getName]]} {
+    odb::dbWire_destroy $routed
+    $wire attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $wire
   }
-  odb::dbWire_destroy $routed
-  $wire attach $net
 }
-puts "ECO: [expr {[llength $kept] - $moved}] nets beside the new routes given their own wires back, $moved moved"
+puts "ECO: of [llength $kept] nets beside the new routes, $moved moved, $restored in the router's markers given their own wires back"
 
 foreach item $held {
   lassign $item net wire
