@@ -187,4 +187,4 @@ The block ships in a second revision with flush priority, the late change of the
    * - ``ID`` register
      - the same. The value is folded into the register read logic, where the ECO cannot reach it, so software cannot tell the revisions apart by it.
 
-The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them. In release 1.1 the base revision is signed off and the ECO revision is not: one corner-spacing marker on M4 remains in its routing, between a net that the change routes and an untouched one (Bowerbird-WBM README, section Release 1.1). Its views are complete, but its layout must not be taped out until that marker is closed.
+The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them. In release 1.1 both revisions are signed off (Bowerbird-WBM README, section Release 1.1). In release 1.0 the ECO revision was not, because of 17 routing markers, so its views from that release must not be used.

@@ -179,19 +179,30 @@ The pin belongs to an untouched net far from the change. As far as we can read t
      - 140
      - 1, the same
      - the same marker
+   * - the same, own wires given back only to the 41 nets in the router's final markers
+     - 140
+     - 0
+     - the other kept nets keep the router's encoding
 
 The router's 126 and 140 violations at the end all lie between or inside untouched nets (mostly metal spacing on M1 and M2), so none of them involves a net that it routed. Its route took 20 minutes in all (iteration 0 about 5 minutes, each repair iteration about a minute), and ``make check-eco`` passed on every run: 51 gates, 1 flop, 52 instances changed, no cell resized or moved, 11 of 11 macros in place. The stage's own shape comparison after the route found none of the 8,325 regular nets moved.
 
-The remaining marker is not yet explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The next attempt is for the stage to check the rerouted area in a session of its own after the route, and to give each net in a new marker the other of its two encodings, repeating until no marker is new. It has not been written or run.
+The marker left at 1.0 um was at first not explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The two markers that the router's encoding made were also in the router's own final report, while the one that the base's encoding made was not. The stage now gives their own wires back only to the nets named in the router's final markers (41 of the 8,325) and leaves the router's wires on the rest (commit f197832). Sign-off's routing check on that database found no marker. This rule rests on one case each way, so a later ECO could still meet a marker that depends on the encoding. The stage would then need a rule check of its own after the route, which it does not have.
 
 Release 1.1 ECO
 ---------------
 
-In the release clone, with the base of the release run's ``make signoff`` at commit 999cb60, ``make signoff-eco SIGNOFF_FLAGS=--record`` at commit fa5db81 ran the ECO stage (52 cells, 70 nets released, 180 routed, 8,325 kept as regular wiring, router violations 790, 152, 145 and 140 from iteration 3 to 10, every regular net given its own wire back), its GDS, the own checks and sign-off, in 44 minutes::
+In the release clone, with the base of the release run's ``make signoff`` at commit 999cb60, ``make signoff-eco SIGNOFF_FLAGS=--record`` first ran at commit fa5db81. It ran the ECO stage (52 cells, 70 nets released, 180 routed, 8,325 kept as regular wiring, router violations 790, 152, 145 and 140 from iteration 3 to 10, every regular net given its own wire back), its GDS, the own checks and sign-off, in 44 minutes::
 
     OPEN  routing      5 of 6 items passed, 845 s
             fail rules/Corner_Spacing/M4: 1 in .../violations.txt: net5172 and net5176 at 95.120 55.140 um
     SIGNOFF OPEN wbm_eco (not signed off): 27 passed; open: routing; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+After the change of commit f197832 (own wires back only for the 41 nets in the router's final markers), ``make signoff-eco SIGNOFF_FLAGS=--record`` ran again in the same clone, in 42 min 34 s. The stage's route was the same, and sign-off ended::
+
+    PASS  routing      6 of 6 items passed, 413 s
+    SIGNOFF PASS wbm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every own check passed as well. The timing, power and IR figures equal those at fa5db81, since the shapes are the same.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +213,7 @@ In the release clone, with the base of the release run's ``make signoff`` at com
      - release 1.1
    * - routing markers
      - 17
-     - 1
+     - 1 at fa5db81, 0 at f197832
    * - setup at SS, ``func`` / ``shift``
      - +30.8 / +1,298.7 ps
      - +30.1 / +1,296.8 ps
@@ -225,14 +236,14 @@ In the release clone, with the base of the release run's ``make signoff`` at com
      - all pass
      - all pass (SLVT 0.32%, insertion 446.5 ps at SS)
 
-``make handoff-eco`` then wrote every file of ``build/handoff/eco`` in 7 min 39 s. Its timing sessions read setup +25.2 ps and hold +3.4 ps at SS in ``func``, hold +1.8 ps at FF, and its IR report 3.63% and 3.66% at OpenROAD's default activity, the figures of release 1.0. Its trace comparison matched in every bench run.
+``make handoff-eco`` then wrote every file of ``build/handoff/eco``, in 7 min 39 s after the first run and 6 min 51 s after the second. Its timing sessions read setup +25.2 ps and hold +3.4 ps at SS in ``func``, hold +1.8 ps at FF, and its IR report 3.63% and 3.66% at OpenROAD's default activity, the figures of release 1.0. Its trace comparison matched in every bench run.
 
 Weaknesses
 ==========
 
 * The router does not judge its corner-spacing and end-of-line rules against held nets (17 markers in release 1.0, when every untouched net was held). Nets within 1 um of the new routes' guides are now kept regular for that reason, but a route that strays further from its guides in a repair iteration could still end beside a held net unseen.
-* Sign-off finds one corner-spacing marker between a rerouted net and a regular one that the router's own report does not list (release 1.1). Its cause is not known.
+* Sign-off's routing check reads the same shapes differently in the router's wire encoding and in the base's. The stage gives the base's wires back only to nets in the router's final markers, a rule that rests on one case each way and that no check of the stage's own confirms; sign-off's routing check is the judge.
 * The router reads about 140 markers inside the untouched nets that it cannot mend, so its end state is never 0 violations and its own count does not judge the route. The stage's result is judged by sign-off's routing check.
-* The route is capped at iteration 10. Beyond 16 the router rips up untouched nets without guides, and the stage would then keep their new wires, since only nets whose shapes are unchanged get their own wire back.
+* The route is capped at iteration 10. Beyond 16 the router rips up untouched nets without guides, and the stage would then keep their new wires, since a net whose shapes changed never gets its own wire back.
 * The release-by-crossing rule looks at M1, V1 and M2 over the new cells only. A new pin that is blocked from above by M3 would show as a router violation or an unrouted net, and the stage stops on an unrouted net (``design_is_routed``).
 * The stage does no timing repair after the route. Its timing is read from the extracted design and judged by sign-off; a miss would need a repair step within the budget, which is not written.

@@ -329,14 +329,14 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 2,063, then 1,426 in the router (mostly its reading of the base)
      - no database written
      - no database written
-   * - ECO route with the nets beside the new routes regular, trials before a1420aa
+   * - ECO route with the nets beside the new routes regular, trials before a1420aa and f197832
      - be5e1db with the patches of ``eco/``
-     - ECO stage on the release base, three forms; sign-off's routing check alone
+     - ECO stage on the release base, five forms; sign-off's routing check alone
      - not timed
      - not timed
      - not timed
      - 0
-     - many, then 9, then 1 marker in sign-off's routing check
+     - 299, then 9, then 1, then 0 markers in sign-off's routing check
      - 51,980
      - not counted
    * - release run 1.1, base, clean clone of commit 999cb60, empty build folder
@@ -359,11 +359,21 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 1 marker in sign-off's routing check; DRC and LVS pass
      - 51,980
      - 7,852
+   * - release run 1.1, ECO revision, commit f197832, on that base
+     - be5e1db with the patches of ``eco/``
+     - ECO on the routed base, extracted; full sign-off, SIGNOFF PASS wbm_eco
+     - +30.1 (sign-off)
+     - 0
+     - +1.8 at FF, +7.9 at SS
+     - 0
+     - 0; routing, DRC and LVS pass
+     - 51,980
+     - 7,852
 
 Release 1.1
 ===========
 
-Release 1.1 is built from commit fa5db81 (``backend-run4.rst`` for the base, ``eco-routed.rst`` for the ECO revision). The base revision ``wbm`` is signed off (``SIGNOFF PASS wbm: 27 passed``), rebuilt from the RTL by one ``make signoff`` in a clean clone. The ECO revision ``wbm_eco`` is not (``SIGNOFF OPEN wbm_eco: 27 passed; open: routing``, one routing marker).
+Release 1.1 is built from commit f197832 (``backend-run4.rst`` for the base, ``eco-routed.rst`` for the ECO revision). The base revision ``wbm`` is signed off (``SIGNOFF PASS wbm: 27 passed``), rebuilt from the RTL by one ``make signoff`` in a clean clone. The ECO revision ``wbm_eco`` is signed off too (``SIGNOFF PASS wbm_eco: 28 passed``), by ``make signoff-eco`` on that base.
 
 Release 1.0
 ===========

@@ -48,4 +48,4 @@ The first clean-clone run after the any terms moved into ``rtl/wbm_group_any.sv`
 
 On 21 December ``.ci/run`` passed from a clean clone of commit 4c84c9d with an empty ``HOME`` in about 17 minutes, beside the first 17 minutes of the release run (``make signoff`` from an empty build folder). Function sign-off: lock N/A (no lock beside the clone), design, bench, coverage and mutants pass, mutants in 204 s. The flow through placement, the floorplan check and its bad inputs, the model tests, the early sign-off (placement, constrained, exceptions and sdc) and the trace self-test passed.
 
-``.ci/run`` passed again from a clean clone of commit 23261a3, the release's last change to scripts and makefiles, with an empty ``HOME``, in 15 min 09 s, beside the ECO revision's sign-off and hand-off. The later commits change only documents, ``runs/`` and ``signoff/pending``. For release 1.1 it passed from a clean clone of commit fa5db81 in 12 min 29 s, beside the release clone's ECO stage. An earlier start of that run stopped at once, because its ``PATH`` reached only the system's Python, whose ``pip`` refuses to install into it; with the machine's usual ``PATH`` it passed.
+``.ci/run`` passed again from a clean clone of commit 23261a3, the release's last change to scripts and makefiles, with an empty ``HOME``, in 15 min 09 s, beside the ECO revision's sign-off and hand-off. The later commits change only documents, ``runs/`` and ``signoff/pending``. For release 1.1 it passed from a clean clone of commit fa5db81 in 12 min 29 s, beside the release clone's ECO stage. An earlier start of that run stopped at once, because its ``PATH`` reached only the system's Python, whose ``pip`` refuses to install into it; with the machine's usual ``PATH`` it passed. It passed again on commit 71f6b12 and on f197832, the release's last change to scripts and the pending list, in 13 min 08 s.

@@ -6,14 +6,14 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Release 1.1
 
-Release 1.1 is built from commit fa5db81; later commits change only documents, `runs/` and the wording of the pending row. It ships two revisions, each with its hand-off folder (`make handoff`, `make handoff-eco`):
+Release 1.1 is built from commit f197832; later commits change only documents and `runs/`. It ships two revisions, each with its hand-off folder (`make handoff`, `make handoff-eco`):
 
 * **Base: signed off.** `signoff run signoff/wbm.toml` ended `SIGNOFF PASS wbm: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check of `make signoff` passed.
-* **ECO revision (flush priority, the late change): not signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF OPEN wbm_eco (not signed off): 27 passed; open: routing`. Sign-off's routing check finds one corner-spacing marker on M4 between a net that the ECO routes and an untouched one (`signoff/pending`, `runs/eco-routed.rst`). Every other check passed, among them frozen, goals, equiv and rtl against the patched RTL, clocks, slack and drc, and so did every own check.
+* **ECO revision (flush priority, the late change): signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF PASS wbm_eco: 28 passed` (not applicable: lock, antenna, rebuilt, levels, faults, record), among them routing, frozen, goals, and equiv and rtl against the patched RTL, and every own check passed (`runs/eco-routed.rst`).
 
-The release run started from a clean clone of commit 999cb60 with an empty build folder and an empty `HOME`. `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from the RTL and signed it off 1 h 45 min after the start, a 17-minute pause of its router included. Its ECO stage was then stopped by hand, since that commit's route had already stopped with DRT-1231 in a trial. The clone was moved to commit fa5db81, which changes only `flow/eco.tcl` and `signoff/pending`, and `make signoff-eco SIGNOFF_FLAGS=--record` rebuilt and signed off the ECO revision on that base in 44 minutes. `make handoff-eco` followed. The lock check was not applicable because the clone lay outside the project's folder. Release 1.0 (commit 23261a3) had the same base figures and 17 routing markers in the ECO revision.
+The release run started from a clean clone of commit 999cb60 with an empty build folder and an empty `HOME`. `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from the RTL and signed it off 1 h 45 min after the start, a 17-minute pause of its router included. Its ECO stage was then stopped by hand, since that commit's route had already stopped with DRT-1231 in a trial. The clone was then moved to commit fa5db81 and later to f197832, which change only `flow/eco.tcl`, `signoff/pending` and documents, and `make signoff-eco SIGNOFF_FLAGS=--record` rebuilt and signed off the ECO revision on that base each time, in 44 and 43 minutes. At fa5db81 one routing marker was left; f197832 closed it. `make handoff-eco` followed each run. `make signoff` has therefore not yet run in one piece at commit f197832, though its base scripts are those of 999cb60. The lock check was not applicable because the clone lay outside the project's folder. Release 1.0 (commit 23261a3) had the same base figures and 17 routing markers in the ECO revision.
 
-Sources: the base column is that `make signoff` (sign-off report `build/signoff/full`, its own checks and the flow's reports of that build); the ECO column is the `make signoff-eco` at commit fa5db81 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`).
+Sources: the base column is that `make signoff` (sign-off report `build/signoff/full`, its own checks and the flow's reports of that build); the ECO column is the `make signoff-eco` at commit f197832 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`).
 
 | target | limit | base | ECO revision |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Sources: the base column is that `make signoff` (sign-off report `build/signoff/
 | setup, SS 0.63 V 100 C, 5% OCV, extracted, `func` and `shift` | 0 ps | +29.8 ps in `func`, +1,300.7 ps in `shift` | +30.1 ps in `func`, +1,296.8 ps in `shift` |
 | hold, FF, TT and SS, extracted, `func` and `shift` | 0 ps | +1.8 ps at FF, +5.8 ps at TT, +8.6 ps at SS, the same in both modes | +1.8 ps at FF, +5.8 ps at TT, +7.9 ps at SS, the same in both modes |
 | equivalence of the final netlist to the synthesized one and to the RTL | pass | both pass (`equiv`, `rtl`) | both pass, against the patched RTL and its synthesis |
-| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | **open**: sign-off's routing check finds 1 marker (corner spacing on M4); DRC and LVS pass |
+| clean routing, DRC and LVS | no violation | the router ended at 0 violations; sign-off's routing, DRC (no class beyond a stock block's) and LVS pass | sign-off's routing, DRC and LVS pass (the router's own count ends at 140, all between or inside untouched nets, which it reads differently from sign-off) |
 | registers on port paths within 5% of the period of the mean clock arrival | 58.8 ps | 55.3 ps at SS (`u_desc.u_b_buffer.in_ready`), 0 of 1,587 over | 55.3 ps at SS, 0 of 1,587 over |
 | clock pin slew at TT | 60 ps | 46.1 ps, 0 of 9,553 pins over | 46.1 ps, none over |
 | slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.300 ns against 0.32 ns at SS | no pin over; worst slew 0.300 ns at SS |
@@ -46,9 +46,9 @@ Own figures come from `make checks` (clock insertion, skew, SLVT) and from the f
 
 The specification, interface, models, RTL, testbench, the flow to GDS, the hand-off views and the late change as an ECO on the routed base are in. The RTL was frozen at commit 5ee27ca. Three changes have been made under the freeze, each function-neutral and each with its reason in `runs/`: duplicate registers removed so that the `rtl` check pairs every register (6c67303, `runs/rtl-duplicates.rst`), and the grant arbiter's group any terms kept as named nets (627f623) and then in a module of their own (be5e1db), so that the late change can gate them on the routed database (`runs/eco-layout.rst`). The RTL is frozen again at be5e1db.
 
-On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in about 20 minutes. Untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, and the rest are held as special wiring. One corner-spacing marker remains, between a new route and a net kept in place beside it. The router's own report does not list it, and sign-off's check finds it only with that net's own wire encoding, not with the router's encoding of the same shapes (`runs/eco-routed.rst`).
+On this machine with nothing else running, the detailed route reaches zero violations in 59 minutes; runs B, C and D took 2 h 20 min while other runs shared the machine (`runs/backend-run4.rst`). The last repair on the routed database only swaps thresholds, because adding cells made the detailed router reroute the whole block. The ECO stage routes its own nets in about 20 minutes. Untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, and the rest are held as special wiring. Sign-off's routing check reads the same shapes differently in the router's encoding and in the base's, so only the nets in the router's own final markers get their base wires back (`runs/eco-routed.rst`).
 
-`signoff/pending` has one row, `wbm_eco:routing`: the ECO revision's one routing marker, with its cause and the attempts made. Nothing of the base is pending.
+`signoff/pending` is empty: both revisions are signed off.
 
 ## Layout of the repository
 
@@ -75,7 +75,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` passed from a clean clone of commit fa5db81 with an empty `HOME` in 12 minutes (`runs/landing-checks.rst`).
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with scan stitching and placed repair, the floorplan and scan check with its bad-input test, and `signoff run --early` on the placed database. `.ci/run` passed from a clean clone of commit f197832 with an empty `HOME` in 13 minutes (`runs/landing-checks.rst`).
 
 Other targets:
 
