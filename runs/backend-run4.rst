@@ -177,7 +177,7 @@ For release 1.1 we cloned commit 999cb60 into a fresh folder, linked its ``build
 
     SIGNOFF PASS wbm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` was not applicable because the clone lay outside the project's folder. Every base figure equalled the second pass's (setup +29.8 ps at SS, hold +1.8 ps at FF, port registers 55.3 ps, clock pin slew 46.1 ps, IR 2.90%, 68.4 mW, 51,928 cells), which again shows that the flow repeats exactly at 7 threads. The base's verdict came 1 h 45 min after the start. Its detailed route took 60 minutes of wall time, of which about 17 were a pause: we stopped the router's process while a trial ECO route used 22 GB beside it, since the two together would have come close to the machine's 48 GB. The ECO stage of 999cb60 was then stopped by hand, because that route had already stopped with DRT-1231 in the trial. The ECO revision of release 1.1 was signed off on this base at commit f197832 (record ECO revision: detailed routing on the routed database).
+``lock`` was not applicable because the clone lay outside the project's folder. Every base figure equalled the second pass's (setup +29.8 ps at SS, hold +1.8 ps at FF, port registers 55.3 ps, clock pin slew 46.1 ps, IR 2.90%, 68.4 mW, 51,928 cells), which again shows that the flow repeats exactly at 7 threads. The base's verdict came 1 h 45 min after the start. Its detailed route took 60 minutes of wall time, of which about 15 were a pause (estimated from the router's CPU time in iteration 0, 1 h 51 min over 31 min 41 s, against 6.8 threads busy in iteration 1): we stopped the router's process while a trial ECO route used 22 GB beside it, since the two together would have come close to the machine's 48 GB. The ECO stage of 999cb60 was then stopped by hand, because that route had already stopped with DRT-1231 in the trial. The ECO revision of release 1.1 was signed off on this base at commit f197832 (record ECO revision: detailed routing on the routed database).
 
 Not run
 =======

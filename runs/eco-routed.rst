@@ -15,6 +15,8 @@ The stage first destroyed the wires of the 110 nets with a new or moved pin, end
 
 The first iteration took 52 minutes and left 1,686 violations, 599 of them M1 spacing and 803 M2 spacing, many of them between base nets that were clean before. A second sweep of the same length was under way when the run was stopped, since three sweeps alone would take 2.6 hours, longer than a new route of the base.
 
+The all-regular trial of release 1.1 (below) corrects part of this reading. On a database with routed regular nets the router's first three sweeps run in its incremental mode, which routes only the nets without wires. The 1,686 violations were mostly its own reading of the unchanged base (the same M1 and M2 spacing counts, 611 and 803, came back in that trial), not new routing. A sweep still visits every region, which is what took 52 minutes on a loaded machine and 20 on a quiet one.
+
 Second method: untouched nets held as special wiring
 ====================================================
 
@@ -109,7 +111,7 @@ With the stage of commit 23261a3 (that of 4c84c9d) on the second pass's base, ``
 
     SIGNOFF OPEN wbm_eco (not signed off): 28 passed; open: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-The 17 routing markers are those of the first ECO, at the same places; they stand open under ``wbm_eco:routing``. Every other check passed.
+The 17 routing markers are those of the first ECO, at the same places; they stood open under ``wbm_eco:routing`` until release 1.1 closed them. Every other check passed.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ Release 1.1 is built from commit f197832; later commits change only documents an
 * **Base: signed off.** `signoff run signoff/wbm.toml` ended `SIGNOFF PASS wbm: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every own check of `make signoff` passed.
 * **ECO revision (flush priority, the late change): signed off.** `signoff run signoff/wbm_eco.toml` ended `SIGNOFF PASS wbm_eco: 28 passed` (not applicable: lock, antenna, rebuilt, levels, faults, record), among them routing, frozen, goals, and equiv and rtl against the patched RTL, and every own check passed (`runs/eco-routed.rst`).
 
-The release run started from a clean clone of commit 999cb60 with an empty build folder and an empty `HOME`. `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from the RTL and signed it off 1 h 45 min after the start, a 17-minute pause of its router included. Its ECO stage was then stopped by hand, since that commit's route had already stopped with DRT-1231 in a trial. The clone was then moved to commit fa5db81 and later to f197832, which change only `flow/eco.tcl`, `signoff/pending` and documents, and `make signoff-eco SIGNOFF_FLAGS=--record` rebuilt and signed off the ECO revision on that base each time, in 44 and 43 minutes. At fa5db81 one routing marker was left; f197832 closed it. `make handoff-eco` followed each run. `make signoff` has therefore not yet run in one piece at commit f197832, though its base scripts are those of 999cb60. The lock check was not applicable because the clone lay outside the project's folder. Release 1.0 (commit 23261a3) had the same base figures and 17 routing markers in the ECO revision.
+The release run started from a clean clone of commit 999cb60 with an empty build folder and an empty `HOME`. `make signoff SIGNOFF_FLAGS=--record` rebuilt the base from the RTL and signed it off 1 h 45 min after the start, a pause of about 15 minutes of its router included. Its ECO stage was then stopped by hand, since that commit's route had already stopped with DRT-1231 in a trial. The clone was then moved to commit fa5db81 and later to f197832, which change only `flow/eco.tcl`, `signoff/pending` and documents, and `make signoff-eco SIGNOFF_FLAGS=--record` rebuilt and signed off the ECO revision on that base each time, in 44 and 43 minutes. At fa5db81 one routing marker was left; f197832 closed it. `make handoff-eco` followed each run. `make signoff` has therefore not yet run in one piece at commit f197832, though its base scripts are those of 999cb60. The lock check was not applicable because the clone lay outside the project's folder. Release 1.0 (commit 23261a3) had the same base figures and 17 routing markers in the ECO revision.
 
 Sources: the base column is that `make signoff` (sign-off report `build/signoff/full`, its own checks and the flow's reports of that build); the ECO column is the `make signoff-eco` at commit f197832 (`build/signoff/eco`, its own checks and `build/eco/flow/reports`).
 
@@ -32,7 +32,7 @@ Sources: the base column is that `make signoff` (sign-off report `build/signoff/
 | clock pin slew at TT | 60 ps | 46.1 ps, 0 of 9,553 pins over | 46.1 ps, none over |
 | slew, capacitance and fanout | Liberty and SDC limits | no pin over; worst slew 0.300 ns against 0.32 ns at SS | no pin over; worst slew 0.300 ns at SS |
 | clock insertion delay at SS and FF (own figure) | none set | 446.4 ps mean at SS (363.2 to 501.7 ps over 9,471 flops), 242.8 ps at FF | 446.5 ps mean at SS over 9,472 flops, 242.8 ps at FF |
-| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 322.8 ps at SS, 174.2 ps at FF (to a clock gate's pin); the flops' arrivals spread over 138.6 ps at SS in sign-off | 322.8 ps at SS, 174.2 ps at FF; 138.6 ps spread at SS in sign-off |
+| clock skew at SS and FF (own figure, `report_clock_skew`) | none set | 322.8 ps at SS, 174.2 ps at FF (to a clock gate's pin); the flops' arrivals spread over 138.5 ps at SS (363.2 to 501.7 ps, own insertion check) | 322.8 ps at SS, 174.2 ps at FF; 138.5 ps spread at SS (own insertion check) |
 | power on the bench's workload at 850 MHz | none set | 68.4 mW at TT, of which 54.2 mW in the macros (an estimate: the macros have typical-only views) | 68.4 mW at TT, 54.2 mW in the macros |
 | SLVT share | 25% of cells | 0.22% (115 of 51,928 cells) | 0.32% (164 of 51,980 cells) |
 | core aspect and starting utilization | 1.4:1, 50% | 1.400:1, 50.1% (floorplan report) | the same |
@@ -91,7 +91,7 @@ Other targets:
 | `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`: netlist edit, incremental global route, detailed route of the touched nets with the nets beside them kept in place and the rest held, fill, extraction), its budget check against the base, and its GDS |
 | `make eco-checks`, `make signoff-eco` | the project's own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
 | `make eco-views`, `make handoff-eco` | the ECO revision's views, and its hand-off folder `build/handoff/eco` |
-| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (in the release 1.1 run 1 h 45 min to the base's verdict from an empty build folder, a 17-minute pause included, and 44 minutes for the ECO revision). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
+| `make signoff` | the whole rebuild to GDS, the base's sign-off with the project's own checks, then the ECO revision built on the base's final database and signed off alike (in the release 1.1 run 1 h 45 min to the base's verdict from an empty build folder, a pause of about 15 minutes included, and 44 minutes for the ECO revision). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
 | `make checks` | the project's own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
 
