@@ -46,7 +46,9 @@ ECO_FINAL := $(ECO_FLOW)/final
 ECO_BASE  ?= build/flow/final/wbm.odb
 ECO_ENV   := FLOW_OUT=$(ECO_FLOW) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) ECO_BASE=$(ECO_BASE)
 
-eco: $(ECO_FINAL)/wbm.odb
+ECO_TIMING := $(foreach corner,$(VIEW_CORNERS),$(ECO_FLOW)/reports/eco_timing_$(corner).txt)
+
+eco: $(ECO_FINAL)/wbm.odb $(ECO_TIMING)
 	@$(MAKE) --no-print-directory check-eco CHECKS_ECO_BASE=$(ECO_BASE)
 
 eco-gds: $(ECO_FINAL)/wbm.gds
@@ -57,6 +59,13 @@ $(ECO_FINAL)/wbm.odb $(ECO_FINAL)/wbm.def $(ECO_FINAL)/wbm.v $(ECO_FINAL)/wbm.sp
 	@echo "flow: eco"
 	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
 	  { tail -n 40 $(ECO_FLOW)/logs/eco.log; echo "flow: eco failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }
+
+# Timing of the ECO database as of the base's, one corner a session, with the paths through the new masks
+$(ECO_TIMING): $(ECO_FLOW)/reports/eco_timing_%.txt: $(ECO_FINAL)/wbm.odb flow/final_timing.tcl $(FLOW_BACKEND)
+	@echo "flow: eco timing $*"
+	@$(ECO_ENV) TIMING_NAME=eco TIMING_CORNER=$* TIMING_MASK_PATHS=1 flock $(ECO_FLOW)/.lock $(FLOW_OPENROAD) \
+	  flow/final_timing.tcl > $(ECO_FLOW)/logs/eco_timing_$*.log 2>&1 || \
+	  { tail -n 40 $(ECO_FLOW)/logs/eco_timing_$*.log; echo "flow: eco timing $* failed, see $(ECO_FLOW)/logs/eco_timing_$*.log"; exit 1; }
 
 # Streamed as the base's GDS is, the macros left as empty cells
 $(ECO_FINAL)/wbm.gds: $(ECO_FINAL)/wbm.def flow/gds.py

@@ -13,13 +13,17 @@ ROUTE_ITERATIONS ?=
 FLOW_BACKEND  := flow/corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_KLAYOUT  := klayout -zz
 
-.PHONY: cts global-route route route-repair finish gds views signoff layout-image
+FINAL_TIMING  := $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/reports/final_timing_$(corner).txt)
+FINAL_TIMING_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_STAMPS)/final_timing_$(corner))
+
+.PHONY: cts global-route route route-repair finish final-timing gds views signoff layout-image
 
 cts: $(FLOW_OUT)/7_cts.odb
 global-route: $(FLOW_OUT)/8_grt.odb
 route: $(FLOW_OUT)/9_route.odb
 route-repair: $(FLOW_OUT)/10_repair.odb
-finish: $(FLOW_FINAL)/wbm.odb
+finish: $(FLOW_FINAL)/wbm.odb final-timing
+final-timing: $(FINAL_TIMING)
 gds: $(FLOW_FINAL)/wbm.gds
 views: $(VIEWS_OUT)/wbm.gds $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)/wbm.sdc $(VIEWS_OUT)/wbm.spef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/wbm_$(corner).lib)
@@ -42,6 +46,9 @@ $(FLOW_STAMPS)/route_repair: $(FLOW_OUT)/9_route.odb flow-force
 
 $(FLOW_STAMPS)/finish: $(FLOW_OUT)/10_repair.odb flow-force
 	@$(FLOW_STAMP) $@ flow/finish.tcl $(FLOW_BACKEND) $(FLOW_OUT)/10_repair.odb
+
+$(FINAL_TIMING_STAMPS): $(FLOW_STAMPS)/final_timing_%: $(FLOW_FINAL)/wbm.odb flow-force
+	@$(FLOW_STAMP) $@ flow/final_timing.tcl $(FLOW_BACKEND) $(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.spef "=$*"
 
 $(FLOW_STAMPS)/gds: $(FLOW_FINAL)/wbm.odb flow-force
 	@$(FLOW_STAMP) $@ flow/gds.py $(FLOW_FINAL)/wbm.def
@@ -68,8 +75,12 @@ $(FLOW_OUT)/10_repair.odb: $(FLOW_STAMPS)/route_repair
 	  FLOW_REPAIR_STEP=single $(FLOW_OPENROAD) flow/route_repair.tcl && \
 	  FLOW_REPAIR_STEP=apply $(FLOW_OPENROAD) flow/route_repair.tcl")
 
-$(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v &: $(FLOW_STAMPS)/finish
+$(FLOW_FINAL)/wbm.odb $(FLOW_FINAL)/wbm.def $(FLOW_FINAL)/wbm.v $(FLOW_FINAL)/wbm.spef &: $(FLOW_STAMPS)/finish
 	$(call flow_run,finish,$(FLOW_OPENROAD) flow/finish.tcl)
+
+# Timing of the final database, every corner in a session of its own as sign-off times it
+$(FINAL_TIMING): $(FLOW_OUT)/reports/final_timing_%.txt: $(FLOW_STAMPS)/final_timing_%
+	$(call flow_run,final_timing_$*,env TIMING_NAME=final TIMING_CORNER=$* $(FLOW_OPENROAD) flow/final_timing.tcl)
 
 # The macros have no layout in the kit, so they stay empty cells (black boxes) in the stream.
 $(FLOW_FINAL)/wbm.gds: $(FLOW_STAMPS)/gds
@@ -96,7 +107,7 @@ $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 
 # The whole sign-off and the project's own checks (SIGNOFF_OWN) of the base, then the ECO revision built on the
 # base's final database and signed off alike (signoff-eco, eco/eco.mk). A failing check does not stop the rest.
-signoff: views gds
+signoff: views gds final-timing
 	@status=0; \
 	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \

@@ -4,8 +4,6 @@ source flow/corners.tcl
 load_corner_stage $::env(ECO_BASE)
 set final $out/final
 file mkdir $final
-set timing_report $reports/eco_timing.txt
-file delete $timing_report
 
 remove_fillers
 global_route -start_incremental
@@ -295,18 +293,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $final/$design.v
 
-# Timing on extracted parasitics, each corner with its own SPEF
+# Parasitics for the timing sessions, one a corner (flow/final_timing.tcl)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/$design.spef
-foreach corner [dict keys $corner_libraries] {
-  read_spef -corner $corner $final/$design.spef
-}
-report_corner_timing $timing_report "ECO, extracted"
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-  > $reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-  >> $reports/eco_paths.txt
-report_checks -path_delay max -through [get_pins u_gate.u_grant_arb.any_*_mask_*/Y] -group_path_count 5 \
-  -format full_clock_expanded -fields {fanout cap slew} > $reports/eco_mask_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 report_units $reports/eco_units.txt

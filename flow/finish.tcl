@@ -1,4 +1,4 @@
-# Fill, final database, DEF and netlist of wbm, and timing on extracted parasitics
+# Fill, final database, DEF, netlist and parasitics of wbm
 source flow/common.tcl
 source flow/corners.tcl
 load_corner_stage $out/10_repair.odb
@@ -31,26 +31,7 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $final/$design.v
 
-# Timing on extracted parasitics, each corner with its own SPEF
+# Parasitics for the timing sessions, one a corner (flow/final_timing.tcl)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final/$design.spef
-foreach corner [dict keys $corner_libraries] {
-  read_spef -corner $corner $final/$design.spef
-}
-set timing_report $reports/final_timing.txt
-file delete $timing_report
-report_corner_timing $timing_report "extracted"
-report_clock_skew > $reports/final_skew.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-  > $reports/final_paths.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-  >> $reports/final_paths.txt
-
-# The five worst setup paths at SS, and the grant loop's own worst: from the eligible flops and the arbiter's
-# pointer, through the rotating choice, back to them and the grant register
-report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 5 -endpoint_path_count 1 \
-  -format end > $reports/final_worst.txt
-set loop_cells [get_cells {u_gate.eligible* u_gate.u_grant_arb.*}]
-report_checks -path_delay max -corner slow -from $loop_cells -to $loop_cells -format full >> $reports/final_worst.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_units $reports/final_units.txt
