@@ -370,6 +370,61 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 51,980
      - 7,852
 
+Flow timing by corner
+=====================
+
+Up to release 1.1 the finish and ECO stages timed their final database with the slow and fast corners loaded in one session, and the "flow" figures in the table above come from such sessions. The port budgets count from the register nearest the mean clock arrival of the corners loaded, and that register was chosen before the parasitics were read, so the port paths differed from sign-off's. From commit ef80e3b on, ``flow/final_timing.tcl`` times each corner in a session of its own and reads the parasitics before the constraints, as sign-off does. Its reports are ``final_timing_slow.txt`` and ``final_timing_fast.txt`` (``eco_timing_*`` for the ECO revision), with the skew, path and electrical reports of the same corner beside them.
+
+We ran the new script by hand on copies of release 1.1's final databases and parasitics (build folder ``release11/base`` and ``release11/eco``), and did not rerun a stage. The fast corner's setup figure changes too, because its port budgets now count from a register of the fast corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - source
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - setup at FF (ps)
+     - hold at FF (ps)
+   * - base
+     - flow, both corners in one session (release 1.1 run)
+     - +25.2
+     - +8.6
+     - +247.1
+     - +1.8
+   * - base
+     - flow, one corner a session (ef80e3b)
+     - +29.8
+     - +8.6
+     - +240.1
+     - +1.8
+   * - base
+     - sign-off, release 1.1
+     - +29.8
+     - +8.6
+     - +240.1
+     - +1.8
+   * - ECO revision
+     - flow, both corners in one session (release 1.1 run)
+     - +25.2
+     - +8.6
+     - +247.1
+     - +1.8
+   * - ECO revision
+     - flow, one corner a session (ef80e3b)
+     - +30.1
+     - +7.9
+     - +240.3
+     - +1.8
+   * - ECO revision
+     - sign-off, release 1.1
+     - +30.1
+     - +7.9
+     - +240.3
+     - +1.8
+
+The grant loop's own worst path is unchanged at +48.5 ps in the base (``final_worst.txt``), and the worst path through the late change's masks at +45.0 ps (``eco_mask_paths.txt``).
+
 Release 1.1
 ===========
 
