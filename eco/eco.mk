@@ -36,9 +36,11 @@ eco-trace: $(ECO_STAMP)
 eco-model: $(ECO_STAMP)
 	cd $(ECO_DIR) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
-# Synthesis of the ECO RTL, the netlist that the ECO on the routed database must equal
+# Synthesis of the ECO RTL, the netlist that the ECO on the routed database must equal. Only the stage rules
+# of flow/flow.mk are read: with the whole Makefile, FLOW_OUT=build/eco/flow would make the base's final and
+# view rules (flow/backend.mk) name the ECO's own files.
 eco-synth: $(ECO_STAMP)
-	@$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_DIR)/flow FLOW_RTL_LIST=$(ECO_DIR)/files.f
+	@$(MAKE) --no-print-directory -f flow/flow.mk synth FLOW_OUT=$(ECO_DIR)/flow FLOW_RTL_LIST=$(ECO_DIR)/files.f
 
 # ECO on the base's routed and filled database, which make rebuilds first when its sources changed
 ECO_FLOW  := $(ECO_DIR)/flow
