@@ -56,7 +56,7 @@ eco: $(ECO_FINAL)/wbm.odb $(ECO_TIMING)
 eco-gds: $(ECO_FINAL)/wbm.gds
 
 $(ECO_FINAL)/wbm.odb $(ECO_FINAL)/wbm.def $(ECO_FINAL)/wbm.v $(ECO_FINAL)/wbm.spef &: \
-  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl $(FLOW_BACKEND)
+  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/route_guard.tcl $(FLOW_BACKEND)
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "flow: eco"
 	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \

@@ -1,6 +1,7 @@
 # Flush-priority ECO of wbm on the base's routed and filled database (ECO_BASE)
 source flow/common.tcl
 source flow/corners.tcl
+source flow/route_guard.tcl
 load_corner_stage $::env(ECO_BASE)
 set final $out/final
 file mkdir $final
@@ -201,6 +202,13 @@ puts "ECO: pin access cleared on [dict size $masters] masters, $access_slots slo
 # do not move. From iteration 17 on it also rips up nets beside markers whether they have guides or not,
 # so the route ends after iteration 10, by which the count has stopped falling.
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 10
+
+# No remaining marker may touch a rerouted net or a new cell.
+set eco_cell_names {}
+foreach inst $eco_cells {
+  lappend eco_cell_names [$inst getName]
+}
+route_guard $reports/eco_route_drc.rpt [dict keys $eco_nets] $eco_cell_names [detailed_route_num_drvs]
 
 # The router writes the unchanged regular nets back in an encoding of its own. Sign-off's rule check reads
 # the same shapes differently in either encoding: the router's made two end-of-line markers that the base's

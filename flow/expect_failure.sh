@@ -20,7 +20,12 @@ done < "$expected"
 if [ "$result" -ne 0 ]; then
   tail -n 40 "$log"
 else
-  echo "expect_failure: $(grep -c '^MISS' "$log") misses reported as expected ($expected)"
+  misses=$(grep -c '^MISS' "$log")
+  if [ "$misses" -gt 0 ]; then
+    echo "expect_failure: $misses misses reported as expected ($expected)"
+  else
+    echo "expect_failure: failed as expected ($expected)"
+  fi
 fi
 rm -f "$log"
 exit $result

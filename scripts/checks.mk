@@ -18,10 +18,12 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_MISS  := scripts/expect_miss.sh
 
 .PHONY: checks checks-selftest check-fourstate check-fourstate-selftest check-scan-shift check-scan-shift-selftest \
-        check-slvt check-slvt-selftest check-clock check-clock-selftest check-eco check-eco-selftest
+        check-slvt check-slvt-selftest check-clock check-clock-selftest check-eco check-eco-selftest \
+        check-route-guard-selftest
 
 checks: check-fourstate check-scan-shift check-slvt check-clock
-checks-selftest: check-fourstate-selftest check-scan-shift-selftest check-slvt-selftest check-clock-selftest
+checks-selftest: check-fourstate-selftest check-scan-shift-selftest check-slvt-selftest check-clock-selftest \
+  check-route-guard-selftest
 
 # Four-state reset run of the RTL in Icarus
 check-fourstate:
@@ -92,3 +94,15 @@ check-eco-selftest:
 	@$(CHECKS_MISS) own_eco_macros $(CHECKS_OUT)/selftest/eco_bad_budget.log env CHECK_DB=$(CHECKS_ECO_DB) \
 	  CHECK_BASE=$(CHECKS_ECO_BASE) $(CHECKS_ECO_LIMITS) CHECK_DAMAGE=tests/cases/eco_bad_budget.tcl \
 	  $(CHECKS_OPENROAD) -threads 1 scripts/check_eco.tcl
+
+# Router marker guard of the ECO route (flow/route_guard.tcl), on cut-down router reports: a marker on a
+# rerouted net, a marker that cannot be read and a missing report must each stop it.
+define checks_route_guard
+sh flow/expect_failure.sh tests/cases/route_guard_$(1).expected \
+  tclsh tests/cases/route_guard_stage.tcl tests/cases/route_guard_$(1).rpt $(2)
+endef
+
+check-route-guard-selftest:
+	@$(call checks_route_guard,planted,4)
+	@$(call checks_route_guard,unparsed,2)
+	@$(call checks_route_guard,absent,0)
