@@ -408,52 +408,80 @@ Macros stand upright (R0 or MY, pins on M4) and sit flush with the core edge whe
 Pins
 ----
 
+The flow's pin script (``flow/pins.tcl``) gives each interface a region on one edge, computed from the die and from the placed macros, which it finds by query. The pin placer then puts every pin of the interface at the point of its region nearest the logic it connects to, at least two routing tracks from the next pin. The pins of an interface therefore gather at the end of their region that faces their registers and fill only part of it. Positions below run along the edge from the die's south-west corner, so they are y on the west and east edges and x on the north and south edges.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 12 24
+   :widths: 30 8 8 20 26 8
 
-   * - interface
-     - edge
+   * - ports
      - pins
+     - edge
+     - region (um)
+     - placed in release 1.1 (um)
      - layer
-   * - ``cmd_``
-     - west, south half
+   * - ``cmd_*``
      - 130
+     - west
+     - 6.0 to 66.4
+     - 54.0 to 66.4
      - M4
-   * - ``wdat_``
-     - west, north half
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - west
+     - 70.9 to 80.0
+     - ``core_rst_n`` 75.3, ``scan_en`` 75.4, ``test_mode`` 75.5, ``core_clk`` 79.9
+     - M4
+   * - ``wdat_*``
      - 273
+     - west
+     - 84.5 to 144.9
+     - 84.5 to 110.7
      - M4
    * - ``axi_aw*``, ``axi_w*``
-     - north, west half
      - 324
+     - north
+     - 6.3 to 77.9
+     - 46.8 to 77.8
      - M5
    * - ``axi_b*``
-     - north, middle
      - 14
+     - north
+     - 79.9 to 89.9
+     - 88.6 to 89.8
      - M5
-   * - ``cpl_``
-     - south, middle
+   * - ``cpl_*``
      - 130
+     - south
+     - 131.9 to 155.9
+     - 131.9 to 144.3
      - M5
-   * - ``csr_``, ``reg_clk``, ``reg_rst_n``
-     - south, east of the completions
+   * - ``csr_*``, ``reg_clk``, ``reg_rst_n``
      - 77
+     - south
+     - 157.9 to 175.9
+     - 157.9 to 165.2
      - M5
-   * - ``core_clk``, ``core_rst_n``
-     - south, centre
-     - 2
+   * - ``scan_in[*]``, ``scan_out[*]``
+     - 16
+     - south
+     - 177.9 to 185.9
+     - 178.0 to 179.4
      - M5
-   * - ``drn_``
-     - east
+   * - ``drn_*``
      - 110
-     - M4
-   * - ``scan_*``, ``test_mode``
-     - east, south of the drain
-     - 18
+     - east
+     - 6.0 to 58.6
+     - 48.2 to 58.6
      - M4
 
-The busiest edge half is the north-west, with 324 pins in about 104 um, one pin in 0.32 um against an M5 pitch of 0.048 um. The clock pins enter in the middle of the south edge, nearest the centre of the tree. The flow's pin script places the pins by query from this table.
+The regions are set as follows. On the west edge the command pins take 4% to 44% of the die height, the clock, reset and test controls 47% to 53%, and the write data 56% to 96%. On the north edge the AW and W pins run from 3% of the die width to 14 um short of the bitmap macro's west edge (91.9 um), and the B pins take the 10 um just west of that macro, 2 um clear of it. On the south edge the bands start 2 um east of the completion FIFO (whose east edge is at 129.9 um) and follow each other with 2 um gaps: 24 um for the completions, 18 um for the register port and 8 um for the scan ports. On the east edge the drain pins run from 4% of the height to 4 um below the descriptor banks (62.6 um).
+
+``core_clk`` and ``core_rst_n`` enter in the middle of the west edge, between the command and the write-data pins. The middle of the south edge is not free for them, because the completion context macro sits flush with the core edge there, from x = 88.4 to 105.1 um, with the completion FIFO pair east of it. On the west edge the clock and reset come in beside the admission and ingress logic that takes the two input interfaces, and the ``core_clk`` reset synchroniser is placed at the pin (x = 2.4 to 3.0 um). The price is distance. The tree's two roots stand near the die centre, at x = 105 to 108 um, so the clock crosses about 105 um of die before it branches (section Clock tree). ``scan_en`` and ``test_mode`` are constants in both modes and enter with the clock and reset.
+
+The scan ports sit on the south edge east of the register port, because chain 7 runs on ``reg_clk`` and the 82 ``reg_clk`` flops are placed along that stretch of the edge (x = 154.5 to 190.5 um). The east edge below the descriptor banks is left to the 110 drain pins.
+
+The busiest region is the AW and W pins' on the north edge, 71.6 um for 324 pins. The pin placer packed them into 31.0 um at one pin in 0.096 um, two tracks of the M5 pitch of 0.048 um. We read every port's edge, position and layer from the release 1.1 base's final database, and every one lies in its region of the table. The ECO revision's pins are the same.
 
 Reserved M7 tracks
 ------------------
