@@ -335,16 +335,192 @@ Clocks and scan
 
 ``core_clk`` runs at 850 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other. Only ``csr_*`` and ``reg_rst_n`` belong to ``reg_clk``. In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` high.
 
-``core_clk`` has one tree. Clock gates (``wbm_clock_gate``, ``ICGx1_ASAP7_75t_R`` and its sizes, test enable tied to ``scan_en``) sit on every register group with a common enable: the beat pipeline and W output buffer, the CRC, the flush entries' CID and SQID, the descriptor tail register, the completion entry register, and the register file. The macro clock pins hang on the same tree as the registers, so the macro and register clocks share their insertion delay and no separate macro tree is needed. ``reg_clk`` has a small tree of its own for fewer than 100 flops.
+Clock gates (``wbm_clock_gate``, ``ICGx1_ASAP7_75t_R``, test enable tied to ``scan_en``) sit on every register group with a common enable: the beat pipeline and W output buffer, the CRC, the flush entries' CID and SQID, the descriptor tail register, the completion entry register, and the register file. Synthesis adds a gate of its own to every other group of at least four flops that share an enable. The release 1.1 base has 257 gates: 43 from the RTL's wrappers, 213 from synthesis, and one copy of ``u_admit.u_command_gate`` that the tree builder made. Three of them are on ``reg_clk``, which has a small tree of its own for its 82 flops.
 
 The register crossing is a four-phase handshake. The request level crosses to ``core_clk`` through ``wbm_sync``, and the address, write flag and write data, which the requester holds steady, are registered at the ``reg_clk`` pins and sampled by ``core_clk`` only after the synchronised request rises. The acknowledge crosses back through ``wbm_sync``, and the read data is held in a ``core_clk`` register from before the acknowledge until the request falls, so ``reg_clk`` can take it into the ``csr_rdata`` flops when the synchronised acknowledge rises. The two clocks are declared asynchronous. The held buses get a maximum delay of one period of the receiving clock, with that written reason, so they cannot arrive later than the synchronised control.
 
-Every flop is scanned except the reset synchronisers, which have no scan form and are left out of the chains with a written reason. There are eight chains: seven balanced chains on ``core_clk`` and chain 7 on ``reg_clk``, so no chain crosses a domain. They are stitched by location after global placement, and once the clock tree is built each chain's flops are put in order by clock leaf, so that most links join two flops on one leaf and need no hold buffer. With the estimated 7,000 ``core_clk`` flops a chain holds about 1,000.
+Every flop is scanned except the reset synchronisers, which have no scan form and are left out of the chains with a written reason. There are eight chains: seven balanced chains on ``core_clk`` and chain 7 on ``reg_clk``, so no chain crosses a domain. They are stitched by location after global placement, and once the clock tree is built each chain's flops are put in order by clock leaf, so that most links join two flops on one leaf and need no hold buffer. In the base revision the ``core_clk`` chains hold 1,352 or 1,353 flops each and chain 7 holds 78.
+
+Clock tree
+----------
+
+The figures in this section and the next come from the release 1.1 build from a clean clone (Bowerbird-WBM README, section Release 1.1), read at commit fc7cc7f. We loaded each final database as the flow's stages after the tree do (``flow/common.tcl``, ``flow/corners.tcl``) with one corner only, the ``func`` constraints and the SPEF of the same build. Clock arrivals are the mean of the early and late arrival under the 5% derate, which is close to the arrival without it, unless a table names them early or late. Sign-off's figures are named as such.
+
+``core_clk`` enters in the middle of the west edge (section Pins), and the tree builder splits it into two branches. It treats a clock gate like a macro, that is, as a sink with an insertion delay of its own. It builds a tree below each gate and a branch from the pin to the 254 gates' clock pins (root ``clkbuf_0_core_clk``), and it moves the flops that no gate drives to a second branch behind ``clkbuf_regs_0_core_clk``. Both roots stand near the die centre, at x = 105 to 108 um. To bring the flops of the second branch to the arrival of the flops behind the gates, the builder puts three ``BUFx12_ASAP7_75t_R`` delay buffers (``delaybuf_57_core_clk`` to ``delaybuf_59_core_clk``) between the pin and ``clkbuf_regs_0_core_clk``. They stand at x = 26, 52 and 79 um on the way from the pin, so they also drive the 105 um of wire to that root. The gated branch has 57 more delay buffers, which balance the gates' subtrees against each other. The macro clock pins hang on the same tree as the registers, each macro with a ``BUFx12_ASAP7_75t_R`` of its own fed from the net above its nearest leaf buffer, so the macros share the registers' insertion delay.
+
+.. list-table:: ``core_clk`` arrival at SS, base revision
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - clock pins
+     - count
+     - first (ps)
+     - mean (ps)
+     - last (ps)
+   * - clock gates
+     - 254
+     - 221.9
+     - 362.8
+     - 407.9
+   * - flops behind a gate
+     - 6,580
+     - 363.2
+     - 441.5
+     - 500.7
+   * - flops without a gate
+     - 2,891
+     - 417.5
+     - 457.6
+     - 501.7
+   * - all flops
+     - 9,471
+     - 363.2
+     - 446.4
+     - 501.7
+
+The flops of the grant loop (``u_gate.eligible``) have no gate, so their clock passes the three delay buffers. At SS these take 116.1 ps (early) to 130.8 ps (late) from the pin to the output of ``delaybuf_59_core_clk``, and ``clkbuf_regs_0_core_clk`` and six more levels follow, the leaf buffer included. On the loop's worst path the launch flop ``u_gate.eligible[22]`` is clocked at 503.9 ps (late) and the capture flop ``u_gate.eligible[157]`` at 409.1 ps (early). The two share the tree down to ``clkbuf_0_core_clk_regs``, which gives back 26.7 ps of reconvergence pessimism, and the path keeps +48.5 ps.
+
+Clock-gate enables and skew
+---------------------------
+
+A gate's clock pin lies one gate and two or three buffer levels above the flops it drives. It sees the clock 222 to 408 ps after the edge, while the flops see it 363 to 502 ps after the edge. The enable of a gate is launched by a flop and must meet the gate's setup time at the gate's own clock pin, so the enable path loses the difference between the two arrivals from its cycle. The gate's setup time is also about twice a flop's (73.9 ps against 37.0 ps on the paths named here). The worst setup path of the block therefore ends at a gate's enable, not in the grant loop.
+
+.. list-table:: Enable paths at SS, base revision
+   :header-rows: 1
+   :widths: 34 30 9 9 9 9
+
+   * - launch flop
+     - clock gate
+     - launch, late (ps)
+     - gate clock, early (ps)
+     - difference (ps)
+     - slack (ps)
+   * - ``u_admit.command[8]``
+     - ``u_admit.u_admit_gate``
+     - 471.5
+     - 223.0
+     - 248.5
+     - +29.8
+   * - ``u_admit.admit_write_valid``
+     - a synthesised gate in ``u_land`` (``land_valid``)
+     - 488.5
+     - 273.6
+     - 215.0
+     - +80.1
+   * - ``u_desc.append_valid``
+     - ``u_desc.u_tail_gate``
+     - 529.4
+     - 206.6
+     - 322.8
+     - +454.1
+
+Sign-off's worst setup path in the ``func`` mode at SS is the first row, at +29.8 ps (12.4 ps of it reconvergence credit). The flow's own final report lists ``u_drain.u_done_buffer.u_head_gate`` first, at +25.2 ps, on a path from the input ``drn_done_valid``. That report loads both corners, so its port budgets count from another register than sign-off's, which reads +43.4 ps for the same path. Over the worst path to each of the 245 gate enables that a ``core_clk`` flop launches, the gate's clock pin sees the clock 5.5 to 275.4 ps before the launch flop does.
+
+``report_clock_skew -setup`` gives 322.8 ps at SS and 174.2 ps at FF, once its 35 ps of uncertainty is taken out. Both figures come from the third row, the late launch arrival at ``u_desc.append_valid`` against the early arrival at ``u_desc.u_tail_gate``'s clock pin, on a path with 454.1 ps of slack. They are therefore a flop against a clock gate, not a skew between flops that exchange data.
+
+For flops that exchange data we took the worst setup path to every register endpoint that a ``core_clk`` flop launches and a ``core_clk`` flop captures, and subtracted the launch flop's clock arrival from the capture flop's. A negative difference means the capture flop is clocked first, which costs setup time.
+
+.. list-table:: Capture minus launch clock arrival between flops, base revision
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - paths
+     - corner
+     - range (ps)
+     - largest size (ps)
+   * - worst 100 setup paths
+     - SS
+     - -51.9 to +5.8
+     - 51.9
+   * - worst 1,000 setup paths
+     - SS
+     - -54.6 to +50.7
+     - 54.6
+   * - worst path to each of 17,299 endpoints
+     - SS
+     - -123.9 to +128.1
+     - 128.1
+   * - worst path to each of 17,030 endpoints
+     - FF
+     - -65.0 to +70.2
+     - 70.2
+
+With the derate applied as setup timing applies it (late launch, early capture) the worst 100 paths at SS lose 57.1 to 115.8 ps, and reconvergence credit gives part of that back. The worst paths cluster at -30 to -52 ps. For example ``u_land.event_read_pointer[1]`` launches at 529.3 ps (late) and ``u_land.data_nsid[0]`` captures at 414.7 ps (early), which leaves +39.2 ps. We did not measure the ECO revision's skew, since its clock tree is the base's and its one new flop joins an existing leaf.
 
 Threshold voltages
 ------------------
 
-RVT comes first, for every flop and clock buffer. LVT is open for the logic of the grant loop and the landing path. SLVT is limited to 25% of cells and is used only where LVT does not close a path, because leakage draws on the same hold-up energy that drains the buffer on power loss.
+The requirements limit SLVT to 25% of cells and leave LVT open. Leakage draws on the hold-up energy that drains the buffer on power loss, so RVT is the default and the faster thresholds come in where timing asks for them. The flow uses them as follows.
+
+* **Synthesis** maps the flops to RVT only and the logic to RVT and LVT, and ABC takes the faster cell wherever the SS period needs it. It does so in every unit, not only in the grant loop and the landing path. The release 1.1 netlist has 6,789 LVT and 39,487 RVT cells, from 6.3% LVT in ingress and 17.5% in the gate to 22.0% in the register crossing.
+* **Placement and the repair after the tree** may use all three thresholds, with the kit's fractional drive strengths barred as in synthesis. Repair sizes and buffers cells and can also swap a cell to a faster threshold. The port buffers are ``BUFx2_ASAP7_75t_L`` and the hold buffers RVT. The base had 8,203 LVT and 7 SLVT cells after placement, 7,948 and 107 after the tree and its repair, and 7,944 and 115 on the routed database. The placement report counts the 5,033 tap cells among its 44,231 RVT cells, and they are left out here.
+* **The last repair on the routed database** only swaps thresholds, one step faster for setup and back to RVT for hold. In the release 1.1 run it changed one cell, the input buffer ``input5466``, from LVT to RVT for hold at SS.
+* **The ECO** adds 49 SLVT gates, which are every gate from the flush entries' hold terms to the write groups' masks, because the hold adds five levels to the grant loop and LVT does not close it at SS. The new flop and its two other gates are RVT.
+
+Nothing in the flow holds SLVT to the paths that LVT cannot close. Placement and tree repair take it wherever their timing moves ask for it, and the 25% limit is held by the project's own SLVT check on each final database.
+
+.. list-table:: Thresholds and leakage of the standard cells in release 1.1 (fill and tap cells left out)
+   :header-rows: 1
+   :widths: 14 12 14 12 24 24
+
+   * - revision
+     - threshold
+     - cells
+     - share
+     - leakage at TT, sign-off (uW)
+     - leakage at SS (uW)
+   * - base
+     - RVT
+     - 43,870
+     - 84.48%
+     - 7.06
+     - 92.21
+   * - base
+     - LVT
+     - 7,943
+     - 15.30%
+     - 9.80
+     - 74.92
+   * - base
+     - SLVT
+     - 115
+     - 0.22%
+     - 1.51
+     - 7.45
+   * - base
+     - all
+     - 51,928
+     - 100%
+     - 18.36
+     - 174.58
+   * - ECO
+     - RVT
+     - 43,873
+     - 84.40%
+     - 7.06
+     - 92.26
+   * - ECO
+     - LVT
+     - 7,943
+     - 15.28%
+     - 9.80
+     - 75.22
+   * - ECO
+     - SLVT
+     - 164
+     - 0.32%
+     - 2.17
+     - 11.44
+   * - ECO
+     - all
+     - 51,980
+     - 100%
+     - 19.03
+     - 178.92
+
+The TT column is sign-off's power check, summed by threshold from its table of instances, with the activity of the workload run. The SS column comes from ``report_power`` on each final database with the SS libraries and the SPEF, the slow corner alone, and the tool's default state probabilities in place of the workload's. The same session at TT gives 15.6 uW for the base's cells against sign-off's 18.4 uW, so the state probabilities move the cell leakage by about 15%.
+
+The 11 macros leak 1,417.9 uW at every corner, because their views are typical-only, so they make up almost all of the block's leakage (1.44 mW at TT in sign-off). The macro figure is an estimate. SLVT is 0.22% of the base's cells and 4.3% of its cell leakage at SS, and 0.32% and 6.4% in the ECO revision. At SS an SLVT cell leaks about 65 nW on average, an LVT cell 9.4 nW and an RVT cell 2.1 nW, so on these averages every 1,000 cells moved from RVT to SLVT would add about 63 uW.
 
 Floorplan
 =========
