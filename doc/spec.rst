@@ -414,7 +414,7 @@ A gate's clock pin lies one gate and two or three buffer levels above the flops 
      - 322.8
      - +454.1
 
-Sign-off's worst setup path in the ``func`` mode at SS is the first row, at +29.8 ps (12.4 ps of it reconvergence credit). The flow's own final report lists ``u_drain.u_done_buffer.u_head_gate`` first, at +25.2 ps, on a path from the input ``drn_done_valid``. That report loads both corners, so its port budgets count from another register than sign-off's, which reads +43.4 ps for the same path. Over the worst path to each of the 245 gate enables that a ``core_clk`` flop launches, the gate's clock pin sees the clock 5.5 to 275.4 ps before the launch flop does.
+Sign-off's worst setup path in the ``func`` mode at SS is the first row, at +29.8 ps (12.4 ps of it reconvergence credit). The flow's own final report of the release 1.1 build listed ``u_drain.u_done_buffer.u_head_gate`` first, at +25.2 ps, on a path from the input ``drn_done_valid``. That report timed both corners in one session, so its port budgets counted from another register than sign-off's, which reads +43.4 ps for the same path. The flow now times each corner in a session of its own and agrees with sign-off. Over the worst path to each of the 245 gate enables that a ``core_clk`` flop launches, the gate's clock pin sees the clock 5.5 to 275.4 ps before the launch flop does.
 
 ``report_clock_skew -setup`` gives 322.8 ps at SS and 174.2 ps at FF, once its 35 ps of uncertainty is taken out. Both figures come from the third row, the late launch arrival at ``u_desc.append_valid`` against the early arrival at ``u_desc.u_tail_gate``'s clock pin, on a path with 454.1 ps of slack. They are therefore a flop against a clock gate, not a skew between flops that exchange data.
 
