@@ -561,6 +561,82 @@ result scan.balance $balanced "chain lengths $lengths"
 result scan.coverage [expr {[dict size $stitched] == [dict size $scan_flops]}] \
   "[dict size $stitched] of [dict size $scan_flops] scan flops on a chain"
 
+# Spares: every cell the spare stage listed is still there, the gates dont_touch, the flops free, clocked from
+# core_clk and on a chain, and each site of the flush priority has a spare of its kind within spare_reach.
+source flow/spare_sites.tcl
+set listed {}
+set channel [open $::env(FLOW_OUT)/reports/spare_cells.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[llength $line] != 2} {
+    error "unparsed line in spare_cells.txt: $line"
+  }
+  dict set listed {*}$line
+}
+close $channel
+set lost 0
+dict for {name master} $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    incr lost
+  }
+}
+result spares.kept [expr {$lost == 0 && [dict size $listed] > 0}] "$lost of [dict size $listed] listed spares missing or changed"
+
+set counts {}
+set loose 0
+set unpowered 0
+set flops 0
+set flops_bad 0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cell_count
+  }
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  dict incr counts [$master getName]
+  foreach pin [$inst getITerms] {
+    set type [[$pin getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$pin getNet] eq "NULL" || [[$pin getNet] getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}])} {
+      incr unpowered
+    }
+  }
+  if {[regexp {^SDF} [$master getName]]} {
+    incr flops
+    lassign [driver_of [[$inst findITerm D] getNet]] kind driver
+    if {[$inst isDoNotTouch] || [source_port [$inst findITerm CLK]] ne "core_clk" || ![dict exists $stitched [$inst getName]] ||
+        $kind ne "pin" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+      incr flops_bad
+    }
+  } elseif {![$inst isDoNotTouch]} {
+    incr loose
+  }
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $counts]]
+result spares.count [expr {$spare_total > 0}] [format "%d spare cells (%.2f%% of %d): %s" $spare_total \
+  [expr {100.0 * $spare_total / max(1, $cell_count)}] $cell_count [join [lmap {master count} $counts {list $master $count}] ", "]]
+result spares.supplies [expr {$unpowered == 0}] "$unpowered supply pins of spares not on VDD or VSS"
+result spares.dont_touch [expr {$loose == 0}] "$loose spare gates or ties without dont_touch"
+result spares.flops [expr {$flops > 0 && $flops_bad == 0}] \
+  "$flops_bad of $flops spare flops dont_touch, not on core_clk, off the chains or not tied low"
+
+set table [spare_bind [spare_field_sites $block $spare_field_vt] [spare_cells $block]]
+set far 0
+set farthest 0
+foreach row $table {
+  lassign $row label kind inst distance
+  if {$inst eq "NULL" || $distance > $spare_reach * $dbu} {
+    incr far
+  }
+  if {$inst ne "NULL"} {
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+result spares.field [expr {$far == 0}] [format "%d of %d sites of the flush priority without a spare of their kind within %.0f um, farthest %.1f um" \
+  $far [llength $table] $spare_reach [um $farthest]]
+
 puts "check_floorplan: $misses missed"
 if {$misses} {
   exit 1

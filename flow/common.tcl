@@ -63,6 +63,9 @@ proc load_stage {odb} {
 
 # Cells by unit: the first level of the instance name. Port buffers and repair cells count as top.
 proc unit_of {name} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^\\?(u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
     return $unit
   }

@@ -26,7 +26,7 @@ define flow_run
 	  { tail -n 40 $(FLOW_OUT)/logs/$(1).log; echo "flow: $(1) failed, see $(FLOW_OUT)/logs/$(1).log"; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn global-place scan place flow-ci flow-image check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan pdn global-place spares scan place flow-ci flow-image check-floorplan check-floorplan-selftest \
         flow-clean flow-force
 .DELETE_ON_ERROR:
 
@@ -34,6 +34,7 @@ synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 global-place: $(FLOW_OUT)/4_global_place.odb
+spares: $(FLOW_OUT)/4_spares.odb
 scan: $(FLOW_OUT)/5_scan.odb
 place: $(FLOW_OUT)/6_place.odb
 flow-ci: place
@@ -52,8 +53,11 @@ $(FLOW_STAMPS)/pdn: $(FLOW_OUT)/2_floorplan.odb flow-force
 $(FLOW_STAMPS)/global_place: $(FLOW_OUT)/3_pdn.odb flow-force
 	@$(FLOW_STAMP) $@ flow/global_place.tcl flow/pins.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/3_pdn.odb
 
-$(FLOW_STAMPS)/scan: $(FLOW_OUT)/4_global_place.odb flow-force
-	@$(FLOW_STAMP) $@ flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/4_global_place.odb
+$(FLOW_STAMPS)/spares: $(FLOW_OUT)/4_global_place.odb flow-force
+	@$(FLOW_STAMP) $@ flow/spares.tcl flow/spare_sites.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/4_global_place.odb
+
+$(FLOW_STAMPS)/scan: $(FLOW_OUT)/4_spares.odb flow-force
+	@$(FLOW_STAMP) $@ flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/4_spares.odb
 
 $(FLOW_STAMPS)/place: $(FLOW_OUT)/5_scan.odb flow-force
 	@$(FLOW_STAMP) $@ flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/5_scan.odb
@@ -69,6 +73,9 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn
 
 $(FLOW_OUT)/4_global_place.odb: $(FLOW_STAMPS)/global_place
 	$(call flow_run,global_place,$(FLOW_OPENROAD) flow/global_place.tcl)
+
+$(FLOW_OUT)/4_spares.odb: $(FLOW_STAMPS)/spares
+	$(call flow_run,spares,$(FLOW_OPENROAD) flow/spares.tcl)
 
 $(FLOW_OUT)/5_scan.odb: $(FLOW_STAMPS)/scan
 	$(call flow_run,scan,$(FLOW_OPENROAD) flow/scan.tcl)

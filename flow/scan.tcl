@@ -1,6 +1,6 @@
 # Scan chains of wbm, stitched by location after global placement
 source flow/common.tcl
-load_stage $out/4_global_place.odb
+load_stage $out/4_spares.odb
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -176,7 +176,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 puts $report "flops fed straight from the other clock domain, kept off chain ends: [dict size $first_stages]"
 close $report
 
-# Buffers and ties that fed nothing but a scan output
+# Buffers and ties that fed nothing but a scan output. Spares are dont_touch and stay.
 proc unused {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -193,7 +193,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]] && [unused $inst]} {
+    if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && [unused $inst]} {
       odb::dbInst_destroy $inst
       incr removed
     }

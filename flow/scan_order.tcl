@@ -150,13 +150,13 @@ proc scan_order_chains {chain_count file} {
   }
   close $report
 
-  # Buffers left without a load once their scan input moved
+  # Buffers left without a load once their scan input moved, spares apart
   set removed 1
   set total 0
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -34,3 +34,20 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# A field spare removed, and a grid spare left free for repair and without its supply
+foreach inst [$block getInsts] {
+  if {[string match spare_field_*_AND3x2* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_grid_*_NAND2x1* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}

@@ -1,0 +1,160 @@
+# Spare cells of wbm, added after global placement so that the scan stitcher and the tree take the spare flops
+source flow/common.tcl
+source flow/spare_sites.tcl
+load_stage $out/4_global_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set clock_net [[$block findBTerm core_clk] getNet]
+set spares {}
+
+# Every input of a spare gate and the flop's D go to the cluster's own tie cell. Gates and ties become
+# dont_touch below, so that repair leaves them. The flop stays free, since the tree builder and the scan
+# stitcher connect it.
+proc new_cluster {name x y kinds vt with_flop} {
+  global block db spares spare_tie_cell spare_flop_cell scan_en_net clock_net
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_tie_lo]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  set count {}
+  foreach kind $kinds {
+    dict incr count $kind
+    set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_$vt] ${name}_$kind[dict get $count $kind]]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $tie_net
+      }
+    }
+    lappend cells $inst
+  }
+  if {$with_flop} {
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop_cell] ${name}_flop]
+    [$flop findITerm D] connect $tie_net
+    [$flop findITerm SE] connect $scan_en_net
+    [$flop findITerm CLK] connect $clock_net
+    lappend cells $flop
+  }
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+  }
+  $tie_net setDoNotTouch 1
+}
+
+# General grid, one cluster every spare_grid_pitch, none inside a macro's halo
+set pitch [expr {round($spare_grid_pitch * $dbu)}]
+set keep_out [expr {round(($macro_halo + 2.0) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+      [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+  }
+}
+set core [$block getCoreArea]
+set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch)}]
+set rows [expr {int(([$core yMax] - [$core yMin]) / $pitch)}]
+set offset_x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch) / 2}]
+set offset_y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($rows - 1) * $pitch) / 2}]
+set grid_clusters 0
+set grid_skipped 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$offset_x + $column * $pitch}]
+    set y [expr {$offset_y + $row * $pitch}]
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      incr grid_skipped
+      continue
+    }
+    new_cluster spare_grid_${column}_$row $x $y $spare_grid_kinds $spare_grid_vt 1
+    incr grid_clusters
+  }
+}
+puts "Spares: $grid_clusters general clusters on a $columns x $rows grid, $grid_skipped points inside macro halos"
+
+# Dense field. The edit's sites are taken the most numerous kinds first; a site that finds no free spare of
+# its kind within spare_field_radius gets a new cluster of its own.
+set radius [expr {round($spare_field_radius * $dbu)}]
+set sites [spare_edit_sites $block]
+set ordered {}
+foreach kind {AND3x2 AOI21x1 OR4x1 NOR2x1 BUFx6f BUFx8} {
+  foreach site $sites {
+    if {[lindex $site 0] eq $kind} {
+      lappend ordered $site
+    }
+  }
+}
+set free {}
+set field_clusters 0
+foreach site $ordered {
+  lassign $site kind x y label
+  set best ""
+  foreach index [lsearch -all -index 0 $free $kind] {
+    lassign [lindex $free $index] free_kind spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance <= $radius && ($best eq "" || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    foreach field_kind $spare_field_kinds {
+      lappend free [list $field_kind $x $y]
+    }
+    new_cluster spare_field_$field_clusters $x $y $spare_field_kinds $spare_field_vt 0
+    incr field_clusters
+    set best [lindex [lsearch -all -index 0 $free $kind] end]
+  }
+  set free [lreplace $free $best $best]
+}
+puts "Spares: $field_clusters field clusters for [llength $sites] sites of the flush priority"
+
+# Supplies first, since global_connect skips dont_touch cells
+global_connect
+foreach inst $spares {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Report and the list that later checks hold the database to
+set kinds {}
+set area 0.0
+set list_file [open $reports/spare_cells.txt w]
+foreach inst $spares {
+  set master [$inst getMaster]
+  dict incr kinds [$master getName]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  puts $list_file "[$inst getName] [$master getName]"
+}
+close $list_file
+set cells 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {![[$inst getMaster] isBlock] && $type ne "CORE_WELLTAP"} {
+    incr cells
+  }
+}
+set report [open $reports/spares.txt w]
+puts $report [format "general clusters %d (grid %d x %d, pitch %.1f um, %d points in macro halos)" $grid_clusters \
+  $columns $rows $spare_grid_pitch $grid_skipped]
+puts $report "field clusters $field_clusters for [llength $sites] sites"
+puts $report [format "spare cells %d of %d (%.2f%%), %.1f um2" [llength $spares] $cells \
+  [expr {100.0 * [llength $spares] / $cells}] $area]
+dict for {master count} $kinds {
+  puts $report [format "  %-24s %4d" $master $count]
+}
+close $report
+
+save_stage 4_spares
