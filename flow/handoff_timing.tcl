@@ -8,7 +8,15 @@ set spef $::env(HANDOFF_SPEF)
 set report $::env(HANDOFF_TIMING_REPORT)
 file mkdir [file dirname $report]
 
-load_corner_stage $final/$design.odb 1 $corner
+# The parasitics go in before the SDC as well, so that the port budgets count from the register that
+# sign-off takes (flow/final_timing.tcl), and again after it.
+set ::clock_tree_built 1
+read_corner_views $corner
+read_db $final/$design.odb
+read_spef $spef
+read_timing
+set_layers
+set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Summary
