@@ -32,7 +32,7 @@ help:
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-model ci-early trace-selftest
+	$(MAKE) ci-model ci-early trace-selftest check-route-guard-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -12,11 +12,13 @@ units = ["u_gate", "u_ingress", "u_land", "u_admit", "u_slot_alloc", "u_desc", "
 colours = {
     "u_gate": 0x4e79a7, "u_ingress": 0xf28e2b, "u_land": 0x59a14f, "u_admit": 0xe15759,
     "u_slot_alloc": 0xff9da7, "u_desc": 0x76b7b2, "u_drain": 0xedc948, "u_cpl": 0xb07aa1,
-    "u_csr": 0x9c755f, "clock": 0x707070, "top": 0xc8c8c8,
+    "u_csr": 0x9c755f, "clock": 0x707070, "top": 0xc8c8c8, "spare": 0x000000,
 }
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     match = re.match(r"\\?(u_[A-Za-z0-9_]+)[./]", name)
     if not match:
         return None
@@ -120,7 +122,7 @@ def draw():
 
     # Legend under the die, two rows
     entries = [(unit, unit) for unit in units]
-    entries += [("clock", "clock tree"), ("top", "ports and top"), ("macro", "macro"),
+    entries += [("clock", "clock tree"), ("top", "ports and top"), ("spare", "spare cells"), ("macro", "macro"),
                 ("track", "reserved %s tracks (%s)" % (track_layer, format(track_count, ",")))]
     column = die.width() / 7
     for index, (key, label) in enumerate(entries):
@@ -147,7 +149,7 @@ def draw():
         "track": (0xa8bcd8, 0xa8bcd8, vertical_lines, 1),
         "die": (0xffffff, 0x000000, 1, 1),
     }
-    for key in units + ["clock", "top"]:
+    for key in units + ["clock", "top", "spare"]:
         if key in layers:
             styles[key] = (colours[key], colours[key], 0, 1)
     styles["macro"] = (0xf4f4f4, 0x606060, 0, 1)
