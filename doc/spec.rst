@@ -701,14 +701,16 @@ More than half of the macro power is in the descriptor banks in the north-east, 
 Spare cells
 -----------
 
-The base carries spare cells so that a later change, such as the flush priority after the masks have gone out, can be made in metal alone. They serve no function of the base. Every input of a spare is tied low to its cluster's own ``TIELOx1`` cell and every output is open, so a spare draws only leakage. ``flow/spares.tcl`` adds them after global placement and before scan stitching, and the floorplan check holds the placed database to them.
+The base carries spare cells so that a later change, such as the flush priority after the masks have gone out, can be made in metal alone. They serve no function of the base. Every input of a spare is tied low to its cluster's own ``TIELOx1`` cell and every output is open, so a spare gate draws only leakage, and a spare flop also the power of its clock pin. ``flow/spares.tcl`` adds them after global placement and before scan stitching, and the floorplan check holds the placed database to them.
 
 There are two kinds of cluster.
 
 * **General clusters** lie on a 20 um grid over the core, 43 of them, since 27 of the 70 grid points fall inside a macro's halo. Each holds ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``INVx1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``BUFx4`` in RVT, one ``SDFHx1`` scan flop and a tie cell. They cover small changes anywhere.
-* **Field clusters** hold the flush priority's own cells in SLVT, in its proportions: three ``AND3x2``, two ``AOI21x1`` and one each of ``NOR2x1``, ``OR4x1``, ``BUFx6f`` and ``BUFx8``, with a tie cell and no flop. They lie over the arbiter's any-term cells and the flush entries, where the functional ECO puts its gates. The script finds the 49 places where that edit puts its threshold-critical gates (the same queries as ``flow/eco_netlist.tcl``: the 22 any-term cells, the 16 flush entries' eligible and wait flops, and the means that place the OR4, NOR2 and buffers), and adds a cluster wherever a place has no free spare of its kind within 8 um. That gave 21 clusters. After placement every place has its own spare within 15 um (11.5 um at most in the placed database).
+* **Field clusters** hold the flush priority's own cells where the functional ECO puts them, over the arbiter's any-term cells and the flush entries. A loop cluster holds the loop's gates in SLVT, in the change's proportions: three ``AND3x2``, two ``AOI21x1`` and one each of ``NOR2x1``, ``OR4x1``, ``BUFx6f`` and ``BUFx8``. A priority cluster holds an ``SDFHx1`` scan flop with the ``AND2x2`` and ``NAND2x1`` of its next state, in RVT as in the functional ECO. The script finds the 52 places where that edit puts its cells (the same queries as ``flow/eco_netlist.tcl``: the 22 any-term cells, the 16 flush entries' eligible and wait flops, and the means that place the OR4, NOR2, NAND2 and buffers), and adds a cluster wherever a place has no free spare of its cell within 8 um. That gave 21 loop clusters and one priority cluster.
 
-The field is SLVT because the grant loop through the priority's masks closes only with SLVT gates at the any-term cells (see Flush priority). The general clusters are RVT, since their changes have no such path.
+The priority cluster came from a trial of the metal-only binding on the placed database. With the flop taken from the general grid, 13.7 um from its place, its extra wire slowed the flop by 28 ps and left the grant loop at -10.9 ps after the tree, against +41.5 ps for the functional edit. The grid's NAND2, about 15 um from the NOR2 outputs that it reads, cost the loop another 12 ps, since those nets lie on the loop.
+
+The loop clusters are SLVT because the grant loop through the priority's masks closes only with SLVT gates at the any-term cells (see Flush priority). The general clusters are RVT, since their changes have no such path.
 
 Spare gates and tie cells are dont_touch, so that repair neither sizes nor removes them, and the scan and clock-tree stages that remove unloaded buffers skip them. The spare flops are not dont_touch. Their clock pin joins ``core_clk`` before the tree is built, so each becomes a sink of an ungated leaf, and the scan stitcher puts them on the ``core_clk`` chains like any other flop, with D tied low. A flop used later is therefore already on a leaf and a chain.
 
@@ -724,14 +726,18 @@ Spare gates and tie cells are dont_touch, so that repair neither sizes nor remov
      - 43
      - 473
      - nine gates and a flop (RVT) and a tie cell each
-   * - field (arbiter and flush entries)
+   * - loop (arbiter and flush entries)
      - 21
      - 210
      - nine SLVT gates and a tie cell each
+   * - priority (flush entries)
+     - 1
+     - 4
+     - a flop, an AND2 and a NAND2 (RVT) and a tie cell
    * - total
-     - 64
-     - 683
-     - 78.1 um2, 1.4% of the placed cells
+     - 65
+     - 687
+     - 78.7 um2, 1.4% of the placed cells
 
 The planning estimate was near 3% of the cells. The field is smaller than that estimate, because it is sized from the edit's own places rather than two of each kind within 15 um of every cell, and the general grid loses the points over the macros. The 189 SLVT spares count in the SLVT share, which stays far below its limit.
 

@@ -622,7 +622,7 @@ result spares.dont_touch [expr {$loose == 0}] "$loose spare gates or ties withou
 result spares.flops [expr {$flops > 0 && $flops_bad == 0}] \
   "$flops_bad of $flops spare flops dont_touch, not on core_clk, off the chains or not tied low"
 
-set table [spare_bind [spare_field_sites $block $spare_field_vt] [spare_cells $block]]
+set table [spare_bind [spare_edit_sites $block $spare_field_vt $spare_priority_vt] [spare_cells $block]]
 set far 0
 set farthest 0
 foreach row $table {
@@ -634,7 +634,7 @@ foreach row $table {
     set farthest [expr {max($farthest, $distance)}]
   }
 }
-result spares.field [expr {$far == 0}] [format "%d of %d sites of the flush priority without a spare of their kind within %.0f um, farthest %.1f um" \
+result spares.field [expr {$far == 0}] [format "%d of %d sites of the flush priority without a spare of their cell within %.0f um, farthest %.1f um" \
   $far [llength $table] $spare_reach [um $farthest]]
 
 puts "check_floorplan: $misses missed"

@@ -46,15 +46,18 @@ set place_density    0.50
 set place_padding    1
 
 # Spare cells
-# A grid of general clusters over the core, and a field of the flush priority's own kinds in SLVT over the
-# arbiter's any-term cells and the flush entries, sized so that each of the edit's cells finds a spare of
-# its kind within spare_reach of its site.
+# A grid of general clusters over the core, and a field of the flush priority's own cells over the arbiter's
+# any-term cells and the flush entries, sized so that each of the edit's cells finds a spare of its own cell
+# within spare_reach of its site. The field's loop clusters hold its SLVT gates; a priority cluster holds a
+# scan flop and the RVT gates of its next state, since a grid flop 14 um away cost the loop 38 ps.
 set spare_grid_pitch 20.0
-set spare_grid_kinds {NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 AOI21x1 OAI21x1 AOI22x1 BUFx4}
+set spare_grid_cells {NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 AOI21x1 OAI21x1 AOI22x1 BUFx4 SDFHx1}
 set spare_grid_vt    R
 set spare_flop_cell  SDFHx1_ASAP7_75t_R
-set spare_field_kinds {AND3x2 AND3x2 AND3x2 AOI21x1 AOI21x1 NOR2x1 OR4x1 BUFx6f BUFx8}
+set spare_field_cells {AND3x2 AND3x2 AND3x2 AOI21x1 AOI21x1 NOR2x1 OR4x1 BUFx6f BUFx8}
 set spare_field_vt   SL
+set spare_priority_cells {SDFHx1 AND2x2 NAND2x1}
+set spare_priority_vt R
 set spare_field_radius 8.0
 set spare_reach      15.0
 set spare_tie_cell   TIELOx1_ASAP7_75t_R

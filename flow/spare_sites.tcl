@@ -64,15 +64,20 @@ proc spare_any_term_cell {block term group} {
   return [$driver getInst]
 }
 
-# Where the functional edit (flow/eco_netlist.tcl) puts its threshold-critical cells, before legalization:
-# a list of {kind x y label} in database units. The NAND2, AND2 and the flop are left to the general grid.
-proc spare_edit_sites {block} {
+# Where the functional edit (flow/eco_netlist.tcl) puts its cells, before legalization: a list of
+# {cell x y label} in database units, with the loop's gates in field_vt and the priority flop's own cells in
+# priority_vt. The flop goes to the centre of the flush entries' flops, next to the chain link that the edit
+# takes, and its next-state AND2 with it.
+proc spare_edit_sites {block field_vt priority_vt} {
   set entries 16
   set writes 176
   set sites {}
+  set loop _ASAP7_75t_$field_vt
+  set own _ASAP7_75t_$priority_vt
 
   # Hold terms, halfway between each flush entry's eligible and saturated-wait flops
   set eligible {}
+  set entry_flops {}
   set terms {}
   for {set f 0} {$f < $entries} {incr f} {
     set flop [spare_flop $block "u_gate.eligible\[[expr {$writes + $f}]\]"]
@@ -80,45 +85,48 @@ proc spare_edit_sites {block} {
     lassign [$flop getLocation] x y
     lassign [$saturated getLocation] saturated_x saturated_y
     set point [list [expr {($x + $saturated_x) / 2}] [expr {($y + $saturated_y) / 2}]]
-    lappend sites [list AOI21x1 {*}$point hold_term_$f]
+    lappend sites [list AOI21x1$loop {*}$point hold_term_$f]
     lappend eligible $flop
+    lappend entry_flops $flop $saturated
     lappend terms [list $x $point]
   }
-  lappend sites [list BUFx6f {*}[spare_center $eligible] priority_buffer]
+  lappend sites [list BUFx6f$loop {*}[spare_center $eligible] priority_buffer]
+  set centre [spare_center $entry_flops]
+  lappend sites [list SDFHx1$own {*}$centre priority_flop]
+  lappend sites [list AND2x2$own {*}$centre priority_next]
 
-  # Quads in the order of the eligible flops across the row, halves of two quads each
+  # Quads in the order of the eligible flops across the row, halves of two quads each, and the NAND2 of
+  # the halves between them
   set terms [lsort -integer -index 0 $terms]
   set quads {}
   for {set k 0} {$k < 4} {incr k} {
     set point [spare_mean [lmap item [lrange $terms [expr {4 * $k}] [expr {4 * $k + 3}]] {lindex $item 1}]]
-    lappend sites [list OR4x1 {*}$point hold_quad_$k]
+    lappend sites [list OR4x1$loop {*}$point hold_quad_$k]
     lappend quads $point
   }
+  set halves {}
   for {set k 0} {$k < 2} {incr k} {
     set point [spare_mean [lrange $quads [expr {2 * $k}] [expr {2 * $k + 1}]]]
-    lappend sites [list NOR2x1 {*}$point hold_half_$k]
-    lappend sites [list BUFx6f {*}$point hold_wire_buffer_$k]
+    lappend sites [list NOR2x1$loop {*}$point hold_half_$k]
+    lappend sites [list BUFx6f$loop {*}$point hold_wire_buffer_$k]
+    lappend halves $point
   }
+  lappend sites [list NAND2x1$own {*}[spare_mean $halves] hold]
 
   # Masks at the any-term cells, and their two fan-out buffers among them
   set masks {}
   foreach term {any_all any_masked} {
     for {set group 0} {$group < 11} {incr group} {
       set point [[spare_any_term_cell $block $term $group] getLocation]
-      lappend sites [list AND3x2 {*}$point ${term}_mask_$group]
+      lappend sites [list AND3x2$loop {*}$point ${term}_mask_$group]
       lappend masks $point
     }
   }
   set point [spare_mean $masks]
   for {set k 0} {$k < 2} {incr k} {
-    lappend sites [list BUFx8 {*}$point hold_mask_buffer_$k]
+    lappend sites [list BUFx8$loop {*}$point hold_mask_buffer_$k]
   }
   return $sites
-}
-
-# The same sites named by the field's cells of the given threshold
-proc spare_field_sites {block vt} {
-  return [lmap site [spare_edit_sites $block] {lreplace $site 0 0 "[lindex $site 0]_ASAP7_75t_$vt"}]
 }
 
 # Spare cells by master: a dict from master name to a list of {inst x y}

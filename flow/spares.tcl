@@ -9,32 +9,33 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 set clock_net [[$block findBTerm core_clk] getNet]
 set spares {}
 
-# Every input of a spare gate and the flop's D go to the cluster's own tie cell. Gates and ties become
-# dont_touch below, so that repair leaves them. The flop stays free, since the tree builder and the scan
-# stitcher connect it.
-proc new_cluster {name x y kinds vt with_flop} {
-  global block db spares spare_tie_cell spare_flop_cell scan_en_net clock_net
+# Every input of a spare gate and a flop's D go to the cluster's own tie cell. Gates and ties become
+# dont_touch below, so that repair leaves them. A flop stays free, since the tree builder and the scan
+# stitcher connect it: its clock joins core_clk and its scan enable scan_en here.
+proc new_cluster {name x y kinds vt} {
+  global block db spares spare_tie_cell scan_en_net clock_net
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${name}_tie]
   set tie_net [odb::dbNet_create $block ${name}_tie_lo]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie]
   set count {}
   foreach kind $kinds {
-    dict incr count $kind
-    set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_$vt] ${name}_$kind[dict get $count $kind]]
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $tie_net
+    set master [$db findMaster ${kind}_ASAP7_75t_$vt]
+    if {[regexp {^SDF} $kind]} {
+      set inst [odb::dbInst_create $block $master ${name}_flop]
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SE] connect $scan_en_net
+      [$inst findITerm CLK] connect $clock_net
+    } else {
+      dict incr count $kind
+      set inst [odb::dbInst_create $block $master ${name}_$kind[dict get $count $kind]]
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $tie_net
+        }
       }
     }
     lappend cells $inst
-  }
-  if {$with_flop} {
-    set flop [odb::dbInst_create $block [$db findMaster $spare_flop_cell] ${name}_flop]
-    [$flop findITerm D] connect $tie_net
-    [$flop findITerm SE] connect $scan_en_net
-    [$flop findITerm CLK] connect $clock_net
-    lappend cells $flop
   }
   foreach inst $cells {
     $inst setLocation $x $y
@@ -77,31 +78,37 @@ for {set column 0} {$column < $columns} {incr column} {
       incr grid_skipped
       continue
     }
-    new_cluster spare_grid_${column}_$row $x $y $spare_grid_kinds $spare_grid_vt 1
+    new_cluster spare_grid_${column}_$row $x $y $spare_grid_cells $spare_grid_vt
     incr grid_clusters
   }
 }
 puts "Spares: $grid_clusters general clusters on a $columns x $rows grid, $grid_skipped points inside macro halos"
 
-# Dense field. The edit's sites are taken the most numerous kinds first; a site that finds no free spare of
-# its kind within spare_field_radius gets a new cluster of its own.
+# Field. The edit's sites are taken the most numerous cells first. A site that finds no free spare of its
+# cell within spare_field_radius gets a new cluster of its own: a loop cluster for the loop's gates, a
+# priority cluster for the flop and its gates.
 set radius [expr {round($spare_field_radius * $dbu)}]
-set sites [spare_edit_sites $block]
+set sites [spare_edit_sites $block $spare_field_vt $spare_priority_vt]
+set loop_cells [lmap kind $spare_field_cells {string cat $kind _ASAP7_75t_ $spare_field_vt}]
+set priority_cells [lmap kind $spare_priority_cells {string cat $kind _ASAP7_75t_ $spare_priority_vt}]
 set ordered {}
-foreach kind {AND3x2 AOI21x1 OR4x1 NOR2x1 BUFx6f BUFx8} {
+foreach cell [concat [lsort -unique $loop_cells] $priority_cells] {
   foreach site $sites {
-    if {[lindex $site 0] eq $kind} {
+    if {[lindex $site 0] eq $cell} {
       lappend ordered $site
     }
   }
 }
+if {[llength $ordered] != [llength $sites]} {
+  error "Spares: [expr {[llength $sites] - [llength $ordered]}] sites of cells that no cluster holds"
+}
 set free {}
 set field_clusters 0
 foreach site $ordered {
-  lassign $site kind x y label
+  lassign $site cell x y label
   set best ""
-  foreach index [lsearch -all -index 0 $free $kind] {
-    lassign [lindex $free $index] free_kind spare_x spare_y
+  foreach index [lsearch -all -index 0 $free $cell] {
+    lassign [lindex $free $index] free_cell spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$distance <= $radius && ($best eq "" || $distance < $best_distance)} {
       set best $index
@@ -109,12 +116,21 @@ foreach site $ordered {
     }
   }
   if {$best eq ""} {
-    foreach field_kind $spare_field_kinds {
-      lappend free [list $field_kind $x $y]
+    if {$cell in $loop_cells} {
+      set kinds $spare_field_cells
+      set vt $spare_field_vt
+      set members $loop_cells
+    } else {
+      set kinds $spare_priority_cells
+      set vt $spare_priority_vt
+      set members $priority_cells
     }
-    new_cluster spare_field_$field_clusters $x $y $spare_field_kinds $spare_field_vt 0
+    foreach member $members {
+      lappend free [list $member $x $y]
+    }
+    new_cluster spare_field_$field_clusters $x $y $kinds $vt
     incr field_clusters
-    set best [lindex [lsearch -all -index 0 $free $kind] end]
+    set best [lindex [lsearch -all -index 0 $free $cell] end]
   }
   set free [lreplace $free $best $best]
 }

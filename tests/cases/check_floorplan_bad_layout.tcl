@@ -51,3 +51,18 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Every field OR4 moved to the core's corner, and a spare flop whose D is no longer tied
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[string match spare_field_*_OR4x1* [$inst getName]]} {
+    $inst setLocation [$core xMin] [$core yMin]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    [[$inst findITerm D] getNet] setDoNotTouch 0
+    [$inst findITerm D] disconnect
+    break
+  }
+}
