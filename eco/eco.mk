@@ -56,7 +56,7 @@ eco: $(ECO_FINAL)/wbm.odb $(ECO_TIMING)
 eco-gds: $(ECO_FINAL)/wbm.gds
 
 $(ECO_FINAL)/wbm.odb $(ECO_FINAL)/wbm.def $(ECO_FINAL)/wbm.v $(ECO_FINAL)/wbm.spef &: \
-  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/route_guard.tcl $(FLOW_BACKEND)
+  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/route_guard.tcl $(FLOW_BACKEND)
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "flow: eco"
 	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
@@ -122,3 +122,80 @@ $(ECO_VIEWS)/wbm_%.lib: $(ECO_VIEWS)/wbm.spef
 handoff-eco: eco-views
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(ECO_FINAL) \
 	  HANDOFF_VIEWS=$(ECO_VIEWS)
+
+# Metal-only revision of the flush priority: the same edit bound to the base's spare cells, built under
+# build/eco_metal on the base's final database. Its netlist must equal the patched RTL's, as the ECO's does.
+METAL_DIR   := build/eco_metal
+METAL_FLOW  := $(METAL_DIR)/flow
+METAL_FINAL := $(METAL_FLOW)/final
+METAL_ENV   := FLOW_OUT=$(METAL_FLOW) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) ECO_BASE=$(ECO_BASE)
+METAL_TIMING := $(foreach corner,$(VIEW_CORNERS),$(METAL_FLOW)/reports/eco_metal_timing_$(corner).txt)
+
+.PHONY: eco-metal eco-metal-gds eco-metal-checks signoff-eco-metal eco-metal-views handoff-eco-metal
+
+eco-metal: $(METAL_FINAL)/wbm.odb $(METAL_TIMING)
+
+eco-metal-gds: $(METAL_FINAL)/wbm.gds
+
+$(METAL_FINAL)/wbm.odb $(METAL_FINAL)/wbm.def $(METAL_FINAL)/wbm.v $(METAL_FINAL)/wbm.spef &: \
+  $(ECO_BASE) flow/eco_metal.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/spare_sites.tcl flow/route_guard.tcl \
+  $(FLOW_BACKEND)
+	@mkdir -p $(METAL_FLOW)/logs
+	@echo "flow: eco metal"
+	@$(METAL_ENV) flock $(METAL_FLOW)/.lock $(FLOW_OPENROAD) flow/eco_metal.tcl > $(METAL_FLOW)/logs/eco_metal.log 2>&1 || \
+	  { tail -n 40 $(METAL_FLOW)/logs/eco_metal.log; echo "flow: eco metal failed, see $(METAL_FLOW)/logs/eco_metal.log"; exit 1; }
+
+# Timing one corner a session, with the paths through the spare AND3s that now mask the group terms
+$(METAL_TIMING): $(METAL_FLOW)/reports/eco_metal_timing_%.txt: $(METAL_FINAL)/wbm.odb flow/final_timing.tcl $(FLOW_BACKEND)
+	@echo "flow: eco metal timing $*"
+	@$(METAL_ENV) TIMING_NAME=eco_metal TIMING_CORNER=$* TIMING_MASK_PATHS=1 TIMING_MASK_PINS='spare_field_*_AND3x2*/Y' \
+	  flock $(METAL_FLOW)/.lock $(FLOW_OPENROAD) flow/final_timing.tcl > $(METAL_FLOW)/logs/eco_metal_timing_$*.log 2>&1 || \
+	  { tail -n 40 $(METAL_FLOW)/logs/eco_metal_timing_$*.log; echo "flow: eco metal timing $* failed, see $(METAL_FLOW)/logs/eco_metal_timing_$*.log"; exit 1; }
+
+$(METAL_FINAL)/wbm.gds: $(METAL_FINAL)/wbm.def flow/gds.py
+	@echo "flow: eco metal gds"
+	@$(FLOW_KLAYOUT) -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd empty='^(fakeram|fakeregfile)_' > $(METAL_FLOW)/logs/eco_metal_gds.log 2>&1 || \
+	  { tail -n 40 $(METAL_FLOW)/logs/eco_metal_gds.log; echo "flow: eco metal gds failed, see $(METAL_FLOW)/logs/eco_metal_gds.log"; exit 1; }
+
+# Sign-off of the metal-only revision: the own checks on its database and the patched RTL, then the command
+METAL_SIGNOFF_OUT ?= build/signoff/eco_metal
+METAL_CHECKS_VARS := CHECKS_DB=$(METAL_FINAL)/wbm.odb CHECKS_SPEF=$(METAL_FINAL)/wbm.spef CHECKS_OUT=build/checks/eco_metal \
+                     CHECKS_RTL_LISTS="$(ECO_DIR)/files.f rtl/models.f"
+
+eco-metal-checks: $(METAL_FINAL)/wbm.odb $(ECO_STAMP)
+	@$(MAKE) --no-print-directory -k checks $(METAL_CHECKS_VARS)
+
+signoff-eco-metal: eco-synth eco-metal-gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-metal || status=1; \
+	$(MAKE) --no-print-directory -k eco-metal-checks || status=1; \
+	$(SIGNOFF) run signoff/wbm_eco_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# Views and hand-off folder, build/handoff/eco_metal, as for the other revisions
+METAL_VIEWS := $(METAL_FLOW)/views
+METAL_VIEW_ENV := $(METAL_ENV) VIEWS_OUT=$(METAL_VIEWS)
+
+eco-metal-views: $(METAL_VIEWS)/wbm.gds $(METAL_VIEWS)/wbm.lef $(METAL_VIEWS)/wbm.v $(METAL_VIEWS)/wbm.sdc \
+  $(METAL_VIEWS)/wbm.spef $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS)/wbm_$(corner).lib)
+
+$(METAL_VIEWS)/wbm.gds: $(METAL_FINAL)/wbm.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(METAL_VIEWS)/wbm.lef $(METAL_VIEWS)/wbm.v $(METAL_VIEWS)/wbm.sdc $(METAL_VIEWS)/wbm.spef &: $(METAL_FINAL)/wbm.odb \
+  flow/views.tcl $(FLOW_BACKEND)
+	@mkdir -p $(METAL_FLOW)/logs
+	@echo "flow: eco metal views"
+	@env $(METAL_VIEW_ENV) VIEW_CORNER= $(FLOW_OPENROAD) flow/views.tcl > $(METAL_FLOW)/logs/views.log 2>&1 || \
+	  { tail -n 40 $(METAL_FLOW)/logs/views.log; echo "flow: eco metal views failed, see $(METAL_FLOW)/logs/views.log"; exit 1; }
+
+$(METAL_VIEWS)/wbm_%.lib: $(METAL_VIEWS)/wbm.spef
+	@echo "flow: eco metal views $*"
+	@env $(METAL_VIEW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl > $(METAL_FLOW)/logs/views_$*.log 2>&1 || \
+	  { tail -n 40 $(METAL_FLOW)/logs/views_$*.log; echo "flow: eco metal views $* failed, see $(METAL_FLOW)/logs/views_$*.log"; exit 1; }
+
+handoff-eco-metal: eco-metal-views
+	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco_metal HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(METAL_FINAL) \
+	  HANDOFF_VIEWS=$(METAL_VIEWS)

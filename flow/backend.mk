@@ -112,4 +112,5 @@ signoff: views gds final-timing
 	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-eco-metal || status=1; \
 	exit $$status

@@ -312,17 +312,20 @@ foreach buffer $mask_buffers {
 }
 puts "ECO: [llength $eco_cells] cells added"
 
-# Only the new cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the new cells move in legalization. The metal-only stage binds the cells to spares from their sites
+# instead (eco_legalize 0).
+if {![info exists eco_legalize] || $eco_legalize} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect

@@ -47,7 +47,11 @@ if {$corner eq "slow"} {
 
 # Paths through the late change's group masks, in the ECO revision only
 if {$corner eq "slow" && [info exists ::env(TIMING_MASK_PATHS)] && $::env(TIMING_MASK_PATHS)} {
-  set mask_pins [get_pins -quiet u_gate.u_grant_arb.any_*_mask_*/Y]
+  set mask_pattern u_gate.u_grant_arb.any_*_mask_*/Y
+  if {[info exists ::env(TIMING_MASK_PINS)]} {
+    set mask_pattern $::env(TIMING_MASK_PINS)
+  }
+  set mask_pins [get_pins -quiet $mask_pattern]
   if {![llength $mask_pins]} {
     error "Timing: no group mask in $final/$design.odb"
   }
