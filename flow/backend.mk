@@ -105,12 +105,19 @@ $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)/wbm.sdc $(VIEWS_OUT)/wbm.sp
 $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 	$(call flow_run,views_$*,env VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
-# The whole sign-off and the project's own checks (SIGNOFF_OWN) of the base, then the ECO revision built on the
-# base's final database and signed off alike (signoff-eco, eco/eco.mk). A failing check does not stop the rest.
+# The whole sign-off and the project's own checks (SIGNOFF_OWN) of the base, then the two ECO revisions built
+# on the base's final database and signed off alike (signoff-eco and signoff-eco-metal, eco/eco.mk). The base's
+# sign-off runs beside the functional ECO's route, into build/signoff/base.log, which is shown when it ends.
+# A failing check does not stop the rest.
 signoff: views gds final-timing
+	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
-	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	{ base_status=0; \
+	  $(MAKE) -k $(SIGNOFF_OWN) || base_status=1; \
+	  $(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || base_status=1; \
+	  exit $$base_status; } > build/signoff/base.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-eco || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff/base.log; \
 	$(MAKE) signoff-eco-metal || status=1; \
 	exit $$status

@@ -11,8 +11,9 @@ global_route -start_incremental
 source flow/eco_netlist.tcl
 
 # Nets whose M1, V1 or M2 wiring lies over a new cell give way as well, so that the new pins can be
-# reached. Each is marked for the global router by reconnecting one of its pins, never a spare's, since
-# spares are dont_touch; a spare cluster's tie net is handed to the router directly. Clock nets stay.
+# reached. Each is marked for the global router by reconnecting one of its pins, never a spare gate's. A
+# spare cluster's tie net is marked at its tie cell's output, which leaves every spare input as it was.
+# Clock nets stay.
 set pin_layers {M1 M2 V1}
 set cell_boxes {}
 foreach inst $eco_cells {
@@ -60,17 +61,27 @@ foreach net [$block getNets] {
   if {$hit} {
     set pin ""
     foreach candidate [$net getITerms] {
-      if {![[$candidate getInst] isDoNotTouch]} {
+      if {![string match spare_* [[$candidate getInst] getName]]} {
         set pin $candidate
         break
       }
     }
-    if {$pin ne ""} {
-      $pin disconnect
-      $pin connect $net
-    } else {
-      grt::add_net_to_route $net
+    if {$pin eq ""} {
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set pin $candidate
+        }
+      }
     }
+    set inst [$pin getInst]
+    set keep_inst [$inst isDoNotTouch]
+    set keep_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+    $inst setDoNotTouch $keep_inst
+    $net setDoNotTouch $keep_net
     touch $net
     incr crossing
   }
