@@ -152,3 +152,68 @@ Cases worked without a fault:
 * The restructured arbiter and the plain form gave the same grant and index in every cycle of 2,000,000 random cycles, with dense and sparse eligible patterns, the pointer in a write group and in the flush group, wrap-around, the grant stopped, and priority set in about a third of the cycles.
 * A ``core_clk`` reset clears the flop with the entries and wait counts at the first edge, and the pointer restarts at entry 0. A ``reg_clk`` reset reaches nothing in the grant path. ``FLUSH_WAIT`` counts at least one flush for each episode, since the flush that starts it stays at 64 until it is granted. ``ID`` stays at 0x57424D01 in both revisions, since the value is folded into the register read logic and has no net of its own to change on the routed database.
 * Counted by hand, the patch needs one flop and about 60 gates: 16 AND and 5 OR gates for ``flush_overdue``, 5 for ``flush_waiting`` (none if the flush group's any term is reused), two for the flop's input and reset, 22 AND gates on the any terms, about three buffers for the fan-out of ``flush_priority``. The form of ECO-1 needs about 40. Both fit the budget of 150 gates and 4 flops. This assumes that the any terms survive synthesis as nets, which has not been checked on the routed database. Later checked: in the base's synthesized netlist each of the 24 any-term nets is driven by a cell of the any-term module, and the edit of the routed base adds 51 gates and one flop (run records ECO revision: flush priority on the base layout, and ECO revision: detailed routing on the routed database).
+
+Review of the spare-cell and metal-only plan
+============================================
+
+The plan for spare cells and a metal-only form of the flush priority was reviewed against the requirements and the plan, with cases worked through on the release 1.1 design. Its faults and fixes are SP-1 to SP-5. The spare design as built was then reviewed again, with trial bindings on the placed and clock-tree databases of the first build with spares, which gave SR-1 to SR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Every spare dont_touch. The scan stitcher reconnects each flop's SI and the tree builder each flop's CLK, and both stop on a dont_touch flop (ODB-0370). The scan and tree stages remove every unloaded buffer, so spare buffers stop the stage or vanish. The functional ECO marks nets for rerouting by reconnecting their first pin, which can be a spare's tied input.
+     - serious
+     - Spare flops are not dont_touch and are added before stitching. The unloaded-buffer sweeps in ``flow/scan.tcl`` and ``flow/scan_order.tcl`` skip dont_touch cells. ``flow/eco.tcl`` never picks a dont_touch cell's pin to reconnect. Spares get their supplies before they become dont_touch, since ``global_connect`` skips dont_touch cells.
+     - The floorplan check (``spares.kept``, ``spares.dont_touch``, ``spares.flops``, ``spares.supplies``) in CI, with planted faults in its self-test. The base and the functional ECO rebuilt with spares.
+   * - SP-2
+     - A metal-only patch made by synthesising the changed registers' cones rebuilds the whole arbiter (192 eligible flops, grant index, wait counts), as when 543 registers failed equivalence.
+     - serious
+     - The metal-only netlist is the functional ECO's own edit (``flow/eco_netlist.tcl``), each cell bound to the nearest free spare of its own cell by a fixed rule, written to ``eco_metal_spares.txt``.
+     - ``equiv`` and ``rtl`` of the metal-only revision against the patched RTL.
+   * - SP-3
+     - The grant loop through fixed spares. The functional ECO's +45 ps needed SLVT gates placed at the flops and any-term cells. The same edit in LVT was 65 ps slower, and a 22 um shift of the terms cost 34 ps.
+     - serious
+     - The loop's spares are SLVT, of the edit's own cells, and sized from the edit's own places. A trial binding on the new base's databases before it was routed.
+     - The trials in the run record of the base with spares, and the metal-only revision's sign-off with its loop slack in its record.
+   * - SP-4
+     - A used spare's output pin has no wiring in the base route, so untouched M1, V1 and M2 wiring may cover it, and a metal-only change has no new cells from which to find such nets.
+     - serious
+     - The stage reroutes every untouched net whose M1, V1 or M2 wiring lies over a used spare, with the nets whose pins changed.
+     - Sign-off's routing check of the metal-only revision.
+   * - SP-5
+     - A 20 um grid alone is about 1.5% of the cells, and two of each of the change's cells within 15 um of its places needs about 50 more clusters.
+     - minor
+     - The field is sized from the edit's own places, one spare of its cell within 8 um of each place when the field is built. The total is counted in the specification.
+     - The floorplan check's ``spares.count`` and ``spares.field``, and the outline goal.
+   * - SR-1
+     - The priority flop bound to a general-grid flop 13.7 um from its place drives its scan link and about 10 um of wire to the priority buffer, so its clock-to-output grows from 105.6 to 134.0 ps, and the loop path from it to ``u_gate.eligible[120]`` reads -10.9 ps after the tree, against +41.5 ps for the functional edit. A metal-only change cannot resize or swap the flop afterwards.
+     - serious
+     - A priority cluster (scan flop, AND2 and NAND2 in RVT) at the centre of the flush entries' flops, and the flop's place among the field's sites.
+     - The trial on the rebuilt placed database (+23.2 ps through the spare masks against +26.8 ps for the functional edit) and the metal-only revision's sign-off.
+   * - SR-2
+     - The NAND2 that joins the two NOR2 outputs was left to the general grid. The grid's NAND2 lay about 24 um from the first NOR2, and that stub on the loop nets cost 11.7 ps. The AND2 bound 16.3 um from its place, beyond the reach, and nothing checked it.
+     - moderate
+     - The NAND2 and AND2 are in the priority cluster and among the field's sites, so the floorplan check holds them to 15 um.
+     - ``spares.field`` (52 sites, 11.5 um at most).
+   * - SR-3
+     - The spares are checked only on the placed database, the metal-only stage had no distance limit, and the self-test planted no fault for ``spares.field`` or ``spares.flops``.
+     - minor
+     - The metal-only stage stops when a cell's spare lies beyond 15 um. The self-test moves the field's OR4 cells away and unties a spare flop.
+     - ``check-floorplan-selftest`` in CI, and the binding table of the metal-only run.
+   * - SR-4
+     - "A spare draws only leakage" is wrong. The spare flops are clock sinks (about 50 uW at SS with default activity on the placed database), and the 189 SLVT spares leak about 24 uW at SS there, 14% of the standard cells' leakage.
+     - minor
+     - The specification states both and counts them against the hold-up energy. The field is not cut further, since the loop's spares must be of its own cells within reach.
+     - Sign-off's power check of the base with spares.
+   * - SR-5
+     - The specification gave chain lengths and threshold counts from before the spares, described only the functional ECO, and had no section on the metal-only revision.
+     - minor
+     - The figures were renewed from the build with spares, and the section Flush priority describes the metal-only revision.
+     - This document set at the release commit.

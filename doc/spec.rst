@@ -309,6 +309,15 @@ The ECO is held to at most 150 gates added, at most 4 flops added, and at most 4
 
 The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps. On the base's global-routed database the edit met timing (the loop at +16.2 ps against the base's +10.8 ps), and the routed ECO revision has not been timed yet.
 
+Metal-only revision
+-------------------
+
+The same change can be made in metal alone, on the spare cells of the base (section Spare cells), in case the customer approves it after the base's masks have gone out. This third configuration, ``wbm_eco_metal``, has the functional ECO's netlist edit, cut where it meets the base: at the kept any-term nets and at the outputs of the flush entries' flops. ``flow/eco_metal.tcl`` runs that edit on the base's final database without placing its cells, and binds each cell, in the order in which the edit makes them, to the nearest free spare of the same cell. The table of that binding is written with the run. We do not resynthesize the changed cones, because synthesis would rebuild the whole arbiter.
+
+Each used spare gate takes the edit cell's nets in place of its ties. The priority flop is the priority cluster's spare flop, which is already a sink of an ungated ``core_clk`` leaf and a link of a ``core_clk`` chain. It keeps its clock, scan enable and chain, takes the next state on D, and its output also drives the priority buffer, so the chain order and the clock tree stay as built. The nets whose pins changed, and the untouched nets whose M1, V1 or M2 wiring lies over a used spare, are routed again on M2 to M6, as the functional ECO routes its nets. No cell is added, removed, resized or moved, and the fill stays.
+
+Sign-off holds the revision to the base's final database: the same cells in the same places with the same fill, the same clock tree, ports, pins and outline, and M7, M8, M9 and the vias between them unchanged. The masks to be made again are those of M1 to M6 and their vias. Timing repair could use only spare buffers and rewiring, and none was needed. The loop through the spare masks is timed in the run's own reports (``eco_metal_mask_paths.txt``) and by sign-off.
+
 Flush, FUA and error rules
 ==========================
 
