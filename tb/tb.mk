@@ -52,3 +52,36 @@ sim-log: $(TB_PROGRAM)
 	  $(TB_PROGRAM) +verilator+seed+1 +verilator+rand+reset+$(TB_START) $$args +log +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$$run.log 2>&1; \
 	  echo "$$run: $$(grep -c '^LOG ' $(TB_DIR)/$$run.log) log lines, $$(grep -E '^BENCH (PASS|FAIL)' $(TB_DIR)/$$run.log)"; \
 	done
+
+# Activity of the workload run on a netlist, as SAIF for the hand-off's IR analysis. The bench runs on the
+# database's netlist with cell models made from the kit's Liberty, so the file names each pin of the netlist
+# under wbm_tb/dut. Call: $(call tb_activity,NETLIST,BENCH,SAIF)
+TB_CELLS  := $(TB_DIR)/cells/asap7_cells.v
+TB_MACROS := $(filter-out rtl/models/cells/%,$(shell cat rtl/models.f 2>/dev/null))
+TB_ACTIVITY_DEPS := tb/activity.sv tb/tb.mk tb/runs.list $(TB_CELLS) $(TB_MACROS)
+
+define tb_activity
+@mkdir -p $(dir $(3))obj
+@rm -f $(3)
+$(VERILATOR) $(TB_VFLAGS) --trace-saif --Mdir $(dir $(3))obj -o wbm_tb $(1) $(TB_CELLS) $(TB_MACROS) $(2) \
+  tb/activity.sv > $(dir $(3))build.log 2>&1 || { tail -30 $(dir $(3))build.log; exit 1; }
+@args=$$(grep -- '+test=workload\( \|$$\)' tb/runs.list); \
+  $(dir $(3))obj/wbm_tb +verilator+seed+1 +verilator+rand+reset+$(TB_START) $$args +period_ns=$(TB_PERIOD_NS) \
+  +activity=$(3).part > $(dir $(3))run.log 2>&1; \
+  verdict=$$(grep -v '^- ' $(dir $(3))run.log | grep -v '^FIGURE ' | grep . | tail -1); \
+  if grep -q 'BENCH FAIL' $(dir $(3))run.log || [ "$$verdict" != "BENCH PASS" ]; then \
+    tail -5 $(dir $(3))run.log; echo "activity: the workload run on $(1) failed"; exit 1; fi; \
+  [ -s $(3).part ] || { echo "activity: the workload run wrote no $(3).part"; exit 1; }; \
+  mv $(3).part $(3); echo "activity: $(3)"
+endef
+
+.PHONY: sim-activity
+
+sim-activity: $(TB_DIR)/activity/workload.saif
+
+$(TB_DIR)/activity/workload.saif: build/flow/final/wbm.v tb/wbm_tb.sv $(TB_ACTIVITY_DEPS)
+	$(call tb_activity,build/flow/final/wbm.v,tb/wbm_tb.sv,$@)
+
+$(TB_CELLS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $@
