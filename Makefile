@@ -11,9 +11,9 @@ SIGNOFF_OWN := check-floorplan checks
 
 include flow/flow.mk
 include flow/backend.mk
-include flow/handoff.mk
 include tb/tb.mk
 include tb/trace.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk

@@ -119,6 +119,6 @@ $(ECO_VIEWS)/wbm_%.lib: $(ECO_VIEWS)/wbm.spef
 	  { tail -n 40 $(ECO_FLOW)/logs/views_$*.log; echo "flow: eco views $* failed, see $(ECO_FLOW)/logs/views_$*.log"; exit 1; }
 
 # Hand-off folder of the ECO revision, build/handoff/eco, by the rules of flow/handoff.mk
-handoff-eco: eco-views
+handoff-eco: eco-views $(ECO_STAMP)
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(ECO_FINAL) \
-	  HANDOFF_VIEWS=$(ECO_VIEWS)
+	  HANDOFF_VIEWS=$(ECO_VIEWS) HANDOFF_BENCH=$(ECO_DIR)/tb/wbm_tb.sv

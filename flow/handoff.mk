@@ -1,7 +1,8 @@
 # Hand-off of one revision of wbm to chip integration, from its final database and views.
-# Included by the top-level Makefile after flow/backend.mk. Another revision names its own final database and
-# views, whose rules are its own (make handoff-eco, eco/eco.mk):
-#   make handoff HANDOFF_REVISION=eco HANDOFF_FINAL=build/eco/flow/final HANDOFF_VIEWS=build/eco/flow/views
+# Included by the top-level Makefile after flow/backend.mk and tb/tb.mk. Another revision names its own final
+# database, views and bench, whose rules are its own (make handoff-eco, eco/eco.mk):
+#   make handoff HANDOFF_REVISION=eco HANDOFF_FINAL=build/eco/flow/final HANDOFF_VIEWS=build/eco/flow/views \
+#     HANDOFF_BENCH=build/eco/tb/wbm_tb.sv
 
 HANDOFF_REVISION ?= base
 HANDOFF_FINAL    ?= $(FLOW_FINAL)
@@ -10,6 +11,11 @@ HANDOFF_OUT      := build/handoff/$(HANDOFF_REVISION)
 HANDOFF_MODES    := func shift
 # The make target whose output is kept as the trace comparison's result
 HANDOFF_TRACE    ?= trace
+# The bench whose workload run on the final netlist gives the activity for the IR analysis
+HANDOFF_BENCH    ?= tb/wbm_tb.sv
+HANDOFF_WORK     := build/handoff/work/$(HANDOFF_REVISION)
+HANDOFF_ACTIVITY ?= $(HANDOFF_WORK)/activity/workload.saif
+HANDOFF_ACTIVITY_SCOPE ?= wbm_tb/dut
 
 HANDOFF_DATABASE := wbm.odb wbm.def
 HANDOFF_VIEW_FILES := wbm.v wbm.gds wbm.lef wbm.spef $(foreach corner,$(VIEW_CORNERS),wbm_$(corner).lib)
@@ -52,8 +58,16 @@ $(HANDOFF_OUT)/timing/%_fast.txt: $(HANDOFF_VIEWS)/wbm.spef constraints/wbm_%.sd
 	$(call flow_run,handoff_$(HANDOFF_REVISION)_$*_fast,env $(HANDOFF_ENV) FLOW_SDC=constraints/wbm_$*.sdc HANDOFF_MODE=$* \
 	  HANDOFF_CORNER=fast HANDOFF_TIMING_REPORT=$@ $(FLOW_OPENROAD) flow/handoff_timing.tcl)
 
-$(HANDOFF_OUT)/ir_drop.txt: $(HANDOFF_VIEWS)/wbm.spef flow/handoff_ir.tcl
-	$(call flow_run,handoff_$(HANDOFF_REVISION)_ir,env $(HANDOFF_ENV) HANDOFF_IR_REPORT=$@ $(FLOW_OPENROAD) flow/handoff_ir.tcl)
+# IR drop on the workload's activity. The activity file has no other rule, so when another one is named
+# (HANDOFF_ACTIVITY) and is missing, make stops here.
+$(HANDOFF_WORK)/activity/workload.saif: $(HANDOFF_FINAL)/wbm.v $(HANDOFF_BENCH) $(TB_ACTIVITY_DEPS)
+	$(call tb_activity,$(HANDOFF_FINAL)/wbm.v,$(HANDOFF_BENCH),$@)
+
+$(HANDOFF_OUT)/ir_drop.txt: $(HANDOFF_FINAL)/wbm.odb $(HANDOFF_VIEWS)/wbm.spef $(HANDOFF_ACTIVITY) flow/handoff_ir.tcl \
+  flow/ir_split.py
+	$(call flow_run,handoff_$(HANDOFF_REVISION)_ir,env $(HANDOFF_ENV) HANDOFF_REVISION=$(HANDOFF_REVISION) \
+	  HANDOFF_ACTIVITY=$(HANDOFF_ACTIVITY) HANDOFF_ACTIVITY_SCOPE=$(HANDOFF_ACTIVITY_SCOPE) HANDOFF_IR_REPORT=$@ \
+	  HANDOFF_IR_WORK=$(HANDOFF_WORK)/ir HANDOFF_PYTHON=$(PYTHON) $(FLOW_OPENROAD) flow/handoff_ir.tcl)
 
 # Scan chains as stitched: length, inversions and order of every chain
 $(HANDOFF_OUT)/scan_chains.txt $(HANDOFF_OUT)/scan_order.txt &: $(HANDOFF_FINAL)/wbm.odb scripts/scan_netlist.tcl
