@@ -77,8 +77,11 @@ tee -variable default_power -quiet {report_power}
 # all but the unconnected pins must be annotated (sign-off asks for 95%).
 read_saif -scope $scope $activity
 tee -variable annotation -quiet {report_activity_annotation}
-if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> left]} {
+if {![regexp {unannotated\s+(\d+)} $annotation -> left]} {
   error "IR drop: no annotation count after read_saif"
+}
+if {![regexp {saif\s+(\d+)} $annotation -> annotated]} {
+  set annotated 0
 }
 set annotated_pct [expr {100.0 * $annotated / max(1, $annotated + $left)}]
 if {$annotated_pct < 95.0} {
