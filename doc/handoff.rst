@@ -41,7 +41,7 @@ Contents
    * - ``timing/MODE_CORNER.txt``
      - setup and hold on the SPEF for ``func`` and ``shift`` at ``slow`` and ``fast``: WNS and TNS, the worst slack of every path group, and the five worst paths of each group
    * - ``ir_drop.txt``
-     - static IR drop of ``VDD`` and ``VSS`` from OpenROAD, with the power it was computed from
+     - static IR drop of ``VDD`` and ``VSS`` on the bench's workload, as the specification defines it, with where the worst drop lies and how it splits over the grid, a second figure on OpenSTA's default activity, and the tools' own reports
    * - ``scan_chains.txt``, ``scan_order.txt``
      - each chain's clock, length, inversion and output port, and the order of its flops
    * - ``trace.txt``
@@ -54,7 +54,11 @@ The kit has one extraction rule set for every corner, so one SPEF serves SS and 
 
 The Liberty views are written from a copy of the ``func`` SDC without its ``set_driving_cell``. The timing model would otherwise count the driving cell into every arc, and the top would read better hold from the block than flat timing gives. The SDC files in the folder are the full constraints, driving cells included. Their port delays refer to the register clock pin that stands nearest the mean clock arrival, as the port budgets of the integration notes describe.
 
-The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over every M9 pin shape. The macros draw the specification's figures for IR analysis (18.5 mW for the 11). The cells take OpenSTA's default switching activity, because only the sign-off command runs the bench's workload for activity. On this block the default activity gives the cells more power than the workload does, so the drop comes out higher than in the sign-off run, and the report is not the sign-off figure. The sign-off figure is written by ``make signoff`` into ``build/signoff/full`` for the base and ``build/signoff/eco`` for the ECO revision, and is quoted in the README.
+The IR report is OpenROAD's ``analyze_power_grid`` at TT (0.7 V) on the final database, fed over the M9 pins, and it is computed as sign-off computes its figure. The cells take the activity of the bench's workload run (``test=workload``) on the revision's own final netlist. The run is made by the hand-off's make rules with the cell models that ``scripts/cell_models.py`` writes from the kit's Liberty, and it writes a SAIF file under ``build/handoff/work/REVISION/activity``. ``read_saif`` reads it with the scope ``wbm_tb/dut``, so every pin of the netlist is annotated, and the analysis stops if fewer than 95% are. The ECO revision runs its patched bench. The parasitics are the folder's SPEF. Each macro draws its Liberty power on the workload plus the specification's figure for IR analysis. M8 and M9 get M7's sheet resistance (0.401 ohm/sq), since the kit gives them none. On release 1.1 it reads the sign-off figures to the digit in both revisions, 2.87% on ``VDD`` and 2.90% on ``VSS`` at 68.3 mW (run record Hand-off IR drop).
+
+Below the figures the report gives, for each rail, where the worst drop lies (coordinates, instance, cell and unit), and how the drop on the path from there to the M9 pins splits over the mesh, the straps and the parts below M5. The same is given for the worst standard cell. ``flow/ir_split.py`` finds the path. It solves the grid's node voltages again from ``write_pg_spice``'s resistors with every terminal held at the analysis's voltage, and it stops unless its currents agree with the analysis's within 1% on every segment that carries 10 uA or more. The second figure, on OpenSTA's default activity, is kept for comparison with earlier reports only.
+
+The workload run is made again when the netlist or the bench changes, and the report when the activity file, the database, the SPEF or either script changes. The activity file is made only at its own path, so a make that names another activity file (``HANDOFF_ACTIVITY``) that does not exist stops before the analysis.
 
 Not in the folder
 =================

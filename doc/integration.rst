@@ -164,7 +164,7 @@ Supply and IR drop
 
 The requirements hold static IR drop to 3% on each rail. The Bowerbird-WBM specification (section Power grid) measures it from the block's M9 pins and gives the whole 3% to the block. The release sign-off of the base revision (run record Back end, fourth run) read 2.90% (20.3 mV of 0.7 V), fed over the M9 pins. The same run measured 68.4 mW at TT on the bench's workload.
 
-Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.10% (about 0.7 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's own IR report comes from OpenROAD with default switching activity and reads higher than the sign-off figure, as the Bowerbird-WBM hand-off explains.
+Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.10% (about 0.7 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's IR report (``ir_drop.txt``) computes the drop on the workload as sign-off does and reads the same figures. The worst drop lies at the completion FIFO macros in the middle of the south edge (x = 117 to 126 um, y = 16 um), so the top's own drop at the M9 pins nearest them counts most.
 
 ECO revision
 ============

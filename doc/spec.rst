@@ -463,11 +463,69 @@ M7 runs vertically at a 64 nm pitch, so the core has about 3,260 M7 tracks. The 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the cell rows, M5 vertical and M6 horizontal straps, and an M8 and M9 mesh with the supply pins on M9. M8 and M9 carry power only. The macros' VDD and VSS pins run across each macro on M4 and join M5 straps above them, so at least two M5 straps must cross every macro. The kit's starting pitch of 5.4 um puts three across a fakeram (16.72 um wide) but only one or two across a two-port macro (8.36 um), so the pitch over the free-slot and completion FIFO macros is 4.18 um or less.
+The grid is drawn by ``flow/pdn.tcl``. It has M1 and M2 rails on the cell rows, M5 and M6 straps, and an M8 and M9 mesh with the supply pins on M9. M8 and M9 carry power only. Every layer carries ``VDD`` and ``VSS`` side by side.
 
-Static IR drop is held to 3% on each rail, measured from the block's M9 pins. The block is one level, so the whole 3% is its own, and the top's drop up to those pins is for chip integration to add. We share it out as 1% in the M8 and M9 mesh, 1% in the M5 and M6 straps and their vias, and 1% in the rails and the via stacks down to M1.
+.. list-table:: Power grid as built
+   :header-rows: 1
+   :widths: 12 14 12 16 46
 
-.. list-table:: Macro power for the IR analysis
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+     - joined to
+   * - M1, M2
+     - horizontal, on the rows
+     - 0.018
+     - 0.54
+     - each other, and M5 through a via stack wherever an M5 strap crosses
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - M6, and the macros' M4 pin rows that it crosses
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - M8, where an M8 strap lies over it
+   * - M8
+     - horizontal
+     - 0.288
+     - 10.8
+     - M9, with a cut pitch of 0.114 um
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - the block's pins, ten straps of each net from end to end
+
+M8 lies exactly over every second pair of M6 straps. The two layers run the same way, and a via array over their whole overlap would put M7 metal on the bus's tracks, so they are joined by single stacked vias with an M7 pad on tracks that the bus does not own, one every 15 M7 tracks (0.96 um) along each overlap. The M6 straps in between are fed through M5.
+
+The macros' ``VDD`` and ``VSS`` pins are rows on M4 across the whole macro, and every M5 strap that crosses a macro joins its rows. The M5 pitch is 5.4 um everywhere. A fakeram (16.72 um wide) therefore gets three straps of each net, and a two-port macro (8.36 um) one or two.
+
+.. list-table:: M5 straps across the two-port macros
+   :header-rows: 1
+
+   * - instance
+     - ``VDD`` straps
+     - ``VSS`` straps
+   * - ``u_slot_alloc.u_free_ram0``
+     - 2
+     - 2
+   * - ``u_slot_alloc.u_free_ram1``
+     - 1
+     - 1
+   * - ``u_cpl.u_cpl_fifo_ram0``
+     - 1
+     - 2
+   * - ``u_cpl.u_cpl_fifo_ram1``
+     - 1
+     - 1
+
+Static IR drop is held to 3% of 0.7 V (21.0 mV) on each rail at TT, measured from the block's M9 pins. The block is one level, so the whole 3% is its own, and the top's drop up to those pins is for chip integration to add. The power is that of the bench's workload run on the final netlist, 68.4 mW, of which 54.2 mW is in the macros and 14.2 mW in the cells, so each rail carries 97.7 mA. Each macro draws its Liberty power on the workload plus the figure below for IR analysis, as sign-off counts it. The macro views are typical-only, so the macro power is an estimate.
+
+.. list-table:: Macro power for the IR analysis, added to the Liberty power
    :header-rows: 1
    :widths: 40 10 20 20
 
@@ -492,7 +550,81 @@ Static IR drop is held to 3% on each rail, measured from the block's M9 pins. Th
      -
      - 18.5
 
-More than half of the macro power is in the descriptor banks in the north-east, so the straps there are not thinned. The cell power comes from the power analysis with the workload run's activity. The fakeram and fakeregfile views are typical-only, so every timing figure through a macro is an estimate and carries a 10% derate.
+Most of the current flows in the macros. The cells draw about 1 uA/um2 on average (20.3 mA over the 21,300 um2 of core outside the macros), a fakeram 5 to 8 uA/um2, and a two-port macro about 30 to 35 uA/um2 (8.1 mA for ``u_cpl_fifo_ram0``, which is 8.36 by 28.0 um). For the cells alone the grid has ample room. A strap fed at both ends over a span L and loaded evenly with i per um drops i r L\ :sup:`2`/8 at its middle, where r is its resistance per um, the sheet resistance over the width. At 1 uA/um2 this gives:
+
+.. list-table:: Drop for the cells alone, at their average current
+   :header-rows: 1
+
+   * - part
+     - r (ohm/um)
+     - span L (um)
+     - load i (uA/um)
+     - drop (mV)
+   * - M1 and M2 rails in parallel (1.268 and 0.832 ohm/sq, 0.018 um)
+     - 27.9
+     - 5.4, the M5 pitch
+     - 0.26, for 0.27 um of row
+     - 0.03
+   * - M5 strap (0.463 ohm/sq, 0.12 um)
+     - 3.86
+     - 10.8, between M6 straps under M8
+     - 5.1
+     - 0.29
+   * - M6 to M8 stacked via (16.4 ohm), feeding 0.96 by 10.8 um
+     -
+     -
+     - 9.9 uA in all
+     - 0.16
+   * - M8 strap (0.401 ohm/sq, 0.288 um)
+     - 1.39
+     - 21.6, the M9 pitch
+     - 10.3
+     - 0.83
+
+That is 1.3 mV, or 0.19%. The two-port macros set the grid instead. We measured the drop along the path from the worst terminal to the M9 pins, by layer (run record Hand-off IR drop, on the base of release 1.1), and share the budget between the parts of the grid as the first column shows.
+
+.. list-table:: Budget and measured drop, base revision, workload power
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - part of the grid
+     - budget
+     - ``VDD`` at ``u_cpl_fifo_ram0``
+     - ``VSS`` at ``u_cpl_fifo_ram1``
+     - ``VDD`` at the worst cell
+   * - M8 and M9 mesh, M8 to M9 vias
+     - 1.1% (7.7 mV)
+     - 4.9 mV (0.70%)
+     - 7.5 mV (1.08%)
+     - 4.6 mV (0.66%)
+   * - M5 and M6 straps, vias from M5 to M8
+     - 0.8% (5.6 mV)
+     - 4.6 mV (0.65%)
+     - 4.9 mV (0.70%)
+     - 4.6 mV (0.65%)
+   * - macro pin rows on M4, M1 and M2 rails, vias below M5
+     - 1.0% (7.0 mV)
+     - 10.6 mV (1.51%)
+     - 7.8 mV (1.12%)
+     - 0.6 mV (0.09%)
+   * - kept for spare cells and a metal-only ECO
+     - 0.1% (0.7 mV)
+     -
+     -
+     -
+   * - total
+     - 3.0% (21.0 mV)
+     - 20.1 mV (2.87%)
+     - 20.3 mV (2.90%)
+     - 9.8 mV (1.40%)
+
+M9 is held at the supply over its whole length, because the pins cover the straps. Its 1.6 um width therefore carries no drop, and its 21.6 um pitch acts through the M8 span, since no point is more than 10.8 um of M8 away from an M9 strap. The M8 drop is about inversely proportional to its width. At 0.288 um the mesh takes 7.5 mV under ``u_cpl_fifo_ram1``, so its 7.7 mV share needs 0.28 um or more, and 0.288 um is drawn. The straps' 5.6 mV share holds with 0.7 mV or more to spare under both FIFO macros, most of it in the M6 to M8 stacks (2.6 to 3.4 mV), so the stack pitch of 0.96 um must not grow.
+
+The entry into the two-port macros does not hold its share. One ``VDD`` strap crosses ``u_cpl_fifo_ram0``, 1.26 um from the middle of its pin rows, where the analysis feeds each row. On the worst path 5.5 mV falls along an M4 row and 5.1 mV in the two V4 cuts (5.9 ohm) at its crossing. A second strap of each net across every two-port macro, which an M5 pitch of 4.18 um or less over them would give, shares each row's current between two crossings. We estimate that this halves the entry drop to about 5 mV, within its share, but the grid does not have it. The totals still meet 3% because the mesh under that macro takes less than its share.
+
+The margin is therefore 0.10% (0.7 mV) on ``VSS`` and 0.13% (0.9 mV) on ``VDD``, both at the completion FIFO macros. Spare cells and a metal-only ECO must not add current there. Elsewhere the margin is far larger. No standard cell sees more than 1.40%, so every cell has 1.6% (11 mV) or more in hand, and the late change's 52 cells see at most 0.34%.
+
+The fakeram and fakeregfile views are typical-only, so every timing figure through a macro is an estimate and carries a 10% derate.
 
 Model checking
 ==============
