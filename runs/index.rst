@@ -369,6 +369,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0; routing, DRC and LVS pass
      - 51,980
      - 7,852
+   * - hand-off of release 1.1, base, IR on the workload
+     - be5e1db
+     - hand-off folder from the final database; IR 2.87% on ``VDD``, 2.90% on ``VSS``
+     - +25.2 (hand-off timing)
+     - 0
+     - +1.8 at FF, +3.4 at SS (hand-off timing)
+     - not routed again
+     - not checked
+     - 51,928
+     - 7,846
+   * - hand-off of release 1.1, ECO revision, IR on the workload
+     - be5e1db with the patches of ``eco/``
+     - hand-off folder from the final database; IR 2.87% on ``VDD``, 2.90% on ``VSS``
+     - +25.2 (hand-off timing)
+     - 0
+     - +1.8 at FF, +3.4 at SS (hand-off timing)
+     - not routed again
+     - not checked
+     - 51,980
+     - 7,852
 
 Flow timing by corner
 =====================
@@ -437,6 +457,7 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``handoff-ir.rst``: the hand-off's IR report on the bench's workload, computed as sign-off computes it, for both revisions of release 1.1, and the split of the worst drop over the mesh, the straps and the parts below M5.
 * ``backend-run4.rst``: the clock-tree fixes of run D, the route time, the release 1.0 run of the base with its hold fix and sign-off, and the release 1.1 run from a clean clone.
 * ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds that were tried and taken out, the route that keeps the nets beside the new routes in place, and its sign-offs in releases 1.0 and 1.1.
 * ``backend-run3.rst``: placement density, the clock fixes, the global-route layers, the route to zero router violations, the repair on the routed database and the sign-offs of runs B and C.
