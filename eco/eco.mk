@@ -119,9 +119,9 @@ $(ECO_VIEWS)/wbm_%.lib: $(ECO_VIEWS)/wbm.spef
 	  { tail -n 40 $(ECO_FLOW)/logs/views_$*.log; echo "flow: eco views $* failed, see $(ECO_FLOW)/logs/views_$*.log"; exit 1; }
 
 # Hand-off folder of the ECO revision, build/handoff/eco, by the rules of flow/handoff.mk
-handoff-eco: eco-views
+handoff-eco: eco-views $(ECO_STAMP)
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(ECO_FINAL) \
-	  HANDOFF_VIEWS=$(ECO_VIEWS)
+	  HANDOFF_VIEWS=$(ECO_VIEWS) HANDOFF_BENCH=$(ECO_DIR)/tb/wbm_tb.sv
 
 # Metal-only revision of the flush priority: the same edit bound to the base's spare cells, built under
 # build/eco_metal on the base's final database. Its netlist must equal the patched RTL's, as the ECO's does.
@@ -196,6 +196,6 @@ $(METAL_VIEWS)/wbm_%.lib: $(METAL_VIEWS)/wbm.spef
 	@env $(METAL_VIEW_ENV) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl > $(METAL_FLOW)/logs/views_$*.log 2>&1 || \
 	  { tail -n 40 $(METAL_FLOW)/logs/views_$*.log; echo "flow: eco metal views $* failed, see $(METAL_FLOW)/logs/views_$*.log"; exit 1; }
 
-handoff-eco-metal: eco-metal-views
+handoff-eco-metal: eco-metal-views $(ECO_STAMP)
 	@$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco_metal HANDOFF_TRACE=eco-trace HANDOFF_FINAL=$(METAL_FINAL) \
-	  HANDOFF_VIEWS=$(METAL_VIEWS)
+	  HANDOFF_VIEWS=$(METAL_VIEWS) HANDOFF_BENCH=$(ECO_DIR)/tb/wbm_tb.sv
