@@ -2,7 +2,7 @@
 Bowerbird-WBM hand-off
 =======================
 
-Chip integration receives each revision of ``wbm`` as one folder, built from that revision's routed database. ``make handoff`` writes the base revision's folder, ``build/handoff/base``. ``make handoff-eco`` writes the ECO revision's, ``build/handoff/eco``, from the ECO's final database in ``build/eco/flow/final`` by the same rules. Its trace comparison is ``make eco-trace``, on the patched RTL.
+Chip integration receives each revision of ``wbm`` as one folder, built from that revision's routed database. ``make handoff`` writes the base revision's folder, ``build/handoff/base``. ``make handoff-eco`` writes the ECO revision's, ``build/handoff/eco``, from the ECO's final database in ``build/eco/flow/final`` by the same rules, and ``make handoff-eco-metal`` the metal-only revision's, ``build/handoff/eco_metal``, from ``build/eco_metal/flow/final``. Their trace comparison is ``make eco-trace``, on the patched RTL.
 
 The base views come from the flow's own rules (``make views``), which write them beside the database in ``build/flow/views``. The ECO revision's views are written by ``make eco-views`` into ``build/eco/flow/views``, by the same script. Both are copied into the hand-off folder so that it stands alone. Timing, IR drop and the scan chains are written by OpenROAD sessions of their own, with one mode and one corner in each timing session. The make ends by listing every file with its size, and it fails if any of them is missing or empty. Nothing in the folder is committed.
 
@@ -15,6 +15,8 @@ The base views come from the flow's own rules (``make views``), which write them
      - the base revision's folder, ``build/handoff/base``: database, netlist, SPEF, GDS, LEF, Liberty at SS and FF, SDC by mode, timing by mode and corner, IR drop, scan chains and the trace comparison
    * - ``make handoff-eco``
      - the same files for the ECO revision (flush priority), in ``build/handoff/eco``
+   * - ``make handoff-eco-metal``
+     - the same files for the metal-only revision of the flush priority, in ``build/handoff/eco_metal``
 
 Contents
 ========

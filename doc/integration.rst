@@ -101,7 +101,7 @@ Scan
 
 Every flop is on a chain except the six reset synchroniser flops (one pair for each domain's reset and one pair that brings the ``core_clk`` reset into the register port), which have no scan form. In functional use ``scan_en`` and ``test_mode`` are held at 0.
 
-The chains are stitched after placement and ordered by clock leaf, so their length and order follow the layout. In the base revision the seven ``core_clk`` chains hold 1,352 or 1,353 flops each and the ``reg_clk`` chain 78, which is 9,547 in all. The scan flops (``SDFHx1_ASAP7_75t_R`` and its sizes) have only an inverted output, so a chain may invert its data between ``scan_in`` and ``scan_out``. The hand-off lists each chain's length, its inversion and the order of its flops, and patterns are generated from the netlist of the revision in use.
+The chains are stitched after placement and ordered by clock leaf, so their length and order follow the layout. In the base revision the seven ``core_clk`` chains hold 1,359 flops each, 44 spare flops among them, and the ``reg_clk`` chain 78, which is 9,591 in all. The metal-only revision keeps these chains exactly, and the functional ECO adds its flop to one of them. The scan flops (``SDFHx1_ASAP7_75t_R`` and its sizes) have only an inverted output, so a chain may invert its data between ``scan_in`` and ``scan_out``. The hand-off lists each chain's length, its inversion and the order of its flops, and patterns are generated from the netlist of the revision in use.
 
 Physical
 ========
@@ -166,25 +166,40 @@ The requirements hold static IR drop to 3% on each rail. The Bowerbird-WBM speci
 
 Drops in a hierarchy add, so a cell in the block sees the top's drop up to the M9 pins plus the block's own. If the chip's 3% is counted at the block's cells, the block leaves only 0.10% (about 0.7 mV) for the top. The top must therefore budget its own drop up to the block's pins, and the split of the 3% between the two levels must be agreed before the top's grid is designed. The hand-off's IR report (``ir_drop.txt``) computes the drop on the workload as sign-off does and reads the same figures. The worst drop lies at the completion FIFO macros in the middle of the south edge (x = 117 to 126 um, y = 16 um), so the top's own drop at the M9 pins nearest them counts most.
 
-ECO revision
-============
+ECO revisions
+=============
 
-The block ships in a second revision with flush priority, the late change of the requirements. Once any flush has waited 64 eligible cycles, flushes take every grant until none is waiting. Its rules are in the Bowerbird-WBM specification (section Flush priority (ECO revision)) and the interface (section ECO revision). It is built as a functional ECO on the routed base database, so for the top it differs from the base as follows.
+The block ships in three configurations. The base grants flushes and writes in one rotation. The two ECO revisions add flush priority, the late change of the requirements: once any flush has waited 64 eligible cycles, flushes take every grant until none is waiting. Its rules are in the Bowerbird-WBM specification (section Flush priority (ECO revision)) and the interface (section ECO revision). Both ECO revisions have the same function and the same netlist edit. They differ in how the edit is made on the routed base.
+
+* The functional ECO (``wbm_eco``) adds 51 gates and one flop, placed where the edit needs them, and reroutes their nets. Its front-end layers differ from the base's, so every mask would be made again.
+* The metal-only revision (``wbm_eco_metal``) makes the same edit on the spare cells that the base already holds. It adds, removes, resizes and moves no cell, keeps the fill, and changes only the wiring on M1 to M6 and the vias between them. M7, M8 and M9 and the vias between them are those of the base. It serves if the change is approved after the base's masks are made.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ECO revision against the base
+     - functional ECO against the base
+     - metal-only revision against the base
    * - ports, pins, outline, M7 reservation and supply pins
      - the same
+     - the same
+   * - cells and their places
+     - 52 cells added, none resized or moved
+     - the same cells in the same places, 52 spares now used
    * - clock tree
      - the same. The new flop joins an existing ``core_clk`` leaf.
-   * - flops
-     - one more (``flush_priority`` in ``wbm_gate``), on an existing ``core_clk`` chain, which grows by one flop
+     - the same. The used spare flop was already a sink of a ``core_clk`` leaf.
+   * - scan chains
+     - one ``core_clk`` chain grows by one flop
+     - the same chains. The used spare flop was already a link.
+   * - masks made again
+     - all
+     - M1 to M6 and their vias
    * - behaviour at the ports
      - the grant order only. While flush priority holds, only flushes are granted. Port timing, fields and the latency bound are unchanged.
+     - as the functional ECO
    * - ``ID`` register
      - the same. The value is folded into the register read logic, where the ECO cannot reach it, so software cannot tell the revisions apart by it.
+     - the same
 
-The netlist, parasitics, Liberty and GDS of the two revisions differ, so the top takes each revision's views from its own hand-off folder and reruns its timing, scan patterns and checks with them. In release 1.1 both revisions are signed off (Bowerbird-WBM README, section Release 1.1). In release 1.0 the ECO revision was not, because of 17 routing markers, so its views from that release must not be used.
+The netlist, parasitics, Liberty and GDS of the three configurations differ, so the top takes each one's views from its own hand-off folder (``build/handoff/base``, ``eco`` and ``eco_metal``) and reruns its timing, scan patterns and checks with them. The README says which configurations of which release are signed off. Release 1.1 had no spares and no metal-only revision, and in release 1.0 the ECO revision was not signed off, so its views from that release must not be used.

@@ -348,7 +348,7 @@ Clock gates (``wbm_clock_gate``, ``ICGx1_ASAP7_75t_R``, test enable tied to ``sc
 
 The register crossing is a four-phase handshake. The request level crosses to ``core_clk`` through ``wbm_sync``, and the address, write flag and write data, which the requester holds steady, are registered at the ``reg_clk`` pins and sampled by ``core_clk`` only after the synchronised request rises. The acknowledge crosses back through ``wbm_sync``, and the read data is held in a ``core_clk`` register from before the acknowledge until the request falls, so ``reg_clk`` can take it into the ``csr_rdata`` flops when the synchronised acknowledge rises. The two clocks are declared asynchronous. The held buses get a maximum delay of one period of the receiving clock, with that written reason, so they cannot arrive later than the synchronised control.
 
-Every flop is scanned except the reset synchronisers, which have no scan form and are left out of the chains with a written reason. There are eight chains: seven balanced chains on ``core_clk`` and chain 7 on ``reg_clk``, so no chain crosses a domain. They are stitched by location after global placement, and once the clock tree is built each chain's flops are put in order by clock leaf, so that most links join two flops on one leaf and need no hold buffer. In the base revision the ``core_clk`` chains hold 1,352 or 1,353 flops each and chain 7 holds 78.
+Every flop is scanned except the reset synchronisers, which have no scan form and are left out of the chains with a written reason. There are eight chains: seven balanced chains on ``core_clk`` and chain 7 on ``reg_clk``, so no chain crosses a domain. They are stitched by location after global placement, and once the clock tree is built each chain's flops are put in order by clock leaf, so that most links join two flops on one leaf and need no hold buffer. In the base revision the ``core_clk`` chains hold 1,359 flops each, the 44 spare flops among them, and chain 7 holds 78.
 
 Clock tree
 ----------
