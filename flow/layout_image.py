@@ -120,14 +120,14 @@ def draw():
         text.size = text_size
         top.shapes(layer("label")).insert(text)
 
-    # Legend under the die, two rows
+    # Legend under the die, five entries a row
     entries = [(unit, unit) for unit in units]
     entries += [("clock", "clock tree"), ("top", "ports and top"), ("spare", "spare cells"), ("macro", "macro"),
                 ("track", "reserved %s tracks (%s)" % (track_layer, format(track_count, ",")))]
-    column = die.width() / 7
+    column = die.width() / 5
     for index, (key, label) in enumerate(entries):
-        x = die.left + (index % 7) * column
-        y = die.bottom - 6.0 - (index // 7) * 5.0
+        x = die.left + (index % 5) * column
+        y = die.bottom - 6.0 - (index // 5) * 5.0
         top.shapes(layer(key)).insert(pya.DBox(x, y - 1.5, x + 3.0, y + 1.5))
         text = pya.DText(label, x + 4.0, y)
         text.valign = pya.DText.VAlignCenter
@@ -165,7 +165,7 @@ def draw():
     view.max_hier_levels = 1
 
     area = die.enlarged(3.0, 3.0)
-    area.bottom -= 12.0
+    area.bottom -= 7.0 + 5.0 * ((len(entries) + 4) // 5)
     width = 900
     height = int(width * area.height() / area.width())
     view.save_image_with_options(image, width, height, 0, 2, 0, area, False)

@@ -20,29 +20,49 @@ proc swap_threshold {inst vt} {
   return 1
 }
 
-# Cells on the failing paths of one check, each swapped once and kept only if the other check holds
-proc swap_paths {check corner margin faster} {
+# Cells on the failing paths of one check, each swapped once and kept only if the other check holds. Flops
+# and clock gates stay, since a swap would change the load on the clock tree.
+proc swap_paths {check corner margin faster {ends {}}} {
   set other [expr {$check eq "max" ? "-min" : "-max"}]
-  set swapped 0
-  set seen {}
+  set count [expr {$ends eq "" ? 200 : 2000}]
+
+  # The cells first: a swap changes the timing graph under the paths found before it.
+  set cells {}
   foreach path_end [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
-                      -group_path_count 200 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
+                      -group_path_count $count -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {$ends ne "" && !([regexp $ends $start] && [regexp $ends $end])} {
+      continue
+    }
+
+    # The clock network ahead of the startpoint stays as built.
+    set pins [[$path_end path] pins]
+    set names [lmap pin $pins {get_full_name $pin}]
+    set ends_at [list [lsearch -exact $names $start] [lsearch -exact $names $end]]
+    if {-1 in $ends_at} {
+      error "Repair: path from $start not traced"
+    }
+    foreach pin [lrange $pins [tcl::mathfunc::min {*}$ends_at] [tcl::mathfunc::max {*}$ends_at]] {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
-        continue
+      if {$inst ne "NULL"} {
+        dict set cells [$inst getName] $inst
       }
-      dict set seen [$inst getName] 1
-      if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] || ![dict exists $faster $vt]} {
-        continue
-      }
-      set other_before [worst_slack $other]
-      swap_threshold $inst [dict get $faster $vt]
-      if {[worst_slack $other] < min(0.0, $other_before)} {
-        swap_threshold $inst $vt
-      } else {
-        incr swapped
-      }
+    }
+  }
+
+  set swapped 0
+  dict for {name inst} $cells {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] || ![dict exists $faster $vt] ||
+        [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set other_before [worst_slack $other]
+    swap_threshold $inst [dict get $faster $vt]
+    if {[worst_slack $other] < min(0.0, $other_before)} {
+      swap_threshold $inst $vt
+    } else {
+      incr swapped
     }
   }
   return $swapped
@@ -140,6 +160,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   incr hold_swaps [swap_paths min slow $margin {L R SL R}]
 }
 puts "Repair: $setup_swaps cells to faster thresholds, $hold_swaps cells of short paths back to RVT"
+
+# The grant loop keeps 40 ps for the late change (specification, Grant loop). Its cells take the next faster
+# threshold until its paths reach the reserve and a little more, since the hold session may undo a swap.
+set loop_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  incr loop_swaps [swap_paths max slow 44 {R L L SL} {^u_gate\.(eligible|u_grant_arb\.)}]
+}
+puts "Repair: $loop_swaps cells of the grant loop to faster thresholds"
 
 
 report_corner_timing $timing_report "after threshold swaps"
