@@ -200,7 +200,7 @@ global_route -end_incremental
 
 set eco_cells $used
 set route_drc_report $reports/eco_metal_route_drc.rpt
-set route_args [list -top_routing_layer $metal_top_layer]
+set route_args {}
 source flow/eco_route.tcl
 check_antennas -report_file $reports/eco_metal_antennas.txt
 if {![design_is_routed -verbose]} {
