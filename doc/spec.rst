@@ -316,7 +316,7 @@ The same change can be made in metal alone, on the spare cells of the base (sect
 
 Each used spare gate takes the edit cell's nets in place of its ties. The priority flop is the priority cluster's spare flop, which is already a sink of an ungated ``core_clk`` leaf and a link of a ``core_clk`` chain. It keeps its clock, scan enable and chain, takes the next state on D, and its output also drives the priority buffer, so the chain order and the clock tree stay as built. The nets whose pins changed, and the untouched nets whose M1, V1 or M2 wiring lies over a used spare, are routed again on M2 to M6, as the functional ECO routes its nets. No cell is added, removed, resized or moved, and the fill stays.
 
-Sign-off holds the revision to the base's final database: the same cells in the same places with the same fill, the same clock tree, ports, pins and outline, and M7, M8, M9 and the vias between them unchanged. The masks to be made again are those of M1 to M6 and their vias. Timing repair could use only spare buffers and rewiring, and none was needed. The loop through the spare masks is timed in the run's own reports (``eco_metal_mask_paths.txt``) and by sign-off.
+Sign-off holds the revision to the base's final database: the same cells in the same places with the same fill, the same clock tree, ports, pins and outline, and M7, M8, M9 and the vias between them unchanged. The masks to be made again are those of V1 to V5 and M2 to M6. M1 has no signal wiring, since the router starts at M2, so it stays with the cells. Timing repair could use only spare buffers and rewiring, and none was needed. The loop through the spare masks is timed in the run's own reports (``eco_metal_mask_paths.txt``) and by sign-off.
 
 Flush, FUA and error rules
 ==========================

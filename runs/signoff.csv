@@ -2,19 +2,19 @@ name,figure,value
 wbm,bench_beat_rate_permille,1000
 wbm,bench_completion_latency_cycles,10
 wbm,bench_completion_rate_permille,1000
-wbm,cell_area_um2,7845.7
+wbm,cell_area_um2,7970.1
 wbm,core_area_um2,30100.2
 wbm,die_area_um2,31639.2
 wbm,excepted_endpoints,312
 wbm,exceptions,12
-wbm,hold_slack_ns,0.001846
+wbm,hold_slack_ns,0.002684
 wbm,max_delays_ns,11.176
 wbm,period_ns,1.176
-wbm,power_mw,68.4224
-wbm,setup_slack_ns,0.029755
+wbm,power_mw,68.6338
+wbm,setup_slack_ns,0.030645
 wbm,synth_cells,46276
-wbm,timed_endpoints,41822
-wbm,wire_length_um,402793
+wbm,timed_endpoints,41910
+wbm,wire_length_um,406467
 wbm_eco,bench_beat_rate_permille,1000
 wbm_eco,bench_completion_latency_cycles,10
 wbm_eco,bench_completion_rate_permille,1000
