@@ -369,6 +369,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0; routing, DRC and LVS pass
      - 51,980
      - 7,852
+   * - release 1.1 DRC over every window, base and ECO revision, scripts of fc7cc7f
+     - be5e1db, and with the patches of ``eco/``
+     - sign-off's drc check alone on the release databases, seed 0 and 19 chosen seeds
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 0 markers outside the stock rules in every window checked; base 336 of 336 windows, ECO revision 126 of 336 so far
+     - 51,928 and 51,980
+     - 7,846 and 7,852
 
 Release 1.1
 ===========

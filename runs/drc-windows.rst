@@ -1,0 +1,124 @@
+======================================
+DRC over every window of release 1.1
+======================================
+
+On ASAP7, sign-off's ``drc`` check runs the flow's KLayout deck on windows of the die, not on the whole block. The die of 209.628 x 150.930 um is divided into 21 columns and 16 rows, so a window is 9.98 x 9.43 um and the die has 336 of them. A run checks a fifth of them (68), drawn by its seed. Each window's GDS holds every shape that touches the window grown by 0.6 um, and only the markers that touch the window itself are counted. The draw leans towards windows with more signal wiring, so the windows over the macros are seldom drawn. Both release sign-offs ran at seed 0 and said so::
+
+    note: the deck ran on 68 of the die's 336 windows; --seed draws others
+
+Nothing in the records showed that the other 268 windows of either revision had been checked. We therefore ran the check alone with further seeds, so that every window of each revision would be checked at least once by a run that finished.
+
+Layout and commands
+===================
+
+The GDS files and databases are those of release 1.1 in ``/var/cache/wbm-release``, built from a clean clone: the base at commit 999cb60, and the ECO revision on that base at commit f197832. Neither commit differs from fc7cc7f in the scripts that build the base, and f197832 differs from fc7cc7f only in documents and ``runs/``. The runs were made from a checkout of fc7cc7f whose ``build`` was linked to that folder. Nothing was built, and each run wrote only to its own output folder::
+
+    signoff run signoff/wbm.toml --only drc --seed S -j 6 --out /var/cache/wbm-drccover/base-S
+    signoff run signoff/wbm_eco.toml --only drc --seed S -j 6 --out /var/cache/wbm-drccover/eco-S
+
+The runs went one at a time, each at 6 cores. The release sign-offs' own ``drc`` results (``signoff/full`` and ``signoff/eco`` in the release folder) count as the seed 0 runs, because their reports list the same GDS and database hashes as the files checked here (GDS ``591ecbed`` for the base and ``e88654a6`` for the ECO revision).
+
+Placing a window
+================
+
+A run names its windows ``window0.gds`` to ``window67.gds`` in order of wiring, not of place. We read each window's place from its GDS with KLayout's Python module. The cut layers (V1 to V8) hold only shapes that touch the grown window, so the centre of their bounding box lies in the window's own square. Columns are counted from 0 at the west edge and rows from 0 at the south edge. In every run the 68 windows fell on 68 different squares.
+
+Choosing the seeds
+==================
+
+Over the macros there is little signal wiring. In the predicted draws of seeds 1 to 20,000, each of the 76 least wired windows appears in fewer than 1% of the seeds (the rarest in 0.5%), so seeds taken at random would need several hundred runs to reach them all.
+
+We therefore chose the seeds ahead with a script kept outside the repository. It predicts a seed's draw from the signal wiring in the DEF, and it predicted the seed 0 draws of both revisions exactly. From the predicted draws of seeds up to about 60 million we took, each time, the seed that added the most unchecked windows of the base. This gave 19 seeds beside seed 0, the first of them adding 59 windows and the last ones 3 to 5 each, nearly all over the macros. The prediction only picked the seeds. What counts below is the windows that the finished runs wrote, and no run was stopped.
+
+The ECO revision changes the wiring so little that the same seed draws the same windows in both revisions, except for a window or two in three of the seeds. The ECO runs took the same seeds in another order. The first nine reach every window in which the ECO's DEF differs from the base's (134 windows with a changed cell, filler included, or a changed routed net), and the rest follow by the number of windows that they add.
+
+Results
+=======
+
+Every finished run passed, with ``drc_violations`` at 0 and no ``rule/`` item, so no marker of a rule outside the stock list lies in any window that was checked. The lines of the last base run::
+
+    PASS  drc          3 of 3 items passed, 430 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
+            note: the deck ran on 68 of the die's 336 windows; --seed draws others
+            note: 21238 markers lie in 17 rules that stock blocks break too, and are not judged
+
+In the table, "new" counts the windows that no earlier run of the same revision had checked, and "total" the windows checked so far. The ECO columns count in the order of the ECO runs, given in the column "ECO run". The stock markers are those of the rules that stock blocks break too, which the check counts and does not judge. Over the base runs they fell in 19 such rules, most of them in the via arrays of the supply grid (``V4.M5.AUX.2``, ``V2.M3.AUX.2``) and in the cells' own abutment (``M1.S.2``, ``LIG.S.4-5``). Each new run took 381 to 488 s of check time. The seed 0 runs took about 800 s, beside the rest of the full sign-off.
+
+====  ========  ========  ==========  ==================  =======  =======  =========  ==================
+mark  seed      base new  base total  base stock markers  ECO run  ECO new  ECO total  ECO stock markers
+====  ========  ========  ==========  ==================  =======  =======  =========  ==================
+A     0         68        68          21,648 in 19 rules  0        68       68         21,721 in 18 rules
+B     8977      59        127         22,780 in 17 rules  1        58       126        22,795 in 17 rules
+C     1053584   45        172         21,538 in 17 rules  not run
+D     957568    33        205         22,500 in 17 rules  not run
+E     1940432   25        230         21,490 in 18 rules  not run
+F     188404    17        247         21,764 in 18 rules  not run
+G     2394090   13        260         20,919 in 19 rules  not run
+H     1460105   10        270         19,466 in 17 rules  not run
+I     8137801   9         279         20,384 in 18 rules  not run
+J     29407873  8         287         21,468 in 17 rules  not run
+K     13730986  7         294         21,526 in 17 rules  not run
+L     3850284   6         300         21,861 in 17 rules  not run
+M     17296592  6         306         21,911 in 17 rules  not run
+N     2433973   5         311         22,230 in 18 rules  not run
+O     7925210   5         316         22,232 in 17 rules  not run
+P     9558291   5         321         21,674 in 17 rules  not run
+Q     18752241  5         326         20,828 in 18 rules  not run
+R     2373426   4         330         21,428 in 17 rules  not run
+S     708840    3         333         22,395 in 17 rules  not run
+T     55258675  3         336         21,238 in 17 rules  not run
+====  ========  ========  ==========  ==================  =======  =======  =========  ==================
+
+Coverage
+========
+
+Every window of the base has been checked. In the maps below each window carries the mark of the run that checked it first (the table's first column), and a dot is a window that no finished run has checked. North is at the top and column 0 is at the west edge.
+
+Base, 336 of 336 windows::
+
+    column  012345678901234567890
+    row 15  PCCABBBEBLNIQLNACLOFQ
+    row 14  DBCEDCFAAHDFEKECCNPCG
+    row 13  FCBAEBBBCKIAIMMAFHMJC
+    row 12  AACDABCBACHBGSQDEMPDL
+    row 11  ADCAFDAEDIGAJORFITFFJ
+    row 10  AEBEDBCFAAAGRRNCETOKK
+    row  9  ABADBDABBFABSNPCAMGEJ
+    row  8  AAEADCBBFDCHQTHAHEOBA
+    row  7  ACADACCDCGBGDIBBACRLA
+    row  6  AADDBACBBABBFEDAEHFEC
+    row  5  CBBDAAAACABCABAABADCB
+    row  4  BDBJDBCBAEBAAECDBDABC
+    row  3  EABCIGMCBKEBFDBCADDCB
+    row  2  CCBDLBCGCGIGOCBABDBAD
+    row  1  CBGKQHSHEHFEDBBAAABAC
+    row  0  EIAEKGJAEJAAPBBAAAAFJ
+
+The last runs added mostly windows over the macros: the descriptor RAMs in the north-east (columns 12 to 20 and rows 7 to 15, apart from the channel in columns 15 and 16), the bitmap RAM (column 10, rows 11 to 15) and the small macros along the south edge (columns 3 to 12, rows 0 to 3).
+
+ECO revision, 126 of 336 windows::
+
+    column  012345678901234567890
+    row 15  ...ABBB.B......A.....
+    row 14  .B.....AA............
+    row 13  ..BA.BBB...A...A.....
+    row 12  AA..AB.BA..B.........
+    row 11  A..A..A....A.........
+    row 10  A.B..B..AAA..........
+    row  9  ABA.B.ABB.AB....A....
+    row  8  AA.A..BB.......A...BA
+    row  7  A.A.A.....B...BBA...A
+    row  6  AA..BA.BBABB...A.....
+    row  5  .BB.AAAA.AB.AAAABA..B
+    row  4  B.B..B.BA.BAA...B.AB.
+    row  3  .AB.....B..B..B.A...B
+    row  2  ..B..B........BAB.B..
+    row  1  .B...........BBAAABA.
+    row  0  ..A....A..AA.BBAAAA..
+
+What was not checked
+====================
+
+At this commit the ECO revision has been checked on 126 of its 336 windows, by seed 0 and seed 8977. Its other seeds have not yet run.
+
+The check still runs in windows. So even with every window checked, this is not one run of the deck over the whole GDS, and a rule that reaches farther than the 0.6 um margin cannot see shapes beyond it. The macros are black boxes drawn as their LEF pins, so nothing inside them was checked. The stock markers, about 21,000 in each run, are counted by the check and not judged, and we did not look into them. The windows' places are our own reading of their GDS files, since the check does not print them.
