@@ -28,9 +28,9 @@ Choosing the seeds
 
 Over the macros there is little signal wiring. In the predicted draws of seeds 1 to 20,000, each of the 76 least wired windows appears in fewer than 1% of the seeds (the rarest in 0.5%), so seeds taken at random would need several hundred runs to reach them all.
 
-We therefore chose the seeds ahead with a script kept outside the repository. It predicts a seed's draw from the signal wiring in the DEF, and it predicted the seed 0 draws of both revisions exactly. From the predicted draws of seeds up to about 60 million we took, each time, the seed that added the most unchecked windows of the base. This gave 19 seeds beside seed 0, the first of them adding 59 windows and the last ones 3 to 5 each, nearly all over the macros. The prediction only picked the seeds. What counts below is the windows that the finished runs wrote, and no run was stopped.
+We therefore chose the seeds ahead with a script kept outside the repository. It predicts a seed's draw from the signal wiring in the DEF. Its prediction held for every window of 18 of the 20 base runs, and in each of the other two one window differed. From the predicted draws of seeds up to about 60 million we took, each time, the seed that added the most unchecked windows of the base. This gave 19 seeds beside seed 0, the first of them adding 59 windows and the last ones 3 to 5 each, nearly all over the macros. The prediction only picked the seeds. What counts below is the windows that the finished runs wrote, and no run was stopped.
 
-The ECO revision changes the wiring so little that the same seed draws the same windows in both revisions, except for a window or two in three of the seeds. The ECO runs took the same seeds in another order. The first nine reach every window in which the ECO's DEF differs from the base's (134 windows with a changed cell, filler included, or a changed routed net), and the rest follow by the number of windows that they add.
+The ECO revision changes the wiring so little that every seed drew the same windows in both revisions, apart from one window of seed 0. The ECO runs took the same seeds in another order. The first nine reach every window in which the ECO's DEF differs from the base's (134 windows with a changed cell, filler included, or a changed routed net), and the rest follow by the number of windows that they add.
 
 Results
 =======
@@ -42,27 +42,27 @@ Every finished run passed, with ``drc_violations`` at 0 and no ``rule/`` item, s
             note: the deck ran on 68 of the die's 336 windows; --seed draws others
             note: 21238 markers lie in 17 rules that stock blocks break too, and are not judged
 
-In the table, "new" counts the windows that no earlier run of the same revision had checked, and "total" the windows checked so far. The ECO columns count in the order of the ECO runs, given in the column "ECO run". The stock markers are those of the rules that stock blocks break too, which the check counts and does not judge. Over the base runs they fell in 19 such rules, most of them in the via arrays of the supply grid (``V4.M5.AUX.2``, ``V2.M3.AUX.2``) and in the cells' own abutment (``M1.S.2``, ``LIG.S.4-5``). Each new run took 381 to 488 s of check time. The seed 0 runs took about 800 s, beside the rest of the full sign-off.
+In the table, "new" counts the windows that no earlier run of the same revision had checked, and "total" the windows checked so far. The ECO columns count in the order of the ECO runs, given in the column "ECO run". The stock markers are those of the rules that stock blocks break too, which the check counts and does not judge. Over the base runs they fell in 19 such rules, most of them in the via arrays of the supply grid (``V4.M5.AUX.2``, ``V2.M3.AUX.2``) and in the cells' own abutment (``M1.S.2``, ``LIG.S.4-5``). Each new run took 353 to 488 s of check time. The seed 0 runs took about 800 s, beside the rest of the full sign-off.
 
 ====  ========  ========  ==========  ==================  =======  =======  =========  ==================
 mark  seed      base new  base total  base stock markers  ECO run  ECO new  ECO total  ECO stock markers
 ====  ========  ========  ==========  ==================  =======  =======  =========  ==================
 A     0         68        68          21,648 in 19 rules  0        68       68         21,721 in 18 rules
 B     8977      59        127         22,780 in 17 rules  1        58       126        22,795 in 17 rules
-C     1053584   45        172         21,538 in 17 rules  not run
-D     957568    33        205         22,500 in 17 rules  not run
-E     1940432   25        230         21,490 in 18 rules  not run
-F     188404    17        247         21,764 in 18 rules  not run
-G     2394090   13        260         20,919 in 19 rules  not run
-H     1460105   10        270         19,466 in 17 rules  not run
-I     8137801   9         279         20,384 in 18 rules  not run
-J     29407873  8         287         21,468 in 17 rules  not run
-K     13730986  7         294         21,526 in 17 rules  not run
-L     3850284   6         300         21,861 in 17 rules  not run
-M     17296592  6         306         21,911 in 17 rules  not run
-N     2433973   5         311         22,230 in 18 rules  not run
+C     1053584   45        172         21,538 in 17 rules  3        38       204        21,546 in 17 rules
+D     957568    33        205         22,500 in 17 rules  2        40       166        22,530 in 17 rules
+E     1940432   25        230         21,490 in 18 rules  6        16       260        21,512 in 18 rules
+F     188404    17        247         21,764 in 18 rules  4        25       229        21,785 in 18 rules
+G     2394090   13        260         20,919 in 19 rules  5        15       244        20,924 in 19 rules
+H     1460105   10        270         19,466 in 17 rules  7        10       270        19,480 in 17 rules
+I     8137801   9         279         20,384 in 18 rules  8        9        279        20,412 in 18 rules
+J     29407873  8         287         21,468 in 17 rules  9        8        287        21,501 in 17 rules
+K     13730986  7         294         21,526 in 17 rules  10       7        294        21,556 in 17 rules
+L     3850284   6         300         21,861 in 17 rules  11       6        300        21,875 in 17 rules
+M     17296592  6         306         21,911 in 17 rules  12       6        306        21,955 in 17 rules
+N     2433973   5         311         22,230 in 18 rules  14       5        316        22,244 in 18 rules
 O     7925210   5         316         22,232 in 17 rules  not run
-P     9558291   5         321         21,674 in 17 rules  not run
+P     9558291   5         321         21,674 in 17 rules  13       5        311        21,687 in 17 rules
 Q     18752241  5         326         20,828 in 18 rules  not run
 R     2373426   4         330         21,428 in 17 rules  not run
 S     708840    3         333         22,395 in 17 rules  not run
@@ -72,7 +72,7 @@ T     55258675  3         336         21,238 in 17 rules  not run
 Coverage
 ========
 
-Every window of the base has been checked. In the maps below each window carries the mark of the run that checked it first (the table's first column), and a dot is a window that no finished run has checked. North is at the top and column 0 is at the west edge.
+Every window of the base has been checked, and 316 of the ECO revision's. In the maps below each window carries the mark of the run that checked it first (the table's first column), and a dot is a window that no finished run has checked. North is at the top and column 0 is at the west edge.
 
 Base, 336 of 336 windows::
 
@@ -96,29 +96,34 @@ Base, 336 of 336 windows::
 
 The last runs added mostly windows over the macros: the descriptor RAMs in the north-east (columns 12 to 20 and rows 7 to 15, apart from the channel in columns 15 and 16), the bitmap RAM (column 10, rows 11 to 15) and the small macros along the south edge (columns 3 to 12, rows 0 to 3).
 
-ECO revision, 126 of 336 windows::
+ECO revision, 316 of 336 windows::
 
     column  012345678901234567890
-    row 15  ...ABBB.B......A.....
-    row 14  .B.....AA............
-    row 13  ..BA.BBB...A...A.....
-    row 12  AA..AB.BA..B.........
-    row 11  A..A..A....A.........
-    row 10  A.B..B..AAA..........
-    row  9  ABA.B.ABB.AB....A....
-    row  8  AA.A..BB.......A...BA
-    row  7  A.A.A.....B...BBA...A
-    row  6  AA..BA.BBABB...A.....
-    row  5  .BB.AAAA.AB.AAAABA..B
-    row  4  B.B..B.BA.BAA...B.AB.
-    row  3  .AB.....B..B..B.A...B
-    row  2  ..B..B........BAB.B..
-    row  1  .B...........BBAAABA.
-    row  0  ..A....A..AA.BBAAAA..
+    row 15  PCCABBBEBLNI.LNACL.F.
+    row 14  DBDGDCFAAHDFEKECCNPCG
+    row 13  FCBAFBBBDKIAIMMAFHMJC
+    row 12  AACDABCBACHBG..DEMPDL
+    row 11  ADCAFDAEDIGAJ..FI.FFJ
+    row 10  AFBEDBCFAAAG..NCE..KK
+    row  9  ABADBDABBFAB.NPCAMGEJ
+    row  8  AAFADDBBFDCH..HAHE.BA
+    row  7  ACADACCDCGBGDIBBAC.LA
+    row  6  AADDBADBBABBFFDAGHFEC
+    row  5  CBBDAAAADABDAAAABADCB
+    row  4  BDBJDBCBAEBAAFCDBDABC
+    row  3  FABCIGMCBKFBFDBCADDCB
+    row  2  CDBDLBCGCGIG.CBABDBFD
+    row  1  CBGK.H.HEHFEDBBAAABAC
+    row  0  EIAEKGJAEJAAPBBAAAAFJ
 
 What was not checked
 ====================
 
-At this commit the ECO revision has been checked on 126 of its 336 windows, by seed 0 and seed 8977. Its other seeds have not yet run.
+The ECO revision was checked on 316 of its 336 windows, by seed 0 and 14 of its 19 seeds, before the time set for this work ran out. Seeds 7925210, 18752241, 2373426, 55258675 and 708840 (marks O, Q, R, S and T) were not run on it. Every one of the 134 windows in which the ECO's DEF differs from the base's was checked. The 20 windows left lie over the macros and hold almost no signal wiring. They are, as (column, row):
+
+    (4, 1) (6, 1) (12, 2) (12, 8) (12, 9) (12, 10) (12, 15) (13, 8) (13, 10) (13, 11)
+    (13, 12) (14, 11) (14, 12) (17, 10) (17, 11) (18, 7) (18, 8) (18, 10) (18, 15) (20, 15)
+
+Over each of them, grown by the 0.6 um margin, a KLayout XOR of the ECO's GDS against the base's found no differing shape on any layer, and the same base windows passed above. The comparison does report differences where the ECO changed the layout, for example on 14 layers in window (14, 5). An XOR is not a DRC run, so these 20 windows of the ECO revision remain unchecked. The five seeds above are predicted to reach all of them, in about 35 minutes of runs with the commands above.
 
 The check still runs in windows. So even with every window checked, this is not one run of the deck over the whole GDS, and a rule that reaches farther than the 0.6 um margin cannot see shapes beyond it. The macros are black boxes drawn as their LEF pins, so nothing inside them was checked. The stock markers, about 21,000 in each run, are counted by the check and not judged, and we did not look into them. The windows' places are our own reading of their GDS files, since the check does not print them.

@@ -376,7 +376,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not timed
      - not timed
      - not measured
-     - 0 markers outside the stock rules in every window checked; base 336 of 336 windows, ECO revision 126 of 336 so far
+     - 0 markers outside the stock rules in every window checked; base 336 of 336 windows, ECO revision 316 of 336 (the 20 left lie over macros, with shapes equal to the base's)
      - 51,928 and 51,980
      - 7,846 and 7,852
 
