@@ -389,6 +389,36 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not checked
      - 51,980
      - 7,852
+   * - release 1.1 DRC over every window, base and ECO revision, scripts of fc7cc7f
+     - be5e1db, and with the patches of ``eco/``
+     - sign-off's drc check alone on the release databases, seed 0 and 19 chosen seeds
+     - not timed
+     - not timed
+     - not timed
+     - not measured
+     - 0 markers outside the stock rules in every window checked; base 336 of 336 windows, ECO revision 316 of 336 (the 20 left lie over macros, with shapes equal to the base's)
+     - 51,928 and 51,980
+     - 7,846 and 7,852
+   * - release 2.0 base with spare cells, scripts of 45b3bcf, built stage by stage
+     - 45b3bcf
+     - sign-off (``signoff run signoff/wbm.toml --record``): SIGNOFF PASS, 28 passed; grant loop +74.3 ps at SS; die 31,639 um2
+     - +30.6 (sign-off, func)
+     - 0
+     - +2.7 at FF, +24.2 at SS (sign-off)
+     - 0
+     - 0 markers (sign-off's routing and drc checks, seed 0)
+     - 53,034
+     - not recorded
+   * - release 2.0 metal-only revision on that base, scripts of 1f85ce6
+     - 45b3bcf with the patches of ``eco/``
+     - sign-off (``make signoff-eco-metal``): every check read passed except routing; the run's last line was not read before the machine stopped
+     - +28.9 (flow, SS alone)
+     - not recorded
+     - +2.7 at FF, +24.2 at SS (flow)
+     - 0
+     - routing FAIL: 3 Lef58EolKeepOut and 1 Lef58SpacingEndOfLine marker on M2 between two untouched nets at (73.52, 66.0) um
+     - 53,034 (no cell added or removed)
+     - not recorded
 
 Flow timing by corner
 =====================
