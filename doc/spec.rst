@@ -462,7 +462,7 @@ Threshold voltages
 The requirements limit SLVT to 25% of cells and leave LVT open. Leakage draws on the hold-up energy that drains the buffer on power loss, so RVT is the default and the faster thresholds come in where timing asks for them. The flow uses them as follows.
 
 * **Synthesis** maps the flops to RVT only and the logic to RVT and LVT, and ABC takes the faster cell wherever the SS period needs it. It does so in every unit, not only in the grant loop and the landing path. The release 1.1 netlist has 6,789 LVT and 39,487 RVT cells, from 6.3% LVT in ingress and 17.5% in the gate to 22.0% in the register crossing.
-* **Placement and the repair after the tree** may use all three thresholds, with the kit's fractional drive strengths barred as in synthesis. Repair sizes and buffers cells and can also swap a cell to a faster threshold. The port buffers are ``BUFx2_ASAP7_75t_L`` and the hold buffers RVT. The base had 8,203 LVT and 7 SLVT cells after placement, 7,948 and 107 after the tree and its repair, and 7,944 and 115 on the routed database. The placement report counts the 5,033 tap cells among its 44,231 RVT cells, and they are left out here.
+* **Placement and the repair after the tree** may use all three thresholds, with the kit's fractional drive strengths barred as in synthesis. Repair sizes and buffers cells and can also swap a cell to a faster threshold. The port buffers are ``BUFx2_ASAP7_75t_L`` and the hold buffers RVT. The base had 8,203 LVT and 7 SLVT cells after placement, 7,948 and 107 after the tree and its repair, and 7,944 and 115 on the routed database. The placement report counts the 5,033 tap cells among its 44,231 RVT cells, and they are left out here. In the release 2.0 base, with the spare cells and the routed repair's threshold swaps on the grant loop, the routed database has 324 SLVT (0.61%), 7,924 LVT (14.94%) and 44,786 RVT cells (stage-by-stage build at 45b3bcf), and the cells and macros leak 1.44 mW at TT in sign-off's power check.
 * **The last repair on the routed database** only swaps thresholds, one step faster for setup and back to RVT for hold. In the release 1.1 run it changed one cell, the input buffer ``input5466``, from LVT to RVT for hold at SS.
 * **The ECO** adds 49 SLVT gates, which are every gate from the flush entries' hold terms to the write groups' masks, because the hold adds five levels to the grant loop and LVT does not close it at SS. The new flop and its two other gates are RVT.
 
