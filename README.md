@@ -14,16 +14,16 @@ Release 2.0 gives the base spare cells and ships three configurations, each with
 
 **Release 2.0 is not signed off as a whole.** What stands at this commit:
 
-* The base with spare cells is signed off: `SIGNOFF PASS wbm: 28 passed`, every own check passing, from a build made stage by stage with the scripts of commit 45b3bcf (base scripts unchanged since; `runs/signoff.csv` is that run's record). It was not a clean one-piece run.
+* The base with spare cells is signed off: `SIGNOFF PASS wbm: 28 passed`, every own check passing, in the one `make signoff` from a clean clone of 38fbdf6 with an empty build folder and `HOME`. Every figure equals that of the earlier stage-by-stage build at 45b3bcf (`runs/signoff.csv`), setup +30.6 ps, hold +2.7 ps, 324 SLVT cells of 53,034.
 * The metal-only revision's first sign-off (scripts of 1f85ce6 on that base) failed `routing` with four markers on M2 between two nets that the stage did not change; every other check that was read passed. Commit 38fbdf6 changes which unchanged nets keep their own wire after the stage's route (`runs/eco-metal.rst`). That fix has not been through sign-off yet.
 * The functional ECO has not been signed off on the base with spare cells. Its rebuild was in detailed route when the machine it ran on stopped, and no result survived.
-* One `make signoff` from a clean clone of 38fbdf6, with an empty build folder and `HOME`, was started for the release. It had not finished when this commit was made, so no column below comes from it.
+* That clean-clone run then goes on to the functional ECO and the metal-only revision. It had not reached their verdicts when this commit was made, so their columns below do not come from it.
 
 `signoff/pending` lists each of these.
 
-Sources: the base column is the sign-off report of the stage-by-stage build at 45b3bcf (`build/signoff/full`), the project's own checks and the flow's reports of that build. The metal-only column is from the sign-off and flow reports of `make signoff-eco-metal` at 1f85ce6 on that base. A dash is a figure that no run of release 2.0 has given yet.
+Sources: the base column is the sign-off report (`build/signoff/full`) and own checks of the clean-clone run at 38fbdf6, with the grant loop, power split and threshold counts from the flow reports of the identical stage-by-stage build at 45b3bcf. The metal-only column is from the sign-off and flow reports of `make signoff-eco-metal` at 1f85ce6 on that base. A dash is a figure that no run of release 2.0 has given yet.
 
-| target | limit | base `wbm` (45b3bcf, stage by stage) | functional ECO `wbm_eco` | metal-only `wbm_eco_metal` (1f85ce6 on that base) |
+| target | limit | base `wbm` (clean clone of 38fbdf6) | functional ECO `wbm_eco` | metal-only `wbm_eco_metal` (1f85ce6 on that base) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 28 passed | not run on this base | routing FAIL (4 markers); final line not read |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | - | from the same bench, passed |
