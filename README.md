@@ -16,8 +16,8 @@ Release 2.0 gives the base spare cells and ships three configurations, each with
 
 * The base with spare cells is signed off: `SIGNOFF PASS wbm: 28 passed`, every own check passing, in the one `make signoff` from a clean clone of 38fbdf6 with an empty build folder and `HOME`. Every figure equals that of the earlier stage-by-stage build at 45b3bcf (`runs/signoff.csv`), setup +30.6 ps, hold +2.7 ps, 324 SLVT cells of 53,034.
 * The metal-only revision's first sign-off (scripts of 1f85ce6 on that base) failed `routing` with four markers on M2 between two nets that the stage did not change; every other check that was read passed. Commit 38fbdf6 changes which unchanged nets keep their own wire after the stage's route (`runs/eco-metal.rst`). That fix has not been through sign-off yet.
-* The functional ECO has not been signed off on the base with spare cells. Its rebuild was in detailed route when the machine it ran on stopped, and no result survived.
-* That clean-clone run then goes on to the functional ECO and the metal-only revision. It had not reached their verdicts when this commit was made, so their columns below do not come from it.
+* The functional ECO is signed off on the base with spare cells in the same clean-clone run: `SIGNOFF PASS wbm_eco: 29 passed`, every own check passing, setup +29.3 ps and hold +2.7 ps, 52 instances added (1 flop), none resized, moved or removed, the worst path through its masks at +46.8 ps at SS.
+* That clean-clone run then goes on to the metal-only revision. It had not reached that verdict when this commit was made, so the metal-only column below does not come from it.
 
 `signoff/pending` lists each of these.
 
@@ -25,7 +25,7 @@ Sources: the base column is the sign-off report (`build/signoff/full`) and own c
 
 | target | limit | base `wbm` (clean clone of 38fbdf6) | functional ECO `wbm_eco` | metal-only `wbm_eco_metal` (1f85ce6 on that base) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | not run on this base | routing FAIL (4 markers); final line not read |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed (clean clone of 38fbdf6) | routing FAIL (4 markers); final line not read |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | - | from the same bench, passed |
 | last write response to completion, no contention | 12 cycles | 10 | - | passed |
 | placed cells | about 50,000 | 53,034, of which 687 spare cells (1.3%) | - | 53,034 (no cell added, removed, resized or moved) |
