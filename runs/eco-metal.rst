@@ -127,4 +127,4 @@ Sign-off
 
 ``make signoff-eco-metal`` with the scripts of 1f85ce6 on the base of 45b3bcf. The checks read before the machine stopped passed: ``frozen`` (base layers, clock tree, ports, pins, pin order, outline, and M7 to M9 with their vias), the cell goals at 0, ``equiv`` and ``rtl`` against the patched RTL, ``lvs``, ``gatesim``, ``bench``, ``coverage``, ``power``, ``ir`` and ``slack``. The ``routing`` check failed with four markers on M2, three ``Lef58EolKeepOut`` and one ``Lef58SpacingEndOfLine``, between ``net4319`` and ``net4630`` at (73.52, 66.0) um. Neither net was changed by the stage: both are in the ingress unit's beat logic, driven by the placement buffers ``place4319`` and ``place4630``, and their shapes equal the base's. Both were within 1 um of a new route's guides, so the stage kept them as regular wiring and the router wrote them back in its own encoding, and the router's own report does not list the markers. The base's encoding of the same shapes passes sign-off in the base. The run's last line (``drc`` and ``mutants`` were still running) was not read, since the machine stopped.
 
-Commit 38fbdf6 therefore gives every unchanged net whose shapes lie further than 0.2 um from every rerouted net's final wires its own wire back, as well as the nets in the router's own markers. Every M1 to M3 spacing rule reaches under 0.1 um, so such a net cannot meet a new wire. The functional ECO's stage keeps its own rule, under which it was signed off in release 1.1. This change has not yet been through sign-off, and ``wbm_eco_metal:routing`` stays in ``signoff/pending``.
+Commit 38fbdf6 therefore gives every unchanged net whose shapes lie further than 0.2 um from every rerouted net's final wires its own wire back, as well as the nets in the router's own markers. Every M1 to M3 spacing rule reaches under 0.1 um, so such a net cannot meet a new wire. The functional ECO's stage keeps its own rule, under which it was signed off in release 1.1. The clean-clone ``make signoff`` at 38fbdf6 (155 min for all three configurations) gave 2,651 unchanged nets their own wire back and 45 more in the router's markers, and no net's shapes moved. It still ended ``SIGNOFF FAIL wbm_eco_metal (not signed off): 28 passed; failed: routing``, with the same four markers between ``net4319`` and ``net4630`` at (73.521, 65.99) um. The change therefore did not clear them. Whether either net lies within 0.2 um of a new wire, and so kept the router's encoding, has not been read. ``wbm_eco_metal:routing`` stays in ``signoff/pending``.

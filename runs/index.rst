@@ -400,7 +400,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 51,928 and 51,980
      - 7,846 and 7,852
    * - release 2.0 base with spare cells, scripts of 45b3bcf, built stage by stage
-     - 45b3bcf
+     - be5e1db (unchanged at 45b3bcf)
      - sign-off (``signoff run signoff/wbm.toml --record``): SIGNOFF PASS, 28 passed; grant loop +74.3 ps at SS; die 31,639 um2
      - +30.6 (sign-off, func)
      - 0
@@ -410,7 +410,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 53,034
      - not recorded
    * - release 2.0 metal-only revision on that base, scripts of 1f85ce6
-     - 45b3bcf with the patches of ``eco/``
+     - be5e1db with the patches of ``eco/``
      - sign-off (``make signoff-eco-metal``): every check read passed except routing; the run's last line was not read before the machine stopped
      - +28.9 (flow, SS alone)
      - not recorded
@@ -419,6 +419,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - routing FAIL: 3 Lef58EolKeepOut and 1 Lef58SpacingEndOfLine marker on M2 between two untouched nets at (73.52, 66.0) um
      - 53,034 (no cell added or removed)
      - not recorded
+   * - release 2.0, one make signoff from a clean clone of 38fbdf6, empty build folder and HOME (155 min)
+     - be5e1db (unchanged at 38fbdf6), with the patches of ``eco/`` for the two ECO revisions
+     - base: SIGNOFF PASS wbm, 28 passed; functional ECO: SIGNOFF PASS wbm_eco, 29 passed, 52 cells added; metal-only: SIGNOFF FAIL wbm_eco_metal, 28 passed, failed routing
+     - +30.6 base, +29.3 functional ECO (sign-off)
+     - 0
+     - +2.7 at FF, both (sign-off)
+     - 0
+     - base and functional ECO 0; metal-only the same 4 M2 markers between net4319 and net4630
+     - 53,034 base, 53,086 functional ECO
+     - 7,970.1 base, 7,976.1 functional ECO (sign-off cell area)
 
 Flow timing by corner
 =====================

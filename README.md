@@ -15,30 +15,30 @@ Release 2.0 gives the base spare cells and ships three configurations, each with
 **Release 2.0 is not signed off as a whole.** What stands at this commit:
 
 * The base with spare cells is signed off: `SIGNOFF PASS wbm: 28 passed`, every own check passing, in the one `make signoff` from a clean clone of 38fbdf6 with an empty build folder and `HOME`. Every figure equals that of the earlier stage-by-stage build at 45b3bcf (`runs/signoff.csv`), setup +30.6 ps, hold +2.7 ps, 324 SLVT cells of 53,034.
-* The metal-only revision's first sign-off (scripts of 1f85ce6 on that base) failed `routing` with four markers on M2 between two nets that the stage did not change; every other check that was read passed. Commit 38fbdf6 changes which unchanged nets keep their own wire after the stage's route (`runs/eco-metal.rst`). That fix has not been through sign-off yet.
+* The metal-only revision is not signed off. Its first sign-off (scripts of 1f85ce6) failed `routing` with four markers on M2 between two nets that the stage did not change. Commit 38fbdf6 gives unchanged nets clear of the new wires their own wire back (2,651 nets in the clean-clone run). The clean-clone run still ended `SIGNOFF FAIL wbm_eco_metal (not signed off): 28 passed; failed: routing`, with the same four markers at (73.521, 65.99) um between `net4319` and `net4630` (`runs/eco-metal.rst`).
 * The functional ECO is signed off on the base with spare cells in the same clean-clone run: `SIGNOFF PASS wbm_eco: 29 passed`, every own check passing, setup +29.3 ps and hold +2.7 ps, 52 instances added (1 flop), none resized, moved or removed, the worst path through its masks at +46.8 ps at SS.
-* That clean-clone run then goes on to the metal-only revision. It had not reached that verdict when this commit was made, so the metal-only column below does not come from it.
+* The clean-clone run took 155 min for all three configurations.
 
-`signoff/pending` lists each of these.
+`signoff/pending` lists what is open.
 
-Sources: the base column is the sign-off report (`build/signoff/full`) and own checks of the clean-clone run at 38fbdf6, with the grant loop, power split and threshold counts from the flow reports of the identical stage-by-stage build at 45b3bcf. The metal-only column is from the sign-off and flow reports of `make signoff-eco-metal` at 1f85ce6 on that base. A dash is a figure that no run of release 2.0 has given yet.
+Sources: the base column is the sign-off report (`build/signoff/full`) and own checks of the clean-clone run at 38fbdf6, with the grant loop, power split and threshold counts from the flow reports of the identical stage-by-stage build at 45b3bcf. The functional ECO column is from its sign-off and own checks in the same clean-clone run, and its masks path from that run's `eco_mask_paths.txt`. The metal-only column's other figures are from the sign-off and flow reports of `make signoff-eco-metal` at 1f85ce6 on that base. A dash is a figure not yet taken into this table from its run.
 
-| target | limit | base `wbm` (clean clone of 38fbdf6) | functional ECO `wbm_eco` | metal-only `wbm_eco_metal` (1f85ce6 on that base) |
+| target | limit | base `wbm` (clean clone of 38fbdf6) | functional ECO `wbm_eco` | metal-only `wbm_eco_metal` (verdict: clean clone of 38fbdf6; figures: 1f85ce6 on the base of 45b3bcf) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed (clean clone of 38fbdf6) | routing FAIL (4 markers); final line not read |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed (clean clone of 38fbdf6) | FAIL, 28 passed, failed: routing (4 markers; clean clone of 38fbdf6) |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | - | from the same bench, passed |
 | last write response to completion, no contention | 12 cycles | 10 | - | passed |
-| placed cells | about 50,000 | 53,034, of which 687 spare cells (1.3%) | - | 53,034 (no cell added, removed, resized or moved) |
-| die area | 31,700 um2 | 31,639 um2, outline unchanged | - | the same (`frozen` outline) |
-| setup, SS, extracted, `func` and `shift` | 0 ps | +30.6 ps in `func`, +1,306.0 ps in `shift` | - | +28.9 ps at SS (flow, SS alone) |
-| hold, FF, TT and SS, extracted | 0 ps | +2.7 ps at FF, +16.9 ps at TT, +24.2 ps at SS | - | +2.7 ps at FF, +24.2 ps at SS (flow) |
-| grant loop in one cycle, 40 ps kept | 40 ps | +74.3 ps at SS (`final_worst.txt`, after 24 threshold swaps on the loop) | - | +53.8 ps at SS through the spares (`u_gate.eligible[180]` to `u_gate.u_grant_arb.grant_index[2]`) |
+| placed cells | about 50,000 | 53,034, of which 687 spare cells (1.3%) | 53,086 (52 instances added, 1 of them a flop; none resized, moved or removed) | 53,034 (no cell added, removed, resized or moved) |
+| die area | 31,700 um2 | 31,639 um2, outline unchanged | the same | the same (`frozen` outline) |
+| setup, SS, extracted, `func` and `shift` | 0 ps | +30.6 ps in `func`, +1,306.0 ps in `shift` | +29.3 ps (sign-off's worst) | +28.9 ps at SS (flow, SS alone) |
+| hold, FF, TT and SS, extracted | 0 ps | +2.7 ps at FF, +16.9 ps at TT, +24.2 ps at SS | +2.7 ps (sign-off's worst) | +2.7 ps at FF, +24.2 ps at SS (flow) |
+| grant loop in one cycle, 40 ps kept | 40 ps | +74.3 ps at SS (`final_worst.txt`, after 24 threshold swaps on the loop) | +46.8 ps at SS through the new masks (`eco_mask_paths.txt`) | +53.8 ps at SS through the spares (`u_gate.eligible[180]` to `u_gate.u_grant_arb.grant_index[2]`) |
 | static IR drop per rail, workload activity | 3% | 2.90% on VSS, 2.87% on VDD | - | passed |
 | power on the bench's workload | none set | 68.6 mW at TT, 54.2 mW in the macros (typical-only views) | - | - |
 | leakage of the cells | none set | 1.44 mW at TT (sign-off's power check) | - | - |
-| threshold voltages of the cells | SLVT at most 25% | SLVT 324 (0.61%), LVT 7,924 (14.94%), RVT 44,786 | - | - |
+| threshold voltages of the cells | SLVT at most 25% | SLVT 324 (0.61%), LVT 7,924 (14.94%), RVT 44,786 | SLVT 373 of 53,086 (0.70%) | - |
 | clock pin slew at TT | 60 ps | 56.0 ps over 9,597 pins | - | - |
-| registers on port paths within 5% of the mean clock arrival | 58.8 ps | 52.8 ps at SS | - | - |
+| registers on port paths within 5% of the mean clock arrival | 58.8 ps | 52.8 ps at SS | 52.7 ps at SS | - |
 | clock skew | none set | sign-off's `clock_skew_ns`: 126.1 ps. `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but that figure is the launch and capture arrivals on a path that ends at a clock gate's enable, not a skew between flops that exchange data | - | - |
 | clock insertion at SS and FF (own check) | none set | 450.3 ps mean at SS (377.0 to 503.1 ps over the flops), 245.7 ps at FF | - | - |
 | worst slew | Liberty and SDC | 0.278 ns at SS | - | - |
@@ -57,7 +57,7 @@ The specification, interface, models, RTL, testbench, the flow to GDS with spare
 
 The detailed route of the base reaches zero violations in about 55 minutes on 7 threads. The last repair on the routed database only swaps thresholds, since adding cells made the detailed router reroute the whole block, and it now also holds the grant loop to its 40 ps reserve. Both ECO stages route their own nets in about 20 minutes: untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, the rest are held as special wiring, and a guard fails the stage if any router marker names a net that it routed or a cell that it added or bound (`runs/eco-routed.rst`, `runs/eco-metal.rst`).
 
-Open, each a row in `signoff/pending`: the metal-only revision's routing markers (fix in 38fbdf6 not yet signed off), the functional ECO's sign-off on the base with spare cells, the one-piece clean-clone run of the release, and the drc windows of the release 2.0 revisions beyond seed 0. Weaknesses that no limit covers: the spare cells are 1.3% of the cells, where the plan expected near 3% (the field is sized from the functional ECO's own edit, `runs/spares.rst`); the SLVT spares on the grant loop leak about 24 uW at SS (placed estimate); the two-port macros' M5 straps stand at 5.4 um, and their IR entry is 10.6 mV; clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried; and the seeds of the release 1.1 drc record were chosen by a script outside the repository that predicts the tool's draw of windows (`runs/drc-windows.rst`).
+Open, each a row in `signoff/pending`: the metal-only revision's routing markers, the hand-off folders of release 2.0, which were not built, and the drc windows of the release 2.0 revisions beyond seed 0. Weaknesses that no limit covers: the spare cells are 1.3% of the cells, where the plan expected near 3% (the field is sized from the functional ECO's own edit, `runs/spares.rst`); the SLVT spares on the grant loop leak about 24 uW at SS (placed estimate); the two-port macros' M5 straps stand at 5.4 um, and their IR entry is 10.6 mV; clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried; and the seeds of the release 1.1 drc record were chosen by a script outside the repository that predicts the tool's draw of windows (`runs/drc-windows.rst`).
 
 ## Layout of the repository
 
