@@ -201,7 +201,7 @@ global_route -end_incremental
 set eco_cells $used
 set route_drc_report $reports/eco_metal_route_drc.rpt
 set route_args {}
-set restore_clear 1
+set restore_unchanged 1
 source flow/eco_route.tcl
 check_antennas -report_file $reports/eco_metal_antennas.txt
 if {![design_is_routed -verbose]} {

@@ -174,54 +174,11 @@ proc wire_shapes {wire} {
   return [lsort -unique $shapes]
 }
 
-# With restore_clear set (the metal-only stage), an unchanged net whose shapes lie further than 0.2 um from
-# every rerouted net's final shapes also gets its own wire back. In the metal-only stage, two unchanged M2
-# nets that kept the router's encoding met at two end-of-line markers in sign-off's rule check while the
-# router's own list was clean; the base's encoding passes there, and 0.2 um is several times the reach of
-# every M1 to M3 spacing rule, so a net beyond it cannot meet a new wire.
-set near [expr {round(0.2 * $dbu)}]
-set new_boxes {}
-if {[info exists restore_clear] && $restore_clear} {
-  dict for {name net} $eco_nets {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [wire_shapes [$net getWire]] {
-      lassign $shape layer x1 y1 x2 y2
-      set x1 [expr {$x1 - $near}]
-      set y1 [expr {$y1 - $near}]
-      set x2 [expr {$x2 + $near}]
-      set y2 [expr {$y2 + $near}]
-      for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
-        for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
-          dict lappend new_boxes "$i,$j" [list $x1 $y1 $x2 $y2]
-        }
-      }
-    }
-  }
-}
-
-proc near_new_wires {shapes} {
-  global bucket new_boxes
-  foreach shape $shapes {
-    lassign $shape layer sx1 sy1 sx2 sy2
-    for {set i [expr {$sx1 / $bucket}]} {$i <= $sx2 / $bucket} {incr i} {
-      for {set j [expr {$sy1 / $bucket}]} {$j <= $sy2 / $bucket} {incr j} {
-        if {![dict exists $new_boxes "$i,$j"]} {
-          continue
-        }
-        foreach box [dict get $new_boxes "$i,$j"] {
-          lassign $box x1 y1 x2 y2
-          if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
+# With restore_all set (the metal-only stage), every unchanged net gets its own wire back. The router adds
+# patches to nets that it was only to route around, and the path shapes compared above do not include
+# patches: in the metal-only stage, a patch on an M2 line end of net4319 came within 40 nm of net4630's
+# line end, which sign-off's rule check marks and the router's own list did not.
+set restore_all [expr {[info exists restore_unchanged] && $restore_unchanged}]
 set moved 0
 set restored 0
 set cleared 0
@@ -232,7 +189,7 @@ foreach item $kept {
   if {[wire_shapes $routed] ne $own} {
     odb::dbWire_destroy $wire
     incr moved
-  } elseif {[dict size $new_boxes] > 0 && ![dict exists $marked [$net getName]] && ![near_new_wires $own]} {
+  } elseif {$restore_all && ![dict exists $marked [$net getName]]} {
     odb::dbWire_destroy $routed
     $wire attach $net
     incr cleared
@@ -244,7 +201,7 @@ foreach item $kept {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: of [llength $kept] nets beside the new routes, $moved moved, $restored in the router's markers and $cleared clear of the new wires given their own wires back"
+puts "ECO: of [llength $kept] nets beside the new routes, $moved moved, $restored in the router's markers and $cleared others given their own wires back"
 
 foreach item $held {
   lassign $item net wire
