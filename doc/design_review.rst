@@ -217,3 +217,5 @@ The plan for spare cells and a metal-only form of the flush priority was reviewe
      - minor
      - The figures were renewed from the build with spares, and the section Flush priority describes the metal-only revision.
      - This document set at the release commit.
+
+The metal-only revision's first sign-offs found one more fault, in the stage rather than in the plan. The stage compared each untouched net's wire after the route with its own through ``dbWirePathItr``, which returns no patches. A patch that the router had added to ``net4319`` therefore went unseen, and it lay 40 nm from the line end of ``net4630``, which sign-off's routing check marked four times. The stage now gives every untouched net its own wire back. Sign-off's routing check of the metal-only revision covers it (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause").

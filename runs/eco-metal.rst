@@ -127,4 +127,31 @@ Sign-off
 
 ``make signoff-eco-metal`` with the scripts of 1f85ce6 on the base of 45b3bcf. The checks read before the machine stopped passed: ``frozen`` (base layers, clock tree, ports, pins, pin order, outline, and M7 to M9 with their vias), the cell goals at 0, ``equiv`` and ``rtl`` against the patched RTL, ``lvs``, ``gatesim``, ``bench``, ``coverage``, ``power``, ``ir`` and ``slack``. The ``routing`` check failed with four markers on M2, three ``Lef58EolKeepOut`` and one ``Lef58SpacingEndOfLine``, between ``net4319`` and ``net4630`` at (73.52, 66.0) um. Neither net was changed by the stage: both are in the ingress unit's beat logic, driven by the placement buffers ``place4319`` and ``place4630``, and their shapes equal the base's. Both were within 1 um of a new route's guides, so the stage kept them as regular wiring and the router wrote them back in its own encoding, and the router's own report does not list the markers. The base's encoding of the same shapes passes sign-off in the base. The run's last line (``drc`` and ``mutants`` were still running) was not read, since the machine stopped.
 
-Commit 38fbdf6 therefore gives every unchanged net whose shapes lie further than 0.2 um from every rerouted net's final wires its own wire back, as well as the nets in the router's own markers. Every M1 to M3 spacing rule reaches under 0.1 um, so such a net cannot meet a new wire. The functional ECO's stage keeps its own rule, under which it was signed off in release 1.1. The clean-clone ``make signoff`` at 38fbdf6 (155 min for all three configurations) gave 2,651 unchanged nets their own wire back and 45 more in the router's markers, and no net's shapes moved. It still ended ``SIGNOFF FAIL wbm_eco_metal (not signed off): 28 passed; failed: routing``, with the same four markers between ``net4319`` and ``net4630`` at (73.521, 65.99) um. The change therefore did not clear them. Whether either net lies within 0.2 um of a new wire, and so kept the router's encoding, has not been read. ``wbm_eco_metal:routing`` stays in ``signoff/pending``.
+Commit 38fbdf6 therefore gives every unchanged net whose shapes lie further than 0.2 um from every rerouted net's final wires its own wire back, as well as the nets in the router's own markers. Every M1 to M3 spacing rule reaches under 0.1 um, so such a net cannot meet a new wire. The functional ECO's stage keeps its own rule, under which it was signed off in release 1.1. The clean-clone ``make signoff`` at 38fbdf6 (155 min for all three configurations) gave 2,651 unchanged nets their own wire back and 45 more in the router's markers, and no net's shapes moved. It still ended ``SIGNOFF FAIL wbm_eco_metal (not signed off): 28 passed; failed: routing``, with the same four markers between ``net4319`` and ``net4630`` at (73.521, 65.99) um. The change therefore did not clear them. Whether either net lies within 0.2 um of a new wire, and so kept the router's encoding, was not read in that run.
+
+The markers' cause
+==================
+
+We rebuilt the base and ran the stage of 38fbdf6 again in ``/var/cache/wbm-build`` (7 threads), then compared the DEF of the base with the stage's DEF net by net. ``net4630`` was written exactly as in the base. ``net4319`` kept the router's wire, because another of its shapes lies within 0.2 um of a rerouted net, and its wire holds one M2 patch that the base's does not have::
+
+    base:       NEW M2 ( 73575 65997 ) RECT ( -32 -9 -14 9 )
+    metal-only: NEW M2 ( 73575 65997 ) RECT ( -32 -9 -14 9 )
+                NEW M2 ( 73575 65997 ) RECT ( -41 -9 -32 9 )
+
+The new patch reaches to x = 73.534 um, 40 nm from the line end of ``net4630`` at 73.494 um, which is where sign-off's four markers lie. The stage had counted no net as moved because it compares the shapes that ``dbWirePathItr`` gives, and that iterator does not return patches. The earlier reading, that sign-off judged the same shapes differently in two encodings, was therefore wrong. The shapes were not the same.
+
+Over the whole die, 85 nets that the stage does not change came back from the router with patches added and none removed, 1 to 3 each, on M2 to M5. No shape of any other unchanged net differed. None of the added patches lies within 0.3 um of a rerouted net's wire on its own layer, so they answer no new route. The base, without them, passes sign-off's routing check.
+
+Commit 89b4941 therefore gives every unchanged net its own wire back in the metal-only stage, and drops the 0.2 um rule. A net whose path shapes moved would still keep the router's wire, and there were none. The functional ECO keeps its rule (own wires back only for the nets in the router's final markers), under which it was signed off.
+
+The stage at 89b4941 on the same base gave::
+
+    Route guard: 136 markers read from build/eco_metal/flow/reports/eco_metal_route_drc.rpt, 136 between untouched objects
+    ECO: of 8552 nets beside the new routes, 0 moved, 45 in the router's markers and 8507 others given their own wires back
+
+After the stage, every net outside the 190 rerouted ones is written exactly as in the base's DEF. The flow's timing was unchanged: setup +28.9 ps and hold +24.2 ps at SS. Sign-off's routing check alone on that database (``signoff run signoff/wbm_eco_metal.toml --only routing``) found no marker. Its only failure was the pending row, which then had nothing under it and was removed::
+
+    FAIL  routing      6 of 7 items passed, 244 s
+            fail pending/*: nothing fails under the pending row wbm_eco_metal:routing: remove the row
+
+One weakness remains. In release 1.1's functional ECO, giving every unchanged net its own wire back left one corner-spacing marker between an untouched net and a rerouted one (run record "ECO revision: detailed routing on the routed database"), so an added patch can sometimes be what keeps a new route legal. In this stage no added patch lies near a new route, but the stage does not check that for later edits. Sign-off's routing check would catch such a marker.

@@ -188,7 +188,7 @@ The pin belongs to an untouched net far from the change. As far as we can read t
 
 The router's 126 and 140 violations at the end all lie between or inside untouched nets (mostly metal spacing on M1 and M2), so none of them involves a net that it routed. Its route took 20 minutes in all (iteration 0 about 5 minutes, each repair iteration about a minute), and ``make check-eco`` passed on every run: 51 gates, 1 flop, 52 instances changed, no cell resized or moved, 11 of 11 macros in place. The stage's own shape comparison after the route found none of the 8,325 regular nets moved.
 
-The marker left at 1.0 um was at first not explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The two markers that the router's encoding made were also in the router's own final report, while the one that the base's encoding made was not. The stage now gives their own wires back only to the nets named in the router's final markers (41 of the 8,325) and leaves the router's wires on the rest (commit f197832). Sign-off's routing check on that database found no marker. This rule rests on one case each way, so a later ECO could still meet a marker that depends on the encoding. The stage would then need a rule check of its own after the route, which it does not have.
+The marker left at 1.0 um was at first not explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The two markers that the router's encoding made were also in the router's own final report, while the one that the base's encoding made was not. The stage now gives their own wires back only to the nets named in the router's final markers (41 of the 8,325) and leaves the router's wires on the rest (commit f197832). Sign-off's routing check on that database found no marker. This rule rests on one case each way, so a later ECO could still meet a marker that depends on the encoding. The stage would then need a rule check of its own after the route, which it does not have. A later reading of the metal-only stage found a simpler cause there. The router adds patches to untouched nets, and the stage's shape comparison, which reads ``dbWirePathItr``, does not see patches (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause"). So the "same shapes" above may have differed by a patch. That was not checked again on this ECO's databases.
 
 Release 1.1 ECO
 ---------------
