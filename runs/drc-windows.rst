@@ -127,3 +127,33 @@ The ECO revision was checked on 316 of its 336 windows, by seed 0 and 14 of its 
 Over each of them, grown by the 0.6 um margin, a KLayout XOR of the ECO's GDS against the base's found no differing shape on any layer, and the same base windows passed above. The comparison does report differences where the ECO changed the layout, for example on 14 layers in window (14, 5). An XOR is not a DRC run, so these 20 windows of the ECO revision remain unchecked. The five seeds above are predicted to reach all of them, in about 35 minutes of runs with the commands above.
 
 The check still runs in windows. So even with every window checked, this is not one run of the deck over the whole GDS, and a rule that reaches farther than the 0.6 um margin cannot see shapes beyond it. The macros are black boxes drawn as their LEF pins, so nothing inside them was checked. The stock markers, about 21,000 in each run, are counted by the check and not judged, and we did not look into them. The windows' places are our own reading of their GDS files, since the check does not print them.
+
+Release 2.0
+===========
+
+Release 2.0 gives the base spare cells, so its wiring differs from release 1.1 all over the die, and the script that predicted the draws of release 1.1 was not kept. We spent the time on the metal-only revision, whose masks are the ones that a late change would make again. The base and the functional ECO of release 2.0 have only their sign-off runs' seed 0.
+
+The runs used the metal-only revision's GDS of a stage-by-stage build at 89b4941 in ``/var/cache/wbm-build``, one at a time at 6 cores, with the seeds of the release 1.1 table in its order::
+
+    signoff run signoff/wbm_eco_metal.toml --only drc --seed S -j 6 --out /var/cache/wbm-drc20/metal-S
+
+The windows' places were read as above (``scripts/drc_windows.py``). The windows whose wiring differs from the base are those crossed by a wire or via of the 192 nets whose DEF differs from the base's, 59 windows in all.
+
+Every run that finished passed, with ``drc_violations`` at 0 and no ``rule/`` item. "new" counts the windows that no earlier run of this revision had checked.
+
+==========  ==========  ===========  =================================
+seed        new         total        stock markers
+==========  ==========  ===========  =================================
+8977        68          68           23,024 in 17 rules
+1053584     54          122          21,960 in 17 rules
+957568      44          166          22,699 in 17 rules
+1940432     31          197          21,640 in 18 rules
+188404      23          220          21,981 in 17 rules
+2394090     20          240          21,131 in 18 rules
+1460105     13          253          19,798 in 17 rules
+8137801     11          264          21,188 in 17 rules
+29407873    11          275          21,944 in 17 rules
+13730986    8           283          21,965 in 17 rules
+==========  ==========  ===========  =================================
+
+So far the runs cover 283 of the 336 windows and 57 of the 59 windows whose wiring differs from the base. The two left are (8, 4) and (10, 4). The sign-off run's own seed 0 and further seeds were still running at this commit.

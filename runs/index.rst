@@ -429,6 +429,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - base and functional ECO 0; metal-only the same 4 M2 markers between net4319 and net4630
      - 53,034 base, 53,086 functional ECO
      - 7,970.1 base, 7,976.1 functional ECO (sign-off cell area)
+   * - release 2.0 metal-only stage with every untouched net on its own wire, scripts of 89b4941, on a stage-by-stage base of a65f057
+     - be5e1db with the patches of ``eco/``
+     - sign-off's routing check alone (``--only routing``): no marker; the only failure was the stale pending row
+     - +28.9 (flow, SS alone)
+     - 0
+     - +2.7 at FF, +24.2 at SS (flow)
+     - 0
+     - 0 markers (routing); drc at further seeds in ``drc-windows.rst``
+     - 53,034 (no cell added or removed)
+     - not recorded
+   * - hand-off of release 2.0, all three revisions, scripts of 89b4941 stage by stage
+     - be5e1db, with the patches of ``eco/`` for the two ECO revisions
+     - ``make handoff``, ``handoff-eco`` and ``handoff-eco-metal``: every listed file written; IR 2.87% on ``VDD``, 2.90% on ``VSS`` in each
+     - +30.6 base, +29.3 functional ECO, +28.9 metal-only (hand-off timing, ``func`` at SS)
+     - 0
+     - +2.7 at FF in ``func``, +9.4 in ``shift``, in each (hand-off timing)
+     - not routed again
+     - not checked
+     - 53,034, 53,086 and 53,034
+     - not recorded
 
 Flow timing by corner
 =====================

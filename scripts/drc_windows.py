@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+# Column and row of each window that a signoff drc run wrote (usage: drc_windows.py OUT_FOLDER...)
+import glob
+import sys
+
+import klayout.db as db
+
+DIE_WIDTH, DIE_HEIGHT = 209.628, 150.930
+COLUMNS, ROWS = 21, 16
+
+# Cut layers V1 to V8 hold only shapes that touch the grown window, so their centre lies in the window itself
+CUT_LAYERS = [21, 25, 35, 45, 55, 65, 75, 85]
+
+for folder in sys.argv[1:]:
+    files = sorted(glob.glob(folder + '/**/window*.gds', recursive=True))
+    if not files:
+        sys.exit(f'{folder}: no window GDS')
+    squares = []
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        box = db.DBox()
+        for number in CUT_LAYERS:
+            index = layout.find_layer(number, 0)
+            if index is not None:
+                box += top.dbbox_per_layer(index)
+        if box.empty():
+            sys.exit(f'{path}: no cut shape to place the window')
+        x = (box.left + box.right) / 2
+        y = (box.bottom + box.top) / 2
+        squares.append((int(x // (DIE_WIDTH / COLUMNS)), int(y // (DIE_HEIGHT / ROWS))))
+    print(folder, len(files), ' '.join(f'{column},{row}' for column, row in squares))
