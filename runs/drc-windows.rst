@@ -139,21 +139,25 @@ The runs used the metal-only revision's GDS of a stage-by-stage build at 89b4941
 
 The windows' places were read as above (``scripts/drc_windows.py``). The windows whose wiring differs from the base are those crossed by a wire or via of the 192 nets whose DEF differs from the base's, 59 windows in all.
 
-Every run that finished passed, with ``drc_violations`` at 0 and no ``rule/`` item. "new" counts the windows that no earlier run of this revision had checked.
+Every run passed, with ``drc_violations`` at 0 and no ``rule/`` item. Seed 0 is the ``drc`` check of the release run's sign-off (``make signoff`` from a clean clone of 2f9a5a7), whose database equals the one checked here and whose GDS differs only in the time stamps of its records. "new" counts the windows that no earlier run of this revision had checked.
 
 ==========  ==========  ===========  =================================
 seed        new         total        stock markers
 ==========  ==========  ===========  =================================
-8977        68          68           23,024 in 17 rules
-1053584     54          122          21,960 in 17 rules
-957568      44          166          22,699 in 17 rules
-1940432     31          197          21,640 in 18 rules
-188404      23          220          21,981 in 17 rules
-2394090     20          240          21,131 in 18 rules
-1460105     13          253          19,798 in 17 rules
-8137801     11          264          21,188 in 17 rules
-29407873    11          275          21,944 in 17 rules
-13730986    8           283          21,965 in 17 rules
+0           68          68           21,981 in 18 rules
+8977        58          126          23,024 in 17 rules
+1053584     43          169          21,960 in 17 rules
+957568      33          202          22,699 in 17 rules
+1940432     25          227          21,640 in 18 rules
+188404      17          244          21,981 in 17 rules
+2394090     12          256          21,131 in 18 rules
+1460105     11          267          19,798 in 17 rules
+8137801     8           275          21,188 in 17 rules
+29407873    8           283          21,944 in 17 rules
+13730986    7           290          21,965 in 17 rules
+3850284     6           296          22,145 in 17 rules
+17296592    5           301          22,171 in 17 rules
+2433973     5           306          22,319 in 18 rules
 ==========  ==========  ===========  =================================
 
-So far the runs cover 283 of the 336 windows and 57 of the 59 windows whose wiring differs from the base. The two left are (8, 4) and (10, 4). The sign-off run's own seed 0 and further seeds were still running at this commit.
+The runs cover 306 of the 336 windows and 58 of the 59 windows whose wiring differs from the base. The one left is (10, 4). The base and the functional ECO of release 2.0 were checked only at seed 0 (68 windows each), so the row ``release-2.0:drc-windows`` stays in ``signoff/pending``.

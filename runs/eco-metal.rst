@@ -155,3 +155,25 @@ After the stage, every net outside the 190 rerouted ones is written exactly as i
             fail pending/*: nothing fails under the pending row wbm_eco_metal:routing: remove the row
 
 One weakness remains. In release 1.1's functional ECO, giving every unchanged net its own wire back left one corner-spacing marker between an untouched net and a rerouted one (run record "ECO revision: detailed routing on the routed database"), so an added patch can sometimes be what keeps a new route legal. In this stage no added patch lies near a new route, but the stage does not check that for later edits. Sign-off's routing check would catch such a marker.
+
+Release run
+===========
+
+One ``make signoff`` from a clean clone of 2f9a5a7, with an empty build folder and ``HOME``, built the base, the functional ECO and this revision and signed them off in 197 minutes, beside other runs on the machine. The stage gave the same log lines as above, and its database has the same SHA-256 as the stage-by-stage build's (``edef1ef5``). Its GDS differs only in the time stamps of its records. Every own check passed, and sign-off ended::
+
+    PASS  routing      6 of 6 items passed, 707 s
+    PASS  frozen       11 of 11 items passed, 160 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for wbm_eco_metal: run once with --record, and commit it
+    SIGNOFF FAIL wbm_eco_metal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The revision had never been signed off with ``--record``, so ``runs/signoff.csv`` had no row for it. ``signoff run signoff/wbm_eco_metal.toml --record`` in the same clone wrote the rows and ended::
+
+    PASS  routing      6 of 6 items passed, 589 s
+    PASS  frozen       11 of 11 items passed, 167 s
+    PASS  drc          3 of 3 items passed, 781 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS wbm_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +28.9 ps at SS in ``func``, hold +2.7 ps at FF, power 68.6 mW on the workload, IR drop 2.90%, 53,034 cells with none added, removed, resized or moved, and the port registers within 52.7 ps of the mean arrival at SS.

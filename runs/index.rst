@@ -449,6 +449,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not checked
      - 53,034, 53,086 and 53,034
      - not recorded
+   * - release 2.0, one make signoff from a clean clone of 2f9a5a7, empty build folder and HOME (197 min)
+     - be5e1db (unchanged at 2f9a5a7), with the patches of ``eco/`` for the two ECO revisions
+     - base: SIGNOFF PASS wbm, 29 passed; functional ECO: SIGNOFF PASS wbm_eco, 30 passed, 52 cells added; metal-only: SIGNOFF FAIL wbm_eco_metal, 29 passed, failed record (no recorded row), then SIGNOFF PASS wbm_eco_metal with ``--record`` in the same clone
+     - +30.6 base, +29.3 functional ECO, +28.9 metal-only (sign-off)
+     - 0
+     - +2.7 at FF, all three (sign-off)
+     - 0
+     - 0 markers in every revision (sign-off's routing check, and drc at seed 0)
+     - 53,034 base and metal-only, 53,086 functional ECO
+     - 7,970.1 base, 7,976.1 functional ECO, 7,970.1 metal-only (sign-off cell area)
 
 Flow timing by corner
 =====================
