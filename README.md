@@ -6,7 +6,7 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Release 2.0
 
-Release 2.0 gives the base spare cells and ships three configurations, each with its hand-off folder (`make handoff`, `make handoff-eco`, `make handoff-eco-metal`):
+Release 2.0 is commit 0e53430. Its flow and scripts are those of 2f9a5a7, from which the release run below was made, and the commits after 2f9a5a7 change only documents, `runs/` (the metal-only revision's recorded figures among them), `signoff/pending` and a reader of drc windows. It gives the base spare cells and ships three configurations, each with its hand-off folder (`make handoff`, `make handoff-eco`, `make handoff-eco-metal`):
 
 * **Base (`wbm`)**, with 687 spare cells in 65 clusters (`runs/spares.rst`).
 * **Functional ECO (`wbm_eco`)**, the flush priority (the late change) as new cells on the routed base.
@@ -59,7 +59,7 @@ The specification, interface, models, RTL, testbench, the flow to GDS with spare
 
 The detailed route of the base reaches zero violations in about 55 minutes on 7 threads. The last repair on the routed database only swaps thresholds, since adding cells made the detailed router reroute the whole block, and it now also holds the grant loop to its 40 ps reserve. Both ECO stages route their own nets in about 20 minutes: untouched nets within 1 um of the new routes' guides stay in place as regular wiring, so that the router holds every rule against them, the rest are held as special wiring, and a guard fails the stage if any router marker names a net that it routed or a cell that it added or bound (`runs/eco-routed.rst`, `runs/eco-metal.rst`). After the route, the metal-only stage gives every untouched net its own wire back, because the router adds patches to nets that it only routes around. The functional ECO gives their own wire back only to the nets in the router's final markers, the rule under which it was signed off in release 1.1.
 
-Open, a row in `signoff/pending`: the drc check of release 2.0 in windows beyond those of `runs/drc-windows.rst`. The base and the functional ECO were checked at seed 0 only (68 of 336 windows each), and the metal-only revision on 306 windows, including 58 of the 59 whose wiring it changes. Weaknesses that no limit covers: the spare cells are 1.3% of the cells, where the plan expected near 3% (the field is sized from the functional ECO's own edit, `runs/spares.rst`); the SLVT spares on the grant loop leak about 24 uW at SS (placed estimate); the two-port macros' M5 straps stand at 5.4 um, and their IR entry is 10.6 mV; clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried; and the seeds of the release 1.1 drc record were chosen by a script outside the repository that predicts the tool's draw of windows (`runs/drc-windows.rst`); the metal-only stage does not check that a patch it drops was not needed by a new route (none was, in this release); and the comment in `flow/eco_route.tcl` that explains the functional ECO's rule by the wires' encoding predates the finding on patches, which may be the cause there too.
+Open, a row in `signoff/pending`: the drc check of release 2.0 in windows beyond those of `runs/drc-windows.rst`. The base and the functional ECO were checked at seed 0 only (68 of 336 windows each), and the metal-only revision on 306 windows, including 58 of the 59 whose wiring it changes. Weaknesses that no limit covers: the spare cells are 1.3% of the cells, where the plan expected near 3% (the field is sized from the functional ECO's own edit, `runs/spares.rst`); the SLVT spares on the grant loop leak about 24 uW at SS (placed estimate); the two-port macros' M5 straps stand at 5.4 um, and their IR entry is 10.6 mV; clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried; the seeds of the release 1.1 drc record were chosen by a script outside the repository that predicts the tool's draw of windows (`runs/drc-windows.rst`); the metal-only stage does not check that a patch it drops was not needed by a new route (none was, in this release), and the comment in `flow/eco_route.tcl` that explains the functional ECO's rule by the wires' encoding predates the finding on patches, which may be the cause there too.
 
 ## Layout of the repository
 
@@ -86,7 +86,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the trace comparison's self-test and the ECO route guard's self-test. On commit 56ee97a, `.ci/run` from a clean clone with an empty `HOME` passed in 15 min 22 s, beside a full build on the same machine.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the trace comparison's self-test and the ECO route guard's self-test. On commit 0e53430, `.ci/run` from a clean clone with an empty `HOME` passed in 11 min 31 s.
 
 Other targets:
 
