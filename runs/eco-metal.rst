@@ -1,6 +1,6 @@
-===============================================
+================================================
 Metal-only ECO: the flush priority on the spares
-===============================================
+================================================
 
 The metal-only revision (``wbm_eco_metal``) makes the functional ECO's edit on the spare cells of the release 2.0 base, so that only wiring changes (specification, section Metal-only revision). ``make signoff-eco-metal`` built it on the base's final database in ``/var/cache/wbm-build`` at commit 1f85ce6, with 7 threads, while the base's sign-off ran beside it. The stage took 33 minutes, 31 of them in the detailed route.
 
@@ -132,7 +132,7 @@ Commit 38fbdf6 therefore gives every unchanged net whose shapes lie further than
 The markers' cause
 ==================
 
-We rebuilt the base and ran the stage of 38fbdf6 again in ``/var/cache/wbm-build`` (7 threads), then compared the DEF of the base with the stage's DEF net by net. ``net4630`` was written exactly as in the base. ``net4319`` kept the router's wire, because another of its shapes lies within 0.2 um of a rerouted net, and its wire holds one M2 patch that the base's does not have::
+We rebuilt the base and ran the stage of 38fbdf6 again in ``/var/cache/wbm-build`` (7 threads). Sign-off's routing check alone on its database (``--only routing``) found the same four markers at (73.521, 65.99) um. We then compared the DEF of the base with the stage's DEF net by net. ``net4630`` was written exactly as in the base. ``net4319`` kept the router's wire, because another of its shapes lies within 0.2 um of a rerouted net, and its wire holds one M2 patch that the base's does not have::
 
     base:       NEW M2 ( 73575 65997 ) RECT ( -32 -9 -14 9 )
     metal-only: NEW M2 ( 73575 65997 ) RECT ( -32 -9 -14 9 )
@@ -149,7 +149,7 @@ The stage at 89b4941 on the same base gave::
     Route guard: 136 markers read from build/eco_metal/flow/reports/eco_metal_route_drc.rpt, 136 between untouched objects
     ECO: of 8552 nets beside the new routes, 0 moved, 45 in the router's markers and 8507 others given their own wires back
 
-After the stage, every net outside the 190 rerouted ones is written exactly as in the base's DEF. The flow's timing was unchanged: setup +28.9 ps and hold +24.2 ps at SS. Sign-off's routing check alone on that database (``signoff run signoff/wbm_eco_metal.toml --only routing``) found no marker. Its only failure was the pending row, which then had nothing under it and was removed::
+The same DEF comparison on this database finds no untouched net with an added patch, and every kept net has its own wire again by construction (8,507 plus 45, none moved). The flow's timing was unchanged: setup +28.9 ps and hold +24.2 ps at SS. Sign-off's routing check alone on that database (``signoff run signoff/wbm_eco_metal.toml --only routing``) found no marker. Its only failure was the pending row, which then had nothing under it and was removed::
 
     FAIL  routing      6 of 7 items passed, 244 s
             fail pending/*: nothing fails under the pending row wbm_eco_metal:routing: remove the row
@@ -159,7 +159,7 @@ One weakness remains. In release 1.1's functional ECO, giving every unchanged ne
 Release run
 ===========
 
-One ``make signoff`` from a clean clone of 2f9a5a7, with an empty build folder and ``HOME``, built the base, the functional ECO and this revision and signed them off in 197 minutes, beside other runs on the machine. The stage gave the same log lines as above, and its database has the same SHA-256 as the stage-by-stage build's (``edef1ef5``). Its GDS differs only in the time stamps of its records. Every own check passed, and sign-off ended::
+A first clean-clone run, at 89b4941, was stopped during its base route, because its ``signoff/pending`` still held the routing row, which sign-off fails once nothing is left under it. Commit 2f9a5a7 removes the row and changes nothing else. One ``make signoff`` from a clean clone of 2f9a5a7, with an empty build folder and ``HOME``, built the base, the functional ECO and this revision and signed them off in 197 minutes, beside other runs on the machine. The stage gave the same log lines as above, and its database has the same SHA-256 as the stage-by-stage build's (``edef1ef5``). Its GDS differs only in the time stamps of its records. Every own check passed, and sign-off ended::
 
     PASS  routing      6 of 6 items passed, 707 s
     PASS  frozen       11 of 11 items passed, 160 s

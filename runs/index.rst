@@ -429,6 +429,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - base and functional ECO 0; metal-only the same 4 M2 markers between net4319 and net4630
      - 53,034 base, 53,086 functional ECO
      - 7,970.1 base, 7,976.1 functional ECO (sign-off cell area)
+   * - release 2.0 metal-only stage of 38fbdf6 again, on a stage-by-stage base of a65f057, to read the markers
+     - be5e1db with the patches of ``eco/``
+     - sign-off's routing check alone: the same 4 M2 markers between net4319 and net4630; DEF comparison with the base: a router patch on net4319, 85 untouched nets with added patches
+     - +28.9 (flow, SS alone)
+     - 0
+     - +2.7 at FF, +24.2 at SS (flow)
+     - 0
+     - routing FAIL, 3 Lef58EolKeepOut and 1 Lef58SpacingEndOfLine on M2
+     - 53,034 (no cell added or removed)
+     - not recorded
    * - release 2.0 metal-only stage with every untouched net on its own wire, scripts of 89b4941, on a stage-by-stage base of a65f057
      - be5e1db with the patches of ``eco/``
      - sign-off's routing check alone (``--only routing``): no marker; the only failure was the stale pending row
@@ -449,6 +459,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not checked
      - 53,034, 53,086 and 53,034
      - not recorded
+   * - release 2.0, make signoff from a clean clone of 89b4941
+     - be5e1db
+     - stopped during the base's detailed route: ``signoff/pending`` still held the metal-only routing row, which the fixed stage leaves with nothing under it
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - release 2.0, one make signoff from a clean clone of 2f9a5a7, empty build folder and HOME (197 min)
      - be5e1db (unchanged at 2f9a5a7), with the patches of ``eco/`` for the two ECO revisions
      - base: SIGNOFF PASS wbm, 29 passed; functional ECO: SIGNOFF PASS wbm_eco, 30 passed, 52 cells added; metal-only: SIGNOFF FAIL wbm_eco_metal, 29 passed, failed record (no recorded row), then SIGNOFF PASS wbm_eco_metal with ``--record`` in the same clone
@@ -459,6 +479,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0 markers in every revision (sign-off's routing check, and drc at seed 0)
      - 53,034 base and metal-only, 53,086 functional ECO
      - 7,970.1 base, 7,976.1 functional ECO, 7,970.1 metal-only (sign-off cell area)
+   * - release 2.0 drc of the metal-only revision, seed 0 of the release run and 13 further seeds, one at a time at 6 cores
+     - be5e1db with the patches of ``eco/``
+     - ``signoff run signoff/wbm_eco_metal.toml --only drc --seed S``: every run PASS (``drc-windows.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0 markers outside the stock rules on 306 of 336 windows, 58 of the 59 whose wiring the revision changes
+     - 53,034
+     - not recorded
 
 Flow timing by corner
 =====================
