@@ -138,10 +138,10 @@ foreach inst $eco_cells {
 }
 route_guard $route_drc_report [dict keys $eco_nets] $eco_cell_names [detailed_route_num_drvs]
 
-# The router writes the unchanged regular nets back in an encoding of its own. Sign-off's rule check reads
-# the same shapes differently in either encoding: the router's made two end-of-line markers that the base's
-# clears, and the base's made a corner-spacing marker beside a new route that the router's clears. The nets
-# in the router's own final markers therefore get their own wire back, and the rest keep the router's.
+# The router adds patches to some unchanged regular nets, and the path shapes compared below leave them out.
+# The nets in the router's own final markers get their own wire back, because a router patch can break an
+# end-of-line rule against a neighbour. The rest keep the router's wire, since giving every net its own wire
+# back once left a corner-spacing marker beside a new route.
 set marked {}
 set channel [open $route_drc_report]
 foreach line [split [read $channel] \n] {
@@ -174,10 +174,9 @@ proc wire_shapes {wire} {
   return [lsort -unique $shapes]
 }
 
-# With restore_all set (the metal-only stage), every unchanged net gets its own wire back. The router adds
-# patches to nets that it was only to route around, and the path shapes compared above do not include
-# patches: in the metal-only stage, a patch on an M2 line end of net4319 came within 40 nm of net4630's
-# line end, which sign-off's rule check marks and the router's own list did not.
+# With restore_all set (the metal-only stage), every unchanged net gets its own wire back. There a router
+# patch on an M2 line end of net4319 came within 40 nm of net4630's line end, which sign-off's rule check
+# marks and the router's own list did not.
 set restore_all [expr {[info exists restore_unchanged] && $restore_unchanged}]
 set moved 0
 set restored 0

@@ -188,7 +188,7 @@ The pin belongs to an untouched net far from the change. As far as we can read t
 
 The router's 126 and 140 violations at the end all lie between or inside untouched nets (mostly metal spacing on M1 and M2), so none of them involves a net that it routed. Its route took 20 minutes in all (iteration 0 about 5 minutes, each repair iteration about a minute), and ``make check-eco`` passed on every run: 51 gates, 1 flop, 52 instances changed, no cell resized or moved, 11 of 11 macros in place. The stage's own shape comparison after the route found none of the 8,325 regular nets moved.
 
-The marker left at 1.0 um was at first not explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The two markers that the router's encoding made were also in the router's own final report, while the one that the base's encoding made was not. The stage now gives their own wires back only to the nets named in the router's final markers (41 of the 8,325) and leaves the router's wires on the rest (commit f197832). Sign-off's routing check on that database found no marker. This rule rests on one case each way, so a later ECO could still meet a marker that depends on the encoding. The stage would then need a rule check of its own after the route, which it does not have. A later reading of the metal-only stage found a simpler cause there. The router adds patches to untouched nets, and the stage's shape comparison, which reads ``dbWirePathItr``, does not see patches (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause"). So the "same shapes" above may have differed by a patch. That was not checked again on this ECO's databases.
+The marker left at 1.0 um was at first not explained. ``net5172`` crosses an M4 guide of ``net5176``, so it was kept as regular wiring in both runs, and the router held its rules against it. Yet the router's report at the end of the route does not list the marker, so no repair iteration moved ``net5176``. Sign-off's check finds it in all three of its tilings, on the written database. We had first taken ``net5172`` for a held net and tried a second route in the same session with every held net within 0.5 um of the rerouted wires made regular. That probe kept the same 8,325 nets, which is what showed the mistake, and it was stopped before its second route. One comparison points at the cause. The runs at 0.3 um with and without the own wires given back routed ``net5176`` identically, and ``net5172`` has the same shapes in both. Without the own wires, sign-off found no marker at this place (its 9 lay at the two other places). With them, it finds this one. So sign-off's reading of an unchanged net depends on the encoding of its wire, in both directions: the router's encoding made markers at two places that the base's encoding clears, and the base's encoding of ``net5172`` makes one that the router's clears. The two markers that the router's encoding made were also in the router's own final report, while the one that the base's encoding made was not. The stage now gives their own wires back only to the nets named in the router's final markers (41 of the 8,325) and leaves the router's wires on the rest (commit f197832). Sign-off's routing check on that database found no marker. This rule rests on one case each way, so a later ECO could still meet a marker that depends on the encoding. The stage would then need a rule check of its own after the route, which it does not have. A later reading of the metal-only stage found a simpler cause there. The router adds patches to untouched nets, and the stage's shape comparison, which reads ``dbWirePathItr``, does not see patches (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause"). So the "same shapes" above may have differed by a patch. Section "Router patches on untouched nets" below reads this on the databases of release 2.0.
 
 Release 1.1 ECO
 ---------------
@@ -240,11 +240,95 @@ Every own check passed as well. The timing, power and IR figures equal those at 
 
 ``make handoff-eco`` then wrote every file of ``build/handoff/eco``, in 7 min 39 s after the first run and 6 min 51 s after the second. Its timing sessions read setup +25.2 ps and hold +3.4 ps at SS in ``func``, hold +1.8 ps at FF, and its IR report 3.63% and 3.66% at OpenROAD's default activity, the figures of release 1.0. Its trace comparison matched in every bench run.
 
+Router patches on untouched nets
+================================
+
+The rule above rested on the reading that the router writes an unchanged net back in an encoding of its own. The metal-only revision later showed that the router adds patches (the ``RECT`` shapes of a wire) to nets that it only routes around, and that the stage's comparison of path shapes does not see them (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause"). We therefore read the functional ECO of the release 2.0 run (``make signoff`` from a clean clone of 2f9a5a7) for the same thing. Its stage had reported::
+
+    ECO: 69 nets with wiring over the new cells
+    ECO: 179 nets routed again
+    ECO: 9831 routed nets beside the new routes kept as regular routing, 43408 held as special wiring
+    Route guard: 123 markers read from build/eco/flow/reports/eco_route_drc.rpt, 123 between untouched objects
+    ECO: of 9831 nets beside the new routes, 0 moved, 42 in the router's markers and 0 others given their own wires back
+
+A throwaway Python script read the NETS section of the ECO's DEF and of its base's, turned each net's routing into wire segments, vias and patches, and compared them net by net. It sorted the nets as the stage treats them, and found the released nets again from the base's M1, V1 and M2 wiring over the new cells (69, as in the log). On the metal-only DEF of 38fbdf6 the same script finds the 85 patched nets of that record, and on the metal-only DEF of release 2.0 it finds none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - nets
+     - count
+     - routing against the base
+   * - new
+     - 52
+     - routed by the stage
+   * - with changed pins or on a new cell
+     - 58
+     - every one differs
+   * - released over the new cells
+     - 69
+     - 67 differ, 1 is the same and 1 has the same shapes in another order
+   * - in the router's final markers
+     - 45
+     - every one the same, since each got its own wire back
+   * - every other net
+     - 53,383
+     - 53,268 the same, 6 with the same shapes in another order and 109 with patches added
+
+The 109 untouched nets carry 122 patches that the base does not have, one to three a net, with 16 on M2, 81 on M3, 24 on M4 and 1 on M5. None of these nets lost a patch, and none has a wire segment or via that differs from the base's, which is why the stage counted no net as moved. The patches are small pieces at line ends and vias, most often 18 by 9 nm on M3 and 33 by 24 nm on M4, and each adds metal beyond the base's wire. Two examples from the ECO's DEF, whose nets have all their other ``RECT`` lines in the base as well::
+
+    net3212                NEW M3 ( 35397 69237 ) RECT ( -9 14 9 23 )
+    clknet_3_4_0_core_clk  NEW M4 ( 112257 84780 ) RECT ( -53 -12 -20 12 )
+
+The odb holds the same patches. Its wires of these nets have 123 more patch records than the base's, because one patch (on ``flush_active[15]``) is written twice.
+
+No patch lies within 0.3 um of a new route. The nearest wire of a rerouted net is 1.36 um from a patch on the same layer and 1.16 um on any layer, and 100 of the 122 patches have no rerouted wire on their layer within 2 um. 43 of the 109 nets also gained patches in the metal-only run of 38fbdf6, with 46 identical patches, although the two stages reroute different sets of nets. So the patches answer no new route. They appear to be the router's own reading of the base around the nets that it keeps regular.
+
+The "encoding" of the sections above is therefore these patches. On this database the router's wire of an untouched net either equals the base's or adds patches to it. The router's final report of this run marks ``net4319`` against ``net4630`` where the metal-only route had patched ``net4319``::
+
+    violation type: Lef58SpacingEndOfLine
+            srcs: net:net4319 net:net4630
+            bbox = (73.5080, 65.9880) - (73.5340, 66.0060) on Layer M2
+
+The box ends at x = 73.534 um, the edge of that patch. The rule gave ``net4319`` its own wire back, so the written database has no patch there. The markers of release 1.1 (those at two places with the router's wires, and the corner-spacing marker at ``net5172`` with the base's) fit a patch added in the first case and a patch taken away in the second. Those databases are gone, and we did not check this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - untouched nets with added patches
+     - metal-only, 38fbdf6
+     - functional ECO, release 2.0
+   * - nets
+     - 85
+     - 109
+   * - layers
+     - M2 to M5
+     - M2 to M5
+   * - within 0.3 um of a new route
+     - none
+     - none
+   * - what the stage did with them
+     - kept, then own wires back from 89b4941
+     - kept
+   * - sign-off's routing check
+     - 4 markers from one patch
+     - pass
+
+The functional ECO keeps its rule in this release, and its sign-off stands. Sign-off read the odb of this run (SHA-256 ``b04dd72a``), whose patch records we counted above, so the 122 patches were in it. Its routing check reads every routed net over the whole die, these patches included, and it is the check that found the metal-only patch. The release run ended::
+
+    PASS  routing      6 of 6 items passed, 519 s
+    PASS  drc          3 of 3 items passed, 846 s
+    SIGNOFF PASS wbm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``drc`` deck ran on 68 of the die's 336 windows, which hold 36 of the 122 patches on 33 of the nets. The other 86 patches have been through the routing check only. We did not check which rule of the router made each patch, nor the ``drc`` deck on the other windows. We also did not route the ECO with own wires given back to the 109 nets, since the rule stays. The rule's second half still rests on the single marker of release 1.1, and this database shows no patch near a new route that would confirm it.
+
 Weaknesses
 ==========
 
 * The router does not judge its corner-spacing and end-of-line rules against held nets (17 markers in release 1.0, when every untouched net was held). Nets within 1 um of the new routes' guides are now kept regular for that reason, but a route that strays further from its guides in a repair iteration could still end beside a held net unseen.
-* Sign-off's routing check reads the same shapes differently in the router's wire encoding and in the base's. The stage gives the base's wires back only to nets in the router's final markers, a rule that rests on one case each way and that no check of the stage's own confirms; sign-off's routing check is the judge.
+* The router adds patches to untouched nets that it keeps as regular wiring (109 nets in release 2.0, none near a new route), and the stage's shape comparison does not see them. The stage gives own wires back only to the nets in the router's final markers, so a patch that breaks a rule without a marker of the router's own would stay, as one did in the metal-only revision. Sign-off's routing check is the judge.
 * The router reads about 140 markers inside the untouched nets that it cannot mend, so its end state is never 0 violations and its own count does not judge the route. The stage's result is judged by sign-off's routing check.
 * The route is capped at iteration 10. Beyond 16 the router rips up untouched nets without guides, and the stage would then keep their new wires, since a net whose shapes changed never gets its own wire back.
 * The release-by-crossing rule looks at M1, V1 and M2 over the new cells only. A new pin that is blocked from above by M3 would show as a router violation or an unrouted net, and the stage stops on an unrouted net (``design_is_routed``).

@@ -489,6 +489,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 0 markers outside the stock rules on 306 of 336 windows, 58 of the 59 whose wiring the revision changes
      - 53,034
      - not recorded
+   * - release 2.0, one make signoff from a clean clone of 8582d63, empty build folder and HOME, locked limits beside the checkout (2 h 42 min)
+     - be5e1db (unchanged at 8582d63), with the patches of ``eco/`` for the two ECO revisions
+     - base: SIGNOFF PASS wbm, 29 passed; functional ECO: SIGNOFF PASS wbm_eco, 30 passed; metal-only: SIGNOFF PASS wbm_eco_metal, 30 passed; ``record`` passed in each and all 34 own checks passed (``releases.rst``)
+     - +30.6 base, +29.3 functional ECO, +28.9 metal-only (sign-off, equal to the run at 2f9a5a7)
+     - 0
+     - +2.7 at FF, all three (sign-off)
+     - 0
+     - routing, DRC and LVS pass in every revision
+     - 53,034 base and metal-only, 53,086 functional ECO
+     - not recorded
 
 Flow timing by corner
 =====================
@@ -557,6 +567,7 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``releases.rst``: the releases, how each rebuilds from its commit, the runs that signed off release 2.0 and the source of every figure in the README's table.
 * ``handoff-ir.rst``: the hand-off's IR report on the bench's workload, computed as sign-off computes it, for both revisions of release 1.1, and the split of the worst drop over the mesh, the straps and the parts below M5.
 * ``backend-run4.rst``: the clock-tree fixes of run D, the route time, the release 1.0 run of the base with its hold fix and sign-off, and the release 1.1 run from a clean clone.
 * ``eco-routed.rst``: the late change's detailed route on the routed base, the rule-check rounds that were tried and taken out, the route that keeps the nets beside the new routes in place, and its sign-offs in releases 1.0 and 1.1.
