@@ -17,6 +17,7 @@ include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/drc.mk
 
 .PHONY: help ci ci-function ci-model ci-flow ci-early
 

@@ -1,5 +1,7 @@
 # Shared loading for the OpenROAD stages
 source $::env(FLOW_SETTINGS)
+# The SDC takes core_clk's period from the grade's settings
+set ::env(WBM_PERIOD_PS) $synth_period_ps
 set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports

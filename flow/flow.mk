@@ -1,21 +1,35 @@
 # wbm physical flow, included by the top-level Makefile and run from the repository root.
 # Each stage rebuilds only when the content of its inputs changes (stamps under build/flow/stamps).
 
+# The grade: 850 (the base, 850 MHz) or 1g (1 GHz). A grade's settings file is the one place for its period,
+# thresholds and power grid; the functional SDC holds each grade's port budgets. 1g builds in build/flow_1g.
+GRADE ?= 850
+ifeq ($(GRADE),850)
 FLOW_OUT      ?= build/flow
-FLOW_RTL_LIST ?= rtl/files.f
 FLOW_SETTINGS ?= flow/settings.tcl
+else ifeq ($(GRADE),1g)
+FLOW_OUT      ?= build/flow_1g
+FLOW_SETTINGS ?= flow/settings_1g.tcl
+# The grade's settings source the base's, so the stamps hash both
+FLOW_SETTINGS_BASE := flow/settings.tcl
+else
+$(error GRADE must be 850 or 1g, not $(GRADE))
+endif
+FLOW_RTL_LIST ?= rtl/files.f
 FLOW_SDC      ?= constraints/wbm_func.sdc
 FLOW_PARAMS   ?=
 FLOW_EARLY_DB := $(FLOW_OUT)/6_place.odb
 FLOW_NETLIST  := $(FLOW_OUT)/synth/wbm.v
 
+# core_clk's period in ps, the last one that the grade's settings set, for the SDC of steps outside the flow's Tcl
+FLOW_PERIOD_PS := $(lastword $(shell sed -n 's/^set synth_period_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
 FLOW_ENV      := FLOW_OUT=$(FLOW_OUT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
-                 FLOW_SDC=$(FLOW_SDC) FLOW_PARAMS="$(FLOW_PARAMS)"
+                 FLOW_SDC=$(FLOW_SDC) FLOW_PARAMS="$(FLOW_PARAMS)" WBM_PERIOD_PS=$(FLOW_PERIOD_PS)
 # One flow run at a time on this machine, whoever starts it
 FLOW_LOCK     := flock $(FLOW_OUT)/.lock
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_STAMP    := sh flow/stamp.sh
-FLOW_COMMON   := flow/common.tcl $(FLOW_SETTINGS)
+FLOW_COMMON   := flow/common.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE)
 FLOW_STAMPS   := $(FLOW_OUT)/stamps
 
 # Run a stage quietly into its log; show the log's end when it fails.
@@ -42,7 +56,7 @@ flow-image: $(FLOW_OUT)/placed.png
 
 # A stage's stamp is remade on every run but keeps its date unless the content of its inputs changes.
 $(FLOW_STAMPS)/synth: flow-force
-	@$(FLOW_STAMP) $@ flow/synth.tcl $(FLOW_SETTINGS) @$(FLOW_RTL_LIST) "=$(FLOW_PARAMS)"
+	@$(FLOW_STAMP) $@ flow/synth.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE) @$(FLOW_RTL_LIST) "=$(FLOW_PARAMS)"
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) flow-force
 	@$(FLOW_STAMP) $@ flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_NETLIST)

@@ -1,0 +1,98 @@
+{
+  "top": "wbm",
+  "files": [
+    "rtl/wbm_clock_gate.sv",
+    "rtl/wbm_sync.sv",
+    "rtl/wbm_reset_sync.sv",
+    "rtl/wbm_sram_sp.sv",
+    "rtl/wbm_sram_tp.sv",
+    "rtl/wbm_skid_buffer.sv",
+    "rtl/wbm_out_buffer.sv",
+    "rtl/wbm_crc32c.sv",
+    "rtl/wbm_slot_alloc.sv",
+    "rtl/wbm_ingress.sv",
+    "rtl/wbm_desc.sv",
+    "rtl/wbm_drain.sv",
+    "rtl/wbm_csr_cdc.sv",
+    "rtl/wbm_group_any.sv",
+    "rtl/wbm_grant_arb.sv",
+    "rtl/wbm_gate.sv",
+    "rtl/wbm_land.sv",
+    "rtl/wbm_admit.sv",
+    "rtl/wbm_cpl.sv",
+    "rtl/wbm_csr.sv",
+    "rtl/wbm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wbm_tb",
+    "files": [
+      "tb/wbm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=1.000",
+      "+test=latency +period_ns=1.000",
+      "+test=flush +period_ns=1.000",
+      "+test=fua +period_ns=1.000",
+      "+test=ooo +period_ns=1.000",
+      "+test=backpressure +period_ns=1.000",
+      "+test=holdup +period_ns=1.000",
+      "+test=errors +period_ns=1.000",
+      "+test=misuse +period_ns=1.000",
+      "+test=core_reset +seed=9 +period_ns=1.000",
+      "+test=reg_reset +seed=5 +period_ns=1.000",
+      "+test=registers +period_ns=1.000"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wbm_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wbm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_completion_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
