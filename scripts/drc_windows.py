@@ -11,11 +11,13 @@ COLUMNS, ROWS = 21, 16
 # Cut layers V1 to V8 hold only shapes that touch the grown window, so their centre lies in the window itself
 CUT_LAYERS = [21, 25, 35, 45, 55, 65, 75, 85]
 
-for folder in sys.argv[1:]:
+
+def squares(folder):
+    """(column, row) of each window GDS under folder, in the run's order; exits on a folder or window it cannot read."""
     files = sorted(glob.glob(folder + '/**/window*.gds', recursive=True))
     if not files:
         sys.exit(f'{folder}: no window GDS')
-    squares = []
+    found = []
     for path in files:
         layout = db.Layout()
         layout.read(path)
@@ -29,5 +31,11 @@ for folder in sys.argv[1:]:
             sys.exit(f'{path}: no cut shape to place the window')
         x = (box.left + box.right) / 2
         y = (box.bottom + box.top) / 2
-        squares.append((int(x // (DIE_WIDTH / COLUMNS)), int(y // (DIE_HEIGHT / ROWS))))
-    print(folder, len(files), ' '.join(f'{column},{row}' for column, row in squares))
+        found.append((int(x // (DIE_WIDTH / COLUMNS)), int(y // (DIE_HEIGHT / ROWS))))
+    return found
+
+
+if __name__ == '__main__':
+    for folder in sys.argv[1:]:
+        found = squares(folder)
+        print(folder, len(found), ' '.join(f'{column},{row}' for column, row in found))
