@@ -882,6 +882,114 @@ Spare gates and tie cells are dont_touch, so that repair neither sizes nor remov
 
 The planning estimate was near 3% of the cells. The field is smaller than that estimate, because it is sized from the edit's own places rather than two of each kind within 15 um of every cell, and the general grid loses the points over the macros. The 189 SLVT spares count in the SLVT share, which stays far below its limit.
 
+1 GHz grade
+===========
+
+The 1 GHz grade ``wbm_1g`` is built from the frozen RTL with the base's outline, macros, pins and port order. ``make GRADE=1g`` builds it in ``build/flow_1g`` from ``flow/settings_1g.tcl``, which reads the base's settings and changes only what the grade needs.
+
+Power grid
+----------
+
+At 1 GHz the cells' switching and internal power rise with the clock, by 1.176 (from 1.176 to 1.000 ns), and so does the macros' Liberty power on the workload. The macros' figures for IR analysis become 1.77 mW per ``fakeram_256x64``, 2.95 mW per ``fakeram_256x128`` and 1.18 mW per two-port macro, and only the leakage (1.4 mW) stays as it is. The workload's 68.4 mW therefore becomes about 80.3 mW, 1.17 times as much, and every current in the grid grows in proportion. The base's worst drops would reach 23.5 mV (3.36%) on ``VDD`` and 23.8 mV (3.40%) on ``VSS``, over the 21.0 mV limit.
+
+The grade keeps M9, the supply pins and the places of the M6 to M8 stacks as in the base. M9 and its pins are the block's face to the chip, and the stacks sit on M7 tracks that the bus does not own. We derive the other changes from the base's split (section Power grid, and the base's hand-off IR report for the layers of ``VSS``), scaled by 1.17.
+
+* Macro entry. The analysis feeds each pin row at its middle. At the base's worst points one strap of the net crosses each row, 1.26 um from the middle for ``VDD`` at ``u_cpl_fifo_ram0`` and 0.98 um for ``VSS`` at ``u_cpl_fifo_ram1``. The grade gives every two-port macro M5 straps of its own in place of the core's, a pair of ``VSS`` and ``VDD`` centred on each half of its 8.36 um, so the M5 pitch of each net over it is 4.18 um. The two straps of a net lie 1.99 and 2.19 um either side of the row's middle, and the row's current divides between them as through 1.04 um of M4. Each crossing's two V4 cuts carry half the current. On ``VDD`` the M4 part falls from 5.5 to 4.6 mV and the V4 part from 5.1 to 2.5 mV, at the base's power. On ``VSS`` the M4 part grows from 3.6 to 3.8 mV, since its one strap lay nearer the middle, and the V4 part falls from 4.3 to 2.1 mV. This is less than the half estimated in section Power grid, because the row's middle was already near a strap.
+* Straps. Each M5 strap over a two-port macro carries half the current of one before, so the M5 part and the M5 to M6 vias halve. The M6 to M8 stacks (3.4 mV on ``VDD``, 2.6 mV on ``VSS``) stay, since their places and current do not change.
+* Mesh. The entry keeps about 8.3 mV on ``VDD`` at 1 GHz, over its base share of 7.0 mV, so we give it 8.4 mV (1.2%) and take the difference from the mesh. With the straps at their 5.6 mV share and 0.7 mV kept for spare cells and a metal-only ECO, the mesh may take 21.0 - 0.7 - 8.4 - 5.6 = 6.3 mV (0.9%). Under ``u_cpl_fifo_ram1`` it would take 8.8 mV, of which 8.2 mV in M8 and 0.6 mV in the M8 to M9 cuts. M8's drop is about inversely proportional to its width, and an M8 strap of 0.48 um holds four rows of cuts to M9 in place of two, which halves their part. The share therefore needs M8 of 0.288 x 8.2 / (6.3 - 0.3) = 0.39 um or more. The kit asks for 0.5 um of space beside M8 of 0.5 um or more, and the straps of a pair are 0.096 um apart, so M8 must stay below 0.5 um. We draw 0.48 um, the widest below that step, since M8 carries no signals. Each strap grows by 0.192 um away from its partner, so it still covers its M6 strap and every stack keeps its place.
+
+.. list-table:: Derived split at the completion FIFO macros, mV (``VDD`` at ``u_cpl_fifo_ram0`` / ``VSS`` at ``u_cpl_fifo_ram1``)
+   :header-rows: 1
+   :widths: 26 13 13 30 13
+
+   * - part of the grid
+     - base drop
+     - scaled drop at 1 GHz
+     - change made
+     - expected drop
+   * - M8 and M9 mesh, M8 to M9 vias
+     - 4.9 / 7.5
+     - 5.8 / 8.8
+     - M8 from 0.288 to 0.48 um, grown away from its partner, four rows of cuts to M9
+     - 3.4 / 5.2
+   * - M5 and M6 straps, vias from M5 to M8
+     - 4.6 / 4.9
+     - 5.4 / 5.8
+     - a second M5 strap of each net across each two-port macro, 4.18 um pitch
+     - 4.7 / 4.4
+   * - macro pin rows on M4, M1 and M2 rails, vias below M5
+     - 10.6 / 7.8
+     - 12.4 / 9.2
+     - as above
+     - 8.3 / 7.0
+   * - total
+     - 20.1 / 20.3
+     - 23.5 / 23.8
+     -
+     - 16.4 / 16.6
+
+``flow/pdn.tcl`` draws these from two settings, ``grid_m8_width`` (0.288 um in the base, 0.48 um in the grade) and ``grid_two_port_m5_pitch`` (none in the base, 4.18 um in the grade), and the hand-off's IR analysis takes the macros' figures from ``ir_macro_power_mw``. With the base's settings the pdn stage gives the same database as before, byte for byte. The grade's grid differs from the base's only in M5 over and beside the two-port macros, in M8 and in the vias to both. Its M9, pins, M6, M7 pads, stacked vias and rails are the same shape for shape. At the completion FIFO macros the ``VDD`` straps end under an M6 strap that overhangs the macros' top edge. That crossing gets no via, since pdngen would put a partial array of single V5 cuts there, and each strap keeps its five crossings below it.
+
+We measured the grid before any 1 GHz layout existed. The base's final routed database had its supply wiring replaced by the grade's grid, and the hand-off's IR analysis ran on it with the 1 GHz macro figures and the workload's activity with every time divided by 1.176, so that each pin toggles as often per cycle at 1.000 ns. The same analysis of the base's own database at the base's power gave the hand-off's 2.87% and 2.90% to the digit.
+
+.. list-table:: Worst static drop at TT, estimate on the base's routed database, 80.4 mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - grid
+     - ``VDD``
+     - ``VSS``
+   * - base
+     - 23.6 mV (3.37%)
+     - 23.8 mV (3.40%)
+   * - base with the second M5 straps only
+     - 19.1 mV (2.73%)
+     - 19.7 mV (2.81%)
+   * - grade (second M5 straps and M8 at 0.48 um)
+     - 17.5 mV (2.49%)
+     - 17.8 mV (2.54%)
+
+.. list-table:: Split of the worst drop at 1 GHz, base grid and grade grid, mV
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - part of the grid
+     - ``VDD`` base (``u_cpl_fifo_ram0``)
+     - ``VDD`` grade (``u_cpl_fifo_ram1``)
+     - ``VSS`` base (``u_cpl_fifo_ram1``)
+     - ``VSS`` grade (``u_cpl_fifo_ram1``)
+   * - M8 and M9 mesh, M8 to M9 vias
+     - 5.8
+     - 4.6
+     - 8.8
+     - 6.0
+   * - M5 and M6 straps, vias from M5 to M8
+     - 5.4
+     - 3.8
+     - 5.8
+     - 4.2
+   * - macro pin rows on M4, M1 and M2 rails, vias below M5
+     - 12.4
+     - 9.1
+     - 9.2
+     - 7.6
+   * - total
+     - 23.6
+     - 17.5
+     - 23.8
+     - 17.8
+   * - worst standard cell
+     - 13.5 (1.93%)
+     - 11.3 (1.62%)
+     - 10.9 (1.56%)
+     - 9.9 (1.42%)
+
+The grade's grid leaves 3.2 mV (0.46%) on ``VSS`` and 3.5 mV (0.51%) on ``VDD``, both at ``u_cpl_fifo_ram1``. That is 1.1 mV (``VDD``) and 1.2 mV (``VSS``) above the derived totals. The M4 part for ``VSS`` is 4.8 mV against 4.5 mV derived, most likely because the two straps of a net do not share a row's current quite evenly, and M8 fell from 8.2 to 5.7 mV, less than in proportion to its width. M6 runs under M8 and is joined to it every 0.96 um, so the two share the current along the mesh and the split books it to whichever the steepest path follows. With the second M5 straps alone that path under ``u_cpl_fifo_ram1`` runs along M6 for 7.1 mV and along M8 for 1.2 mV. The totals do not depend on that booking.
+
+The figures are an estimate. The cells are the base's, placed and routed for 850 MHz, with their activity scaled, and the grade's own cells, thresholds and clock tree may draw more. The signal wiring is the base's, so the new straps overlap M5 wires that the analysis of the supply nets does not see. The grade's sign-off reads the drop on its own database.
+
+The new straps take M5 signal tracks over the two-port macros. A pair blocks about 10 of the 174 M5 tracks across a macro, 0.48 um with the 0.072 um that the kit asks beside wide metal. The grade has two pairs over each of the four macros, where the base had one or two, so about 20 fewer M5 tracks cross the four in all. The grade's global route shows whether that costs routing there.
+
 Model checking
 ==============
 

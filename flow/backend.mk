@@ -35,7 +35,17 @@ $(FLOW_STAMPS)/cts_tree: $(FLOW_OUT)/6_place.odb flow-force
 $(FLOW_STAMPS)/cts: $(FLOW_OUT)/7_cts_tree.odb flow-force
 	@$(FLOW_STAMP) $@ flow/cts_repair.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts_tree.odb
 
-$(FLOW_STAMPS)/global_route: $(FLOW_OUT)/7_cts.odb flow-force
+# Port registers of the repaired tree within the grade's window before any route (1 GHz grade)
+FLOW_TREE_CHECK := $(if $(FLOW_PORT_WINDOW_PS),$(FLOW_OUT)/reports/tree_clock_ss.txt)
+
+$(FLOW_OUT)/reports/tree_clock_ss.txt: $(FLOW_OUT)/7_cts.odb scripts/check_clock.tcl
+	@echo "flow: tree port skew, $(FLOW_PORT_WINDOW_PS) ps"
+	@env WBM_PERIOD_PS=$(FLOW_PERIOD_PS) CHECK_DB=$< CHECK_SDC=$(FLOW_SDC) CHECK_SPEF= CHECK_CORNER=SS \
+	  CHECK_PORT_SKEW_LIMIT=$(FLOW_PORT_WINDOW_PS) $(FLOW_OPENROAD) -threads 1 scripts/check_clock.tcl > $@.log 2>&1; \
+	  status=$$?; grep '^CHECK' $@.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^CHECK own_port_skew_ss PASS' $@.log; then exit 1; fi; mv $@.log $@
+
+$(FLOW_STAMPS)/global_route: $(FLOW_OUT)/7_cts.odb $(FLOW_TREE_CHECK) flow-force
 	@$(FLOW_STAMP) $@ flow/route.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts.odb "=global"
 
 $(FLOW_STAMPS)/detail_route: $(FLOW_OUT)/8_grt.odb flow-force
@@ -106,7 +116,8 @@ $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 	$(call flow_run,views_$*,env VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
 # The whole sign-off and the project's own checks (SIGNOFF_OWN) of the base, then the two ECO revisions built
-# on the base's final database and signed off alike (signoff-eco and signoff-eco-metal, eco/eco.mk). The base's
+# on the base's final database and signed off alike (signoff-eco and signoff-eco-metal, eco/eco.mk), and the
+# 1 GHz grade last (signoff-1g). The base's
 # sign-off runs beside the functional ECO's route, into build/signoff/base.log, which is shown when it ends.
 # A failing check does not stop the rest.
 signoff: views gds final-timing
@@ -120,4 +131,24 @@ signoff: views gds final-timing
 	wait $$base || status=1; \
 	cat build/signoff/base.log; \
 	$(MAKE) signoff-eco-metal || status=1; \
+	$(MAKE) signoff-1g || status=1; \
 	exit $$status
+
+# The 1 GHz grade: its own build (GRADE=1g, build/flow_1g), own checks and sign-off, after the 850 MHz
+# configurations so that no two detailed routes run at once
+GRADE_1G_CHECKS := CHECKS_DB=build/flow_1g/final/wbm.odb CHECKS_SPEF=build/flow_1g/final/wbm.spef CHECKS_OUT=build/checks/1g
+SIGNOFF_1G_OUT  ?= build/signoff/1g
+
+.PHONY: signoff-1g handoff-1g
+
+signoff-1g:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1g views gds final-timing || status=1; \
+	$(MAKE) --no-print-directory GRADE=1g -k check-floorplan checks $(GRADE_1G_CHECKS) || status=1; \
+	$(SIGNOFF) run signoff/wbm_1g.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_1G_OUT) || status=1; \
+	exit $$status
+
+# Hand-off folder of the grade, build/handoff/1g, with its workload run at 1.000 ns
+handoff-1g:
+	@$(MAKE) --no-print-directory GRADE=1g views
+	@$(MAKE) --no-print-directory GRADE=1g handoff HANDOFF_REVISION=1g TB_PERIOD_NS=1.000

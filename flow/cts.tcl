@@ -21,6 +21,90 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: [llength $macro_clock_pins] macro clock pins held back"
 
+# Clock gates beside their flops (gate_clone_reach, 1 GHz grade). The flops of each gate are grouped, each
+# group taking every flop within gate_clone_reach of the farthest one left, and each group gets a gate of its
+# own at its centroid: the first group the original, the others clones.
+if {$gate_clone_reach > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($gate_clone_reach * $dbu)}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  foreach gate $gates {
+    set sinks {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend sinks [list $pin $x $y]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set center_x [expr {$sum_x / [llength $sinks]}]
+    set center_y [expr {$sum_y / [llength $sinks]}]
+    set groups {}
+    while {[llength $sinks]} {
+      set seed [lindex [lsort -integer -decreasing -index 3 [lmap item $sinks {
+        lassign $item pin x y
+        list $pin $x $y [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      }]] 0]
+      lassign $seed seed_pin seed_x seed_y
+      set group {}
+      set rest {}
+      foreach item $sinks {
+        lassign $item pin x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      lappend groups $group
+      set sinks $rest
+    }
+    set index 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {$index == 0} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$index]
+        foreach pin_name {CLK ENA SE} {
+          [$target findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+        }
+        set net [odb::dbNet_create $block [$gate getName]_clone${index}_gclk]
+        [$target findITerm GCLK] connect $net
+        foreach item $group {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $net
+        }
+        incr clones
+      }
+      $target setLocation $x $y
+      $target setPlacementStatus PLACED
+      incr index
+    }
+  }
+  detailed_placement
+  puts "Clock: [llength $gates] clock gates placed at their flops, $clones clones"
+}
+
 # Tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \

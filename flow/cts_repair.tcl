@@ -72,9 +72,37 @@ foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
     dict set port_cells [get_full_name $cell] 1
   }
 }
+# A late port register moves one level up its branch, onto the input net of its leaf buffer (port_late_ps,
+# 1 GHz grade), as long as that buffer is not a clock gate.
 lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
 set slow_mean [dict get $register_means slow]
-set port_early 30e-12
+if {$port_late_ps > 0} {
+  set raised 0
+  dict for {pin corners} $register_pins {
+    if {![dict exists $port_cells [get_full_name [$pin instance]]] || [dict get $corners slow] <= $slow_mean + $port_late_ps * 1e-12} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set above [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $above
+    incr raised
+  }
+  puts "Clock: $raised late port registers moved one level up"
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+  set slow_mean [dict get $register_means slow]
+}
+set port_early [expr {$port_early_ps * 1e-12}]
 set early_pins {}
 dict for {pin corners} $register_pins {
   if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {

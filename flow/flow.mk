@@ -23,6 +23,8 @@ FLOW_NETLIST  := $(FLOW_OUT)/synth/wbm.v
 
 # core_clk's period in ps, the last one that the grade's settings set, for the SDC of steps outside the flow's Tcl
 FLOW_PERIOD_PS := $(lastword $(shell sed -n 's/^set synth_period_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
+# The grade's window for the port registers before routing, in ps (none for the base)
+FLOW_PORT_WINDOW_PS := $(lastword $(shell sed -n 's/^set port_window_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
 FLOW_ENV      := FLOW_OUT=$(FLOW_OUT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
                  FLOW_SDC=$(FLOW_SDC) FLOW_PARAMS="$(FLOW_PARAMS)" WBM_PERIOD_PS=$(FLOW_PERIOD_PS)
 # One flow run at a time on this machine, whoever starts it

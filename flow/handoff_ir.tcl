@@ -32,16 +32,15 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # as sign-off counts it. The analysis adds a power set on an instance to the instance's own Liberty power, so
 # the macros get only the specification's figure here. Its report's total counts the set figure alone, and the
 # total below is therefore taken from report_power, plus that figure.
-set macro_mw {fakeram_256x64 1.5 fakeram_256x128 2.5 fakeregfile_128x64 1.0 fakeregfile_64x64 1.0}
 set macro_total 0.0
 set macros 0
 set masters [open $work/masters.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   puts $masters "[$inst getName] $master"
-  if {[dict exists $macro_mw $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] * 1e-3}]
-    set macro_total [expr {$macro_total + [dict get $macro_mw $master] * 1e-3}]
+  if {[dict exists $ir_macro_power_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $ir_macro_power_mw $master] * 1e-3}]
+    set macro_total [expr {$macro_total + [dict get $ir_macro_power_mw $master] * 1e-3}]
     incr macros
   }
 }

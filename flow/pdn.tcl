@@ -11,8 +11,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, M5 and M6 straps, and the M8 and M9 mesh. M8 straps lie exactly over every second pair of M6 straps,
-# so the two layers can be joined by stacked vias on M7 tracks of our own choosing (below).
+# Rails, M5 and M6 straps, and the M8 and M9 mesh. M8 straps lie over every second pair of M6 straps, so the
+# two layers can be joined by stacked vias on M7 tracks of our own choosing (below). An M8 strap wider than M6
+# grows away from its partner, so that it still covers its M6 strap and the stacks keep their places. The
+# offset places the first strap's centre, so it moves by half the growth.
+set m5_width 0.12
+set m5_spacing 0.072
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -20,9 +24,10 @@ set m6_offset 0.513
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m6_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m6_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M8 -width $m6_width -spacing $m6_spacing -pitch [expr {2 * $m6_pitch}] -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $grid_m8_width -spacing $m6_spacing -pitch [expr {2 * $m6_pitch}] \
+  -offset [expr {$m6_offset - ($grid_m8_width - $m6_width) / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,6 +38,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macros: their M4 supply pins join the core grid's M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Two-port macros. Where a pitch is set, they get M5 straps of their own in place of the core's, a pair of
+# VSS and VDD centred on each half of the macro's width, so that two straps of each net share every pin row.
+# They take no halo, because the macros of each pair abut and a halo would bar the neighbour's nearest straps.
+# The completion FIFOs' VDD straps end under an M6 strap that overhangs the macros' top edge, where pdngen
+# would put a partial array of single VIA56 cuts. The kit's deck wants V5 as wide as its M6, so that crossing
+# is left without a via.
+if {$grid_two_port_m5_pitch ne ""} {
+  set two_port_masters [lsearch -all -inline $macro_masters fakeregfile_*]
+  define_pdn_grid -name two_port -voltage_domains CORE -macro -cells $two_port_masters -halo {0 0 0 0}
+  add_pdn_stripe -grid two_port -layer M5 -width $m5_width -spacing $m5_spacing -pitch $grid_two_port_m5_pitch \
+    -offset [expr {($grid_two_port_m5_pitch - $m5_width - $m5_spacing) / 2}]
+  add_pdn_connect -grid two_port -layers {M4 M5}
+  add_pdn_connect -grid two_port -layers {M5 M6} -dont_use_vias VIA56
+}
 
 pdngen
 

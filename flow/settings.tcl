@@ -30,6 +30,21 @@ set pin_layer_vertical   M5
 set bus_layer        M7
 set bus_track_period 3
 
+# Power grid
+# M8 strap width, and the two-port macros' own M5 pitch (empty: the core's straps cross them)
+set grid_m8_width    0.288
+set grid_two_port_m5_pitch {}
+# Macro power added to the Liberty power for IR analysis, mW per macro
+set ir_macro_power_mw {fakeram_256x64 1.5 fakeram_256x128 2.5 fakeregfile_128x64 1.0 fakeregfile_64x64 1.0}
+
+# Clock tree
+# Port registers earlier than port_early_ps before the mean arrival get a clock buffer of their own, and those
+# later than port_late_ps move up a level (0 leaves them). Gates are cloned per group of flops within
+# gate_clone_reach um (0 leaves the gates where placement put them).
+set port_early_ps    30
+set port_late_ps     0
+set gate_clone_reach 0
+
 # Routing
 set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}

@@ -51,6 +51,9 @@ if {[catch {
   foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $library/$macro.lib
   }
+  # The tree is built, so the SDC's port budgets count from propagated arrivals. Left unset, the placement
+  # estimate of the arrivals came out 175 ps low on the base and followed the routed arrivals poorly.
+  set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
   if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
     source $::env(CHECK_DAMAGE)
@@ -209,6 +212,9 @@ if {[catch {
     fail_all "no flop found at the functional ports"
   }
   set limit [expr {max(0.05 * $period, 30.0)}]
+  if {[info exists ::env(CHECK_PORT_SKEW_LIMIT)] && $::env(CHECK_PORT_SKEW_LIMIT) ne ""} {
+    set limit $::env(CHECK_PORT_SKEW_LIMIT)
+  }
   set worst 0.0
   set worst_name ""
   dict for {name value} $port_flops {

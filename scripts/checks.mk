@@ -63,7 +63,7 @@ check-slvt-selftest:
 
 # Utilization, insertion delay and skew of core_clk, one corner a process
 define checks_clock
-env CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=$(1) CHECK_DAMAGE=$(2) \
+env WBM_PERIOD_PS=$(FLOW_PERIOD_PS) CHECK_DB=$(CHECKS_DB) CHECK_SDC=$(CHECKS_SDC) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CORNER=$(1) CHECK_DAMAGE=$(2) \
   $(CHECKS_OPENROAD) -threads 1 scripts/check_clock.tcl
 endef
 
