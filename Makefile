@@ -18,8 +18,9 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include scripts/drc.mk
+include scripts/leakage.mk
 
-.PHONY: help ci ci-function ci-model ci-flow ci-early
+.PHONY: help ci ci-function ci-model ci-flow ci-early ci-synth-1g ci-early-1g
 
 help:
 	@echo "make ci          checks run on every landing (see README)"
@@ -32,8 +33,8 @@ help:
 
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
-	$(MAKE) ci-model ci-early trace-selftest check-route-guard-selftest
+	$(MAKE) -j 3 ci-function ci-flow ci-synth-1g
+	$(MAKE) ci-model ci-early ci-early-1g trace-selftest check-route-guard-selftest drc-cover-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -45,3 +46,10 @@ ci-flow: flow-ci check-floorplan check-floorplan-selftest
 
 ci-early:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --early $(FLOW_EARLY_DB) --out build/signoff/ci-early
+
+# The 1 GHz grade: its synthesis, and its SDC held to the grade's limits on the synthesized netlist
+ci-synth-1g:
+	$(MAKE) GRADE=1g synth
+
+ci-early-1g:
+	$(SIGNOFF) run signoff/wbm_1g.toml -j $(SIGNOFF_JOBS) --early build/flow_1g/synth/wbm.v --out build/signoff/ci-early-1g

@@ -219,3 +219,43 @@ The plan for spare cells and a metal-only form of the flush priority was reviewe
      - This document set at the release commit.
 
 The metal-only revision's first sign-offs found one more fault, in the stage rather than in the plan. The stage compared each untouched net's wire after the route with its own through ``dbWirePathItr``, which returns no patches. A patch that the router had added to ``net4319`` therefore went unseen, and it lay 40 nm from the line end of ``net4630``, which sign-off's routing check marked four times. The stage now gives every untouched net its own wire back. Sign-off's routing check of the metal-only revision covers it (run record "Metal-only ECO: the flush priority on the spares", section "The markers' cause").
+
+Review of the 1 GHz grade plan
+==============================
+
+The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, the plan, the grade's limits and the built 850 MHz design, with cases worked through on that design. Its faults are G-1 to G-5. The grade's own sign-off has not run yet, so the rows that it covers name it and say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The clock changes cannot give the time counted on them. At 1 GHz every register-to-register path loses 176 ps, so the worst paths (the admission gate's enable at +29.8 ps, a descriptor RAM input at +34.0 ps, ``u_land.data_nsid[0]`` at +39.2 ps) need about 140 ps and the grant loop about 100 ps. The 5% derate acts only below the point where launch and capture part, so 150 ps less insertion saves about 15 ps. The delay buffers on the ungated branch are also the repeaters over the 105 um from the west-edge pin, and the admission gate's flops lie at both ends of the die, so that gate cannot stand beside all of them.
+     - serious
+     - A placed and clocked trial at 1 GHz came first and gave the gain needed by each kind of path. Repair after the tree brought every kind to within 1.4 ps of met with 1.4% SLVT cells, so thresholds are left to repair. Clock gates are cloned per group of flops within 60 um, and the delay buffers stay where the tree builder puts them.
+     - Run record "1 GHz grade: trial and plan" (``runs/grade-1g.rst``), which holds the trial and the plan.
+   * - G-2
+     - The port registers must lie within 50 ps of the mean arrival at 1 GHz, and every tree built for the base was wider (64.5 to 52.8 ps). The tree's repair only delayed registers that were early by a fixed 30 ps, and dropping the delay chain would remove what balanced the ungated flops, the port registers among them.
+     - serious
+     - Late port registers move up a level of the tree and early ones get a clock buffer, both at 30 ps from the mean, derived from a 45 ps window (``flow/settings_1g.tcl``). The project's own port-skew check holds the repaired tree to 45 ps, and the grade's global route waits for it. On the trial's placement the port registers came to 28.3 ps.
+     - The own port-skew check on the grade's repaired tree before its global route, and sign-off's clocks check in the sign-off of ``wbm_1g`` (``runs/grade-1g.rst``), which has not run yet.
+   * - G-3
+     - The grid's extra current lands where straps do not help. At the completion FIFO macros the ``VDD`` drop of 20.07 mV becomes about 23.5 mV, of which the macro entry (M4 pin row and V4 cuts) is 12.4 mV and the M8 mesh 4.7 mV. Wider M5 and M6 gain about 1.4 mV, and a wider M9 changes the supply pins and the block's face to the chip.
+     - serious
+     - M9, the supply pins and the places of the M7 via stacks stay as in the base. Each two-port macro gets a second M5 strap of each net across it (4.18 um pitch there), and M8 grows from 0.288 to 0.48 um, both from a split derived before the measurement.
+     - The specification's section 1 GHz grade, Power grid, whose estimate on the base's routed database gives 2.49% on ``VDD`` and 2.54% on ``VSS``, and sign-off's ir check in the sign-off of ``wbm_1g`` (``runs/grade-1g.rst``), which has not run yet.
+   * - G-4
+     - The grade's period does not reach sign-off. ``signoff`` reads no make variable, so the SDC falls back to 1,176 ps, above the limit of 1.000 ns. With the base's design file the bench and workload run at 1.176 ns while the SDC says 1.000 ns, which fails the power check's period match. A first run also fails ``record``, as the metal-only revision's did. Budgets computed from shares round below the limits (544.2 against 545 ps).
+     - serious
+     - ``signoff/wbm_1g.toml`` gives each mode ``WBM_PERIOD_PS = 1000`` and names the grade's own design file (``designs/wbm_1g.json``), whose bench takes its period as a plusarg and runs at 1.000 ns. The SDC types in each grade's budgets and bounds the crossings to one period. A ``[frozen]`` table holds the outline, pins, pin order and ports to the base's final database. The grade's first sign-off is to run with ``--record`` (``make signoff-1g SIGNOFF_FLAGS=--record``), so that its rows join ``runs/signoff.csv``.
+     - ``signoff/wbm_1g.toml`` and the grade's first sign-off with ``--record`` (``runs/grade-1g.rst``), which has not run yet.
+   * - G-5
+     - One ``make signoff`` builds four configurations. The grade is a second build from the RTL, about 90 to 105 minutes with a detailed route of 59 minutes and up to 22 GB, and its trial binding adds an ECO route. Run after the rest, the release run grows from 197 to about 310 minutes. Two detailed routes side by side need about 44 GB of the machine's 48 GB, which paused a route in release 1.1.
+     - minor
+     - No two detailed routes run at once. ``make signoff`` runs ``signoff-1g`` after the ECO routes, and the release run is planned at about five hours.
+     - The record of the release run with the grade, which has not run yet.

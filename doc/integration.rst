@@ -203,3 +203,60 @@ The block ships in three configurations. The base grants flushes and writes in o
      - the same
 
 The netlist, parasitics, Liberty and GDS of the three configurations differ, so the top takes each one's views from its own hand-off folder (``build/handoff/base``, ``eco`` and ``eco_metal``) and reruns its timing, scan patterns and checks with them. The README says which configurations of which release are signed off. Release 1.1 had no spares and no metal-only revision, and in release 1.0 the ECO revision was not signed off, so its views from that release must not be used.
+
+1 GHz grade
+===========
+
+The 1 GHz grade ``wbm_1g`` is a fourth configuration for the controller whose ``core_clk`` runs at 1 GHz. It is built from the base's frozen RTL and drops into the base's place in the chip floorplan. Its outline, macros, pins, port order, M7 reservation, M9 straps and supply pins are those of the base, and sign-off of the grade holds the outline, pins, pin order and ports to the base's final database. It keeps the base's grant order. The flush priority revisions exist at 850 MHz only.
+
+.. list-table:: The grade against the base
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base ``wbm``
+     - 1 GHz grade ``wbm_1g``
+   * - ``core_clk`` in ``func``
+     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
+   * - ``reg_clk``, scan shift
+     - 100 MHz
+     - 100 MHz
+   * - ``cmd_*``, ``wdat_*``
+     - 530 ps
+     - 451 ps
+   * - ``axi_*``
+     - 590 ps
+     - 502 ps
+   * - ``cpl_*``
+     - 470 ps
+     - 400 ps
+   * - ``drn_*``
+     - 640 ps
+     - 545 ps
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 471 ps
+     - 400 ps
+   * - ``csr_*``, ``reg_rst_n``, ``scan_in[7]``, ``scan_out[7]``
+     - 4,000 ps on ``reg_clk``
+     - 4,000 ps on ``reg_clk``
+   * - M5 straps over the four two-port macros
+     - the core's straps
+     - two pairs over each macro, 4.18 um pitch of each net
+   * - M8 straps
+     - 0.288 um
+     - 0.48 um, grown away from their partners
+   * - macro power for IR analysis (``fakeram_256x64``, ``fakeram_256x128``, two-port)
+     - 1.5, 2.5, 1.0 mW
+     - 1.77, 2.95, 1.18 mW
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/1g``
+
+Each budget keeps its share of the period at 850 MHz and is rounded up to the next picosecond. The Bowerbird-WBM specification (section 1 GHz grade, Period and port budgets) derives them. The functional SDC takes ``core_clk``'s period from the environment variable ``WBM_PERIOD_PS`` and selects the grade's budgets by it. Without the variable it gives the base's 1,176 ps, so a top that reads ``constraints/wbm_func.sdc`` itself must set ``WBM_PERIOD_PS=1000``. The SDC files in the grade's hand-off folder are written with the period resolved.
+
+The grid's changes lie below M9, so the top's mesh lands on the same straps. The block's own drop rises with the clock, and the specification (section 1 GHz grade, Power grid) estimates 2.49% on ``VDD`` and 2.54% on ``VSS`` with the grade's grid on the base's routed database at 80.4 mW. The top must budget its own drop up to the M9 pins against the grade's figure, read on the grade's own database, as for the base (section `Supply and IR drop`_).
+
+The grade has its own clock tree, scan chain order and netlist. The top therefore times it with the grade's Liberty views, which carry its insertion delay, and makes its scan patterns from the grade's netlist and chain order.
+
+The grade builds in ``build/flow_1g`` from ``flow/settings_1g.tcl``. ``make GRADE=1g`` runs any stage of the flow for it (``make GRADE=1g finish`` for the final database). ``make signoff-1g`` builds its views, GDS and final timing, runs the floorplan check and the project's own checks on it, and signs it off with ``signoff/wbm_1g.toml`` into ``build/signoff/1g``. ``make signoff`` runs ``signoff-1g`` after the three 850 MHz configurations, so that no two detailed routes run at once. ``make handoff-1g`` writes the hand-off folder ``build/handoff/1g``, whose IR report takes its activity from the bench's workload run at a ``core_clk`` period of 1.000 ns. The README says whether the grade is signed off.

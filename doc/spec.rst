@@ -887,6 +887,147 @@ The planning estimate was near 3% of the cells. The field is smaller than that e
 
 The 1 GHz grade ``wbm_1g`` is built from the frozen RTL with the base's outline, macros, pins and port order. ``make GRADE=1g`` builds it in ``build/flow_1g`` from ``flow/settings_1g.tcl``, which reads the base's settings and changes only what the grade needs.
 
+Period and port budgets
+-----------------------
+
+The neighbours on ``core_clk`` run at 1 GHz as well, so each port budget keeps the share of the period that it has at 850 MHz. The share is the top's, so we round it up to the next picosecond. The reset, test controls and ``core_clk`` chains have 40% of the period in both grades.
+
+.. list-table:: Port budgets of the ``func`` mode
+   :header-rows: 1
+   :widths: 34 16 12 18 20
+
+   * - ports
+     - 850 MHz budget (ps)
+     - share of 1,176 ps
+     - same share of 1,000 ps
+     - 1 GHz budget (ps)
+   * - command and write data (``cmd_*``, ``wdat_*``)
+     - 530
+     - 45.07%
+     - 450.7
+     - 451
+   * - AXI4 (``axi_*``)
+     - 590
+     - 50.17%
+     - 501.7
+     - 502
+   * - completions (``cpl_*``)
+     - 470
+     - 39.97%
+     - 399.7
+     - 400
+   * - drain and program-done (``drn_*``)
+     - 640
+     - 54.42%
+     - 544.2
+     - 545
+   * - reset, test controls, ``core_clk`` chains
+     - 471
+     - 40%
+     - 400.0
+     - 400
+   * - register port (``csr_*``, on ``reg_clk``)
+     - 4,000
+     -
+     -
+     - 4,000
+
+The functional SDC types in the budgets of each grade and selects them by the period. A budget computed from the share in the SDC would give 544.2 ps for the drain, which rounds to 544 ps and falls below the specification's 545 ps. The register port keeps its 4 ns, since ``reg_clk`` stays at 100 MHz. The setup uncertainty of 35 ps, the hold uncertainty of 8 ps and the 5% OCV (10% on the macros) do not follow the clock, so they stay as in the base. The crossings between ``reg_clk`` and ``core_clk`` are bounded to one ``core_clk`` period, 1,000 ps in the grade.
+
+The SDC reads the period from the environment variable ``WBM_PERIOD_PS`` and falls back to 1,176 ps without it. A period for which it holds no budgets stops it with an error. The flow sets the variable from ``synth_period_ps`` in the grade's settings (``flow/common.tcl``), and make passes the same figure to the checks that run outside the flow's stages. ``signoff`` reads no make variable, so ``signoff/wbm_1g.toml`` gives each mode ``WBM_PERIOD_PS = 1000``. It also names a design file of its own (``designs/wbm_1g.json``), whose bench and workload run ``core_clk`` at 1.000 ns, because the power check needs the workload at the SDC's period.
+
+Clock structure
+---------------
+
+The grade's tree comes from the placed and clocked trial (run record "1 GHz grade: trial and plan"). The port registers must lie within 50 ps of the mean arrival, 5% of the period, and the trial's tree, built with the base's scripts, put them 64.1 ps from it at SS. Its clock gates also hung near the root while the flops that launch their enables sat at the leaves, which cost the enables up to 285 ps before repair.
+
+The grade makes two changes to the tree.
+
+* Each clock gate moves to the centroid of its flops. Its flops are split into groups, each taking every flop within 60 um of the farthest one left, and every group after the first gets a clone of the gate beside it. On the trial's placement this made 52 clones. The admission gate was the widest, with flops at both ends of the die and up to 177 um from their centroid.
+* After the tree is built, a port register later than 30 ps after the mean arrival moves up a level of the tree, and one earlier than 30 ps before it gets a clock buffer of its own. A buffer or a level moves a register by about 30 ps, so a register between 30 and 45 ps out ends near the mean rather than past it on the other side.
+
+Before any route we hold the repaired tree to 45 ps, which leaves 5 ps for the error of the placement estimate. On the base's flops that estimate was 5.5 ps RMS from the extracted arrivals (run record "1 GHz grade: trial and plan", section The own check's estimate). The grade's global route waits for the project's own port-skew check on the repaired tree at that limit.
+
+.. list-table:: Tree on the trial's placement, SS unless marked (run record "1 GHz grade: trial and plan")
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base's scripts
+     - gates grouped by 60 um
+   * - port registers from the mean arrival
+     - 64.1 ps (FF 34.2 ps)
+     - 28.3 ps (FF 18.1 ps)
+   * - insertion, mean (least to most)
+     - 499.0 ps (388.3 to 563.2)
+     - 455.6 ps (385.0 to 534.9)
+   * - setup WNS after the tree's repair
+     - -1.4 ps
+     - -3.5 ps
+   * - hold WNS after the tree's repair
+     - -32.1 ps
+     - +22.3 ps (FF +14.7 ps)
+
+The delay buffers between the west-edge pin and the root of the ungated branch (four in the trial) stay where the tree builder puts them. They also drive the 105 um of wire from the pin, so they serve as repeaters.
+
+Thresholds
+----------
+
+The rule is that SLVT goes where LVT does not close, flops included, and that at most 25% of the cells are SLVT. The grade keeps the base's threshold settings (section Threshold voltages), so as in the base nothing in the flow restricts SLVT to those paths. Repair takes a faster threshold where its timing moves ask for it, and the project's own SLVT check holds the share on the final database. In the trial the repair after the tree used SLVT for 811 cells at global route, 1.4% of the cells, against 305 in the base at the same stage.
+
+Leakage matters because it draws on the hold-up energy that drains the buffer on power loss. ``make leakage-vt`` reports it by threshold at TT and SS (``scripts/leakage_vt.tcl``), one corner a session, with the tool's default state probabilities and without parasitics. On the base's final database of release 2.0, whose counts by threshold equal those of the stage-by-stage build at 45b3bcf, it gave the following.
+
+.. list-table:: Cells and leakage of the base by threshold (``make leakage-vt`` on ``build/flow/final/wbm.odb``)
+   :header-rows: 1
+   :widths: 22 12 12 16 16 22
+
+   * - threshold
+     - cells
+     - share
+     - leakage at TT (uW)
+     - leakage at SS (uW)
+     - per cell at SS (nW)
+   * - RVT
+     - 44,786
+     - 84.45%
+     - 6.51
+     - 92.99
+     - 2.08
+   * - LVT
+     - 7,924
+     - 14.94%
+     - 7.70
+     - 74.64
+     - 9.42
+   * - SLVT
+     - 324
+     - 0.61%
+     - 5.46
+     - 32.91
+     - 101.6
+   * - standard cells
+     - 53,034
+     - 100%
+     - 19.66
+     - 200.54
+     - 3.78
+   * - macros
+     - 11
+     -
+     - 1,417.90
+     - 1,417.90
+     -
+   * - total
+     -
+     -
+     - 1,437.56
+     - 1,618.44
+     -
+
+Fill and tap cells (345,052 RVT, 53,756 LVT and 1,444 SLVT) have no Liberty model and count no leakage. The TT total agrees with the 1.44 mW of sign-off's power check, since the macros make up almost all of it. At SS the RVT and LVT cells leak 2.1 and 9.4 nW each, as in section Threshold voltages. The SLVT cells average 101.6 nW against 65 nW there, because 189 of them are the spare field's cells, several of them large buffers, which leak about 24 uW at SS (the design review's SR-4). The other 135 cells then average about 66 nW. The 25% limit is 13,258 of the 53,034 cells, so 12,934 more cells moved from RVT to SLVT would add about 12,934 x (65 - 2.1) nW = 0.81 mW at SS, half the base's 1.62 mW.
+
+The grade's figures follow from its final database with ``make GRADE=1g leakage-vt``, and they go beside the base's in this table once that database exists.
+
 Power grid
 ----------
 

@@ -6,9 +6,9 @@
 
 DRC_OUT  ?= build/drc
 DRC_JOBS ?= 7
-DRC_PYTHON ?= $(PYTHON_EXE)
+DRC_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
-.PHONY: drc-cover drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g
+.PHONY: drc-cover drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g drc-cover-selftest
 
 drc-cover: drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g
 
@@ -42,3 +42,10 @@ $(eval $(call drc_config,wbm,build/flow/final/wbm.odb,build/signoff/full))
 $(eval $(call drc_config,wbm_eco,build/eco/flow/final/wbm.odb,build/signoff/eco,build/eco/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_eco_metal,build/eco_metal/flow/final/wbm.odb,build/signoff/eco_metal,build/eco_metal/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_1g,build/flow_1g/final/wbm.odb,build/signoff/1g))
+
+# The map must refuse a run of another configuration and a run whose drc failed
+drc-cover-selftest:
+	@$(CHECKS_MISS) own_drc_cover $(DRC_OUT)/selftest/other_config.log $(DRC_PYTHON) scripts/drc_cover.py --name wbm \
+	  --odb tests/cases/drc_cover/database.odb --map $(DRC_OUT)/selftest/other_config.txt tests/cases/drc_cover/other_config
+	@$(CHECKS_MISS) own_drc_cover $(DRC_OUT)/selftest/failed_drc.log $(DRC_PYTHON) scripts/drc_cover.py --name wbm \
+	  --odb tests/cases/drc_cover/database.odb --map $(DRC_OUT)/selftest/failed_drc.txt tests/cases/drc_cover/failed_drc

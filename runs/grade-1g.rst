@@ -1,0 +1,160 @@
+===========================
+1 GHz grade: trial and plan
+===========================
+
+The grade ``wbm_1g`` runs ``core_clk`` at 1.000 ns on the frozen RTL and the base's outline, macros and pins. Against the base's 1.176 ns every register-to-register path loses 176 ps, and the port budgets shrink with the period (451, 502, 400 and 545 ps). Before fixing the grade's flow we placed and clocked it with the base's scripts, read the paths by kind, and tried three ways of building its clock tree.
+
+Trial with the base's scripts
+=============================
+
+The trial is ``make GRADE=1g global-route`` at commit 1f79503, whose grade settings change only the period. Synthesis gave the same netlist area as the base's (6,318.4 um2), since the mapping does not follow the period. Timing is at SS with placement parasitics up to the tree's repair and global-route parasitics after it, as the flow reports it.
+
+.. list-table:: Worst setup slack at SS by kind of path, trial (``flow/path_kinds.tcl``)
+   :header-rows: 1
+
+   * - kind of path
+     - after the tree, before repair
+     - paths below 0
+     - after the tree's repair
+   * - clock-gate enables
+     - -284.8 ps
+     - 16
+     - +6.7 ps
+   * - register to register
+     - -72.9 ps
+     - 75
+     - +0.1 ps
+   * - macro inputs
+     - -42.3 ps
+     - 9
+     - -1.4 ps
+   * - ports
+     - -131.5 ps
+     - 15
+     - -1.0 ps
+   * - grant loop
+     - -59.7 ps
+     - 107
+     - +0.7 ps
+
+.. list-table:: Trial against the base at the same stages, setup WNS at SS
+   :header-rows: 1
+
+   * - stage
+     - base (850 MHz)
+     - trial (1 GHz)
+   * - placement, after repair
+     - +26.1 ps
+     - +17.1 ps
+   * - after the tree
+     - -175.3 ps
+     - -284.8 ps
+   * - after the tree's repair
+     - +1.6 ps
+     - -1.4 ps
+   * - global route, after repair
+     - +1.0 ps
+     - +0.4 ps
+   * - SLVT cells at global route
+     - 305
+     - 811 (1.4%)
+
+The repair after the tree took every kind of path to within 1.4 ps of met. Sizing, buffering and the swap to faster thresholds that repair makes by itself were enough, and SLVT stayed at 1.4% of the cells. The gate enables needed the largest gain (285 ps), because the gates' clock pins hang near the root of the tree while the flops that launch their enables sit at its leaves. The grant loop needed 60 ps. The global route had no overflow (M2 51%, M3 41%, M4 30%, M5 9%, M6 17% used). The base's routed and extracted slack came out 29.6 ps better than its global-route figure, so timing alone did not call for more than the base's scripts.
+
+The clock tree did. Our port-skew check put the port registers 64.1 ps from the mean arrival at SS, against 50 ps allowed at 1 GHz and 45 ps that we hold the tree to before routing. The worst, ``u_desc.u_b_buffer.skid_valid``, sits on the ungated branch. After the global route's repair one hold path at SS still failed by 13.8 ps, from ``drn_done_valid`` to ``u_drain.u_done_buffer.in_ready``, a port register 118 ps after the register from which the port budgets count.
+
+.. list-table:: Clock of the trial, after the tree's repair (own check, placement estimate)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion, mean (least to most)
+     - 499.0 ps (388.3 to 563.2)
+     - 266.9 ps
+   * - port registers from the mean
+     - 64.1 ps
+     - 34.2 ps
+   * - ``report_clock_skew``
+     - 355.2 ps
+     - 185.1 ps
+
+The own check's estimate
+========================
+
+The first reading of the trial's tree with our clock check gave a mean insertion of 327 ps at SS, where the flow's own report gave 499 ps. The check read the SDC before flagging the tree as built, and the SDC's port budgets then count from ideal arrivals. We compared both estimates on the base's repaired tree with its routed, extracted arrivals, register by register.
+
+.. list-table:: Base, 9,515 flops: placement estimates after the tree against the extracted final arrivals at SS
+   :header-rows: 1
+
+   * - estimate
+     - mean
+     - correlation of each flop's distance from the mean
+     - RMS error of that distance
+   * - check, SDC read before the tree is flagged
+     - 306.8 ps
+     - 0.80
+     - 18.0 ps
+   * - check with the tree flagged, as the flow loads it
+     - 482.2 ps
+     - 0.97
+     - 5.5 ps
+   * - extracted, final database
+     - 450.3 ps
+     - 1
+     - 0
+
+``scripts/check_clock.tcl`` now sets the flag before reading the SDC. On the base's final database, with its SPEF, it gives the same figures as before (450.3 ps mean insertion, 52.8 ps for the port registers).
+
+Clock tree of the grade
+=======================
+
+All three trees below start from the trial's placement, with the late port registers moved up a level and the early ones delayed by a buffer, both at 30 ps from the mean. They differ in how the clock gates are placed. Each gate moves to the centroid of its flops, and its flops are split into groups, each taking every flop within the reach of the farthest one left, with a clone of the gate for each group after the first.
+
+.. list-table:: Trees on the trial's placement, SS unless marked
+   :header-rows: 1
+
+   * - tree
+     - clones
+     - port registers moved up
+     - WNS after the tree
+     - WNS after repair
+     - hold WNS after repair
+     - port registers from the mean
+     - insertion, mean (least to most)
+   * - trial, base's scripts
+     - 0
+     - 0
+     - -284.8 ps
+     - -1.4 ps
+     - -32.1 ps
+     - 64.1 ps
+     - 499.0 ps (388.3 to 563.2)
+   * - groups of 25 um
+     - 154
+     - 52
+     - -611.3 ps
+     - -19.9 ps
+     - -3.0 ps
+     - 32.7 ps
+     - 479.8 ps (424.7 to 560.6)
+   * - groups of 60 um
+     - 52
+     - 4
+     - -416.0 ps
+     - -3.5 ps
+     - +22.3 ps (FF +14.7 ps)
+     - 28.3 ps (FF 18.1 ps)
+     - 455.6 ps (385.0 to 534.9), FF 243.3 ps
+   * - groups of 60 um, only gates whose flops spread over 60 um
+     - 14
+     - 33
+     - -434.4 ps
+     - -1.2 ps
+     - -10.9 ps
+     - 48.7 ps
+     - 552.0 ps (470.7 to 644.2)
+
+On the placed trial six gates had flops more than 60 um from their centroid, the admission gate (``u_admit.u_admit_gate``) the farthest at 177 um, and 50 gates stood more than 20 um from the centroid of their flops, the admission gate 173 um from it. Gates beside their flops gave a shallower tree, 43 ps less mean insertion at SS and 24 ps less at FF with groups of 60 um, and brought the port registers inside the window. The enables did not gain. Before repair they lost more (-367.7 ps against -284.8 ps), because a clone adds its enable's load at a new place and every gate still takes its clock near the root, and after repair all three trees end within a few ps of met. Small groups (25 um, 154 clones) cost 18 ps of setup after repair. Cloning only the six widest gates left the tree deeper than the trial's and the port registers 48.7 ps out.
+
+The grade's plan is therefore the groups of 60 um. ``flow/settings_1g.tcl`` sets ``gate_clone_reach`` to 60 um and the port registers' thresholds from the 45 ps window, and the grade's global route waits for the own port-skew check at 45 ps on the repaired tree. Thresholds are left to repair, which used SLVT for 1.4% of the cells in the trial. The grid follows the derived split in the specification (section 1 GHz grade, Power grid). The delay buffers on the ungated branch (four in the trial, between the west-edge pin and the branch root) are still placed by the tree builder, and we did not try to take them out.
