@@ -72,12 +72,14 @@ foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
     dict set port_cells [get_full_name $cell] 1
   }
 }
-# A late port register moves one level up its branch, onto the input net of its leaf buffer (port_late_ps,
-# 1 GHz grade), as long as that buffer is not a clock gate.
+# Late port registers move up their branch (port_late_ps, 1 GHz grade). The late registers of a leaf get a
+# buffer of their own at their centroid, fed from the net above the leaf buffer and from further up while they
+# are still late, as the macros are. Joined to the net above directly, three of them saw 92 ps of clock slew at
+# TT, since its buffers stand far away.
 lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
 set slow_mean [dict get $register_means slow]
 if {$port_late_ps > 0} {
-  set raised 0
+  set late_pins {}
   dict for {pin corners} $register_pins {
     if {![dict exists $port_cells [get_full_name [$pin instance]]] || [dict get $corners slow] <= $slow_mean + $port_late_ps * 1e-12} {
       continue
@@ -92,13 +94,65 @@ if {$port_late_ps > 0} {
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       continue
     }
-    set above [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $above
-    incr raised
+    dict lappend late_pins $driver $iterm
   }
-  puts "Clock: $raised late port registers moved one level up"
+  set raise_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set raised 0
+  dict for {leaf pins} $late_pins {
+    set above [[$leaf findITerm A] getNet]
+    set name [[[$leaf findITerm Y] getNet] getName]_raised
+    set buffer [odb::dbInst_create $block $raise_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr raised [llength $pins]
+  }
+  if {$raised} {
+    detailed_placement
+  }
   estimate_parasitics -placement
+
+  # A buffer whose registers are still late takes its input one more level up, while there is a buffer above.
+  set levels 0
+  foreach buffer [$block getInsts] {
+    if {![regexp {_raised_buffer$} [$buffer getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+    if {$pin eq [$buffer findITerm Y]} {
+      set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 1]
+    }
+    while {[macro_arrival $pin slow] > $slow_mean * 1e12 + $port_late_ps} {
+      set driver ""
+      foreach candidate [[$input getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $above
+      estimate_parasitics -placement
+      incr levels
+    }
+  }
+  puts "Clock: $raised late port registers moved up, [dict size $late_pins] buffers, $levels more levels"
   lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
   set slow_mean [dict get $register_means slow]
 }

@@ -34,6 +34,13 @@ proc path_kind {start end} {
   return register
 }
 
+# Clock arrival at a flop's clock pin, midway between early and late, in ps
+proc clock_pin_arrival {pin_name} {
+  set clock_pin [get_pins [get_full_name [get_cells -of_objects [get_pins $pin_name]]]/CLK]
+  return [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2.0}]
+}
+set exchanges {}
+
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100]
 set worst {}
 set count {}
@@ -50,6 +57,9 @@ foreach path $paths {
   }
   if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} {
     dict set worst $kind $slack
+  }
+  if {$kind in {register grant_loop}} {
+    lappend exchanges [list [get_full_name $start] [get_full_name $end]]
   }
   if {[llength [dict get [dict merge [list $kind {}] $examples] $kind]] < 5} {
     dict lappend examples $kind [format "%8.1f  %s -> %s" $slack [get_full_name $start] [get_full_name $end]]
@@ -72,6 +82,19 @@ foreach kind [dict keys $examples] {
     puts $channel $line
   }
 }
+
+# Skew between flops that exchange data: capture minus launch arrival on the paths above, read once the
+# paths are no longer held, since a pin query can retime the design under them
+set skew_low 1e9
+set skew_high -1e9
+foreach pair $exchanges {
+  set skew [expr {[clock_pin_arrival [lindex $pair 1]] - [clock_pin_arrival [lindex $pair 0]]}]
+  set skew_low [expr {min($skew_low, $skew)}]
+  set skew_high [expr {max($skew_high, $skew)}]
+}
+puts $channel ""
+puts $channel [format "capture minus launch clock arrival on register paths within 100 ps of failing: %.1f to %.1f ps" \
+  $skew_low $skew_high]
 
 # The loop's own worst, whatever its slack
 set loop_cells [get_cells {u_gate.eligible* u_gate.u_grant_arb.*}]

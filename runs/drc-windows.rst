@@ -160,4 +160,123 @@ seed        new         total        stock markers
 2433973     5           306          22,319 in 18 rules
 ==========  ==========  ===========  =================================
 
-The runs cover 306 of the 336 windows and 58 of the 59 windows whose wiring differs from the base. The one left is (10, 4). The base and the functional ECO of release 2.0 were checked only at seed 0 (68 windows each), so the row ``release-2.0:drc-windows`` stays in ``signoff/pending``.
+The runs cover 306 of the 336 windows and 58 of the 59 windows whose wiring differs from the base. The one left is (10, 4). The base and the functional ECO of release 2.0 were then checked only at seed 0 (68 windows each), and the row ``release-2.0:drc-windows`` stood in ``signoff/pending`` until the runs of the next section.
+
+Every window of release 2.0
+===========================
+
+Each configuration of release 2.0 now has its windows covered, by ``make drc-cover`` (``scripts/drc.mk``). Its seeds are committed in ``signoff/drc_seeds``, one list for each configuration, and each seed runs the check alone into a folder of its own. ``scripts/drc_cover.py`` then writes the map. A window counts when a finished and passing run of that configuration wrote it, on the same database (same SHA-256), or, for an ECO revision, when a KLayout XOR of the revision's GDS against the base's touches no part of the window grown by 0.6 um, on any layer, and the base's map covers the window.
+
+The base and the functional ECO were checked on the GDS files of the release run (``make signoff`` from a clean clone of 2f9a5a7), from a checkout of 8582d63 whose build folder was linked to that run's, at 7 cores one run at a time. The metal-only revision's runs are those of the section above, on the stage-by-stage build at 89b4941, and two more seeds on the release run's files. The databases are the same in both builds (base ``4ee3c4ae``, functional ECO ``b04dd72a``, metal-only ``edef1ef5``), and seed 0 of each is the ``drc`` check of the release run's sign-off.
+
+We picked the seeds with a script kept outside the repository, which predicts a seed's draw from the signal wiring in the DEF. For the base we took the seeds of the release 1.1 table in its order, two more for the windows that the prediction left, and seed 47 for window (13, 13), which the prediction had put in the draw of an earlier seed and no run reached. For the functional ECO we took, from seeds 1 to 30,000, each time the seed that added the most of the 110 windows where its XOR against the base is not empty. For the metal-only revision seed 19 reaches window (10, 4), the last one where its wiring differs, and seed 27 was run as a spare and added nothing. Only the finished runs count in the maps.
+
+Every run passed, with ``drc_violations`` at 0 and no ``rule/`` item. Each took 332 to 1,112 s of check time, the longer ones beside other runs.
+
+Base, 336 of 336 windows by its own runs:
+
+==========  ==========  ===========  =================================
+seed        new         total        stock markers
+==========  ==========  ===========  =================================
+0           68          68           21,962 in 18 rules
+8977        58          126          23,014 in 17 rules
+1053584     43          169          21,939 in 17 rules
+957568      33          202          22,671 in 17 rules
+1940432     25          227          21,617 in 18 rules
+188404      17          244          21,969 in 17 rules
+2394090     12          256          21,114 in 18 rules
+1460105     11          267          19,774 in 17 rules
+8137801     8           275          21,165 in 17 rules
+29407873    8           283          21,919 in 17 rules
+13730986    7           290          21,941 in 17 rules
+3850284     6           296          22,122 in 17 rules
+17296592    5           301          22,135 in 17 rules
+2433973     5           306          22,306 in 18 rules
+7925210     5           311          22,403 in 17 rules
+9558291     5           316          21,711 in 17 rules
+18752241    6           322          21,052 in 18 rules
+2373426     4           326          21,604 in 17 rules
+708840      3           329          22,294 in 17 rules
+55258675    3           332          21,449 in 17 rules
+60001501    2           334          21,346 in 18 rules
+60002933    1           335          21,130 in 17 rules
+47          1           336          22,294 in 17 rules
+==========  ==========  ===========  =================================
+
+Functional ECO, 210 windows by its own runs and 126 unchanged from the base. Its XOR against the base touches 110 windows, every one of them among the 210:
+
+==========  ==========  ===========  =================================
+seed        new         total        stock markers
+==========  ==========  ===========  =================================
+0           68          68           21,964 in 18 rules
+564         52          120          23,554 in 17 rules
+11745       34          154          22,548 in 17 rules
+10696       28          182          22,048 in 17 rules
+512         19          201          22,205 in 17 rules
+2301        9           210          21,353 in 18 rules
+==========  ==========  ===========  =================================
+
+Metal-only revision, 307 windows by its own runs and 29 unchanged from the base. Its XOR against the base touches 58 windows, every one of them among the 307:
+
+==========  ==========  ===========  =================================
+seed        new         total        stock markers
+==========  ==========  ===========  =================================
+0           68          68           21,981 in 18 rules
+8977        58          126          23,024 in 17 rules
+1053584     43          169          21,960 in 17 rules
+957568      33          202          22,699 in 17 rules
+1940432     25          227          21,640 in 18 rules
+188404      17          244          21,981 in 17 rules
+2394090     12          256          21,131 in 18 rules
+1460105     11          267          19,798 in 17 rules
+8137801     8           275          21,188 in 17 rules
+29407873    8           283          21,944 in 17 rules
+13730986    7           290          21,965 in 17 rules
+3850284     6           296          22,145 in 17 rules
+17296592    5           301          22,171 in 17 rules
+2433973     5           306          22,319 in 18 rules
+19          1           307          23,005 in 17 rules
+27          0           307          23,011 in 17 rules
+==========  ==========  ===========  =================================
+
+In the maps, R is a window that a run of the configuration checked and X one that is unchanged from the base and checked there. North is at the top and column 0 at the west edge. The base's map is R in every window.
+
+Functional ECO::
+
+    15 XXXRRRRXXXXXXXXRRXXXX
+    14 XRRRRXXRRXXXXXXRRXXXX
+    13 RRRRRXRXRXXRXXXRRXXXX
+    12 RRRRRXRXRXXRXXXXXXXXX
+    11 RRRRRXRXRXXRXXXXXXXXX
+    10 RRXRRRRRRRRRXXXRXXXXX
+     9 RXRRRRRRRXRRXXXRRRXXR
+     8 RRRRRRRRRRRRXXXRXXXXR
+     7 RRRRRRRRRRRRXXXRRXXXR
+     6 RRRRRRRRRRRRRXRRXRRRR
+     5 RRRRRRRRRRRRRRRRRRRRR
+     4 RRRXRRRRRRRRRRRRRRRRR
+     3 RRRXRRXRRXRRRRRRRRRRR
+     2 XRRXXXXXRXRRXRRRRRRRX
+     1 XRRXXXXXRXXXXRRRRRRRR
+     0 XRRXXRXRRXRRXRRRRRRXR
+
+Metal-only revision::
+
+    15 XRRRRRRRRRRRXRRRXRXRX
+    14 RRRRRRRRRRRRRRRRRRXRR
+    13 RRRRRRRRRRXRXXRRRRRRR
+    12 RRRRRRRRRRRRRXXRRRXRR
+    11 RRRRRRRRRRRRRXXRRXRRR
+    10 RRRRRRRRRRRRXXRRRXXRR
+     9 RRRRRRRRRRRRXRXRRRRRR
+     8 RRRRRRRRRRRRXXRRRRXRR
+     7 RRRRRRRRRRRRRRRRRRXRR
+     6 RRRRRRRRRRRRRRRRRRRRR
+     5 RRRRRRRRRRRRRRRRRRRRR
+     4 RRRRRRRRRRRRRRRRRRRRR
+     3 RRRRRRRRRRRRRRRRRRRRR
+     2 RRRRRRRRRRRRXRRRRRRRR
+     1 RRRRXRXRRRRRRRRRRRRRR
+     0 RRRRRRRRRRRRXRRRRRRRR
+
+The check still runs in windows, with a margin of 0.6 um, and the macros are black boxes drawn as their LEF pins, so the limits of the release 1.1 section hold here too.

@@ -6,8 +6,9 @@ usage: drc_cover.py --name CONFIG --odb FINAL.odb --map OUT.txt RUN_FOLDER...
        drc_cover.py ... --base-map BASE_MAP.txt --gds REVISION.gds --base-gds BASE.gds RUN_FOLDER...
 
 A run folder is the --out folder of 'signoff run ... --only drc --seed S' or of a whole sign-off run. It counts only if its
-report names the configuration, its drc check finished and passed, and it read the database given by --odb (same
-SHA-256): the GDS is streamed from that database, and its time stamps differ between builds.
+report names the configuration, its drc check finished and passed, and the database given by --odb (same SHA-256) is
+among its inputs: the GDS is streamed from that database, and its time stamps differ between builds. A whole
+sign-off run of an ECO revision also lists the base's database, as the start of its frozen check.
 An unchanged window is one where the XOR of the two GDS files, over every layer and datatype, touches no part of the
 window grown by the drc check's 0.6 um margin.
 """
@@ -111,7 +112,7 @@ def main():
         if not drc or drc.get('status') != 'pass':
             fail(f"{folder}: drc did not finish and pass ({drc.get('status') if drc else 'not run'})")
         odbs = [digest for path, digest in report.get('inputs', {}).items() if path.endswith('.odb')]
-        if odbs != [odb_hash]:
+        if odb_hash not in odbs:
             fail(f'{folder}: checked another database ({", ".join(d[:8] for d in odbs)}, not {odb_hash[:8]})')
         label = os.path.basename(os.path.normpath(folder))
         for square in squares(os.path.join(folder, 'drc')):

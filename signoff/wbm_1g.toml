@@ -105,4 +105,4 @@ reason = "read data is held in core_clk from the acknowledge until the request f
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,period_ns=1.000"
