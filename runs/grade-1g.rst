@@ -158,3 +158,40 @@ All three trees below start from the trial's placement, with the late port regis
 On the placed trial six gates had flops more than 60 um from their centroid, the admission gate (``u_admit.u_admit_gate``) the farthest at 177 um, and 50 gates stood more than 20 um from the centroid of their flops, the admission gate 173 um from it. Gates beside their flops gave a shallower tree, 43 ps less mean insertion at SS and 24 ps less at FF with groups of 60 um, and brought the port registers inside the window. The enables did not gain. Before repair they lost more (-367.7 ps against -284.8 ps), because a clone adds its enable's load at a new place and every gate still takes its clock near the root, and after repair all three trees end within a few ps of met. Small groups (25 um, 154 clones) cost 18 ps of setup after repair. Cloning only the six widest gates left the tree deeper than the trial's and the port registers 48.7 ps out.
 
 The grade's plan is therefore the groups of 60 um. ``flow/settings_1g.tcl`` sets ``gate_clone_reach`` to 60 um and the port registers' thresholds from the 45 ps window, and the grade's global route waits for the own port-skew check at 45 ps on the repaired tree. Thresholds are left to repair, which used SLVT for 1.4% of the cells in the trial. The grid follows the derived split in the specification (section 1 GHz grade, Power grid). The delay buffers on the ungated branch (four in the trial, between the west-edge pin and the branch root) are still placed by the tree builder, and we did not try to take them out.
+
+First full run
+==============
+
+The first full run of the plan (commit 5db8f2b, ``make GRADE=1g views gds final-timing``, then ``make signoff-1g``) gave the same tree as the trial of groups of 60 um, since the placement was the same. The own check put the port registers 28.3 ps from the mean before the route. The global route had no overflow, with M5 at 8.6% used against 9.2% in the trial, so the grid's extra straps over the two-port macros cost no routing there. The detailed route ended with no violation after five iterations.
+
+.. list-table:: First full run, setup and hold WNS
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - after the tree's repair
+     - -3.5 ps
+     - +22.3 ps
+     - +14.7 ps
+   * - global route, after repair
+     - +0.4 ps
+     - +25.0 ps
+     - +3.9 ps
+   * - routed and extracted, before the threshold swaps
+     - -2.8 ps
+     - +14.8 ps
+     - +3.0 ps
+   * - final, extracted, one corner a session
+     - +13.9 ps
+     - +14.8 ps
+     - +3.0 ps
+
+Unlike the base, which gained about 30 ps from the global route's estimate to the extracted layout, the grade lost 3 ps there, and the last repair's threshold swaps gave it back (4 cells for setup and 164 on the grant loop, which keeps its 40 ps reserve at +44.7 ps). The own checks passed, with 927 SLVT cells of 53,540 (1.73%), a mean insertion of 417.3 ps at SS and 224.6 ps at FF, and the port registers 26.6 ps from the mean at SS.
+
+Sign-off ended ``SIGNOFF FAIL wbm_1g: 26 passed; failed: power, ir, clocks``. The power and IR checks did not run, because the configuration named the workload ``test=workload`` where the grade's design file calls the run ``test=workload,period_ns=1.000``. With that name, ``--only power,ir`` on the same database gave 80.54 mW on the workload and a worst drop of 2.49% on ``VDD`` and 2.54% on ``VSS``, both at ``u_cpl.u_cpl_fifo_ram1``, as the specification's estimate gave (section 1 GHz grade, Power grid). The clocks check failed on clock slew at TT::
+
+    fail slew/func/TT: 92.427 ps (at most 60), u_desc.u_b_buffer.skid_valid$_SDFFE_PP0P_/CLK; 3 of 9597 pins over
+
+The three pins (``skid_valid``, ``in_ready`` and ``out_valid`` of ``u_desc.u_b_buffer``) belong to late port registers that the tree's repair had joined straight to the net above their leaf, ``clknet_5_18_0_core_clk_regs``, whose buffers stand far from them. The repair now gives the late registers of a leaf a ``BUFx12`` of their own at their centroid, fed from the net above the leaf buffer, and takes its input further up while they are still late, as the macros' buffers do. Fed only from the net above, the new buffer left ``out_valid`` 55.7 ps from the mean before the route, and the run stopped at the own check. Fed one level further up for each of its two buffers, the repaired tree kept the port registers 28.9 ps from the mean, with no register clock pin over 50 ps at TT on the placement estimate and setup at -0.9 ps after the repair.

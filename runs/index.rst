@@ -499,6 +499,46 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - routing, DRC and LVS pass in every revision
      - 53,034 base and metal-only, 53,086 functional ECO
      - not recorded
+   * - release 2.0 drc over every window, ``make drc-cover`` seeds on the release run's files (8582d63 checkout), one run at a time at 7 cores
+     - be5e1db with the patches of ``eco/``
+     - every run PASS; base 336 of 336 windows by 23 runs, functional ECO 210 by 6 runs and 126 unchanged (XOR), metal-only 307 by 16 runs and 29 unchanged (``drc-windows.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0 markers outside the stock rules in every window of the three configurations
+     - 53,034 base and metal-only, 53,086 functional ECO
+     - not recorded
+   * - 1 GHz grade trial, scripts of 1f79503 (the base's with the grade's period and budgets), to global route
+     - be5e1db
+     - global route with repair (``grade-1g.rst``)
+     - +0.4 (global route), -1.4 after the tree's repair
+     - 0
+     - -13.8 at SS (a port path)
+     - 0
+     - not routed
+     - 58,800 at global route, 811 SLVT
+     - not recorded
+   * - 1 GHz grade clock trees on the trial's placement: gates grouped by 25 um, 60 um and only the widest gates, late port registers moved up
+     - be5e1db
+     - tree and its repair (``grade-1g.rst``)
+     - -19.9, -3.5 and -1.2 after the tree's repair
+     - not recorded
+     - -3.0, +22.3 and -10.9 at SS
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - 1 GHz grade, first full run, scripts of 5db8f2b, ``make GRADE=1g views gds final-timing`` and ``make signoff-1g``
+     - be5e1db
+     - SIGNOFF FAIL wbm_1g, 26 passed; failed clocks (clock slew 92.4 ps at TT on three port registers), power and IR (workload named wrongly); power and IR then passed alone, 80.54 mW and 2.54% (``grade-1g.rst``)
+     - +13.9 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass
+     - 53,540, 927 SLVT (1.73%)
+     - 8,043.6 (sign-off cell area)
 
 Flow timing by corner
 =====================
@@ -567,6 +607,7 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``grade-1g.rst``: the 1 GHz grade's trial with the base's scripts, the clock trees tried on its placement, the plan taken from them, and the grade's full runs and sign-off.
 * ``releases.rst``: the releases, how each rebuilds from its commit, the runs that signed off release 2.0 and the source of every figure in the README's table.
 * ``handoff-ir.rst``: the hand-off's IR report on the bench's workload, computed as sign-off computes it, for both revisions of release 1.1, and the split of the worst drop over the mesh, the straps and the parts below M5.
 * ``backend-run4.rst``: the clock-tree fixes of run D, the route time, the release 1.0 run of the base with its hold fix and sign-off, and the release 1.1 run from a clean clone.

@@ -1,6 +1,6 @@
 # Bowerbird-WBM
 
-Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine of an enterprise NVMe SSD controller. It admits host write commands, places their data in 4 KiB slots of a capacitor-backed DRAM buffer through an AXI4 write master, tracks the write responses, and returns each completion once the data is safe: a plain write once all its data has landed, a FUA write once every slot is programmed in NAND, a flush once every earlier write of its namespace has landed. Landed slots go to the NAND scheduler as descriptors with a CRC-32C. The block is one flat ASAP7 level at 850 MHz with 192 entries and 11 SRAM macros, planned at about 50,000 placed cells.
+Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine of an enterprise NVMe SSD controller. It admits host write commands, places their data in 4 KiB slots of a capacitor-backed DRAM buffer through an AXI4 write master, tracks the write responses, and returns each completion once the data is safe: a plain write once all its data has landed, a FUA write once every slot is programmed in NAND, a flush once every earlier write of its namespace has landed. Landed slots go to the NAND scheduler as descriptors with a CRC-32C. The block is one flat ASAP7 level at 850 MHz with 192 entries and 11 SRAM macros, planned at about 50,000 placed cells. A 1 GHz grade of the same RTL, `wbm_1g`, takes the base's place in the chip floorplan with the same outline, macros, pins and port order.
 
 ![wbm routed, standard cells coloured by unit, spare cells in black, macros and the reserved M7 tracks](runs/routed.png)
 
@@ -34,18 +34,20 @@ The clock insertion, SLVT share and scan shift are the project's own checks (`ma
 
 ## Status
 
-All three configurations of release 2.0 are signed off. One `make signoff` from a clean clone of 8582d63, with an empty build folder and `HOME`, built them from the RTL and ended `SIGNOFF PASS` for each, with all 34 own checks passing, in 2 h 42 min. Their hand-off folders were built stage by stage at 89b4941 (`make handoff`, `make handoff-eco`, `make handoff-eco-metal`). The 1 GHz grade `wbm_1g` is being built and has no result yet.
+All three configurations of release 2.0 are signed off. One `make signoff` from a clean clone of 8582d63, with an empty build folder and `HOME`, built them from the RTL and ended `SIGNOFF PASS` for each, with all 34 own checks passing, in 2 h 42 min. Their hand-off folders were built stage by stage at 89b4941 (`make handoff`, `make handoff-eco`, `make handoff-eco-metal`). Release 2.0 rebuilds from its commit (`git checkout 0e53430`, then `make signoff` from an empty build folder).
 
-The row `release-2.0:drc-windows` of `signoff/pending` stands open. The drc check covers 68 of the die's 336 windows in each run, and the base and the functional ECO of release 2.0 were checked at seed 0 only. The metal-only revision was checked on 306 windows, including 58 of the 59 whose wiring it changes (`runs/drc-windows.rst`).
+DRC now covers every window of each release 2.0 configuration (`make drc-cover`, `runs/drc-windows.rst`). The base's 336 windows were each checked by one of its 23 runs. The functional ECO had 210 windows checked by its own runs and the metal-only revision 307, and each of their other windows is unchanged from the base by a KLayout XOR. Every run passed.
+
+GRADE_STATUS
 
 Weaknesses that no limit covers:
 
 * The spare cells are 1.3% of the cells, where the planning estimate was near 3%, because the field is sized from the functional ECO's own edit (`runs/spares.rst`).
 * The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate).
-* The M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV.
+* In the 850 MHz configurations the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV. The 1 GHz grade has them at 4.18 um.
 * Clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried.
-* The seeds of the release 1.1 drc record were chosen by a script outside the repository.
-* The metal-only stage does not check that a router patch it drops was not needed by a new route (none was in this release). The comment in `flow/eco_route.tcl` that explains the functional ECO's rule by the wires' encoding predates this finding.
+* The drc seeds of every configuration were chosen by a script outside the repository that predicts the check's draw of windows. The coverage rests on the finished runs, and the seed lists are committed.
+* The metal-only stage does not check that a router patch it drops was not needed by a new route (none was in release 2.0). The functional ECO keeps router patches on 109 untouched nets, none near a new route, and gives their own wire back only to the nets in the router's markers (`runs/eco-routed.rst`).
 
 ## Layout of the repository
 
@@ -72,7 +74,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, and the self-tests of the trace comparison and the ECO route guard. On commit 0e53430, `.ci/run` from a clean clone with an empty `HOME` passed in 11 min 31 s.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit 0e53430, `.ci/run` from a clean clone with an empty `HOME` passed in 11 min 31 s.
 
 Other targets:
 
@@ -90,7 +92,11 @@ Other targets:
 | `make eco-views`, `make handoff-eco` | the functional ECO's views, and its hand-off folder `build/handoff/eco` |
 | `make eco-metal`, `make eco-metal-gds`, `make eco-metal-checks`, `make signoff-eco-metal` | the metal-only revision (`flow/eco_metal.tcl`, each new cell bound to the nearest free spare of its cell within 15 um and only M2 to M6 routed again), its GDS, its own checks, and those followed by `signoff run signoff/wbm_eco_metal.toml` |
 | `make eco-metal-views`, `make handoff-eco-metal` | the metal-only revision's views, and its hand-off folder `build/handoff/eco_metal` |
-| `make signoff` | the whole rebuild to GDS and the base's sign-off with the project's own checks (beside the functional ECO's route, into `build/signoff/base.log`), then both ECO revisions built on the base's final database and signed off alike. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
+| `make signoff` | the whole rebuild to GDS and the base's sign-off with the project's own checks (beside the functional ECO's route, into `build/signoff/base.log`), then both ECO revisions built on the base's final database and signed off alike, then the 1 GHz grade (`make signoff-1g`), so that no two detailed routes run at once. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
+| `make GRADE=1g TARGET` | any flow target for the 1 GHz grade, built in `build/flow_1g` from `flow/settings_1g.tcl` |
+| `make signoff-1g`, `make handoff-1g` | the grade's build, own checks and `signoff run signoff/wbm_1g.toml`, and its hand-off folder `build/handoff/1g` with the workload at 1.000 ns |
+| `make drc-cover` | after `make signoff`, the drc check of each configuration at every seed of `signoff/drc_seeds`, one run at a time, and the coverage map of each (`build/drc/CONFIG/coverage.txt`), about 8 minutes a seed |
+| `make leakage-vt` | cells and leakage by threshold at TT and SS (`GRADE=1g` for the grade) |
 | `make checks` | the own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
 | `make layout-image` | the picture of the routed layout |
 
