@@ -38,7 +38,7 @@ All three configurations of release 2.0 are signed off. One `make signoff` from 
 
 DRC now covers every window of each release 2.0 configuration (`make drc-cover`, `runs/drc-windows.rst`). The base's 336 windows were each checked by one of its 23 runs. The functional ECO had 210 windows checked by its own runs and the metal-only revision 307, and each of their other windows is unchanged from the base by a KLayout XOR. Every run passed.
 
-GRADE_STATUS
+The 1 GHz grade `wbm_1g` is not signed off yet. Its first full run (5db8f2b) met setup by 13.9 ps at SS and hold by 3.0 ps at FF, with IR drop at 2.54%, and failed only sign-off's clock slew at TT (92.4 ps on three port registers) and the power and IR checks, which named the wrong workload run (`runs/grade-1g.rst`). The tree's fix is in, and the grade is being built again.
 
 Weaknesses that no limit covers:
 
