@@ -195,3 +195,44 @@ Sign-off ended ``SIGNOFF FAIL wbm_1g: 26 passed; failed: power, ir, clocks``. Th
     fail slew/func/TT: 92.427 ps (at most 60), u_desc.u_b_buffer.skid_valid$_SDFFE_PP0P_/CLK; 3 of 9597 pins over
 
 The three pins (``skid_valid``, ``in_ready`` and ``out_valid`` of ``u_desc.u_b_buffer``) belong to late port registers that the tree's repair had joined straight to the net above their leaf, ``clknet_5_18_0_core_clk_regs``, whose buffers stand far from them. The repair now gives the late registers of a leaf a ``BUFx12`` of their own at their centroid, fed from the net above the leaf buffer, and takes its input further up while they are still late, as the macros' buffers do. Fed only from the net above, the new buffer left ``out_valid`` 55.7 ps from the mean before the route, and the run stopped at the own check. Fed one level further up for each of its two buffers, the repaired tree kept the port registers 28.9 ps from the mean, with no register clock pin over 50 ps at TT on the placement estimate and setup at -0.9 ps after the repair.
+
+The 850 MHz configurations
+==========================
+
+The grade changes files that the base's stages also read: the functional SDC (the period from ``WBM_PERIOD_PS`` and the budgets typed in per grade), ``flow/common.tcl`` (which sets that variable from the settings), ``flow/settings.tcl`` (new settings whose base values keep the base's behaviour), ``flow/pdn.tcl``, ``flow/cts.tcl`` and ``flow/cts_repair.tcl`` (new steps that the base's settings leave out). Each stage's stamp hashes these files, so the base rebuilds from its floorplan. We ran the base's stages from floorplan to global route with the scripts of 22b55ab into a scratch folder, from the base's netlist, and compared each database with the release 2.0 build's. Every one is the same file.
+
+.. list-table:: Base stages with the grade's scripts against release 2.0 (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - stage
+     - release 2.0 build
+     - scripts of 22b55ab
+   * - ``2_floorplan.odb``
+     - 46fe7e14ad5296d5
+     - 46fe7e14ad5296d5
+   * - ``3_pdn.odb``
+     - 9eefe4cf9d13bd3a
+     - 9eefe4cf9d13bd3a
+   * - ``4_global_place.odb``
+     - a316b3d698ba23b0
+     - a316b3d698ba23b0
+   * - ``4_spares.odb``
+     - 06406813b24366a5
+     - 06406813b24366a5
+   * - ``5_scan.odb``
+     - 405311d72c0dd7d5
+     - 405311d72c0dd7d5
+   * - ``6_place.odb``
+     - 5b0788316394097a
+     - 5b0788316394097a
+   * - ``7_cts_tree.odb``
+     - fd08632e20076290
+     - fd08632e20076290
+   * - ``7_cts.odb``
+     - fbb756348306eeba
+     - fbb756348306eeba
+   * - ``8_grt.odb``
+     - 5f7853f7c35a7741
+     - 5f7853f7c35a7741
+
+The detailed route and the later stages were not run again here. Their scripts are unchanged, apart from the SDC and ``flow/common.tcl`` that every stage reads, and the release run's own build compares the final databases of all three configurations with release 2.0's (base ``4ee3c4ae``, functional ECO ``b04dd72a``, metal-only ``edef1ef5``).
