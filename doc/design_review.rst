@@ -223,7 +223,7 @@ The metal-only revision's first sign-offs found one more fault, in the stage rat
 Review of the 1 GHz grade plan
 ==============================
 
-The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, the plan, the grade's limits and the built 850 MHz design, with cases worked through on that design. Its faults are G-1 to G-5. The grade's own sign-off has not run yet, so the rows that it covers name it and say so.
+The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, the plan, the grade's limits and the built 850 MHz design, with cases worked through on that design. Its faults are G-1 to G-5. The grade's sign-off passed on its second full run. The release run with all four configurations has not run yet, so the row that it covers says so.
 
 .. list-table::
    :header-rows: 1
@@ -242,18 +242,18 @@ The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, t
    * - G-2
      - The port registers must lie within 50 ps of the mean arrival at 1 GHz, and every tree built for the base was wider (64.5 to 52.8 ps). The tree's repair only delayed registers that were early by a fixed 30 ps, and dropping the delay chain would remove what balanced the ungated flops, the port registers among them.
      - serious
-     - Late port registers move up a level of the tree and early ones get a clock buffer, both at 30 ps from the mean, derived from a 45 ps window (``flow/settings_1g.tcl``). The project's own port-skew check holds the repaired tree to 45 ps, and the grade's global route waits for it. On the trial's placement the port registers came to 28.3 ps.
-     - The own port-skew check on the grade's repaired tree before its global route, and sign-off's clocks check in the sign-off of ``wbm_1g`` (``runs/grade-1g.rst``), which has not run yet.
+     - Late port registers move up the tree behind a buffer of their own and early ones get a clock buffer, both at 30 ps from the mean, derived from a 45 ps window (``flow/settings_1g.tcl``). The project's own port-skew check holds the repaired tree to 45 ps, and the grade's global route waits for it. On the grade's placement the port registers came to 28.9 ps before the route.
+     - The own port-skew check on the grade's repaired tree before its global route, and sign-off's clocks check in the sign-off of ``wbm_1g``, which failed clock slew at TT on the first full run and passed on the second, with the port registers 32.9 ps from the mean at SS (``runs/grade-1g.rst``).
    * - G-3
      - The grid's extra current lands where straps do not help. At the completion FIFO macros the ``VDD`` drop of 20.07 mV becomes about 23.5 mV, of which the macro entry (M4 pin row and V4 cuts) is 12.4 mV and the M8 mesh 4.7 mV. Wider M5 and M6 gain about 1.4 mV, and a wider M9 changes the supply pins and the block's face to the chip.
      - serious
      - M9, the supply pins and the places of the M7 via stacks stay as in the base. Each two-port macro gets a second M5 strap of each net across it (4.18 um pitch there), and M8 grows from 0.288 to 0.48 um, both from a split derived before the measurement.
-     - The specification's section 1 GHz grade, Power grid, whose estimate on the base's routed database gives 2.49% on ``VDD`` and 2.54% on ``VSS``, and sign-off's ir check in the sign-off of ``wbm_1g`` (``runs/grade-1g.rst``), which has not run yet.
+     - The specification's section 1 GHz grade, Power grid, whose estimate on the base's routed database gives 2.49% on ``VDD`` and 2.54% on ``VSS``, and sign-off's ir check in the sign-off of ``wbm_1g``, 2.49% on ``VDD`` and 2.54% on ``VSS`` (``runs/grade-1g.rst``).
    * - G-4
      - The grade's period does not reach sign-off. ``signoff`` reads no make variable, so the SDC falls back to 1,176 ps, above the limit of 1.000 ns. With the base's design file the bench and workload run at 1.176 ns while the SDC says 1.000 ns, which fails the power check's period match. A first run also fails ``record``, as the metal-only revision's did. Budgets computed from shares round below the limits (544.2 against 545 ps).
      - serious
      - ``signoff/wbm_1g.toml`` gives each mode ``WBM_PERIOD_PS = 1000`` and names the grade's own design file (``designs/wbm_1g.json``), whose bench takes its period as a plusarg and runs at 1.000 ns. The SDC types in each grade's budgets and bounds the crossings to one period. A ``[frozen]`` table holds the outline, pins, pin order and ports to the base's final database. The grade's first sign-off is to run with ``--record`` (``make signoff-1g SIGNOFF_FLAGS=--record``), so that its rows join ``runs/signoff.csv``.
-     - ``signoff/wbm_1g.toml`` and the grade's first sign-off with ``--record`` (``runs/grade-1g.rst``), which has not run yet.
+     - ``signoff/wbm_1g.toml`` and the grade's first passing sign-off, run with ``--record`` (``SIGNOFF PASS wbm_1g: 29 passed``, ``runs/grade-1g.rst``). Its first full run's power and IR checks did not run, because the configuration named the workload without the grade's period, and now it names ``test=workload,period_ns=1.000``.
    * - G-5
      - One ``make signoff`` builds four configurations. The grade is a second build from the RTL, about 90 to 105 minutes with a detailed route of 59 minutes and up to 22 GB, and its trial binding adds an ECO route. Run after the rest, the release run grows from 197 to about 310 minutes. Two detailed routes side by side need about 44 GB of the machine's 48 GB, which paused a route in release 1.1.
      - minor

@@ -944,7 +944,7 @@ The grade's tree comes from the placed and clocked trial (run record "1 GHz grad
 The grade makes two changes to the tree.
 
 * Each clock gate moves to the centroid of its flops. Its flops are split into groups, each taking every flop within 60 um of the farthest one left, and every group after the first gets a clone of the gate beside it. On the trial's placement this made 52 clones. The admission gate was the widest, with flops at both ends of the die and up to 177 um from their centroid.
-* After the tree is built, a port register later than 30 ps after the mean arrival moves up a level of the tree, and one earlier than 30 ps before it gets a clock buffer of its own. A buffer or a level moves a register by about 30 ps, so a register between 30 and 45 ps out ends near the mean rather than past it on the other side.
+* After the tree is built, the port registers of a leaf that are later than 30 ps after the mean arrival get a ``BUFx12`` of their own at their centroid, fed from the net above their leaf buffer and from further up while they are still late, and a register earlier than 30 ps before the mean gets a clock buffer of its own from its leaf. A buffer or a level moves a register by about 30 ps, so a register between 30 and 45 ps out ends near the mean rather than past it on the other side. Joined straight to the net above, without a buffer of their own, three late registers saw 92 ps of clock slew at TT in the grade's first full run.
 
 Before any route we hold the repaired tree to 45 ps, which leaves 5 ps for the error of the placement estimate. On the base's flops that estimate was 5.5 ps RMS from the extracted arrivals (run record "1 GHz grade: trial and plan", section The own check's estimate). The grade's global route waits for the project's own port-skew check on the repaired tree at that limit.
 
@@ -1026,7 +1026,42 @@ Leakage matters because it draws on the hold-up energy that drains the buffer on
 
 Fill and tap cells (345,052 RVT, 53,756 LVT and 1,444 SLVT) have no Liberty model and count no leakage. The TT total agrees with the 1.44 mW of sign-off's power check, since the macros make up almost all of it. At SS the RVT and LVT cells leak 2.1 and 9.4 nW each, as in section Threshold voltages. The SLVT cells average 101.6 nW against 65 nW there, because 189 of them are the spare field's cells, several of them large buffers, which leak about 24 uW at SS (the design review's SR-4). The other 135 cells then average about 66 nW. The 25% limit is 13,258 of the 53,034 cells, so 12,934 more cells moved from RVT to SLVT would add about 12,934 x (65 - 2.1) nW = 0.81 mW at SS, half the base's 1.62 mW.
 
-The grade's figures follow from its final database with ``make GRADE=1g leakage-vt``, and they go beside the base's in this table once that database exists.
+The grade's final database (second full run, scripts of 22b55ab, run record "1 GHz grade: trial and plan") gives the following with ``make GRADE=1g leakage-vt``. Repair at 1 GHz moved about 800 cells from RVT to LVT and about 600 to SLVT, and the cells' leakage grows by half at TT and by a third at SS. The macros' 1.42 mW still make up almost all of the block's leakage at TT.
+
+.. list-table:: Cells and leakage by threshold, base against the grade
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - threshold
+     - base, cells
+     - grade, cells
+     - grade, TT (uW)
+     - grade, SS (uW)
+   * - RVT
+     - 44,786 (84.45%)
+     - 43,924 (82.00%)
+     - 6.51
+     - 93.36
+   * - LVT
+     - 7,924 (14.94%)
+     - 8,733 (16.30%)
+     - 8.99
+     - 87.12
+   * - SLVT
+     - 324 (0.61%)
+     - 910 (1.70%)
+     - 14.85
+     - 89.64
+   * - standard cells
+     - 53,034
+     - 53,567
+     - 30.35
+     - 270.12
+   * - total with the macros
+     -
+     -
+     - 1,448.25
+     - 1,688.02
 
 Power grid
 ----------

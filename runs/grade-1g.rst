@@ -236,3 +236,75 @@ The grade changes files that the base's stages also read: the functional SDC (th
      - 5f7853f7c35a7741
 
 The detailed route and the later stages were not run again here. Their scripts are unchanged, apart from the SDC and ``flow/common.tcl`` that every stage reads, and the release run's own build compares the final databases of all three configurations with release 2.0's (base ``4ee3c4ae``, functional ECO ``b04dd72a``, metal-only ``edef1ef5``).
+
+Second full run and sign-off
+============================
+
+The second run (scripts of 22b55ab, ``make GRADE=1g views gds final-timing`` on the same placement, then ``make signoff-1g SIGNOFF_FLAGS=--record``) rebuilt the grade from its tree's repair. The two buffers of the late port registers took their input two levels further up, and the own check put the port registers 28.9 ps from the mean before the route. The global route had no overflow (M5 8.5% used), and the detailed route ended with no violation after five iterations.
+
+.. list-table:: Second full run, setup and hold WNS
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - after the tree's repair
+     - -0.9 ps
+     - +22.3 ps
+     - +14.7 ps
+   * - global route, after repair
+     - +0.2 ps
+     - +19.1 ps
+     - +2.9 ps
+   * - routed and extracted, before the threshold swaps
+     - +1.9 ps
+     - +16.1 ps
+     - +3.5 ps
+   * - final, extracted, one corner a session
+     - +7.4 ps
+     - +8.6 ps
+     - +3.5 ps
+
+The last repair swapped 6 cells to faster thresholds for setup and 175 on the grant loop, which ends at +52.8 ps (``u_gate.eligible[55]`` to ``u_gate.u_grant_arb.grant_index[1]``), and 3 back to RVT for hold at SS. Of the 2,456 hold cells, 2,453 are RVT, one LVT and two SLVT, the last three swapped by setup repair on paths that they share. Sign-off ended::
+
+    PASS  clocks       16 of 16 items passed, 588 s
+    PASS  ir           2 of 2 items passed, 700 s
+    PASS  drc          3 of 3 items passed, 785 s
+    SIGNOFF PASS wbm_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: The grade at sign-off (sign-off's figures unless marked)
+   :header-rows: 1
+
+   * - figure
+     - first run (5db8f2b)
+     - second run (22b55ab)
+   * - setup at SS, ``func``
+     - +13.9 ps
+     - +7.4 ps
+   * - hold at FF
+     - +3.0 ps
+     - +3.5 ps
+   * - clock pin slew at TT (60 ps allowed)
+     - 92.4 ps, 3 pins over
+     - 34.0 ps
+   * - port registers from the mean at SS (50 ps allowed)
+     - 36.1 ps
+     - 32.9 ps
+   * - clock insertion at SS and FF (own check)
+     - 417.3 and 224.6 ps
+     - 417.9 and 225.7 ps
+   * - IR drop, worst rail
+     - 2.54% (``--only power,ir``)
+     - 2.54%
+   * - power on the workload
+     - 80.54 mW
+     - 80.55 mW
+   * - SLVT cells (own check)
+     - 927 of 53,540 (1.73%)
+     - 910 of 53,567 (1.70%)
+   * - grant loop at SS (flow report)
+     - +44.7 ps
+     - +52.8 ps
+
+The worst setup path at SS runs to the output ``axi_wdata[74]``, and the worst register path (+12.2 ps) from ``u_drain.fua_done_tag[6]`` to ``u_gate.eligible[106]``. On the near-critical register paths of the global route (``flow/path_kinds.tcl``, first run) the capture clock arrived 99.5 ps before to 80.4 ps after the launch clock. The grade keeps the base's spare cells, 697 at placement by the floorplan check (1.42% of the placed cells, against about 3% in the plan). Its drc ran only at the sign-off's seed 0 (68 windows). The trial binding of the flush priority on its spares was not run, and both stay open in ``signoff/pending``.

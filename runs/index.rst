@@ -539,6 +539,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - routing, drc at seed 0 and LVS pass
      - 53,540, 927 SLVT (1.73%)
      - 8,043.6 (sign-off cell area)
+   * - 1 GHz grade, second full run, scripts of 22b55ab, ``make GRADE=1g views gds final-timing`` from the tree's repair and ``make signoff-1g SIGNOFF_FLAGS=--record``
+     - be5e1db
+     - SIGNOFF PASS wbm_1g, 29 passed, rows recorded; every own check passed (``grade-1g.rst``)
+     - +7.4 (sign-off)
+     - 0
+     - +3.5 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.54%
+     - 53,567, 910 SLVT (1.70%)
+     - 8,046.8 (sign-off cell area)
+   * - 850 MHz base with the scripts of 22b55ab, floorplan to global route in a scratch folder
+     - be5e1db
+     - every stage's database equal to release 2.0's (SHA-256, ``grade-1g.rst``)
+     - as release 2.0
+     - as release 2.0
+     - as release 2.0
+     - 0
+     - not routed
+     - as release 2.0
+     - as release 2.0
 
 Flow timing by corner
 =====================

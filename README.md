@@ -6,29 +6,30 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-Release 2.0 is commit 0e53430, whose flow and scripts are those of 2f9a5a7. It ships the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, and the same change as a metal-only ECO on the base's spares. Each column gives the figures of one `make signoff` from a clean clone of 8582d63, which equal those of the release run at 2f9a5a7. `runs/releases.rst` names the report behind each figure and keeps the release history.
+Release 2.0 is commit 0e53430, whose flow and scripts are those of 2f9a5a7. It ships the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, and the same change as a metal-only ECO on the base's spares. Each column gives the figures of one `make signoff` from a clean clone of 8582d63, which equal those of the release run at 2f9a5a7. `runs/releases.rst` names the report behind each figure and keeps the release history. The 1 GHz grade's column comes from its build at commit 22b55ab, stage by stage in one build folder, and its first passing sign-off, `make signoff-1g SIGNOFF_FLAGS=--record` (`runs/grade-1g.rst`). It is not yet part of a release.
 
-| target | limit | base `wbm` (make signoff, clean clone of 8582d63) | functional ECO `wbm_eco` (make signoff, clean clone of 8582d63) | metal-only ECO `wbm_eco_metal` (make signoff, clean clone of 8582d63) | 1 GHz grade `wbm_1g` (in progress) |
+| target | limit | base `wbm` (make signoff, clean clone of 8582d63) | functional ECO `wbm_eco` (make signoff, clean clone of 8582d63) | metal-only ECO `wbm_eco_metal` (make signoff, clean clone of 8582d63) | 1 GHz grade `wbm_1g` (stage-by-stage build at 22b55ab, sign-off with `--record`) |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | - |
-| write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | - |
-| last write response to completion, no contention | 12 cycles | 10 | 10 | 10 | - |
-| placed cells | about 50,000 | 53,034, of which 687 spare (1.3%) | 53,086 (52 added, 1 of them a flop) | 53,034 (none added, removed, resized or moved) | - |
-| die area | 31,700 um2 | 31,639 um2 | 31,639 um2 | 31,639 um2 | - |
-| setup at SS, extracted, `func` and `shift` | 0 ps | +30.6 ps and +1,306.0 ps | +29.3 ps and +1,289.8 ps | +28.9 ps and +1,288.9 ps | - |
-| hold at FF, TT and SS, extracted | 0 ps | +2.7, +16.9 and +24.2 ps | +2.7, +16.9 and +24.2 ps | +2.7, +16.9 and +24.2 ps | - |
-| grant loop in one cycle, 40 ps kept | 40 ps | +74.3 ps at SS | +46.8 ps at SS through the new masks | +53.8 ps at SS through the spares | - |
-| static IR drop per rail, workload activity | 3% | 2.90% on VSS, 2.87% on VDD | 2.90% (worst rail) | 2.90% (worst rail) | - |
-| power on the bench's workload | none set | 68.6 mW at TT, 54.2 mW in the macros | 68.6 mW at TT, 54.2 mW in the macros | 68.6 mW at TT, 54.2 mW in the macros | - |
-| leakage of the cells | none set | 1.44 mW at TT | 1.44 mW at TT | 1.44 mW at TT | - |
-| SLVT share of the cells | at most 25% | 324 of 53,034 (0.61%) | 373 of 53,086 (0.70%) | 324 of 53,034 (0.61%) | - |
-| clock pin slew at TT | 60 ps | 56.0 ps over 9,597 pins | 56.0 ps | 56.0 ps | - |
-| registers on port paths within 5% of the mean clock arrival | 58.8 ps | 52.8 ps at SS | 52.7 ps at SS | 52.7 ps at SS | - |
-| clock skew | none set | 126.1 ps | 126.1 ps | 126.1 ps | - |
-| clock insertion (own check) | none set | 450.3 ps mean at SS, 245.7 ps at FF | 450.3 ps mean at SS, 245.7 ps at FF | 450.3 ps mean at SS, 245.7 ps at FF | - |
-| worst slew | Liberty and SDC | 0.278 ns at SS | 0.278 ns at SS | 0.278 ns at SS | - |
-| scan chains (own check) | shift through every chain | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | - |
-| layers that differ from the base | M7 to M9 frozen | - | not judged (new cells) | V1 to V5 and M2 to M6 only | - |
+| core_clk period | 1.176 ns, 1.000 ns for the grade | 1.176 ns | 1.176 ns | 1.176 ns | 1.000 ns |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | PASS, 29 passed |
+| write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
+| last write response to completion, no contention | 12 cycles | 10 | 10 | 10 | 10 |
+| placed cells | about 50,000 | 53,034, of which 687 spare (1.3%) | 53,086 (52 added, 1 of them a flop) | 53,034 (none added, removed, resized or moved) | 53,567, with 697 spare cells at placement (1.42%) |
+| die area | 31,700 um2 | 31,639 um2 | 31,639 um2 | 31,639 um2 | 31,639 um2 (`frozen` outline) |
+| setup at SS, extracted, `func` and `shift` | 0 ps | +30.6 ps and +1,306.0 ps | +29.3 ps and +1,289.8 ps | +28.9 ps and +1,288.9 ps | +7.4 ps and +1,459.1 ps |
+| hold at FF, TT and SS, extracted | 0 ps | +2.7, +16.9 and +24.2 ps | +2.7, +16.9 and +24.2 ps | +2.7, +16.9 and +24.2 ps | +3.5, +9.3 and +8.6 ps |
+| grant loop in one cycle, 40 ps kept | 40 ps | +74.3 ps at SS | +46.8 ps at SS through the new masks | +53.8 ps at SS through the spares | +52.8 ps at SS (after 175 threshold swaps on the loop) |
+| static IR drop per rail, workload activity | 3% | 2.90% on VSS, 2.87% on VDD | 2.90% (worst rail) | 2.90% (worst rail) | 2.54% on VSS, 2.49% on VDD (1 GHz macro figures) |
+| power on the bench's workload | none set | 68.6 mW at TT, 54.2 mW in the macros | 68.6 mW at TT, 54.2 mW in the macros | 68.6 mW at TT, 54.2 mW in the macros | 80.5 mW at TT, 63.6 mW in the macros |
+| leakage of the cells | none set | 1.44 mW at TT | 1.44 mW at TT | 1.44 mW at TT | 1.45 mW at TT; the standard cells 30.4 uW at TT and 270.1 uW at SS (`make leakage-vt`) |
+| SLVT share of the cells | at most 25% | 324 of 53,034 (0.61%) | 373 of 53,086 (0.70%) | 324 of 53,034 (0.61%) | 910 of 53,567 (1.70%), LVT 8,733 (16.30%) |
+| clock pin slew at TT | 60 ps | 56.0 ps over 9,597 pins | 56.0 ps | 56.0 ps | 34.0 ps |
+| registers on port paths within 5% of the mean clock arrival | 58.8 ps | 52.8 ps at SS | 52.7 ps at SS | 52.7 ps at SS | 32.9 ps at SS (50 ps allowed at 1 GHz) |
+| clock skew | none set | 126.1 ps | 126.1 ps | 126.1 ps | 111.8 ps |
+| clock insertion (own check) | none set | 450.3 ps mean at SS, 245.7 ps at FF | 450.3 ps mean at SS, 245.7 ps at FF | 450.3 ps mean at SS, 245.7 ps at FF | 417.9 ps mean at SS, 225.7 ps at FF |
+| worst slew | Liberty and SDC | 0.278 ns at SS | 0.278 ns at SS | 0.278 ns at SS | 0.307 ns at SS |
+| scan chains (own check) | shift through every chain | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift |
+| layers that differ from the base | M7 to M9 frozen | - | not judged (new cells) | V1 to V5 and M2 to M6 only | all (own build); outline, pins, pin order and ports held to the base by `frozen` |
 
 The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), and the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). The skew is sign-off's figure. OpenROAD's `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but on a path that ends at a clock gate's enable, not between flops that exchange data. A dash is a figure that no run has measured for that configuration.
 
@@ -38,7 +39,9 @@ All three configurations of release 2.0 are signed off. One `make signoff` from 
 
 DRC now covers every window of each release 2.0 configuration (`make drc-cover`, `runs/drc-windows.rst`). The base's 336 windows were each checked by one of its 23 runs. The functional ECO had 210 windows checked by its own runs and the metal-only revision 307, and each of their other windows is unchanged from the base by a KLayout XOR. Every run passed.
 
-The 1 GHz grade `wbm_1g` is not signed off yet. Its first full run (5db8f2b) met setup by 13.9 ps at SS and hold by 3.0 ps at FF, with IR drop at 2.54%, and failed only sign-off's clock slew at TT (92.4 ps on three port registers) and the power and IR checks, which named the wrong workload run (`runs/grade-1g.rst`). The tree's fix is in, and the grade is being built again.
+The 1 GHz grade `wbm_1g` is signed off: `SIGNOFF PASS wbm_1g: 29 passed`, with every own check passing and its rows recorded in `runs/signoff.csv`. It meets setup by 7.4 ps at SS with 1.70% SLVT cells, and its grid, with a second M5 strap of each net over the two-port macros and wider M8, holds the drop to 2.54% at 1 GHz. Its first full run had failed clock slew at TT on three port registers, which the tree's repair had joined to a distant net. The fix is recorded in `runs/grade-1g.rst`, with the trial and the clock trees that set the grade's plan, and the grade's layout is pictured in `runs/routed_1g.png`. The base rebuilt with the grade's scripts gives release 2.0's databases byte for byte up to global route.
+
+Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them), and the trial binding of the flush priority on the grade's spare cells.
 
 Weaknesses that no limit covers:
 
