@@ -41,7 +41,7 @@ DRC now covers every window of each release 2.0 configuration (`make drc-cover`,
 
 The 1 GHz grade `wbm_1g` is signed off: `SIGNOFF PASS wbm_1g: 29 passed`, with every own check passing and its rows recorded in `runs/signoff.csv`. It meets setup by 7.4 ps at SS with 1.70% SLVT cells, and its grid, with a second M5 strap of each net over the two-port macros and wider M8, holds the drop to 2.54% at 1 GHz. Its first full run had failed clock slew at TT on three port registers, which the tree's repair had joined to a distant net. The fix is recorded in `runs/grade-1g.rst`, with the trial and the clock trees that set the grade's plan, and the grade's layout is pictured in `runs/routed_1g.png`. The base rebuilt with the grade's scripts gives release 2.0's databases byte for byte up to global route.
 
-Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them), and the trial binding of the flush priority on the grade's spare cells.
+Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them), the trial binding of the flush priority on the grade's spare cells, and the grade's hand-off folder, whose IR report stops in our split of the drop (`flow/ir_split.py`) at one node of the grade's grid, after the drop itself (2.49% on `VDD`) is computed.
 
 Weaknesses that no limit covers:
 
@@ -77,7 +77,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit 0e53430, `.ci/run` from a clean clone with an empty `HOME` passed in 11 min 31 s.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit b472ee7, `.ci/run` from a clean clone with an empty `HOME` passed in 17 min 0 s, beside other runs on the machine.
 
 Other targets:
 
