@@ -1026,7 +1026,7 @@ Leakage matters because it draws on the hold-up energy that drains the buffer on
 
 Fill and tap cells (345,052 RVT, 53,756 LVT and 1,444 SLVT) have no Liberty model and count no leakage. The TT total agrees with the 1.44 mW of sign-off's power check, since the macros make up almost all of it. At SS the RVT and LVT cells leak 2.1 and 9.4 nW each, as in section Threshold voltages. The SLVT cells average 101.6 nW against 65 nW there, because 189 of them are the spare field's cells, several of them large buffers, which leak about 24 uW at SS (the design review's SR-4). The other 135 cells then average about 66 nW. The 25% limit is 13,258 of the 53,034 cells, so 12,934 more cells moved from RVT to SLVT would add about 12,934 x (65 - 2.1) nW = 0.81 mW at SS, half the base's 1.62 mW.
 
-The grade's final database (second full run, scripts of 22b55ab, run record "1 GHz grade: trial and plan") gives the following with ``make GRADE=1g leakage-vt``. Repair at 1 GHz moved about 800 cells from RVT to LVT and about 600 to SLVT, and the cells' leakage grows by half at TT and by a third at SS. The macros' 1.42 mW still make up almost all of the block's leakage at TT.
+The grade's final database (second full run, scripts of 22b55ab, run record "1 GHz grade: trial and plan") gives the following with ``make GRADE=1g leakage-vt``. The grade has 809 more LVT cells and 586 more SLVT cells than the base, and its cells leak about half as much again at TT and a third more at SS. The macros' 1.42 mW still make up almost all of the block's leakage at TT.
 
 .. list-table:: Cells and leakage by threshold, base against the grade
    :header-rows: 1

@@ -517,7 +517,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - -13.8 at SS (a port path)
      - 0
      - not routed
-     - 58,800 at global route, 811 SLVT
+     - not recorded; 811 SLVT at global route
      - not recorded
    * - 1 GHz grade clock trees on the trial's placement: gates grouped by 25 um, 60 um and only the widest gates, late port registers moved up
      - be5e1db

@@ -212,8 +212,9 @@ if {[catch {
     fail_all "no flop found at the functional ports"
   }
   set limit [expr {max(0.05 * $period, 30.0)}]
+  # A tighter window before routing; the override never widens the 5% limit.
   if {[info exists ::env(CHECK_PORT_SKEW_LIMIT)] && $::env(CHECK_PORT_SKEW_LIMIT) ne ""} {
-    set limit $::env(CHECK_PORT_SKEW_LIMIT)
+    set limit [expr {min($limit, $::env(CHECK_PORT_SKEW_LIMIT))}]
   }
   set worst 0.0
   set worst_name ""
