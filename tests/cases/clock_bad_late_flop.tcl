@@ -5,10 +5,10 @@ if {$master eq "NULL"} {
   error "no HB4xp67_ASAP7_75t_R in the database"
 }
 
-# First flop whose D pin the port reaches through a few gates
+# First flop whose D pin the port reaches through up to eight levels of gates
 set nets [list [[$block findBTerm cmd_valid] getNet]]
 set flop ""
-for {set level 0} {$level < 4 && $flop eq ""} {incr level} {
+for {set level 0} {$level < 8 && $flop eq ""} {incr level} {
   set onward {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
