@@ -77,7 +77,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit b472ee7, `.ci/run` from a clean clone with an empty `HOME` passed in 17 min 0 s, beside other runs on the machine.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit e484ef7, `.ci/run` from a clean clone with an empty `HOME` passed in 14 min 29 s.
 
 Other targets:
 
