@@ -34,7 +34,8 @@ help:
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
 	$(MAKE) -j 3 ci-function ci-flow ci-synth-1g
-	$(MAKE) ci-model ci-early ci-early-1g trace-selftest check-route-guard-selftest drc-cover-selftest
+	$(MAKE) ci-model ci-early ci-early-1g trace-selftest check-route-guard-selftest drc-cover-selftest \
+	  ir-split-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

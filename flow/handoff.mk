@@ -25,7 +25,11 @@ HANDOFF_FILES    := $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_DATABASE) $(HANDOFF_VI
                     scan_order.txt trace.txt)
 HANDOFF_ENV      := FLOW_FINAL=$(HANDOFF_FINAL) HANDOFF_SPEF=$(HANDOFF_VIEWS)/wbm.spef
 
-.PHONY: handoff handoff-force
+.PHONY: handoff handoff-force ir-split-selftest
+
+# The IR split's walk on two small grids: it crosses a flat stretch of a rail and refuses a way out that rises
+ir-split-selftest:
+	$(PYTHON) tests/ir_walk_selftest.py
 
 handoff: $(HANDOFF_FILES)
 	@missing=0; \

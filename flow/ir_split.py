@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Where the worst static drop of one supply net lies, and how it splits over the grid's layers."""
 import argparse
+import heapq
 import re
 import sys
 from collections import defaultdict
@@ -179,28 +180,67 @@ def link_name(node, other, names):
     return f"{low}-{high}"
 
 
+# The analysis gives terminal voltages rounded to 1 uV, so the terminals of one cell on one rail may be held at
+# the same voltage, and the rail nodes between them are then a flat stretch whose differences are the solver's
+# residue (about 1e-11 V). The walk crosses such a stretch by the lowest way out, rising by at most FLAT_RISE.
+FLAT_RISE = 1e-6
+
+
+def book(links, node, other, drop, names):
+    """Book the step from node to other to the layer, via or terminal link that it crosses."""
+    link = "terminal" if names[node].startswith("ITerm") else link_name(node, other, names)
+    if link not in GROUPS:
+        fail(f"no layer group for {link}")
+    links[link] += drop[node] - drop[other]
+
+
+def way_out(stuck, neighbours, drop):
+    """From a node with no neighbour nearer the supply, the nodes to the first one nearer the supply than it,
+    searched lowest drop first, and the largest rise above the stuck node on the way."""
+    parent = {stuck: stuck}
+    frontier = [(drop[stuck], stuck)]
+    while frontier:
+        value, node = heapq.heappop(frontier)
+        if value < drop[stuck]:
+            steps = []
+            while node != stuck:
+                steps.append(node)
+                node = parent[node]
+            steps.reverse()
+            rise = max(drop[step] for step in steps) - drop[stuck]
+            return steps, rise
+        for other in neighbours[node]:
+            if other not in parent:
+                parent[other] = node
+                heapq.heappush(frontier, (drop[other], other))
+    return None, None
+
+
 def walk(start, neighbours, drop, names):
     """From a terminal, always on to the neighbour nearest the supply, until a held M9 node is reached. The
-    steps add up to the terminal's drop, and each is booked to the layer or via that it crosses."""
+    steps add up to the terminal's drop, and each is booked to the layer or via that it crosses. A flat stretch
+    is crossed by way_out, and the crossings are counted."""
     links = defaultdict(float)
     layers = []
+    flats = []
     node = start
     while drop[node] > 0.0:
         best = min(neighbours[node], key=lambda other: drop[other])
-        if drop[best] >= drop[node]:
-            fail(f"the walk stopped at {names[node]}, which has no neighbour nearer the supply")
-        if not names[node].startswith("ITerm"):
-            link = link_name(node, best, names)
-            if link not in GROUPS:
-                fail(f"no layer group for {link}")
-            links[link] += drop[node] - drop[best]
+        if drop[best] < drop[node]:
+            steps = [best]
         else:
-            links["terminal"] += drop[node] - drop[best]
-        node = best
-        layer = NODE.match(names[node]).group(2)
-        if not layers or layer != layers[-1]:
-            layers.append(layer)
-    return links, layers
+            steps, rise = way_out(node, neighbours, drop)
+            if steps is None or rise > FLAT_RISE:
+                fail(f"the walk stopped at {names[node]}, which has no neighbour nearer the supply and no way "
+                     f"out within {1e6 * FLAT_RISE:.0f} uV")
+            flats.append(rise)
+        for step in steps:
+            book(links, node, step, drop, names)
+            node = step
+            layer = NODE.match(names[node]).group(2)
+            if not layers or layer != layers[-1]:
+                layers.append(layer)
+    return links, layers, flats
 
 
 def unit_of(instance):
@@ -216,7 +256,7 @@ def report(label, start, neighbours, drop, names, owners, masters, supply, dbu):
     shown = ", ".join(f"{name} ({masters.get(name, '?')}, unit {unit_of(name)})" for name in instances[:2])
     if len(instances) > 2:
         shown += f" and {len(instances) - 2} more"
-    links, layers = walk(start, neighbours, drop, names)
+    links, layers, flats = walk(start, neighbours, drop, names)
     total = drop[start]
     print(f"{label}: {1000 * total:.2f} mV ({100 * total / supply:.2f}%) at ({x:.3f}, {y:.3f}) um, on {shown}")
     print(f"  path to the pins: {' '.join(reversed(layers))}")
@@ -227,6 +267,10 @@ def report(label, start, neighbours, drop, names, owners, masters, supply, dbu):
     detail = sorted(links.items(), key=lambda item: -item[1])
     print("  by layer and via: " + ", ".join(f"{link} {1000 * value:.2f}" for link, value in detail if value >= 5e-5)
           + " mV")
+    if flats:
+        stretches = "1 flat stretch" if len(flats) == 1 else f"{len(flats)} flat stretches"
+        print(f"  the walk crossed {stretches} between terminals held at one voltage, rising by at most "
+              f"{1e6 * max(flats):.6f} uV on the way")
 
 
 def main():
