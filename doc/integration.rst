@@ -207,7 +207,7 @@ The netlist, parasitics, Liberty and GDS of the three configurations differ, so 
 1 GHz grade
 ===========
 
-The 1 GHz grade ``wbm_1g`` is a fourth configuration for the controller whose ``core_clk`` runs at 1 GHz. It is built from the base's frozen RTL and drops into the base's place in the chip floorplan. Its outline, macros, pins, port order, M7 reservation, M9 straps and supply pins are those of the base, and sign-off of the grade holds the outline, pins, pin order and ports to the base's final database. It keeps the base's grant order. The flush priority revisions exist at 850 MHz only.
+The 1 GHz grade ``wbm_1g`` is a fourth configuration for the controller whose ``core_clk`` runs at 1 GHz. It is built from the base's frozen RTL and drops into the base's place in the chip floorplan. Its outline, macros, pins, port order, M7 reservation, M9 straps and supply pins are those of the base, and sign-off of the grade holds the outline, pins, pin order and ports to the base's final database. It keeps the base's grant order. The flush priority revisions exist at 850 MHz only. A trial binding of the flush priority on the grade's spare cells, with the 850 MHz metal-only stage, misses setup at SS by 87.4 ps on the grant loop through the spare masks (run record 1 GHz grade: trial and plan, section Trial binding of the flush priority on the grade's spares). The change therefore cannot be made on the grade by a metal-only edit of its spares. A functional ECO of the grade was not tried.
 
 .. list-table:: The grade against the base
    :header-rows: 1

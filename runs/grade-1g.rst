@@ -313,4 +313,58 @@ The grade's hand-off folder did not build. ``make handoff-1g`` wrote the views a
 
     ir_split: the walk stopped at Node_M1_108459_19170, which has no neighbour nearer the supply
 
-The split walks from the worst terminal to the supply pins by steepest descent, and on the grade's grid it meets an M1 node with no neighbour nearer the supply. We did not change the walk in this work, so the folder stays open in ``signoff/pending``.
+The split walks from the worst terminal to the supply pins by steepest descent, and on the grade's grid it meets an M1 node with no neighbour nearer the supply.
+
+Hand-off folder
+===============
+
+The node lies on the M1 rail of one cell, between two of its terminals, where the standard cell with the worst ``VDD`` drop sits (``u_ingress.descriptor_high[52]``, an ``INVx1`` at (108.5, 19.2) um). The analysis gives the terminal voltages rounded to 1 uV, and both terminals are held at 9.105 mV of drop. The rail node between them solves to the same drop, 2.6e-12 to 1.1e-10 V below each of its five neighbours, which is the solver's residue. Commit eeed98a lets the walk cross such a flat stretch by the lowest way out, found lowest drop first, provided the rise on the way stays within 1 uV, the rounding of the terminal voltages, and it prints how many stretches it crossed. Where the old walk reached the pins, the new one takes the same steps. On the release 2.0 grids of all three 850 MHz configurations it printed the same split for both rails as the walk of 4f998bf, line for line. ``make ir-split-selftest`` (in CI) gives the walk a flat stretch rising 0.5 uV, which it crosses with steps adding to the whole drop, and a way out rising 2 uV, which it refuses. With the rise left unmeasured the second case fails, so the test sees the check.
+
+``make handoff-1g`` at eeed98a then wrote the grade's hand-off folder whole, on the final database of 22b55ab (``wbm.odb`` sha256 ``a7b249c3``). Its IR report gives the drop of sign-off, 2.49% on ``VDD`` and 2.54% on ``VSS``, both at ``u_cpl.u_cpl_fifo_ram1``, and its trace comparison matches in all 13 runs. The split of the worst drops (``build/handoff/1g/ir_drop.txt``)::
+
+    VDD worst drop: 17.45 mV (2.49%) at (125.680, 16.080) um, on u_cpl.u_cpl_fifo_ram1.g_depth64.u_macro
+      M8 and M9 mesh, M8 to M9 vias                                 4.60        0.658
+      M5 and M6 straps, vias from M5 to M8                          3.75        0.536
+      M1 and M2 rails, macro pins (M4), vias from M1 to M5          9.09        1.299
+    VDD worst drop at a standard cell: 9.10 mV (1.30%) at (108.513, 19.170) um, on u_ingress.descriptor_high\[52\]_INVx1_ASAP7_75t_R_Y
+      M8 and M9 mesh, M8 to M9 vias                                 1.17        0.166
+      M5 and M6 straps, vias from M5 to M8                          7.94        1.134
+      M1 and M2 rails, macro pins (M4), vias from M1 to M5          0.00        0.000
+      the walk crossed 3 flat stretches between terminals held at one voltage, rising by at most 0.003724 uV on the way
+    VSS worst drop: 17.80 mV (2.54%) at (125.680, 16.080) um, on u_cpl.u_cpl_fifo_ram1.g_depth64.u_macro
+      M8 and M9 mesh, M8 to M9 vias                                 6.00        0.857
+      M5 and M6 straps, vias from M5 to M8                          4.18        0.597
+      M1 and M2 rails, macro pins (M4), vias from M1 to M5          7.62        1.088
+
+The worst standard cell on ``VDD`` takes 7.51 of its 9.10 mV on M5.
+
+Trial binding of the flush priority on the grade's spares
+=========================================================
+
+The flush priority, the late change of release 2.0, was bound to the grade's spare cells with the metal-only stage of the 850 MHz configurations, unchanged, on the grade's final database of 22b55ab: ``make GRADE=1g eco-metal METAL_DIR=build/eco_metal_1g ECO_BASE=build/flow_1g/final/wbm.odb`` at 4f998bf. It used 52 spares and changed the pins of 131 nets, as at 850 MHz. The router left 226 markers, all between objects that the stage did not touch (136 in the 850 MHz revision, which signed off), and gave 9,522 of the 9,596 nets beside the new routes their own wires back. The trial was not signed off.
+
+.. list-table:: Trial binding, the flow's timing on the extracted parasitics
+   :header-rows: 1
+
+   * - figure
+     - grade
+     - grade with the change on its spares
+     - 850 MHz metal-only revision, for comparison
+   * - setup at SS
+     - +7.4 ps
+     - -87.4 ps (TNS -7,390.0 ps)
+     - +28.9 ps
+   * - hold at SS and FF
+     - +8.6 and +3.5 ps
+     - +10.5 and +3.5 ps
+     - +24.2 and +2.7 ps
+   * - setup at FF
+     - +197.8 ps
+     - +197.7 ps
+     - +254.3 ps
+   * - grant loop at SS
+     - +52.8 ps
+     - -87.4 ps through the spare masks
+     - +53.8 ps through the spare masks
+
+The worst path through the spare masks runs from ``u_gate.eligible[184]`` to ``u_gate.flush_wait[61]`` (-87.37 ps), and the next ones end at ``u_gate.write_active[169]`` (-86.00 ps) and ``u_gate.u_grant_arb.grant_index[3]`` (-82.56 ps), all five reported paths through the masks violated (``build/eco_metal_1g/flow/reports/eco_metal_mask_paths.txt``). The spares on the path, an ``AOI21x1``, ``OR4x1``, ``NOR2x1``, ``BUFx6f``, ``BUFx8`` driving 22 loads and ``AND3x2``, all SLVT, take 261.3 ps from the eligible flop's output to the mask's output. The same chain takes 249.6 ps in the 850 MHz revision, where the period leaves 53.8 ps over. At 1.000 ns that margin is gone: the chain costs the loop about 140 ps against the grade's own +52.8 ps. So the flush priority cannot be made on the grade as a metal-only edit of these spares. A functional ECO of the grade, with new cells sized and placed on the loop, was not tried.

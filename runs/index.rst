@@ -549,6 +549,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - routing, drc at seed 0 and LVS pass; IR 2.54%
      - 53,567, 910 SLVT (1.70%)
      - 8,046.8 (sign-off cell area)
+   * - 1 GHz grade, trial binding of the flush priority on its spares, scripts of 4f998bf, ``make GRADE=1g eco-metal`` on the final database of 22b55ab
+     - be5e1db with eco/rtl.patch
+     - metal-only edit routed and timed, not signed off (``grade-1g.rst``)
+     - -87.4 (flow, through the spare masks)
+     - -7,390.0
+     - +3.5 at FF (flow)
+     - 0
+     - 226 router markers, all between untouched objects
+     - 53,567 (52 spares used)
+     - as the grade
    * - 850 MHz base with the scripts of 22b55ab, floorplan to global route in a scratch folder
      - be5e1db
      - every stage's database equal to release 2.0's (SHA-256, ``grade-1g.rst``)

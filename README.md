@@ -41,11 +41,14 @@ DRC now covers every window of each release 2.0 configuration (`make drc-cover`,
 
 The 1 GHz grade `wbm_1g` is signed off: `SIGNOFF PASS wbm_1g: 29 passed`, with every own check passing and its rows recorded in `runs/signoff.csv`. It meets setup by 7.4 ps at SS with 1.70% SLVT cells, and its grid, with a second M5 strap of each net over the two-port macros and wider M8, holds the drop to 2.54% at 1 GHz. Its first full run had failed clock slew at TT on three port registers, which the tree's repair had joined to a distant net. The fix is recorded in `runs/grade-1g.rst`, with the trial and the clock trees that set the grade's plan, and the grade's layout is pictured in `runs/routed_1g.png`. The base rebuilt with the grade's scripts gives release 2.0's databases byte for byte up to global route.
 
-Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them), the trial binding of the flush priority on the grade's spare cells, and the grade's hand-off folder, whose IR report stops in our split of the drop (`flow/ir_split.py`) at one node of the grade's grid, after the drop itself (2.49% on `VDD`) is computed.
+The grade's hand-off folder builds (`make handoff-1g`, at eeed98a on the final database of 22b55ab), now that our split of the IR drop crosses the flat stretches of a rail between terminals held at one voltage. A trial binding of the flush priority on the grade's spare cells misses setup at SS by 87.4 ps on the grant loop through the spare masks, so the change cannot be made on the grade as a metal-only edit (`runs/grade-1g.rst`).
+
+Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), and the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them).
 
 Weaknesses that no limit covers:
 
 * The spare cells are 1.3% of the cells, where the planning estimate was near 3%, because the field is sized from the functional ECO's own edit (`runs/spares.rst`).
+* The flush priority bound to the 1 GHz grade's spares misses setup by 87.4 ps at SS: the spare chain takes 261 ps of the loop. A functional ECO of the grade was not tried.
 * The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate).
 * In the 850 MHz configurations the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV. The 1 GHz grade has them at 4.18 um.
 * Clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried.
