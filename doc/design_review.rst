@@ -223,7 +223,7 @@ The metal-only revision's first sign-offs found one more fault, in the stage rat
 Review of the 1 GHz grade plan
 ==============================
 
-The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, the plan, the grade's limits and the built 850 MHz design, with cases worked through on that design. Its faults are G-1 to G-5. The grade's sign-off passed on its second full run. The release run with all four configurations has not run yet, so the row that it covers says so.
+The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, the plan, the grade's limits and the built 850 MHz design, with cases worked through on that design. Its faults are G-1 to G-5. The grade's sign-off passed on its second full run, and the release run of release 3.0 signed off all four configurations.
 
 .. list-table::
    :header-rows: 1
@@ -258,4 +258,4 @@ The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, t
      - One ``make signoff`` builds four configurations. The grade is a second build from the RTL, about 90 to 105 minutes with a detailed route of 59 minutes and up to 22 GB, and its trial binding adds an ECO route. Run after the rest, the release run grows from 197 to about 310 minutes. Two detailed routes side by side need about 44 GB of the machine's 48 GB, which paused a route in release 1.1.
      - minor
      - No two detailed routes run at once. ``make signoff`` runs ``signoff-1g`` after the ECO routes, and the release run is planned at about five hours.
-     - The record of the release run with the grade, which has not run yet.
+     - The release run of release 3.0, one ``make signoff`` from a clean clone of 4f998bf (run record Releases of wbm, section Release 3.0): 5 h 1 min, with the grade's detailed route from 14:06 to 15:08, after the metal-only stage, and no two of its own detailed routes at once. A trial binding run beside it overlapped its base's route for 16 minutes, at 37.7 GB for the two when read.

@@ -280,3 +280,70 @@ Metal-only revision::
      0 RRRRRRRRRRRRXRRRRRRRR
 
 The check still runs in windows, with a margin of 0.6 um, and the macros are black boxes drawn as their LEF pins, so the limits of the release 1.1 section hold here too.
+
+The 1 GHz grade of release 3.0
+==============================
+
+The grade ``wbm_1g`` has its own build, so every window counts only by a run of its own, on its final database of 22b55ab (SHA-256 ``a7b249c3``), which the release run of release 3.0 rebuilt byte for byte. Seed 0 is the ``drc`` check of the grade's sign-off at 22b55ab. ``make drc-cover-wbm_1g`` ran the other seeds of ``signoff/drc_seeds/wbm_1g.txt`` one at a time at 7 cores, on 23 December beside the release run, and ``scripts/drc_cover.py`` wrote the map: ``CHECK own_drc_cover PASS 336 of 336 windows covered (336 by runs, 0 unchanged from the base)``.
+
+We picked the first 26 seeds with the same script outside the repository, each adding the most windows not yet in a predicted draw. They left ten windows undrawn, all with little signal wiring (12 to 54 wire segments in the prediction's count, against up to 7,879 in a window): (18, 15), (13, 14), (10, 13), (18, 13), (13, 12), (13, 11), (18, 9), (18, 7), (6, 3) and (6, 2). Four more seeds were picked for these from seeds 1 to 120,000, and they missed (18, 13), (13, 12) and (18, 7), each the last window of its predicted draw. The last two seeds were picked with those windows well inside the draw (among the first 56 of 68), and they reached all three. The prediction matched 66 to 68 of the 68 windows of each seed we compared. Only the finished runs count in the map.
+
+Every run passed, with ``drc_violations`` at 0 and no ``rule/`` item. Each took 311 to 785 s of check time, beside other runs.
+
+==========  ==========  ===========  =================================
+seed        new         total        stock markers
+==========  ==========  ===========  =================================
+0           68          68           21,625 in 18 rules
+4512        59          127          22,023 in 18 rules
+16930       45          172          22,777 in 19 rules
+28937       31          203          22,260 in 18 rules
+1940432     24          227          21,328 in 19 rules
+37416       16          243          23,126 in 18 rules
+29971       8           251          21,545 in 18 rules
+2558        5           256          21,908 in 18 rules
+5255        6           262          21,806 in 19 rules
+5999        6           268          21,018 in 17 rules
+21147       6           274          21,072 in 18 rules
+13838       5           279          21,317 in 17 rules
+21475       4           283          22,104 in 17 rules
+36746       4           287          21,467 in 17 rules
+18752241    5           292          20,807 in 19 rules
+5122        3           295          21,753 in 18 rules
+18107       3           298          21,284 in 17 rules
+32089       4           302          21,548 in 18 rules
+32720       4           306          22,057 in 18 rules
+38364       4           310          22,189 in 19 rules
+2204        3           313          21,724 in 18 rules
+6016        3           316          21,448 in 18 rules
+18277       3           319          23,058 in 17 rules
+28473       4           323          22,382 in 17 rules
+2356        1           324          23,302 in 17 rules
+7538        1           325          22,908 in 18 rules
+267         1           326          22,603 in 18 rules
+13770       2           328          22,743 in 18 rules
+35585       2           330          21,887 in 18 rules
+534         1           331          22,701 in 18 rules
+55820       2           333          21,373 in 17 rules
+51612       2           335          21,928 in 18 rules
+41548       1           336          22,248 in 18 rules
+==========  ==========  ===========  =================================
+
+Its map, R for a window of one of its runs::
+
+    15 RRRRRRRRRRRRRRRRRRRRR
+    14 RRRRRRRRRRRRRRRRRRRRR
+    13 RRRRRRRRRRRRRRRRRRRRR
+    12 RRRRRRRRRRRRRRRRRRRRR
+    11 RRRRRRRRRRRRRRRRRRRRR
+    10 RRRRRRRRRRRRRRRRRRRRR
+     9 RRRRRRRRRRRRRRRRRRRRR
+     8 RRRRRRRRRRRRRRRRRRRRR
+     7 RRRRRRRRRRRRRRRRRRRRR
+     6 RRRRRRRRRRRRRRRRRRRRR
+     5 RRRRRRRRRRRRRRRRRRRRR
+     4 RRRRRRRRRRRRRRRRRRRRR
+     3 RRRRRRRRRRRRRRRRRRRRR
+     2 RRRRRRRRRRRRRRRRRRRRR
+     1 RRRRRRRRRRRRRRRRRRRRR
+     0 RRRRRRRRRRRRRRRRRRRRR
+

@@ -307,7 +307,7 @@ The last repair swapped 6 cells to faster thresholds for setup and 175 on the gr
      - +44.7 ps
      - +52.8 ps
 
-The worst setup path at SS runs to the output ``axi_wdata[74]``, and the worst register path (+12.2 ps) from ``u_drain.fua_done_tag[6]`` to ``u_gate.eligible[106]``. On the near-critical register paths of the global route (``flow/path_kinds.tcl``, first run) the capture clock arrived 99.5 ps before to 80.4 ps after the launch clock. The grade keeps the base's spare cells, 697 at placement by the floorplan check (1.42% of the placed cells, against about 3% in the plan). Its drc ran only at the sign-off's seed 0 (68 windows). The trial binding of the flush priority on its spares was not run, and both stay open in ``signoff/pending``.
+The worst setup path at SS runs to the output ``axi_wdata[74]``, and the worst register path (+12.2 ps) from ``u_drain.fua_done_tag[6]`` to ``u_gate.eligible[106]``. On the near-critical register paths of the global route (``flow/path_kinds.tcl``, first run) the capture clock arrived 99.5 ps before to 80.4 ps after the launch clock. The grade keeps the base's spare cells, 697 at placement by the floorplan check (1.42% of the placed cells, against about 3% in the plan). Its sign-off's drc ran at seed 0 (68 windows), and the further seeds are recorded in ``runs/drc-windows.rst``. The trial binding of the flush priority on its spares is in the last section below.
 
 The grade's hand-off folder did not build. ``make handoff-1g`` wrote the views and the timing reports, and the IR report stopped in our split of the drop (``flow/ir_split.py``) after the analysis had given the same worst drop as sign-off (17.45 mV, 2.49% on ``VDD`` at ``u_cpl.u_cpl_fifo_ram1``)::
 

@@ -559,6 +559,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 226 router markers, all between untouched objects
      - 53,567 (52 spares used)
      - as the grade
+   * - release 3.0 run: ``make signoff`` from a clean clone of 4f998bf, empty build folder and ``HOME``, all four configurations (5 h 1 min)
+     - be5e1db
+     - SIGNOFF PASS wbm (28 passed), wbm_eco (29), wbm_eco_metal (30) and wbm_1g (30); every own check passed; final databases equal release 2.0's and the grade's of 22b55ab (``releases.rst``)
+     - +30.6, +29.3, +28.9 and +7.4 (sign-off)
+     - 0
+     - +2.7 at FF for the three at 850 MHz, +3.5 for the grade (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass in all four
+     - 53,034, 53,086, 53,034 and 53,567
+     - as release 2.0 and the grade
    * - 850 MHz base with the scripts of 22b55ab, floorplan to global route in a scratch folder
      - be5e1db
      - every stage's database equal to release 2.0's (SHA-256, ``grade-1g.rst``)

@@ -2,7 +2,7 @@
 Releases of wbm
 =================
 
-A release is one commit from which ``make signoff`` rebuilds every configuration from the RTL to GDS and signs it off. An older release rebuilds from its own commit. Check it out and run ``make signoff`` with ``build/`` linked to an empty folder::
+A release is one commit from which ``make signoff`` rebuilds every configuration from the RTL to GDS and signs it off. An older release rebuilds from its own commit. Check it out and run ``make signoff`` with ``build/`` linked to an empty folder, for example release 2.0::
 
     git checkout 0e53430
     make signoff
@@ -15,6 +15,10 @@ A release is one commit from which ``make signoff`` rebuilds every configuration
      - commit
      - configurations
      - sign-off
+   * - 3.0
+     - the commit that the README names, scripts of 4f998bf
+     - ``wbm``, ``wbm_eco`` and ``wbm_eco_metal`` as in 2.0, and the 1 GHz grade ``wbm_1g``
+     - SIGNOFF PASS for all four in one ``make signoff`` from a clean clone of 4f998bf
    * - 2.0
      - 0e53430, scripts of 2f9a5a7
      - ``wbm`` with spare cells, ``wbm_eco`` and ``wbm_eco_metal``
@@ -25,6 +29,53 @@ A release is one commit from which ``make signoff`` rebuilds every configuration
      - SIGNOFF PASS for both in one ``make signoff`` from a clean clone of fc7cc7f
 
 Release 1.0 (commit 23261a3) signed off the base only, and ``runs/index.rst`` keeps its record in the section "Release 1.0".
+
+Release 3.0
+===========
+
+Release 3.0 adds the 1 GHz grade ``wbm_1g`` as a fourth configuration (``runs/grade-1g.rst``). The three 850 MHz configurations are those of release 2.0, and their final databases are the same files. The RTL is unchanged. The commits after 4f998bf change only documents, ``runs/``, ``signoff/pending`` (rows removed, none of which named a check), ``signoff/drc_seeds/wbm_1g.txt``, ``tests/``, the CI target list in ``Makefile``, ``flow/handoff.mk`` (a self-test target) and ``flow/ir_split.py``, the hand-off's split of the IR drop, which ``make signoff`` does not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - configuration
+     - contents
+     - hand-off
+   * - base ``wbm``, functional ECO ``wbm_eco``, metal-only ECO ``wbm_eco_metal``
+     - as in release 2.0
+     - ``make handoff``, ``make handoff-eco``, ``make handoff-eco-metal``
+   * - 1 GHz grade ``wbm_1g``
+     - the frozen RTL at 1.000 ns with the base's outline, macros, pins and port order, its own thresholds, clock tree and grid
+     - ``make handoff-1g``
+
+Sign-off
+--------
+
+One ``make signoff`` from a clean clone of 4f998bf, with an empty build folder and ``HOME`` (``env -i`` with only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``), built all four configurations from the RTL and signed them off in 5 h 1 min (10:38 to 15:39), at 7 threads, with no two detailed routes at once. It ended::
+
+    SIGNOFF PASS wbm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wbm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wbm_eco_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS wbm_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All 34 own checks of the 850 MHz configurations passed, and so did the grade's: the port-skew gate before its global route (28.9 ps, 45 ps allowed), its floorplan check (0 missed) and the ten lines of ``make checks``. The clone had no locked limits beside it when the run started, so ``lock`` had nothing to compare for the base and the functional ECO. We put them beside the clone at about 12:40, after the base's sign-off had ended and while the functional ECO's ran, and the two later configurations compared them. ``signoff run --only lock`` of ``wbm`` and ``wbm_eco`` in the same clone then passed (3 of 3 and 2 of 2 items).
+
+The grade's port-register figure in the README is sign-off's item for ``func`` at SS (32.9 ps, 50 ps allowed). Sign-off's ``port_skew_ns`` figure, 42.3 ps, is the largest item over both modes, and in ``shift`` the limit is 500 ps.
+
+The final databases equal the earlier builds byte for byte (SHA-256): base ``4ee3c4ae``, functional ECO ``b04dd72a`` and metal-only ``edef1ef5`` as in release 2.0, and the grade ``a7b249c3`` as in its sign-off at 22b55ab. So every figure of the README's table is that of the release run, and the drc coverage and hand-off folders built on those databases hold for it.
+
+The run's order was the base's flow, the functional ECO's stage beside the base's sign-off, the metal-only stage and sign-off, then the grade's build and sign-off. Its times by the files it wrote: the base from 10:38 to its final timing at 11:50 and its sign-off at 12:09, the functional ECO's stage to 12:24 and its sign-off to 12:43, the metal-only stage to 13:15 and its sign-off to 13:35, the grade's synthesis at 13:37, its detailed route ending at 15:08, its final database at 15:13 and its sign-off at 15:39. The grade's drc seeds, its trial binding (whose ECO route overlapped the base's detailed route for about 16 minutes, from 10:58 to 11:14, the two holding 37.7 GB together when read) and its hand-off ran beside it.
+
+Hand-off folders
+----------------
+
+The grade's hand-off folder was built by ``make handoff-1g`` at eeed98a on the grade's final database (``runs/grade-1g.rst``, section "Hand-off folder"). The three 850 MHz folders are those of release 2.0, built at 89b4941 on the same databases. The IR split of eeed98a prints, on the grids of those folders, the same lines as the split they were built with.
+
+DRC windows
+-----------
+
+DRC covers every window of all four configurations (``runs/drc-windows.rst``). The three 850 MHz configurations keep their coverage of release 2.0, on the same databases. The grade has 336 of 336 windows covered by its own 31 runs (``make drc-cover-wbm_1g``).
 
 Release 2.0
 ===========

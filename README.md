@@ -6,12 +6,12 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-Release 2.0 is commit 0e53430, whose flow and scripts are those of 2f9a5a7. It ships the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, and the same change as a metal-only ECO on the base's spares. Each column gives the figures of one `make signoff` from a clean clone of 8582d63, which equal those of the release run at 2f9a5a7. `runs/releases.rst` names the report behind each figure and keeps the release history. The 1 GHz grade's column comes from its build at commit 22b55ab, stage by stage in one build folder, and its first passing sign-off, `make signoff-1g SIGNOFF_FLAGS=--record` (`runs/grade-1g.rst`). It is not yet part of a release.
+Release 3.0 ships four configurations: the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, the same change as a metal-only ECO on the base's spares, and the 1 GHz grade. Each column gives the figures of one `make signoff` from a clean clone of 4f998bf, the release run, which built and signed off all four configurations from the RTL. The commits after 4f998bf change nothing that `make signoff` reads to build, and the final databases of the three 850 MHz configurations are those of release 2.0, byte for byte. `runs/releases.rst` names the report behind each figure and keeps the release history.
 
-| target | limit | base `wbm` (make signoff, clean clone of 8582d63) | functional ECO `wbm_eco` (make signoff, clean clone of 8582d63) | metal-only ECO `wbm_eco_metal` (make signoff, clean clone of 8582d63) | 1 GHz grade `wbm_1g` (stage-by-stage build at 22b55ab, sign-off with `--record`) |
+| target | limit | base `wbm` (make signoff, clean clone of 4f998bf) | functional ECO `wbm_eco` (same run) | metal-only ECO `wbm_eco_metal` (same run) | 1 GHz grade `wbm_1g` (same run) |
 |---|---|---|---|---|---|
 | core_clk period | 1.176 ns, 1.000 ns for the grade | 1.176 ns | 1.176 ns | 1.176 ns | 1.000 ns |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | PASS, 29 passed |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, and `lock` passed alone (see below) | PASS, 29 passed, and `lock` passed alone | PASS, 30 passed | PASS, 30 passed |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
 | last write response to completion, no contention | 12 cycles | 10 | 10 | 10 | 10 |
 | placed cells | about 50,000 | 53,034, of which 687 spare (1.3%) | 53,086 (52 added, 1 of them a flop) | 53,034 (none added, removed, resized or moved) | 53,567, with 697 spare cells at placement (1.42%) |
@@ -35,15 +35,15 @@ The clock insertion, SLVT share and scan shift are the project's own checks (`ma
 
 ## Status
 
-All three configurations of release 2.0 are signed off. One `make signoff` from a clean clone of 8582d63, with an empty build folder and `HOME`, built them from the RTL and ended `SIGNOFF PASS` for each, with all 34 own checks passing, in 2 h 42 min. Their hand-off folders were built stage by stage at 89b4941 (`make handoff`, `make handoff-eco`, `make handoff-eco-metal`). Release 2.0 rebuilds from its commit (`git checkout 0e53430`, then `make signoff` from an empty build folder).
+Release 3.0 is signed off: all four configurations ended `SIGNOFF PASS` in one `make signoff` from a clean clone of 4f998bf, with an empty build folder and `HOME`, in 5 h 1 min, and every own check passed. The clone had no locked limits beside it at the start, so `lock` had nothing to compare in the base's and the functional ECO's sign-offs. `signoff run --only lock` of both then passed in the same clone. The final databases equal release 2.0's for the three 850 MHz configurations and the grade's sign-off build at 22b55ab (`runs/releases.rst`, section "Release 3.0").
 
-DRC now covers every window of each release 2.0 configuration (`make drc-cover`, `runs/drc-windows.rst`). The base's 336 windows were each checked by one of its 23 runs. The functional ECO had 210 windows checked by its own runs and the metal-only revision 307, and each of their other windows is unchanged from the base by a KLayout XOR. Every run passed.
+DRC covers every window of all four configurations (`make drc-cover`, `runs/drc-windows.rst`). The grade's 336 windows are each checked by one of its own 33 runs, and every run passed.
 
-The 1 GHz grade `wbm_1g` is signed off: `SIGNOFF PASS wbm_1g: 29 passed`, with every own check passing and its rows recorded in `runs/signoff.csv`. It meets setup by 7.4 ps at SS with 1.70% SLVT cells, and its grid, with a second M5 strap of each net over the two-port macros and wider M8, holds the drop to 2.54% at 1 GHz. Its first full run had failed clock slew at TT on three port registers, which the tree's repair had joined to a distant net. The fix is recorded in `runs/grade-1g.rst`, with the trial and the clock trees that set the grade's plan, and the grade's layout is pictured in `runs/routed_1g.png`. The base rebuilt with the grade's scripts gives release 2.0's databases byte for byte up to global route.
+The four hand-off folders build: `make handoff`, `make handoff-eco` and `make handoff-eco-metal` on release 2.0's databases at 89b4941, and `make handoff-1g` at eeed98a, now that our split of the IR drop crosses the flat stretches of a rail between terminals held at one voltage. A trial binding of the flush priority on the grade's spare cells misses setup at SS by 87.4 ps on the grant loop through the spare masks, so the change cannot be made on the grade as a metal-only edit (`runs/grade-1g.rst`).
 
-The grade's hand-off folder builds (`make handoff-1g`, at eeed98a on the final database of 22b55ab), now that our split of the IR drop crosses the flat stretches of a rail between terminals held at one voltage. A trial binding of the flush priority on the grade's spare cells misses setup at SS by 87.4 ps on the grant loop through the spare masks, so the change cannot be made on the grade as a metal-only edit (`runs/grade-1g.rst`).
+Release 2.0 rebuilds from its commit (`git checkout 0e53430`, then `make signoff` from an empty build folder).
 
-Open, in `signoff/pending`: the release run (one `make signoff` from a clean clone that builds and signs off all four configurations, about five hours), and the grade's drc beyond its sign-off's seed 0 (its seeds are committed and `make drc-cover-wbm_1g` runs them).
+Open, in `signoff/pending`: nothing.
 
 Weaknesses that no limit covers:
 
@@ -80,7 +80,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard and the drc coverage map. On commit e484ef7, `.ci/run` from a clean clone with an empty `HOME` passed in 14 min 29 s.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk. On commit e7b069e, `.ci/run` from a clean clone with an empty `HOME` passed in 16 min 42 s, beside other runs.
 
 Other targets:
 
