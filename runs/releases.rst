@@ -16,7 +16,7 @@ A release is one commit from which ``make signoff`` rebuilds every configuration
      - configurations
      - sign-off
    * - 3.0
-     - the commit that the README names, scripts of 4f998bf
+     - da3e48b, scripts of 4f998bf
      - ``wbm``, ``wbm_eco`` and ``wbm_eco_metal`` as in 2.0, and the 1 GHz grade ``wbm_1g``
      - SIGNOFF PASS for all four in one ``make signoff`` from a clean clone of 4f998bf
    * - 2.0
@@ -33,7 +33,7 @@ Release 1.0 (commit 23261a3) signed off the base only, and ``runs/index.rst`` ke
 Release 3.0
 ===========
 
-Release 3.0 adds the 1 GHz grade ``wbm_1g`` as a fourth configuration (``runs/grade-1g.rst``). The three 850 MHz configurations are those of release 2.0, and their final databases are the same files. The RTL is unchanged. The commits after 4f998bf change only documents, ``runs/``, ``signoff/pending`` (rows removed, none of which named a check), ``signoff/drc_seeds/wbm_1g.txt``, ``tests/``, the CI target list in ``Makefile``, ``flow/handoff.mk`` (a self-test target) and ``flow/ir_split.py``, the hand-off's split of the IR drop, which ``make signoff`` does not run.
+Release 3.0 is commit da3e48b. It adds the 1 GHz grade ``wbm_1g`` as a fourth configuration (``runs/grade-1g.rst``). The three 850 MHz configurations are those of release 2.0, and their final databases are the same files. The RTL is unchanged. The commits after 4f998bf change only documents, ``runs/``, ``signoff/pending`` (rows removed, none of which named a check), ``signoff/drc_seeds/wbm_1g.txt``, ``tests/``, the CI target list in ``Makefile``, ``flow/handoff.mk`` (a self-test target) and ``flow/ir_split.py``, the hand-off's split of the IR drop, which ``make signoff`` does not run.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-Release 3.0 ships four configurations: the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, the same change as a metal-only ECO on the base's spares, and the 1 GHz grade. Each column gives the figures of one `make signoff` from a clean clone of 4f998bf, the release run, which built and signed off all four configurations from the RTL. The commits after 4f998bf change nothing that `make signoff` reads to build, and the final databases of the three 850 MHz configurations are those of release 2.0, byte for byte. `runs/releases.rst` names the report behind each figure and keeps the release history.
+Release 3.0 is commit da3e48b, whose flow and scripts are those of 4f998bf. It ships four configurations: the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, the same change as a metal-only ECO on the base's spares, and the 1 GHz grade. Each column gives the figures of one `make signoff` from a clean clone of 4f998bf, the release run, which built and signed off all four configurations from the RTL. The commits after 4f998bf change nothing that `make signoff` reads to build, and the final databases of the three 850 MHz configurations are those of release 2.0, byte for byte. `runs/releases.rst` names the report behind each figure and keeps the release history.
 
 | target | limit | base `wbm` (make signoff, clean clone of 4f998bf) | functional ECO `wbm_eco` (same run) | metal-only ECO `wbm_eco_metal` (same run) | 1 GHz grade `wbm_1g` (same run) |
 |---|---|---|---|---|---|
