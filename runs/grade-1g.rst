@@ -235,7 +235,7 @@ The grade changes files that the base's stages also read: the functional SDC (th
      - 5f7853f7c35a7741
      - 5f7853f7c35a7741
 
-The detailed route and the later stages were not run again here. Their scripts are unchanged, apart from the SDC and ``flow/common.tcl`` that every stage reads, and the release run's own build compares the final databases of all three configurations with release 2.0's (base ``4ee3c4ae``, functional ECO ``b04dd72a``, metal-only ``edef1ef5``).
+The detailed route and the later stages were not run again here. Their scripts are unchanged, apart from the SDC and ``flow/common.tcl`` that every stage reads, and the release run's own build compares the final databases of all three configurations with release 2.0's (base ``4ee3c4ae``, functional ECO ``b04dd72a``, metal-only ``edef1ef5``). The release run of release 3.0 gave all three the same SHA-256 (``runs/releases.rst``, section "Release 3.0").
 
 Second full run and sign-off
 ============================

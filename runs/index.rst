@@ -559,6 +559,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 226 router markers, all between untouched objects
      - 53,567 (52 spares used)
      - as the grade
+   * - 1 GHz grade hand-off folder, ``make handoff-1g`` at eeed98a on the final database of 22b55ab
+     - be5e1db
+     - every file of the folder written; at 4f998bf the IR split had stopped on a flat stretch of an M1 rail (``grade-1g.rst``)
+     - as sign-off
+     - as sign-off
+     - as sign-off
+     - 0
+     - IR 2.49% VDD, 2.54% VSS; trace MATCH in 13 runs
+     - as the grade
+     - as the grade
+   * - 1 GHz grade drc seeds, ``make drc-cover-wbm_1g`` on the final database of 22b55ab, 32 seeds beside sign-off's seed 0
+     - be5e1db
+     - 26 seeds left 10 windows, 4 more left 3, 2 more reached them: 336 of 336 windows (``drc-windows.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - every run passed, 0 violations
+     - as the grade
+     - as the grade
    * - release 3.0 run: ``make signoff`` from a clean clone of 4f998bf, empty build folder and ``HOME``, all four configurations (5 h 1 min)
      - be5e1db
      - SIGNOFF PASS wbm (28 passed), wbm_eco (29), wbm_eco_metal (30) and wbm_1g (30); every own check passed; final databases equal release 2.0's and the grade's of 22b55ab (``releases.rst``)

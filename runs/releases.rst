@@ -67,6 +67,11 @@ The final databases equal the earlier builds byte for byte (SHA-256): base ``4ee
 
 The run's order was the base's flow, the functional ECO's stage beside the base's sign-off, the metal-only stage and sign-off, then the grade's build and sign-off. Its times by the files it wrote: the base from 10:38 to its final timing at 11:50 and its sign-off at 12:09, the functional ECO's stage to 12:24 and its sign-off to 12:43, the metal-only stage to 13:15 and its sign-off to 13:35, the grade's synthesis at 13:37, its detailed route ending at 15:08, its final database at 15:13 and its sign-off at 15:39. The grade's drc seeds, its trial binding (whose ECO route overlapped the base's detailed route for about 16 minutes, from 10:58 to 11:14, the two holding 37.7 GB together when read) and its hand-off ran beside it.
 
+Sources of the figures
+----------------------
+
+The README's table reads sign-off's ``report.json`` of each configuration in the release run's build (``build/signoff/full``, ``eco``, ``eco_metal`` and ``1g``), with the keys listed for release 2.0 below, and the grade's port registers from the ``clocks`` item ``port_skew/func/SS/core_clk``. The own checks' figures are the ``CHECK`` lines of the release run's log. The grant loop comes from the release run's flow reports (``final_worst.txt`` of the base and the grade, ``eco_mask_paths.txt`` and ``eco_metal_mask_paths.txt``), which are the same files as the earlier builds' on the same databases. Two kinds of figure come from runs on the same databases outside the release run: the grade's LVT count and cell leakage by threshold (``make leakage-vt`` on the grade's build at 22b55ab), and the IR drop by rail (the hand-off folders, at 89b4941 for the 850 MHz configurations and at eeed98a for the grade).
+
 Hand-off folders
 ----------------
 
@@ -75,7 +80,7 @@ The grade's hand-off folder was built by ``make handoff-1g`` at eeed98a on the g
 DRC windows
 -----------
 
-DRC covers every window of all four configurations (``runs/drc-windows.rst``). The three 850 MHz configurations keep their coverage of release 2.0, on the same databases. The grade has 336 of 336 windows covered by its own 31 runs (``make drc-cover-wbm_1g``).
+DRC covers every window of all four configurations (``runs/drc-windows.rst``). The three 850 MHz configurations keep their coverage of release 2.0, on the same databases. The grade has 336 of 336 windows covered by its own 33 runs (``make drc-cover-wbm_1g``).
 
 Release 2.0
 ===========

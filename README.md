@@ -31,7 +31,7 @@ Release 3.0 is commit da3e48b, whose flow and scripts are those of 4f998bf. It s
 | scan chains (own check) | shift through every chain | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift |
 | layers that differ from the base | M7 to M9 frozen | - | not judged (new cells) | V1 to V5 and M2 to M6 only | all (own build); outline, pins, pin order and ports held to the base by `frozen` |
 
-The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), and the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). The skew is sign-off's figure. OpenROAD's `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but on a path that ends at a clock gate's enable, not between flops that exchange data. A dash is a figure that no run has measured for that configuration.
+The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), the grant loop is the flow's own timing report, and the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). The skew is sign-off's figure. OpenROAD's `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but on a path that ends at a clock gate's enable, not between flops that exchange data. A dash is a figure that no run has measured for that configuration. The grade's LVT count and cell leakage by threshold come from `make leakage-vt` on the same database at 22b55ab, and the IR drop by rail from the hand-off folders (`runs/releases.rst`, section "Release 3.0").
 
 ## Status
 
@@ -80,7 +80,7 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk. On commit e7b069e, `.ci/run` from a clean clone with an empty `HOME` passed in 16 min 42 s, beside other runs.
+It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk. On commit 1bd74ae, `.ci/run` from a clean clone with an empty `HOME` passed in 13 min 10 s.
 
 Other targets:
 
