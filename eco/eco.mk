@@ -59,7 +59,7 @@ $(ECO_FINAL)/wbm.odb $(ECO_FINAL)/wbm.def $(ECO_FINAL)/wbm.v $(ECO_FINAL)/wbm.sp
   $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/route_guard.tcl $(FLOW_BACKEND)
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "flow: eco"
-	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
+	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_ROUTE_LOCK) $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
 	  { tail -n 40 $(ECO_FLOW)/logs/eco.log; echo "flow: eco failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }
 
 # Timing of the ECO database as of the base's, one corner a session, with the paths through the new masks
@@ -142,7 +142,7 @@ $(METAL_FINAL)/wbm.odb $(METAL_FINAL)/wbm.def $(METAL_FINAL)/wbm.v $(METAL_FINAL
   $(FLOW_BACKEND)
 	@mkdir -p $(METAL_FLOW)/logs
 	@echo "flow: eco metal"
-	@$(METAL_ENV) flock $(METAL_FLOW)/.lock $(FLOW_OPENROAD) flow/eco_metal.tcl > $(METAL_FLOW)/logs/eco_metal.log 2>&1 || \
+	@$(METAL_ENV) flock $(METAL_FLOW)/.lock $(FLOW_ROUTE_LOCK) $(FLOW_OPENROAD) flow/eco_metal.tcl > $(METAL_FLOW)/logs/eco_metal.log 2>&1 || \
 	  { tail -n 40 $(METAL_FLOW)/logs/eco_metal.log; echo "flow: eco metal failed, see $(METAL_FLOW)/logs/eco_metal.log"; exit 1; }
 
 # Timing one corner a session, with the paths through the spare AND3s that now mask the group terms

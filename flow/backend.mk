@@ -77,8 +77,8 @@ $(FLOW_OUT)/8_grt.odb: $(FLOW_STAMPS)/global_route
 	$(call flow_run,global_route,env FLOW_ROUTE_STEP=global $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_OUT)/9_route.odb: $(FLOW_STAMPS)/detail_route
-	$(call flow_run,detail_route,env FLOW_ROUTE_STEP=detail FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(FLOW_OPENROAD) flow/route.tcl)
+	$(call flow_run,detail_route,$(FLOW_ROUTE_LOCK) env FLOW_ROUTE_STEP=detail \
+	  FLOW_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(FLOW_OPENROAD) flow/route.tcl)
 
 $(FLOW_OUT)/10_repair.odb: $(FLOW_STAMPS)/route_repair
 	$(call flow_run,route_repair,sh -c "FLOW_REPAIR_STEP=choose $(FLOW_OPENROAD) flow/route_repair.tcl && \

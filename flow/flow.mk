@@ -27,8 +27,11 @@ FLOW_PERIOD_PS := $(lastword $(shell sed -n 's/^set synth_period_ps *//p' $(FLOW
 FLOW_PORT_WINDOW_PS := $(lastword $(shell sed -n 's/^set port_window_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
 FLOW_ENV      := FLOW_OUT=$(FLOW_OUT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
                  FLOW_SDC=$(FLOW_SDC) FLOW_PARAMS="$(FLOW_PARAMS)" WBM_PERIOD_PS=$(FLOW_PERIOD_PS)
-# One flow run at a time on this machine, whoever starts it
+# One flow run at a time in a build folder, and one detailed or ECO route at a time on the machine, whichever
+# checkout or build folder it comes from: two routes side by side took 38 GB of the 48 GB.
 FLOW_LOCK     := flock $(FLOW_OUT)/.lock
+ROUTE_LOCK    ?= /tmp/wbm-route.lock
+FLOW_ROUTE_LOCK := flock $(ROUTE_LOCK)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_STAMP    := sh flow/stamp.sh
 FLOW_COMMON   := flow/common.tcl $(FLOW_SETTINGS) $(FLOW_SETTINGS_BASE)
