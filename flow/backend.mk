@@ -152,3 +152,33 @@ signoff-1g:
 handoff-1g:
 	@$(MAKE) --no-print-directory GRADE=1g views
 	@$(MAKE) --no-print-directory GRADE=1g handoff HANDOFF_REVISION=1g TB_PERIOD_NS=1.000
+
+# The compact outline: its own build (GRADE=compact, build/flow_compact) from the base's netlist, own checks
+# and sign-off
+GRADE_COMPACT_CHECKS := CHECKS_DB=build/flow_compact/final/wbm.odb CHECKS_SPEF=build/flow_compact/final/wbm.spef \
+                        CHECKS_OUT=build/checks/compact
+SIGNOFF_COMPACT_OUT  ?= build/signoff/compact
+
+.PHONY: signoff-compact handoff-compact
+
+signoff-compact:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=compact views gds final-timing || status=1; \
+	$(MAKE) --no-print-directory GRADE=compact -k check-floorplan checks $(GRADE_COMPACT_CHECKS) || status=1; \
+	$(SIGNOFF) run signoff/wbm_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	exit $$status
+
+# Hand-off folder of the compact outline, build/handoff/compact
+handoff-compact:
+	@$(MAKE) --no-print-directory GRADE=compact views
+	@$(MAKE) --no-print-directory GRADE=compact handoff HANDOFF_REVISION=compact
+
+# Grid IR drop of a stage before sign-off (FLOW_IR_STAGE, the global route by default), on the database as it
+# stands: it rebuilds nothing
+FLOW_IR_STAGE ?= 8_grt
+
+.PHONY: grid-ir
+
+grid-ir:
+	$(call flow_run,grid_ir_$(FLOW_IR_STAGE),env FLOW_IR_STAGE=$(FLOW_IR_STAGE) $(FLOW_OPENROAD) flow/grid_ir.tcl)
+	@cat $(FLOW_OUT)/reports/grid_ir_$(FLOW_IR_STAGE).txt

@@ -34,8 +34,8 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Targets of the specification
-set target_utilization {0.45 0.55}
+# Targets of the specification. The utilization targets are the configuration's (flow settings).
+set target_utilization $utilization_target
 set target_aspect 1.4
 set target_top_layer M7
 set target_bus_period 3
@@ -109,9 +109,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Synthesized cells and macros at the floorplan, from its report, against the outline's utilization
+set floorplan_report $::env(FLOW_OUT)/reports/floorplan.txt
+set channel [open $floorplan_report]
+set text [read $channel]
+close $channel
+if {![regexp {cell area ([0-9.]+) um2, macro area ([0-9.]+) um2} $text -> synth_area synth_macro_area]} {
+  error "no cell and macro area in $floorplan_report"
+}
+set floorplan_utilization [expr {($synth_area + $synth_macro_area) / ($core_width * $core_height)}]
+result outline.floorplan_utilization [expr {abs($floorplan_utilization - $core_utilization) <= 0.01 && \
+  $floorplan_utilization >= [lindex $target_utilization 0] && $floorplan_utilization <= [lindex $target_utilization 1]}] \
+  [format "%.1f%% of the core at the floorplan (synthesized cells %.0f um2, macros %.0f um2), outline for %.0f%%" \
+    [expr {100 * $floorplan_utilization}] $synth_area $synth_macro_area [expr {100 * $core_utilization}]]
+
+# Placed cells, scan flops, taps, spares and port buffers included
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result outline.utilization [expr {$utilization >= [lindex $target_utilization 0] && $utilization <= 0.65}] \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
+result outline.utilization [expr {$utilization >= [lindex $target_utilization 0] && $utilization <= $placed_utilization_max}] \
+  [format "%.1f%% of the core placed (cells %.0f um2, macros %.0f um2), at most %.0f%%" [expr {100 * $utilization}] \
+    $cell_area $macro_area [expr {100 * $placed_utilization_max}]]
 result cells.slvt [expr {$cells > 0 && double($slvt) / $cells <= $target_slvt_share}] \
   [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 

@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/pins.tcl
 
 read_views
-read_verilog $out/synth/$design.v
+read_verilog $::env(FLOW_NETLIST)
 link_design $design
 read_timing
 
@@ -95,11 +95,11 @@ proc place_pair {west east x y} {
 
 # South-west: command context with its pins towards admission at the west edge, then the
 # free-slot FIFO pair, pins towards ingress and towards the drain.
-set x [place_at u_cmd_ctx_ram [expr {$core_left + 0.14 * $core_width}] $core_bottom R0]
+set x [place_at u_cmd_ctx_ram [expr {$core_left + [dict get $macro_south_x u_cmd_ctx_ram] * $core_width}] $core_bottom R0]
 place_pair u_free_ram0 u_free_ram1 [expr {$x + $macro_pin_channel}] $core_bottom
 
 # South, middle: completion context facing the gate, then the completion FIFO pair
-set x [place_at u_cpl_ctx_ram [expr {$core_left + 0.42 * $core_width}] $core_bottom R0]
+set x [place_at u_cpl_ctx_ram [expr {$core_left + [dict get $macro_south_x u_cpl_ctx_ram] * $core_width}] $core_bottom R0]
 place_pair u_cpl_fifo_ram0 u_cpl_fifo_ram1 [expr {$x + $macro_pin_channel}] $core_bottom
 
 # North-east: descriptor banks in two back-to-back pairs. The inner two face a shared channel,

@@ -1,8 +1,9 @@
 # wbm physical flow, included by the top-level Makefile and run from the repository root.
 # Each stage rebuilds only when the content of its inputs changes (stamps under build/flow/stamps).
 
-# The grade: 850 (the base, 850 MHz) or 1g (1 GHz). A grade's settings file is the one place for its period,
-# thresholds and power grid; the functional SDC holds each grade's port budgets. 1g builds in build/flow_1g.
+# The configuration: 850 (the base, 850 MHz), 1g (the 1 GHz grade) or compact (the base's netlist on the compact
+# outline). A configuration's settings file is the one place for its period, thresholds, outline and power grid;
+# the functional SDC holds each grade's port budgets. 1g builds in build/flow_1g, compact in build/flow_compact.
 GRADE ?= 850
 ifeq ($(GRADE),850)
 FLOW_OUT      ?= build/flow
@@ -12,20 +13,26 @@ FLOW_OUT      ?= build/flow_1g
 FLOW_SETTINGS ?= flow/settings_1g.tcl
 # The grade's settings source the base's, so the stamps hash both
 FLOW_SETTINGS_BASE := flow/settings.tcl
+else ifeq ($(GRADE),compact)
+FLOW_OUT      ?= build/flow_compact
+FLOW_SETTINGS ?= flow/settings_compact.tcl
+FLOW_SETTINGS_BASE := flow/settings.tcl
+# The compact outline takes the base's synthesized netlist: same RTL, period and libraries
+FLOW_SYNTH_FROM := build/flow
 else
-$(error GRADE must be 850 or 1g, not $(GRADE))
+$(error GRADE must be 850, 1g or compact, not $(GRADE))
 endif
 FLOW_RTL_LIST ?= rtl/files.f
 FLOW_SDC      ?= constraints/wbm_func.sdc
 FLOW_PARAMS   ?=
 FLOW_EARLY_DB := $(FLOW_OUT)/6_place.odb
-FLOW_NETLIST  := $(FLOW_OUT)/synth/wbm.v
+FLOW_NETLIST  := $(or $(FLOW_SYNTH_FROM),$(FLOW_OUT))/synth/wbm.v
 
 # core_clk's period in ps, the last one that the grade's settings set, for the SDC of steps outside the flow's Tcl
 FLOW_PERIOD_PS := $(lastword $(shell sed -n 's/^set synth_period_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
 # The grade's window for the port registers before routing, in ps (none for the base)
 FLOW_PORT_WINDOW_PS := $(lastword $(shell sed -n 's/^set port_window_ps *//p' $(FLOW_SETTINGS_BASE) $(FLOW_SETTINGS)))
-FLOW_ENV      := FLOW_OUT=$(FLOW_OUT) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+FLOW_ENV      := FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
                  FLOW_SDC=$(FLOW_SDC) FLOW_PARAMS="$(FLOW_PARAMS)" WBM_PERIOD_PS=$(FLOW_PERIOD_PS)
 # One flow run at a time in a build folder, and one detailed or ECO route at a time on the machine, whichever
 # checkout or build folder it comes from: two routes side by side took 38 GB of the 48 GB.
@@ -81,8 +88,14 @@ $(FLOW_STAMPS)/scan: $(FLOW_OUT)/4_spares.odb flow-force
 $(FLOW_STAMPS)/place: $(FLOW_OUT)/5_scan.odb flow-force
 	@$(FLOW_STAMP) $@ flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_OUT)/5_scan.odb
 
+ifeq ($(FLOW_SYNTH_FROM),)
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth
 	$(call flow_run,synth,yosys -c flow/synth.tcl)
+else
+# The base's synthesis, which keeps the netlist's date unless its content changes
+$(FLOW_NETLIST): flow-force
+	@$(MAKE) --no-print-directory GRADE=850 synth
+endif
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
 	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)

@@ -17,12 +17,18 @@ set slvt_max_share   0.25
 # Floorplan
 # The outline was fixed at RTL freeze from the frozen netlist: 1.4:1 for 50% starting utilization.
 set core_utilization 0.50
+# Synthesized cells and macros at the floorplan, and all cells once placed
+set utilization_target {0.45 0.55}
+set placed_utilization_max 0.65
 set core_aspect      1.4
 set core_width       205.308
 set core_height      146.610
 set core_margin      2.16
 set macro_halo       2.0
 set macro_pin_channel 8.0
+# The south macros' context macros from the core's west edge, as a fraction of its width; each is followed
+# east by its two-port pair
+set macro_south_x    {u_cmd_ctx_ram 0.14 u_cpl_ctx_ram 0.42}
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_layer_horizontal M4

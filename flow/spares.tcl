@@ -46,7 +46,9 @@ proc new_cluster {name x y kinds vt} {
 }
 
 # General grid, one cluster every spare_grid_pitch, none inside a macro's halo
-set pitch [expr {round($spare_grid_pitch * $dbu)}]
+# One pitch, or a pitch in x and one in y
+set pitch_x [expr {round([lindex $spare_grid_pitch 0] * $dbu)}]
+set pitch_y [expr {round([lindex $spare_grid_pitch end] * $dbu)}]
 set keep_out [expr {round(($macro_halo + 2.0) * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -57,16 +59,16 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch)}]
-set rows [expr {int(([$core yMax] - [$core yMin]) / $pitch)}]
-set offset_x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch) / 2}]
-set offset_y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($rows - 1) * $pitch) / 2}]
+set columns [expr {int(([$core xMax] - [$core xMin]) / $pitch_x)}]
+set rows [expr {int(([$core yMax] - [$core yMin]) / $pitch_y)}]
+set offset_x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) - ($columns - 1) * $pitch_x) / 2}]
+set offset_y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) - ($rows - 1) * $pitch_y) / 2}]
 set grid_clusters 0
 set grid_skipped 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$offset_x + $column * $pitch}]
-    set y [expr {$offset_y + $row * $pitch}]
+    set x [expr {$offset_x + $column * $pitch_x}]
+    set y [expr {$offset_y + $row * $pitch_y}]
     set inside 0
     foreach box $macro_boxes {
       lassign $box x1 y1 x2 y2
@@ -163,7 +165,7 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $reports/spares.txt w]
-puts $report [format "general clusters %d (grid %d x %d, pitch %.1f um, %d points in macro halos)" $grid_clusters \
+puts $report [format "general clusters %d (grid %d x %d, pitch %s um, %d points in macro halos)" $grid_clusters \
   $columns $rows $spare_grid_pitch $grid_skipped]
 puts $report "field clusters $field_clusters for [llength $sites] sites"
 puts $report [format "spare cells %d of %d (%.2f%%), %.1f um2" [llength $spares] $cells \

@@ -8,9 +8,9 @@ DRC_OUT  ?= build/drc
 DRC_JOBS ?= 7
 DRC_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
-.PHONY: drc-cover drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g drc-cover-selftest
+.PHONY: drc-cover drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g drc-cover-wbm_compact drc-cover-selftest
 
-drc-cover: drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g
+drc-cover: drc-cover-wbm drc-cover-wbm_eco drc-cover-wbm_eco_metal drc-cover-wbm_1g drc-cover-wbm_compact
 
 drc_seeds = $(shell sed -e 's/\#.*//' signoff/drc_seeds/$(1).txt)
 
@@ -42,6 +42,7 @@ $(eval $(call drc_config,wbm,build/flow/final/wbm.odb,build/signoff/full))
 $(eval $(call drc_config,wbm_eco,build/eco/flow/final/wbm.odb,build/signoff/eco,build/eco/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_eco_metal,build/eco_metal/flow/final/wbm.odb,build/signoff/eco_metal,build/eco_metal/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_1g,build/flow_1g/final/wbm.odb,build/signoff/1g))
+$(eval $(call drc_config,wbm_compact,build/flow_compact/final/wbm.odb,build/signoff/compact))
 
 # The map must refuse a run of another configuration and a run whose drc failed
 drc-cover-selftest:

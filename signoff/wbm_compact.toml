@@ -1,0 +1,105 @@
+# Sign-off configuration of the block wbm on its compact outline (make GRADE=compact)
+# The netlist is the base's synthesized netlist, placed and routed on the smaller outline.
+include = "signoff/wbm_compact.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+database = "build/flow_compact/final/wbm"
+
+[files]
+synth = "build/flow/synth/wbm.v"
+odb = "$database.odb"
+gds = "$database.gds"
+
+# The block keeps the base's ports for the chip, while its outline and pin positions are its own
+[frozen]
+start = "build/flow/final/wbm.odb"
+keep = ["ports"]
+reason = "the compact outline takes the base's ports, so the chip's netlist is unchanged"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wbm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbm_shift.sdc"]
+
+# Macros: the kit's views, the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "reserved command fields are ignored, and bresp[0] only tells OKAY from EXOKAY and SLVERR from DECERR, which the block treats alike"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+  "axi_awaddr[8]", "axi_awaddr[9]", "axi_awaddr[10]", "axi_awaddr[11]", "axi_awburst[0]", "axi_awburst[1]", "axi_awlen[0]", "axi_awlen[1]",
+  "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize[0]", "axi_awsize[1]",
+  "axi_awsize[2]", "cpl_data[14]", "cpl_data[15]", "cpl_data[16]", "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]",
+  "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]",
+  "cpl_data[29]", "cpl_data[30]", "cpl_data[31]", "cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]",
+  "cpl_data[37]", "cpl_data[38]", "cpl_data[39]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]",
+  "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]", "cpl_data[50]", "cpl_data[51]", "cpl_data[52]",
+  "cpl_data[53]", "cpl_data[54]", "cpl_data[55]", "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]",
+  "cpl_data[61]", "cpl_data[62]", "cpl_data[63]", "cpl_data[64]", "cpl_data[65]", "cpl_data[66]", "cpl_data[67]", "cpl_data[68]",
+  "cpl_data[69]", "cpl_data[70]", "cpl_data[71]", "cpl_data[72]", "cpl_data[73]", "cpl_data[74]", "cpl_data[75]", "cpl_data[76]",
+  "cpl_data[77]", "cpl_data[78]", "cpl_data[79]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]",
+  "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[121]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]",
+  "cpl_data[127]",
+]
+reason = "fixed AXI burst fields (4 KiB aligned address, 128 beats of 32 bytes, INCR) and the completion's reserved, SQ head, phase and unused status bits, which the interface defines as constants"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.acknowledge", "u_csr_cdc.request"]
+reason = "four-phase request and acknowledge between reg_clk and core_clk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "the synchronised core_clk reset enters reg_clk through a reset synchroniser of its own, so the register port holds its acknowledge while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.request_write", "u_csr_cdc.request_addr", "u_csr_cdc.request_wdata"]
+to = ["u_csr_cdc.reg_write", "u_csr_cdc.reg_addr", "u_csr_cdc.reg_wdata"]
+reason = "the access fields are held from the request's rise until the acknowledge, and core_clk takes them only once the synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.read_hold"]
+to = ["u_csr_cdc.csr_rdata"]
+reason = "read data is held in core_clk from the acknowledge until the request falls, and reg_clk takes it only once the synchronised acknowledge is seen"
+
+[power]
+mode = "func"
+workload = "test=workload"
