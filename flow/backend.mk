@@ -115,27 +115,45 @@ $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)/wbm.sdc $(VIEWS_OUT)/wbm.sp
 $(VIEWS_OUT)/wbm_%.lib: $(VIEWS_OUT)/wbm.spef
 	$(call flow_run,views_$*,env VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
-# The whole sign-off and the project's own checks (SIGNOFF_OWN) of the base, then the two ECO revisions built
-# on the base's final database and signed off alike (signoff-eco and signoff-eco-metal, eco/eco.mk), and the
-# 1 GHz grade last (signoff-1g). The base's
-# sign-off runs beside the functional ECO's route, into build/signoff/base.log, which is shown when it ends.
-# A failing check does not stop the rest.
-signoff: views gds final-timing
+# The whole sign-off of the five configurations in two lanes, each a build at its pinned 7 threads: the base, then
+# its functional and metal-only ECO revisions built on its final database, and beside them the 1 GHz grade, then
+# the compact outline. Detailed and ECO routes take the machine's route lock, so they run one at a time in
+# whichever order the lanes reach them. The derivatives' lane logs to build/signoff/derivatives.log, which is
+# shown when it ends. A failing check does not stop the rest.
+.PHONY: signoff-base signoff-derivatives handoff-all
+
+signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	{ base_status=0; \
-	  $(MAKE) -k $(SIGNOFF_OWN) || base_status=1; \
-	  $(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || base_status=1; \
-	  exit $$base_status; } > build/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-eco || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff/base.log; \
-	$(MAKE) signoff-eco-metal || status=1; \
-	$(MAKE) signoff-1g || status=1; \
+	$(MAKE) --no-print-directory signoff-derivatives > build/signoff/derivatives.log 2>&1 & derivatives=$$!; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-metal || status=1; \
+	wait $$derivatives || status=1; \
+	cat build/signoff/derivatives.log; \
 	exit $$status
 
-# The 1 GHz grade: its own build (GRADE=1g, build/flow_1g), own checks and sign-off, after the 850 MHz
-# configurations so that no two detailed routes run at once
+signoff-base: views gds final-timing
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
+	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+signoff-derivatives:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1g || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	exit $$status
+
+# Every configuration's hand-off folder, after make signoff in the same checkout
+handoff-all:
+	@status=0; \
+	for target in handoff handoff-eco handoff-eco-metal handoff-1g handoff-compact; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# The 1 GHz grade: its own build (GRADE=1g, build/flow_1g), own checks and sign-off
 GRADE_1G_CHECKS := CHECKS_DB=build/flow_1g/final/wbm.odb CHECKS_SPEF=build/flow_1g/final/wbm.spef CHECKS_OUT=build/checks/1g
 SIGNOFF_1G_OUT  ?= build/signoff/1g
 
