@@ -30,10 +30,10 @@ views: $(VIEWS_OUT)/wbm.gds $(VIEWS_OUT)/wbm.lef $(VIEWS_OUT)/wbm.v $(VIEWS_OUT)
 
 # Stamps
 $(FLOW_STAMPS)/cts_tree: $(FLOW_OUT)/6_place.odb flow-force
-	@$(FLOW_STAMP) $@ flow/cts.tcl flow/scan_order.tcl $(FLOW_BACKEND) $(FLOW_OUT)/6_place.odb
+	@$(FLOW_STAMP) $@ flow/cts.tcl flow/clock_edit.tcl flow/scan_order.tcl $(FLOW_BACKEND) $(FLOW_OUT)/6_place.odb
 
 $(FLOW_STAMPS)/cts: $(FLOW_OUT)/7_cts_tree.odb flow-force
-	@$(FLOW_STAMP) $@ flow/cts_repair.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts_tree.odb
+	@$(FLOW_STAMP) $@ flow/cts_repair.tcl flow/clock_edit.tcl $(FLOW_BACKEND) $(FLOW_OUT)/7_cts_tree.odb
 
 # Port registers of the repaired tree within the grade's window before any route (1 GHz grade)
 FLOW_TREE_CHECK := $(if $(FLOW_PORT_WINDOW_PS),$(FLOW_OUT)/reports/tree_clock_ss.txt)

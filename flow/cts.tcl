@@ -1,6 +1,7 @@
 # Clock tree of wbm, with the macro clock pins on the register tree and the scan chains ordered by leaf
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_edit.tcl
 load_corner_stage $out/6_place.odb 0
 set block [ord::get_db_block]
 
@@ -36,51 +37,22 @@ if {$gate_clone_reach > 0} {
   set clones 0
   foreach gate $gates {
     set sinks {}
-    set sum_x 0
-    set sum_y 0
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
       if {[$pin isInputSignal]} {
-        lassign [[$pin getInst] getLocation] x y
-        lappend sinks [list $pin $x $y]
-        incr sum_x $x
-        incr sum_y $y
+        lappend sinks $pin
       }
     }
     if {![llength $sinks]} {
       continue
     }
-    set center_x [expr {$sum_x / [llength $sinks]}]
-    set center_y [expr {$sum_y / [llength $sinks]}]
-    set groups {}
-    while {[llength $sinks]} {
-      set seed [lindex [lsort -integer -decreasing -index 3 [lmap item $sinks {
-        lassign $item pin x y
-        list $pin $x $y [expr {abs($x - $center_x) + abs($y - $center_y)}]
-      }]] 0]
-      lassign $seed seed_pin seed_x seed_y
-      set group {}
-      set rest {}
-      foreach item $sinks {
-        lassign $item pin x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-          lappend group $item
-        } else {
-          lappend rest $item
-        }
-      }
-      lappend groups $group
-      set sinks $rest
-    }
+    lassign [centroid $sinks] center_x center_y
+    set sinks [lmap pin $sinks {
+      lassign [[$pin getInst] getLocation] x y
+      list $pin $x $y [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    }]
     set index 0
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach item $group {
-        incr sum_x [lindex $item 1]
-        incr sum_y [lindex $item 2]
-      }
-      set x [expr {$sum_x / [llength $group]}]
-      set y [expr {$sum_y / [llength $group]}]
+    foreach group [reach_groups $sinks $reach] {
+      lassign [centroid $group] x y
       if {$index == 0} {
         set target $gate
       } else {
@@ -90,9 +62,9 @@ if {$gate_clone_reach > 0} {
         }
         set net [odb::dbNet_create $block [$gate getName]_clone${index}_gclk]
         [$target findITerm GCLK] connect $net
-        foreach item $group {
-          [lindex $item 0] disconnect
-          [lindex $item 0] connect $net
+        foreach pin $group {
+          $pin disconnect
+          $pin connect $net
         }
         incr clones
       }
@@ -168,18 +140,9 @@ dict for {macro items} $pins_of {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set name [string map {. _ / _} $macro]_clock
-  set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach item $items {
-    [lindex $item 0] connect $net
-  }
   lassign [$best getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
-  $buffer setPlacementStatus PLACED
+  set pins [lmap item $items {lindex $item 0}]
+  add_clock_buffer $macro_buffer_master [string map {. _ / _} $macro]_clock $feed $pins $leaf_x $leaf_y
   puts [format "Clock: %s fed from %s, leaf buffer %s was %.1f um away" $macro [$feed getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
@@ -199,13 +162,8 @@ foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
   }
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
-    }
-  }
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+  set driver [driving_buffer $net]
+  if {$driver eq ""} {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
@@ -220,41 +178,17 @@ foreach net [$block getNets] {
       lappend far [list $pin $x $y $distance]
     }
   }
+
+  # Each group's flops join their new net farthest first.
   set far [lsort -integer -decreasing -index 3 $far]
   set group_index 0
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed_pin seed_x seed_y
-    set group {}
-    set rest {}
-    set sum_x 0
-    set sum_y 0
-    foreach item $far {
-      lassign $item pin x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach} {
-        lappend group $pin
-        incr sum_x $x
-        incr sum_y $y
-      } else {
-        lappend rest $item
-      }
-    }
-    set far $rest
+  foreach group [reach_groups $far $cluster_reach] {
     set name [$net getName]_far
     if {$group_index > 0} {
       append name $group_index
     }
     incr group_index
-    set buffer [odb::dbInst_create $block $split_master ${name}_buffer]
-    set far_net [odb::dbNet_create $block $name]
-    $far_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $far_net
-    foreach pin $group {
-      $pin disconnect
-      $pin connect $far_net
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    add_clock_buffer $split_master $name [[$driver findITerm A] getNet] $group {*}[centroid $group]
     incr splits
     puts "Clock: [llength $group] flops of [$net getName] moved to a buffer of their own ($name)"
   }

@@ -4,6 +4,7 @@
 # the scan chains and removed buffers, and ran clean on the saved database.
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_edit.tcl
 
 # Port budgets follow the tree from here on.
 load_corner_stage $out/7_cts_tree.odb 1
@@ -20,36 +21,44 @@ proc macro_arrival {pin corner} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner] * 1e12}]
 }
 
+# First load of a buffer's output net
+proc first_load {buffer} {
+  set output [$buffer findITerm Y]
+  set pin [lindex [[$output getNet] getITerms] 0]
+  if {$pin eq $output} {
+    set pin [lindex [[$output getNet] getITerms] 1]
+  }
+  return $pin
+}
+
+# Returns the levels climbed and the last arrival of the buffer's first load, in ps at SS.
+proc climb_while_late {buffer limit} {
+  set input [$buffer findITerm A]
+  set pin [first_load $buffer]
+  set levels 0
+  while {[set arrival [macro_arrival $pin slow]] > $limit} {
+    set driver [driving_buffer [$input getNet]]
+    if {$driver eq ""} {
+      break
+    }
+    $input disconnect
+    $input connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    incr levels
+  }
+  return [list $levels $arrival]
+}
+
 set register_mean [mean_clock_arrival core_clk slow]
 set tolerance 20
 foreach buffer [$block getInsts] {
   if {![regexp {_clock_buffer$} [$buffer getName]]} {
     continue
   }
-  set input [$buffer findITerm A]
-  set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
-  if {$pin eq [$buffer findITerm Y]} {
-    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 1]
-  }
-  set arrival [macro_arrival $pin slow]
-  while {$arrival > $register_mean + $tolerance} {
-    set driver ""
-    foreach candidate [[$input getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      break
-    }
-    set above [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $above
-    estimate_parasitics -placement
-    set arrival [macro_arrival $pin slow]
-  }
-  puts [format "Clock: %s on %s, arrival %.0f ps against the registers' %.0f ps" [[$pin getInst] getName] \
-    [[$input getNet] getName] $arrival $register_mean]
+  lassign [climb_while_late $buffer [expr {$register_mean + $tolerance}]] levels arrival
+  set macro [[[first_load $buffer] getInst] getName]
+  puts [format "Clock: %s on %s, arrival %.0f ps against the registers' %.0f ps" $macro \
+    [[[$buffer findITerm A] getNet] getName] $arrival $register_mean]
 }
 
 # Port registers must lie within 5% of the period of the registers' mean arrival at SS. One that the tree
@@ -85,13 +94,8 @@ if {$port_late_ps > 0} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    set driver [driving_buffer [$iterm getNet]]
+    if {$driver eq ""} {
       continue
     }
     dict lappend late_pins $driver $iterm
@@ -99,24 +103,8 @@ if {$port_late_ps > 0} {
   set raise_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   set raised 0
   dict for {leaf pins} $late_pins {
-    set above [[$leaf findITerm A] getNet]
     set name [[[$leaf findITerm Y] getNet] getName]_raised
-    set buffer [odb::dbInst_create $block $raise_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $net
-      lassign [[$pin getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
+    add_clock_buffer $raise_master $name [[$leaf findITerm A] getNet] $pins {*}[centroid $pins]
     incr raised [llength $pins]
   }
   if {$raised} {
@@ -126,31 +114,12 @@ if {$port_late_ps > 0} {
 
   # A buffer whose registers are still late takes its input one more level up, while there is a buffer above.
   set levels 0
+  set late_limit [expr {$slow_mean * 1e12 + $port_late_ps}]
   foreach buffer [$block getInsts] {
     if {![regexp {_raised_buffer$} [$buffer getName]]} {
       continue
     }
-    set input [$buffer findITerm A]
-    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
-    if {$pin eq [$buffer findITerm Y]} {
-      set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 1]
-    }
-    while {[macro_arrival $pin slow] > $slow_mean * 1e12 + $port_late_ps} {
-      set driver ""
-      foreach candidate [[$input getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        break
-      }
-      set above [[$driver findITerm A] getNet]
-      $input disconnect
-      $input connect $above
-      estimate_parasitics -placement
-      incr levels
-    }
+    incr levels [lindex [climb_while_late $buffer $late_limit] 0]
   }
   puts "Clock: $raised late port registers moved up, [dict size $late_pins] buffers, $levels more levels"
   lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
@@ -166,19 +135,8 @@ dict for {pin corners} $register_pins {
 }
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 dict for {leaf pins} $early_pins {
-  set name ${leaf}_port
-  set buffer [odb::dbInst_create $block $port_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $leaf]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
   lassign [[[lindex $pins 0] getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  add_clock_buffer $port_master ${leaf}_port [$block findNet $leaf] $pins $x $y
   puts "Clock: [llength $pins] port registers on $leaf delayed by a buffer"
 }
 puts [format "Clock: %d port registers of %d, mean arrival %.1f ps at SS" [dict size $port_cells] \
