@@ -75,12 +75,22 @@ The README's table reads sign-off's ``report.json`` of each configuration in the
 Hand-off folders
 ----------------
 
-The grade's hand-off folder was built by ``make handoff-1g`` at eeed98a on the grade's final database (``runs/grade-1g.rst``, section "Hand-off folder"). The three 850 MHz folders are those of release 2.0, built at 89b4941 on the same databases. The IR split of eeed98a prints, on the grids of those folders, the same lines as the split they were built with.
+The grade's hand-off folder was built by ``make handoff-1g`` at eeed98a on the grade's final database (``runs/grade-1g.rst``, section "Hand-off folder"). At 4f998bf it did not build, because the hand-off's split of the IR drop stopped on a flat stretch of an M1 rail, between two terminals held at one voltage. The split of eeed98a crosses such stretches and reaches the pins of the grade's grid. The three 850 MHz folders are those of release 2.0, built at 89b4941 on the same databases. The IR split of eeed98a prints, on the grids of those folders, the same lines as the split they were built with.
 
 DRC windows
 -----------
 
-DRC covers every window of all four configurations (``runs/drc-windows.rst``). The three 850 MHz configurations keep their coverage of release 2.0, on the same databases. The grade has 336 of 336 windows covered by its own 33 runs (``make drc-cover-wbm_1g``).
+DRC covers every window of all four configurations (``runs/drc-windows.rst``). The three 850 MHz configurations keep their coverage of release 2.0, on the same databases. The grade has 336 of 336 windows covered by its own 33 runs (``make drc-cover-wbm_1g``), and every run passed.
+
+Flush priority on the grade
+---------------------------
+
+The flush priority ships at 850 MHz only. A trial binding of it on the grade's spare cells, with the 850 MHz metal-only stage on the grade's final database, misses setup at SS by 87.4 ps on the grant loop through the spare masks. The spares on that path take 261.3 ps from the eligible flop's output to the mask's output. The change therefore cannot be made on the grade as a metal-only edit, and a functional ECO of the grade was not tried (``runs/grade-1g.rst``, section "Trial binding of the flush priority on the grade's spares").
+
+Landing checks
+--------------
+
+``.ci/run`` passed from a clean clone of 1bd74ae with an empty ``HOME`` in 13 min 10 s. That commit changes only the README and this record after da3e48b.
 
 Release 2.0
 ===========

@@ -6,7 +6,7 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-Release 3.0 is commit da3e48b, whose flow and scripts are those of 4f998bf. It ships four configurations: the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, the same change as a metal-only ECO on the base's spares, and the 1 GHz grade. Each column gives the figures of one `make signoff` from a clean clone of 4f998bf, the release run, which built and signed off all four configurations from the RTL. The commits after 4f998bf change nothing that `make signoff` reads to build, and the final databases of the three 850 MHz configurations are those of release 2.0, byte for byte. `runs/releases.rst` names the report behind each figure and keeps the release history.
+Release 3.0 is commit da3e48b, whose flow and scripts are those of 4f998bf. It ships four configurations: the base with spare cells, the flush priority (the late change) as a functional ECO with new cells, the same change as a metal-only ECO on the base's spares, and the 1 GHz grade. Every column gives the figures of the release run, one `make signoff` from a clean clone of 4f998bf that built and signed off all four configurations from the RTL. The commits after 4f998bf change nothing that `make signoff` reads to build. [runs/releases.rst](runs/releases.rst) names the report behind each figure.
 
 | target | limit | base `wbm` (make signoff, clean clone of 4f998bf) | functional ECO `wbm_eco` (same run) | metal-only ECO `wbm_eco_metal` (same run) | 1 GHz grade `wbm_1g` (same run) |
 |---|---|---|---|---|---|
@@ -31,79 +31,50 @@ Release 3.0 is commit da3e48b, whose flow and scripts are those of 4f998bf. It s
 | scan chains (own check) | shift through every chain | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift |
 | layers that differ from the base | M7 to M9 frozen | - | not judged (new cells) | V1 to V5 and M2 to M6 only | all (own build); outline, pins, pin order and ports held to the base by `frozen` |
 
-The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), the grant loop is the flow's own timing report, and the rest are sign-off's. Timing and power of paths through the macros are estimates, since the macros have only typical views (derated 10% in the SDC). The skew is sign-off's figure. OpenROAD's `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but on a path that ends at a clock gate's enable, not between flops that exchange data. A dash is a figure that no run has measured for that configuration. The grade's LVT count and cell leakage by threshold come from `make leakage-vt` on the same database at 22b55ab, and the IR drop by rail from the hand-off folders (`runs/releases.rst`, section "Release 3.0").
+The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), the grant loop is the flow's own timing report, and the rest are sign-off's. The grade's LVT count and cell leakage by threshold come from `make leakage-vt` on the same database at 22b55ab, and the IR drop by rail from the hand-off folders. Timing and power of paths through the macros are estimates, because the macros have only typical views (derated 10% in the SDC). OpenROAD's `report_clock_skew` gives 310.1 ps at SS and 166.2 ps at FF, but on a path that ends at a clock gate's enable, not between flops that exchange data, so the table gives sign-off's skew. A dash is a figure that no run has measured for that configuration.
 
 ## Status
 
-Release 3.0 is signed off: all four configurations ended `SIGNOFF PASS` in one `make signoff` from a clean clone of 4f998bf, with an empty build folder and `HOME`, in 5 h 1 min, and every own check passed. The clone had no locked limits beside it at the start, so `lock` had nothing to compare in the base's and the functional ECO's sign-offs. `signoff run --only lock` of both then passed in the same clone. The final databases equal release 2.0's for the three 850 MHz configurations and the grade's sign-off build at 22b55ab (`runs/releases.rst`, section "Release 3.0").
+Release 3.0 (commit da3e48b) is signed off. All four configurations ended `SIGNOFF PASS` in the release run from a clean clone of 4f998bf, and every own check passed. The clone had no locked limits beside it, so `signoff run --only lock` of the base and the functional ECO was run afterwards in the same clone, and both passed. The final databases equal release 2.0's for the three 850 MHz configurations and the grade's sign-off build at 22b55ab.
 
-DRC covers every window of all four configurations (`make drc-cover`, `runs/drc-windows.rst`). The grade's 336 windows are each checked by one of its own 33 runs, and every run passed.
-
-The four hand-off folders build: `make handoff`, `make handoff-eco` and `make handoff-eco-metal` on release 2.0's databases at 89b4941, and `make handoff-1g` at eeed98a, now that our split of the IR drop crosses the flat stretches of a rail between terminals held at one voltage. A trial binding of the flush priority on the grade's spare cells misses setup at SS by 87.4 ps on the grant loop through the spare masks, so the change cannot be made on the grade as a metal-only edit (`runs/grade-1g.rst`).
-
-Release 2.0 rebuilds from its commit (`git checkout 0e53430`, then `make signoff` from an empty build folder).
-
-Open, in `signoff/pending`: nothing.
-
-Weaknesses that no limit covers:
-
-* The spare cells are 1.3% of the cells, where the planning estimate was near 3%, because the field is sized from the functional ECO's own edit (`runs/spares.rst`).
-* The flush priority bound to the 1 GHz grade's spares misses setup by 87.4 ps at SS: the spare chain takes 261 ps of the loop. A functional ECO of the grade was not tried.
-* The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate).
-* In the 850 MHz configurations the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV. The 1 GHz grade has them at 4.18 um.
-* Clocking the clock gates later, which would give the paths that end at their enables more margin, was not tried.
-* The drc seeds of every configuration were chosen by a script outside the repository that predicts the check's draw of windows. The coverage rests on the finished runs, and the seed lists are committed.
-* The metal-only stage does not check that a router patch it drops was not needed by a new route (none was in release 2.0). The functional ECO keeps router patches on 109 untouched nets, none near a new route, and gives their own wire back only to the nets in the router's markers (`runs/eco-routed.rst`).
-
-## Layout of the repository
-
-| folder | contents |
-|---|---|
-| `rtl/` | SystemVerilog RTL, one module per file (`rtl/files.f`), the grant arbiter's functional form in `rtl/functional/`, simulation models of the macros in `rtl/models/` |
-| `tb/` | the self-checking testbench and its thirteen runs (`tb/runs.list`), twelve of which sign-off takes (`design.json`) |
-| `model/` | the transaction-level reference model with its log checker, and the Murphi models of the ordering rules |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `flow/flow.mk` and `flow/backend.mk` |
-| `scripts/` | the project's own checks of what `signoff` does not measure |
-| `signoff/` | the sign-off configuration, the specification's limits and the list of open items |
-| `doc/` | specification, interface, integration notes, design review |
-| `runs/` | the table of runs, the release history (`runs/releases.rst`) and the records of the runs that decided something |
-| `tests/cases/` | inputs written for the project's own checks, good and bad |
+DRC covers every window of all four configurations (`make drc-cover`, [runs/drc-windows.rst](runs/drc-windows.rst)). The four hand-off folders build. Nothing is open in `signoff/pending`.
 
 ## Tools
 
 The project needs the tools of the machine image: `signoff` (the sign-off command, version 1.6d), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`. The model tests need `pytest`, which `.ci/run` installs, and the hand-off's IR split needs NumPy, which the image's `python3` has.
 
-## Commands
+## Build and test
 
 The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs `signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, the floorplan, scan and spare-cell check with its bad-input tests, `signoff run --early` on the placed database, the 1 GHz grade's synthesis and `signoff run signoff/wbm_1g.toml --early` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk. On commit 1bd74ae, `.ci/run` from a clean clone with an empty `HOME` passed in 13 min 10 s.
+It runs the function sign-off, the reference model's tests, the flow through global placement with its floorplan and scan check, the early sign-off of the placed database and of the 1 GHz grade's netlist, and the self-tests of the project's scripts. Other common commands:
 
-Other targets:
+    make sim                # bench runs on the RTL
+    make trace              # restructured against functional grant loop
+    make GRADE=1g place     # a flow stage of the 1 GHz grade
+    make signoff            # all four configurations from RTL to sign-off (hours)
+    make handoff            # the base's hand-off folder
 
-| target | what it does |
-|---|---|
-| `make sim` | every bench run on the RTL under Verilator |
-| `make trace` | every bench run on the restructured and the functional grant loop, comparing all outputs in every cycle |
-| `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make flow-ci` | synthesis, floorplan, power grid, global placement, spare cells, scan, placement |
-| `make route`, `make route-repair`, `make gds`, `make views` | clock tree and routing, the last repair on the routed database (threshold swaps only, with hold at SS judged again at the slow corner alone), GDS, and the views |
-| `make handoff` | the base's hand-off folder `build/handoff/base` (`doc/handoff.rst` lists its files), with the IR drop on the workload's activity from the bench's run on the final netlist |
-| `make eco-rtl`, `make eco-sim`, `make eco-trace`, `make eco-synth` | the late change (flush priority): the patches in `eco/` applied to a copy under `build/eco`, its bench runs, its trace comparison and its synthesis |
-| `make eco`, `make check-eco`, `make eco-gds` | the late change as an edit of the base's final database (`flow/eco.tcl`), its budget check against the base, and its GDS |
-| `make eco-checks`, `make signoff-eco` | the own checks on the ECO database and patched RTL, and those followed by `signoff run signoff/wbm_eco.toml` |
-| `make eco-views`, `make handoff-eco` | the functional ECO's views, and its hand-off folder `build/handoff/eco` |
-| `make eco-metal`, `make eco-metal-gds`, `make eco-metal-checks`, `make signoff-eco-metal` | the metal-only revision (`flow/eco_metal.tcl`, each new cell bound to the nearest free spare of its cell within 15 um and only M2 to M6 routed again), its GDS, its own checks, and those followed by `signoff run signoff/wbm_eco_metal.toml` |
-| `make eco-metal-views`, `make handoff-eco-metal` | the metal-only revision's views, and its hand-off folder `build/handoff/eco_metal` |
-| `make signoff` | the whole rebuild to GDS and the base's sign-off with the project's own checks (beside the functional ECO's route, into `build/signoff/base.log`), then both ECO revisions built on the base's final database and signed off alike, then the 1 GHz grade (`make signoff-1g`), so that no two detailed routes run at once. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `ROUTE_ITERATIONS=0` stops the detailed route after its first iteration |
-| `make GRADE=1g TARGET` | any flow target for the 1 GHz grade, built in `build/flow_1g` from `flow/settings_1g.tcl` |
-| `make signoff-1g`, `make handoff-1g` | the grade's build, own checks and `signoff run signoff/wbm_1g.toml`, and its hand-off folder `build/handoff/1g` with the workload at 1.000 ns |
-| `make drc-cover` | after `make signoff`, the drc check of each configuration at every seed of `signoff/drc_seeds`, one run at a time, and the coverage map of each (`build/drc/CONFIG/coverage.txt`), about 8 minutes a seed |
-| `make leakage-vt` | cells and leakage by threshold at TT and SS (`GRADE=1g` for the grade) |
-| `make checks` | the own checks on the final database: four-state reset run, scan shift through every chain, SLVT share, utilization, clock insertion delay, skew and port-register skew |
-| `make layout-image` | the picture of the routed layout |
+[doc/flow.rst](doc/flow.rst) describes the configurations, every make target and the layout of the repository.
 
-`build/` is a link to a folder under `/var/cache`, made by hand, so that every checkout starts from an empty build.
+## Weaknesses
+
+No limit covers these:
+
+* The spare cells are 1.3% of the cells, against a planning estimate near 3%, because the field is sized from the functional ECO's own edit ([runs/spares.rst](runs/spares.rst)).
+* Bound to the 1 GHz grade's spares, the flush priority misses setup at SS by 87.4 ps, because the spare chain takes 261 ps of the loop. A functional ECO of the grade was not tried.
+* The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate).
+* At 850 MHz the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV. The 1 GHz grade has them at 4.18 um.
+* Clocking the clock gates later, to give the paths that end at their enables more margin, was not tried.
+* The drc seeds of every configuration were chosen by a script outside the repository that predicts each seed's windows. The coverage rests on the finished runs, and the seed lists are committed.
+* The metal-only stage does not check that a router patch it drops was not needed by a new route (none was in release 2.0). The functional ECO keeps router patches on 109 untouched nets, none near a new route, and gives their own wire back only to the nets in the router's markers ([runs/eco-routed.rst](runs/eco-routed.rst)).
+
+## Further reading
+
+* [doc/flow.rst](doc/flow.rst): configurations, stamps, make targets and the repository layout
+* [doc/integration.rst](doc/integration.rst): what the top must provide, the ECO revisions and the 1 GHz grade
+* [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst): the specification and the ports
+* [runs/releases.rst](runs/releases.rst): every release, how it rebuilds from its commit and the source of each figure
+* [runs/index.rst](runs/index.rst): the table of runs and their records
