@@ -25,7 +25,8 @@ $(DRC_OUT)/$(1)/seed-$(2)/report.json: $(DRC_OUT)/$(1)/stamp
 	  grep -q '^PASS  drc ' $(DRC_OUT)/$(1)/seed-$(2).log || { rm -f $$@; exit 1; }
 endef
 
-# A configuration: CONFIG, its final database, its sign-off folder; for an ECO revision also its GDS and base CONFIG
+# A configuration: CONFIG, its final database, its sign-off folder; for an ECO revision also its GDS and base CONFIG;
+# for another outline than the base's, --die WIDTH HEIGHT
 define drc_config
 $(DRC_OUT)/$(1)/stamp: flow-force
 	@$(FLOW_STAMP) $$@ $(2)
@@ -33,7 +34,7 @@ $(DRC_OUT)/$(1)/stamp: flow-force
 $(foreach seed,$(call drc_seeds,$(1)),$(eval $(call drc_seed_rule,$(1),$(seed))))
 
 drc-cover-$(1): $(foreach seed,$(call drc_seeds,$(1)),$(DRC_OUT)/$(1)/seed-$(seed)/report.json) $(if $(5),drc-cover-$(5))
-	@$(DRC_PYTHON) scripts/drc_cover.py --name $(1) --odb $(2) --map $(DRC_OUT)/$(1)/coverage.txt \
+	@$(DRC_PYTHON) scripts/drc_cover.py --name $(1) --odb $(2) --map $(DRC_OUT)/$(1)/coverage.txt $(6) \
 	  $(if $(5),--base-map $(DRC_OUT)/$(5)/coverage.txt --gds $(4) --base-gds build/flow/final/wbm.gds) \
 	  $(3) $(foreach seed,$(call drc_seeds,$(1)),$(DRC_OUT)/$(1)/seed-$(seed))
 endef
@@ -42,7 +43,7 @@ $(eval $(call drc_config,wbm,build/flow/final/wbm.odb,build/signoff/full))
 $(eval $(call drc_config,wbm_eco,build/eco/flow/final/wbm.odb,build/signoff/eco,build/eco/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_eco_metal,build/eco_metal/flow/final/wbm.odb,build/signoff/eco_metal,build/eco_metal/flow/final/wbm.gds,wbm))
 $(eval $(call drc_config,wbm_1g,build/flow_1g/final/wbm.odb,build/signoff/1g))
-$(eval $(call drc_config,wbm_compact,build/flow_compact/final/wbm.odb,build/signoff/compact))
+$(eval $(call drc_config,wbm_compact,build/flow_compact/final/wbm.odb,build/signoff/compact,,,--die 184.356 132.840))
 
 # The map must refuse a run of another configuration and a run whose drc failed
 drc-cover-selftest:

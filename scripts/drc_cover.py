@@ -2,7 +2,7 @@
 """DRC coverage map of one configuration: which of the die's windows a finished drc run of it checked (R), and, for an
 ECO revision, which are unchanged from its base and were checked there (X). Fails on any window left uncovered.
 
-usage: drc_cover.py --name CONFIG --odb FINAL.odb --map OUT.txt RUN_FOLDER...
+usage: drc_cover.py --name CONFIG --odb FINAL.odb --map OUT.txt [--die WIDTH HEIGHT] RUN_FOLDER...
        drc_cover.py ... --base-map BASE_MAP.txt --gds REVISION.gds --base-gds BASE.gds RUN_FOLDER...
 
 A run folder is the --out folder of 'signoff run ... --only drc --seed S' or of a whole sign-off run. It counts only if its
@@ -21,7 +21,7 @@ import sys
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from drc_windows import COLUMNS, DIE_HEIGHT, DIE_WIDTH, ROWS, squares  # noqa: E402
+from drc_windows import DIE_HEIGHT, DIE_WIDTH, grid, squares  # noqa: E402
 
 MARGIN_UM = 0.6
 
@@ -39,8 +39,13 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# The die of the configuration, set from --die
+DIE = [DIE_WIDTH, DIE_HEIGHT]
+COLUMNS, ROWS = grid(*DIE)
+
+
 def window_box(column, row):
-    width, height = DIE_WIDTH / COLUMNS, DIE_HEIGHT / ROWS
+    width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
     return db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
 
 
@@ -95,8 +100,12 @@ def main():
     parser.add_argument('--base-map')
     parser.add_argument('--gds')
     parser.add_argument('--base-gds')
+    parser.add_argument('--die', nargs=2, type=float, default=[DIE_WIDTH, DIE_HEIGHT], metavar=('WIDTH', 'HEIGHT'))
     parser.add_argument('runs', nargs='+')
     args = parser.parse_args()
+    global COLUMNS, ROWS
+    DIE[:] = args.die
+    COLUMNS, ROWS = grid(*DIE)
     if bool(args.base_map) != bool(args.gds and args.base_gds):
         fail('--base-map needs --gds and --base-gds, and they need it')
     odb_hash = sha256(args.odb)
@@ -115,7 +124,7 @@ def main():
         if odb_hash not in odbs:
             fail(f'{folder}: checked another database ({", ".join(d[:8] for d in odbs)}, not {odb_hash[:8]})')
         label = os.path.basename(os.path.normpath(folder))
-        for square in squares(os.path.join(folder, 'drc')):
+        for square in squares(os.path.join(folder, 'drc'), *DIE):
             how.setdefault(square, f'run {label}')
     if args.base_map:
         base_covered = read_map(args.base_map)

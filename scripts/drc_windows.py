@@ -1,19 +1,28 @@
 #!/usr/bin/env python3
 # Column and row of each window that a signoff drc run wrote (usage: drc_windows.py OUT_FOLDER...)
 import glob
+import math
 import sys
 
 import klayout.db as db
 
+# The base's die; signoff cuts a die into equal windows of at most 10 um a side
+WINDOW_UM = 10.0
 DIE_WIDTH, DIE_HEIGHT = 209.628, 150.930
-COLUMNS, ROWS = 21, 16
+
+
+def grid(width, height):
+    """(columns, rows) of windows on a die of width x height um."""
+    return math.ceil(width / WINDOW_UM - 1e-9), math.ceil(height / WINDOW_UM - 1e-9)
+
 
 # Cut layers V1 to V8 hold only shapes that touch the grown window, so their centre lies in the window itself
 CUT_LAYERS = [21, 25, 35, 45, 55, 65, 75, 85]
 
 
-def squares(folder):
+def squares(folder, width=DIE_WIDTH, height=DIE_HEIGHT):
     """(column, row) of each window GDS under folder, in the run's order; exits on a folder or window it cannot read."""
+    columns, rows = grid(width, height)
     files = sorted(glob.glob(folder + '/**/window*.gds', recursive=True))
     if not files:
         sys.exit(f'{folder}: no window GDS')
@@ -31,7 +40,7 @@ def squares(folder):
             sys.exit(f'{path}: no cut shape to place the window')
         x = (box.left + box.right) / 2
         y = (box.bottom + box.top) / 2
-        found.append((int(x // (DIE_WIDTH / COLUMNS)), int(y // (DIE_HEIGHT / ROWS))))
+        found.append((int(x // (width / columns)), int(y // (height / rows))))
     return found
 
 
