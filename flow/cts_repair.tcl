@@ -126,22 +126,35 @@ if {$port_late_ps > 0} {
   set slow_mean [dict get $register_means slow]
 }
 set port_early [expr {$port_early_ps * 1e-12}]
-set early_pins {}
-dict for {pin corners} $register_pins {
-  if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend early_pins [[$iterm getNet] getName] $iterm
-  }
-}
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-dict for {leaf pins} $early_pins {
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
-  add_clock_buffer $port_master ${leaf}_port [$block findNet $leaf] $pins $x $y
-  puts "Clock: [llength $pins] port registers on $leaf delayed by a buffer"
-}
-puts [format "Clock: %d port registers of %d, mean arrival %.1f ps at SS" [dict size $port_cells] \
-  [dict size $register_pins] [expr {$slow_mean * 1e12}]]
-if {[dict size $early_pins]} {
+
+# Registers still early after their buffer take another in series, up to port_early_rounds buffers (compact
+# outline). There the AW buffer's entries hang on a gated branch near the clock pin, and one buffer left them
+# 74 ps early.
+for {set round 0} {$round < $port_early_rounds} {incr round} {
+  if {$round > 0} {
+    lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+    set slow_mean [dict get $register_means slow]
+  }
+  set early_pins {}
+  dict for {pin corners} $register_pins {
+    if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {leaf pins} $early_pins {
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    add_clock_buffer $port_master ${leaf}_port [$block findNet $leaf] $pins $x $y
+    puts "Clock: [llength $pins] port registers on $leaf delayed by a buffer"
+  }
+  if {$round == 0} {
+    puts [format "Clock: %d port registers of %d, mean arrival %.1f ps at SS" [dict size $port_cells] \
+      [dict size $register_pins] [expr {$slow_mean * 1e12}]]
+  }
+  if {![dict size $early_pins]} {
+    break
+  }
   detailed_placement
   estimate_parasitics -placement
 }

@@ -169,6 +169,43 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "Repair: $loop_swaps cells of the grant loop to faster thresholds"
 
+# Slew. The driver of a pin over its limit takes the next faster threshold, kept only while hold at both
+# corners stays as it was. On the compact outline a hold delay cell drove 41 um of wire to its buffer at 0.324 ns.
+proc slew_violators {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set slew_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach name [slew_violators] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {_ASAP7_75t_(R|L)$} [[$driver getMaster] getName] -> vt]} {
+      continue
+    }
+    set hold_before [worst_slack -min]
+    set violations_before [llength [slew_violators]]
+    swap_threshold $driver [dict get {R L L SL} $vt]
+    if {[worst_slack -min] < min(0.0, $hold_before) || [llength [slew_violators]] >= $violations_before} {
+      swap_threshold $driver $vt
+    } else {
+      incr slew_swaps
+    }
+  }
+}
+puts "Repair: $slew_swaps drivers of pins over their slew limit to faster thresholds"
 
 report_corner_timing $timing_report "after threshold swaps"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_repair_electrical.txt

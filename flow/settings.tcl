@@ -44,11 +44,13 @@ set grid_two_port_m5_pitch {}
 set ir_macro_power_mw {fakeram_256x64 1.5 fakeram_256x128 2.5 fakeregfile_128x64 1.0 fakeregfile_64x64 1.0}
 
 # Clock tree
-# Port registers earlier than port_early_ps before the mean arrival get a clock buffer of their own, and those
-# later than port_late_ps move up a level (0 leaves them). Gates are cloned per group of flops within
-# gate_clone_reach um (0 leaves the gates where placement put them).
+# Port registers earlier than port_early_ps before the mean arrival get a clock buffer of their own, up to
+# port_early_rounds in series while they stay early, and those later than port_late_ps move up a level (0 leaves
+# them). Gates are cloned per group of flops within gate_clone_reach um (0 leaves the gates where placement put
+# them).
 set port_early_ps    30
 set port_late_ps     0
+set port_early_rounds 1
 set gate_clone_reach 0
 
 # Routing

@@ -24,6 +24,7 @@ set spare_grid_pitch {14.9 16.2}
 # Clock tree: port registers more than 30 ps late move up a level, as on the 1 GHz grade, because the latest
 # port register sets the window here (77.0 ps at the trial's global route, 4.3 ps more than the base's)
 set port_late_ps     30
+set port_early_rounds 4
 
 # Placement: the cells with their one-site padding and the pins' share need 0.73 of the free rows, and the
 # placer falls back to uniform density below that.
