@@ -20,7 +20,7 @@ include eco/eco.mk
 include scripts/drc.mk
 include scripts/leakage.mk
 
-.PHONY: help ci ci-function ci-model ci-flow ci-early ci-synth-1g ci-early-1g ci-early-compact
+.PHONY: help ci ci-function ci-model ci-flow ci-flow-compact ci-early ci-synth-1g ci-early-1g ci-early-compact
 
 help:
 	@echo "make ci          checks run on every landing (see README)"
@@ -33,7 +33,7 @@ help:
 
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
-	$(MAKE) -j 3 ci-function ci-flow ci-synth-1g
+	$(MAKE) -j 4 ci-function ci-flow ci-synth-1g ci-flow-compact
 	$(MAKE) ci-model ci-early ci-early-1g ci-early-compact trace-selftest check-route-guard-selftest drc-cover-selftest \
 	  ir-split-selftest
 
@@ -44,6 +44,9 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-flow: flow-ci check-floorplan check-floorplan-selftest
+
+# The compact outline's placement from the base's netlist, with its floorplan check
+ci-flow-compact: $(FLOW_NETLIST)
 	$(MAKE) --no-print-directory GRADE=compact place check-floorplan
 
 ci-early:
@@ -56,7 +59,6 @@ ci-synth-1g:
 ci-early-1g:
 	$(SIGNOFF) run signoff/wbm_1g.toml -j $(SIGNOFF_JOBS) --early build/flow_1g/synth/wbm.v --out build/signoff/ci-early-1g
 
-# The compact outline's placement from the base's netlist
 ci-early-compact:
 	$(SIGNOFF) run signoff/wbm_compact.toml -j $(SIGNOFF_JOBS) --early build/flow_compact/6_place.odb \
 	  --out build/signoff/ci-early-compact
