@@ -259,3 +259,38 @@ The plan for the 1 GHz grade ``wbm_1g`` was reviewed against the requirements, t
      - minor
      - No two detailed routes run at once. ``make signoff`` runs ``signoff-1g`` after the ECO routes, and the release run is planned at about five hours.
      - The release run of release 3.0, one ``make signoff`` from a clean clone of 4f998bf (run record Releases of wbm, section Release 3.0): 5 h 1 min, with the grade's detailed route from 14:06 to 15:08, after the metal-only stage, and no two of its own detailed routes at once. A trial binding run beside it overlapped its base's route for 16 minutes, at 37.7 GB for the two when read.
+
+Review of the compact outline plan
+==================================
+
+The plan for the compact outline ``wbm_compact`` was reviewed against the requirements, the whole plan and the built design, with its budgets recomputed. The pin counts against the shorter edges, the 960 reserved M7 tracks, the 58.8 ps port-register window, the macros' fit and the room for hold buffers held. Its faults are C-1 to C-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The outline fails the floorplan check and cannot grow. The 65% counts synthesized cells, while the check reads the placed database with scan flops (about +700 um2), taps, spares and port buffers, about 69.9% against its fixed ceiling of 65%, and its utilization setting allows only 45% to 55%. One more row makes the die 24,540 um2, over the limit of 24,500 um2.
+     - major
+     - The check takes its targets from the configuration's settings: 64% to 66% of the core for the synthesized cells and macros at the floorplan (from the floorplan stage's report), and a ceiling on the placed figure (72% for the compact outline, 65% for the base and the grade). The specification states that the outline has no room to grow.
+     - COVERED_C1
+   * - C-2
+     - The base's placement density cannot be kept. The cells at global placement need about 0.67 of the free rows against the base's 0.50, and the placer falls back to uniform density with only a warning.
+     - major
+     - The compact outline's own density near 0.70, with the layers, padding and halos as the levers.
+     - COVERED_C2
+   * - C-3
+     - The release run's five and a half hours rest on an unmeasured route, and five builds at 7 threads each would oversubscribe 15 cores.
+     - major
+     - At most two builds side by side, every route under one lock, and the run planned from the trial's measured route time. If five configurations do not fit, separate clean runs of the same commit.
+     - COVERED_C3
+   * - C-4
+     - The completion FIFO macros lose the M9 straps of their own nets, because the M9 pattern counts from the core's west edge while the macros are placed at fractions of the core width. The trial as planned reads no IR.
+     - major
+     - Each two-port pair is placed one M9 period west of its base place, so the straps over it are the base's, with the grade's two M5 straps of each net over each two-port macro. M8 takes 0.48 um only if the drop calls for it. The trial reads static IR on its grid.
+     - COVERED_C4

@@ -260,3 +260,59 @@ The grid's changes lie below M9, so the top's mesh lands on the same straps. The
 The grade has its own clock tree, scan chain order and netlist. The top therefore times it with the grade's Liberty views, which carry its insertion delay, and makes its scan patterns from the grade's netlist and chain order.
 
 The grade builds in ``build/flow_1g`` from ``flow/settings_1g.tcl``. ``make GRADE=1g`` runs any stage of the flow for it (``make GRADE=1g finish`` for the final database). ``make signoff-1g`` builds its views, GDS and final timing, runs the floorplan check and the project's own checks on it, and signs it off with ``signoff/wbm_1g.toml`` into ``build/signoff/1g``. ``make signoff`` runs ``signoff-1g`` after the three 850 MHz configurations, so that no two detailed routes run at once. ``make handoff-1g`` writes the hand-off folder ``build/handoff/1g``, whose IR report takes its activity from the bench's workload run at a ``core_clk`` period of 1.000 ns. The README says whether the grade is signed off.
+
+Compact outline
+===============
+
+The compact outline ``wbm_compact`` is a fifth configuration for a chip floorplan that gives the block less room. It is the base's synthesized netlist at 850 MHz, placed and routed on a die of 184.356 um by 132.840 um (24,490 um2, 22.6% less than the base's 31,639 um2). Its ports, port budgets, clocks, modes, macros, spare cells and scan chains are the base's, and its sign-off holds its ports to the base's final database. The flush priority revisions exist on the base only.
+
+.. list-table:: The compact outline against the base
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base ``wbm``
+     - compact ``wbm_compact``
+   * - die
+     - 209.628 x 150.930 um
+     - 184.356 x 132.840 um
+   * - command pins (west, M4)
+     - 6.0 to 66.4 um
+     - 5.3 to 58.5 um
+   * - clock, reset and test controls (west, M4)
+     - 70.9 to 80.0 um
+     - 62.4 to 70.4 um
+   * - write-data pins (west, M4)
+     - 84.5 to 144.9 um
+     - 74.4 to 127.5 um
+   * - AW and W pins (north, M5)
+     - 6.3 to 77.9 um
+     - 5.5 to 52.6 um
+   * - B pins (north, M5)
+     - 79.9 to 89.9 um
+     - 54.6 to 64.6 um
+   * - completion pins (south, M5)
+     - 131.9 to 155.9 um
+     - 110.3 to 134.3 um
+   * - register port (south, M5)
+     - 157.9 to 175.9 um
+     - 136.3 to 154.3 um
+   * - scan ports (south, M5)
+     - 177.9 to 185.9 um
+     - 156.3 to 164.3 um
+   * - drain pins (east, M4)
+     - 6.0 to 58.6 um
+     - 5.3 to 41.4 um
+   * - reserved M7 tracks
+     - every third, about 1,090
+     - every third, 961
+   * - M9 supply straps
+     - ten of each net, 21.6 um pitch
+     - nine ``VSS`` and eight ``VDD``, the same pitch and x positions from the die's west edge
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/compact``
+
+Each interface keeps its edge and its order along the edge, and the regions above are where the pin placer may put its pins. The block's LEF in the hand-off folder gives each pin's place. The top's PCIe-to-DRAM bus keeps every third M7 track over the block, and the rest of the bus must pass beside the narrower block. The M9 straps start at the same distance from the block's west edge as in the base, so a chip mesh that lines up with the base's straps at the block's west edge lines up with these too.
+
+The compact outline has its own clock tree, netlist, scan chain order and drop map, so the top times it with its own Liberty views and makes its scan patterns from its own netlist. Its worst IR drop also lies at the completion FIFO macros, which stand 21.6 um further west than in the base (x = 91.5 to 108.3 um).

@@ -1166,6 +1166,82 @@ The figures are an estimate. The cells are the base's, placed and routed for 850
 
 The new straps take M5 signal tracks over the two-port macros. A pair blocks about 10 of the 174 M5 tracks across a macro, 0.48 um with the 0.072 um that the kit asks beside wide metal. The grade has two pairs over each of the four macros, where the base had one or two, so about 20 fewer M5 tracks cross the four in all. The grade's global route shows whether that costs routing there.
 
+Compact outline
+===============
+
+The compact outline ``wbm_compact`` is the base at 850 MHz on a smaller die, for a chip floorplan that gives the block less room. It places and routes the base's synthesized netlist, so its RTL, clocks, modes, ports, port budgets, macros, spare cells and scan chains are the base's. ``make GRADE=compact`` builds it in ``build/flow_compact`` from ``flow/settings_compact.tcl``, which reads the base's settings and changes the outline, the places of the south macros, the straps over the two-port macros, the placement density, the repair of late port registers and the spare grid.
+
+Outline
+-------
+
+The rules are the base's: a rectangle at 1.4:1 with its wide edges north and south, every interface on its base edge and in its base order, and 2.16 um margins. The macros and synthesized cells take 8,754.6 + 6,290.5 = 15,045.1 um2, so the core at 65% is 23,146 um2. At 1.4:1 that is 180.02 x 128.59 um, which we round to 3,334 sites by 476 rows, 180.036 x 128.520 um (65.0%, 1.401:1). The die is 184.356 x 132.840 um, or 24,490 um2, 22.6% less than the base's 31,639 um2. One more row would give 24,540 um2, over the limit of 24,500 um2, so the outline has no room to grow.
+
+The floorplan stage counts the synthesized netlist at 6,318.4 um2 of cells (65.1% with the macros). Once placed, with scan flops, taps, spare cells and port buffers, the same core is 69.5% full against the base's 53.8%. The floorplan check therefore takes its targets from the configuration's settings: 64% to 66% of the core for the synthesized cells and macros at the floorplan, and at most 72% once placed.
+
+Macros
+------
+
+The macros keep their regions, orientations and pairs (section Floorplan). The core height falls from 146.61 to 128.52 um, so the descriptor pairs, 84 um tall, take two thirds of the east side and leave about 40 um below them for the drain logic and its 110 pins. The band between the south context macros and the bitmap macro, where the gate's array sits, is 44.4 um tall.
+
+.. list-table:: Macro places (lower-left corner, um)
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - macro
+     - base
+     - compact
+     - orientation
+   * - ``u_cmd_ctx_ram``
+     - 30.942, 2.160
+     - 9.342, 2.160
+     - R0
+   * - ``u_free_ram0``, ``u_free_ram1``
+     - 55.674, 2.160
+     - 34.074, 2.160
+     - R0, MY
+   * - ``u_cpl_ctx_ram``
+     - 88.398, 2.160
+     - 66.798, 2.160
+     - R0
+   * - ``u_cpl_fifo_ram0``, ``u_cpl_fifo_ram1``
+     - 113.130, 2.160
+     - 91.530, 2.160
+     - R0, MY
+   * - ``u_bitmap_ram``
+     - 91.908, 105.840
+     - 66.636, 88.560
+     - R0
+   * - ``u_desc_ram0`` to ``u_desc_ram3``
+     - from 116.640, 62.640
+     - from 91.368, 45.360
+     - R0, MY, R0, MY
+
+The M9 straps count from the core's west edge (``VSS`` at x = 6.76 um and ``VDD`` at 12.16 um on the die, then every 21.6 um), while the base places its south macros at fractions of the core width. At the base's fractions the completion FIFO pair would start at 102.5 um, 10.6 um off its base place against the straps. In the base the ``VSS`` strap and the edge of a ``VDD`` strap lie over ``u_cpl_fifo_ram0``, and there it would have none. Each two-port pair therefore stays exactly one M9 period (21.6 um) west of its base place, and its context macro moves with it. The free-slot pair then starts 31.9 um from the core's west edge, and the command context stands 7.2 um from it, its pins facing the admission logic at the west edge.
+
+Pins
+----
+
+The pin regions follow the base's rules (section Pins) on the smaller die. On the west edge the command pins take 5.3 to 58.5 um, the clock, reset and test controls 62.4 to 70.4 um, and the write data 74.4 to 127.5 um. On the north edge the AW and W pins take 5.5 to 52.6 um, 47.1 um for 324 pins at two M5 tracks each (31.1 um), and the B pins 54.6 to 64.6 um. On the south edge the completions start 2 um east of the completion FIFO, at 110.3 um, followed by the register port and the scan ports. On the east edge the drain pins take 5.3 to 41.4 um, 36.1 um for 110 pins at two M4 tracks each (31.7 um).
+
+The top's bus keeps every third M7 track over the block, 961 tracks on the narrower die.
+
+Power grid
+----------
+
+The grid keeps the base's rails, the M5 and M6 straps at 5.4 um, the M8 straps at 10.8 um and the M9 straps and supply pins at 21.6 um, so the chip's mesh lands on the same pattern. It takes the grade's two M5 straps of each net over each two-port macro (4.18 um pitch of a net, section 1 GHz grade, Power grid), since the base's worst drop lies at the completion FIFO's entry and does not shrink with the die. With the pairs on their base places against the M9 straps, the grid at global route drops 17.2 mV (``VDD``) and 18.1 mV (``VSS``) at the completion FIFO macros on OpenSTA's default activity, against 20.6 and 21.1 mV for the base's grid on the same measure. M8 therefore keeps the base's 0.288 um.
+
+Placement and routing
+---------------------
+
+With the one-site padding and the pins' share, the cells need 73% of the free rows, and the placer falls back to uniform density below that. The compact outline places at a density of 0.74. The layers, the router's layer adjustments and the halos are the base's. At global route the trial used 59% of M2, 52% of M3, 40% of M4, 17% of M5 and 26% of M6 with no overflow, and the busiest 10 um squares lie along the write-data pins, over the gate's array and above the completion FIFO (run record Compact outline: trial at global route).
+
+Clock tree and spare cells
+--------------------------
+
+The registers on port paths must lie within 58.8 ps of the mean arrival at SS, as in the base. In the trial the latest port register set the window, so the compact outline moves port registers more than 30 ps late up one level of the tree, as the 1 GHz grade does. The grade's clock-gate placement was not taken, since the trial's gate enables had the base's slack.
+
+Spare cells keep the base's kinds. The 43 general clusters lie on a grid of 14.9 um by 16.2 um, which places the base's count outside the macro halos of the smaller core (a single pitch gives 42 or 44). The flush priority's field follows the placed cells of its 52 sites, as in the base.
+
 Model checking
 ==============
 
