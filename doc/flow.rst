@@ -35,15 +35,15 @@ The two ECO revisions are not grades. They are built on the base's final databas
      - ``make eco-metal`` and the other ``eco-metal-`` targets
      - the base's
      - ``build/eco_metal``
-   * - compact outline (being brought up, see below)
+   * - compact outline ``wbm_compact``
      - ``make GRADE=compact TARGET``
-     - ``flow/settings_compact.tcl``
-     - ``build/flow_compact``
+     - ``flow/settings_compact.tcl``, which sources the base's
+     - ``build/flow_compact``, from the base's synthesized netlist
 
 Compact outline
 ---------------
 
-The compact configuration places the base's synthesized netlist on a smaller outline of 184.356 x 132.840 um. It is being brought up and is not yet signed off.
+The compact outline places the base's synthesized netlist on a die of 184.356 x 132.840 um. It has no synthesis of its own: its netlist target runs the base's synthesis (``make GRADE=850 synth``), which rebuilds only when the base's inputs change, so the two outlines always start from the same netlist. The Bowerbird-WBM specification (section Compact outline) derives its settings.
 
 Rebuilds
 --------
@@ -52,12 +52,12 @@ Make rebuilds on content, not on dates. Every stage has a stamp under the build 
 
 The 1 GHz grade's settings source the base's, so its stamps hash both files, and a change to ``flow/settings.tcl`` rebuilds every grade. For example, adding the spare-cell settings to ``flow/settings.tcl`` changed every stage's stamp, and the base was rebuilt from synthesis.
 
-Every stage takes a lock on its build folder, so two makes started in one folder run their stages one at a time.
+Every stage takes a lock on its build folder, so two makes started in one folder run their stages one at a time. Every detailed route and ECO route also takes one lock for the whole machine (``ROUTE_LOCK``, ``/tmp/wbm-route.lock`` by default), whichever checkout or build folder it runs from, because two routes side by side need most of the machine's 48 GB. A route that finds the lock taken waits for it.
 
 Make targets
 ============
 
-``make ci`` is the landing check that ``.ci/run`` calls. It runs ``signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants``, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, and the floorplan, scan and spare-cell check with its bad-input tests. It then runs ``signoff run --early`` on the placed database, the 1 GHz grade's synthesis with ``signoff run signoff/wbm_1g.toml --early`` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk.
+``make ci`` is the landing check that ``.ci/run`` calls. It runs ``signoff run signoff/wbm.toml --only lock,design,bench,coverage,mutants``, the reference model's tests, the flow through global placement with spare cells, scan stitching and placed repair, and the floorplan, scan and spare-cell check with its bad-input tests. Beside the base's flow it places the compact outline from the base's netlist and runs its floorplan check. It then runs ``signoff run --early`` on both placed databases, the 1 GHz grade's synthesis with ``signoff run signoff/wbm_1g.toml --early`` on its netlist, and the self-tests of the trace comparison, the ECO route guard, the drc coverage map and the IR split's walk.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,19 @@ Make targets
    * - ``make eco-metal-views``, ``make handoff-eco-metal``
      - the metal-only revision's views, and its hand-off folder ``build/handoff/eco_metal``
    * - ``make signoff``
-     - the whole rebuild to GDS and the base's sign-off with the project's own checks, which runs beside the functional ECO's route and logs to ``build/signoff/base.log``. Both ECO revisions are then built on the base's final database and signed off alike, and the 1 GHz grade follows last (``make signoff-1g``), so that no two detailed routes run at once.
+     - the whole rebuild to GDS and the sign-off of all five configurations with the project's own checks, in two lanes of one build each. One lane builds and signs off the base (``make signoff-base``), then its functional and metal-only ECO revisions. The other builds and signs off the 1 GHz grade, then the compact outline (``make signoff-derivatives``), and logs to ``build/signoff/derivatives.log``, which is shown at the end. The routes of both lanes take the route lock, so only one runs at a time.
+   * - ``make handoff-all``
+     - after ``make signoff`` in the same checkout, the hand-off folders of all five configurations
    * - ``make GRADE=1g TARGET``
      - any flow target for the 1 GHz grade, built in ``build/flow_1g`` from ``flow/settings_1g.tcl``
    * - ``make signoff-1g``, ``make handoff-1g``
      - the grade's build, own checks and ``signoff run signoff/wbm_1g.toml``, and its hand-off folder ``build/handoff/1g`` with the workload run at 1.000 ns
+   * - ``make signoff-compact``, ``make handoff-compact``
+     - the compact outline's build, own checks and ``signoff run signoff/wbm_compact.toml``, and its hand-off folder ``build/handoff/compact``
    * - ``make drc-cover``
-     - after ``make signoff``, the drc check of each configuration at every seed of ``signoff/drc_seeds``, one run at a time, and the coverage map of each (``build/drc/CONFIG/coverage.txt``). A seed takes about 8 minutes.
+     - after ``make signoff``, the drc check of each configuration at every seed of ``signoff/drc_seeds``, one run at a time, and the coverage map of each (``build/drc/CONFIG/coverage.txt``). A seed takes about 8 minutes on the base's die and 2 minutes on the compact outline's.
+   * - ``make grid-ir``, ``make route-map``
+     - before routing, the static IR drop of a stage's grid on default activity (``FLOW_IR_STAGE``, the global route by default), and the global route's use of each layer in 10 um squares, read from its guides. Neither rebuilds anything.
    * - ``make leakage-vt``
      - cells and leakage by threshold at TT and SS (``GRADE=1g`` for the grade)
    * - ``make checks``

@@ -200,3 +200,11 @@ FLOW_IR_STAGE ?= 8_grt
 grid-ir:
 	$(call flow_run,grid_ir_$(FLOW_IR_STAGE),env FLOW_IR_STAGE=$(FLOW_IR_STAGE) $(FLOW_OPENROAD) flow/grid_ir.tcl)
 	@cat $(FLOW_OUT)/reports/grid_ir_$(FLOW_IR_STAGE).txt
+
+# Global-route use of each layer in 10 um squares, from the guides of the global route as it stands
+.PHONY: route-map
+
+route-map:
+	$(call flow_run,route_map,env FLOW_MAP_DB=$(FLOW_OUT)/8_grt.odb FLOW_MAP_BIN=10 \
+	  FLOW_MAP_REPORT=$(FLOW_OUT)/reports/route_map.txt $(FLOW_OPENROAD) flow/route_map.tcl)
+	@cat $(FLOW_OUT)/reports/route_map.txt
