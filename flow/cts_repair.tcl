@@ -140,13 +140,14 @@ for {set round 0} {$round < $port_early_rounds} {incr round} {
   dict for {pin corners} $register_pins {
     if {[dict exists $port_cells [get_full_name [$pin instance]]] && [dict get $corners slow] < $slow_mean - $port_early} {
       set iterm [sta::sta_to_db_pin $pin]
-      dict lappend early_pins [[$iterm getNet] getName] $iterm
+      dict lappend early_pins [$iterm getNet] $iterm
     }
   }
+  set suffix [expr {$round ? "_port$round" : "_port"}]
   dict for {leaf pins} $early_pins {
     lassign [[[lindex $pins 0] getInst] getLocation] x y
-    add_clock_buffer $port_master ${leaf}_port [$block findNet $leaf] $pins $x $y
-    puts "Clock: [llength $pins] port registers on $leaf delayed by a buffer"
+    add_clock_buffer $port_master [$leaf getName]$suffix $leaf $pins $x $y
+    puts "Clock: [llength $pins] port registers on [$leaf getName] delayed by a buffer"
   }
   if {$round == 0} {
     puts [format "Clock: %d port registers of %d, mean arrival %.1f ps at SS" [dict size $port_cells] \

@@ -1,0 +1,50 @@
+=======================================
+Compact outline: full runs and sign-off
+=======================================
+
+After the trial at global route (run record Compact outline: trial at global route) the compact outline took the trial's fixes: placement density 0.74, late port registers moved up a level, and the general spare clusters on a 14.9 um by 16.2 um grid. Each run below is ``make GRADE=compact finish`` and ``make signoff-compact`` on the same machine, at 7 threads.
+
+First full run
+==============
+
+The first run built the outline from the base's netlist to its final database (scripts of 039d3a6). Its detailed route started once the base's own route had ended and took 65 min 19 s, with a peak of 19.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13268.     (first iteration)
+   [INFO DRT-0199]   Number of violations = 1168.
+   [INFO DRT-0199]   Number of violations = 686.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The base's route on the same machine took 50 min (10,784 violations after the first iteration). The placer took the density of 0.74 (``Placement target density: 0.7400``), and the spare cells came to 677 in 43 general clusters and 21 clusters of the flush priority's field. The base has 687, with one field cluster more, because the field follows the placed cells of the 52 sites.
+
+Sign-off ended with 26 checks passed and three failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst wire1146/A 0.3243 ns (at most 0.32), hold8684/Y 0.3235 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.082962 ns (at most 0.0588), u_ingress.u_aw_buffer.entry0[13]$_DFF_P_/CLK at 0.3487, mean 0.4317; 12 of 1586 port registers over
+   error run: runs/signoff.csv has no row for wbm_compact: run once with --record, and commit it
+
+Everything else passed, among it setup at SS (+11.3 ps, the admission gate's enable), hold at FF (+7.0 ps), IR drop (2.38% on ``VDD`` and 2.47% on ``VSS``, both at the completion FIFO macros), drc at seed 0 (54 of the 266 windows), lvs, the frozen ports and the bench. ``lock`` was not applicable, since the worktree had no locked limits beside it.
+
+The slew misses are one net. A hold delay cell (``HB4xp67``) on the path from ``cmd_data[1]`` stands at x = 40.5 um and drives 41 um of wire to the buffer that the repair put at the far end. The last repair on the routed database reported the two pins but only swaps thresholds for timing. It now also gives the driver of a pin over its slew limit the next faster threshold, and keeps the swap only while hold at both corners stays as it was. The base and the grade have no pin over the limit (worst 0.278 and 0.307 ns), so the step changes nothing there.
+
+The port-register misses are the AW buffer's two entries, whose flops hang on gated branches close to the clock pin on the west edge. The tree's repair gave each such leaf a clock buffer of its own (about 20 ps), but the placement estimate still put ``entry0[13]`` 74.3 ps and the others about 57 ps before the mean, and extraction made it 83.0 ps. The repair now gives registers that are still more than 30 ps early another buffer in series, and measures again, up to ``port_early_rounds`` buffers (4 on the compact outline, 1 in the base and the grade, so that those stay as they were).
+
+.. list-table:: AW buffer entries against the mean clock arrival at SS, first full run
+   :header-rows: 1
+
+   * - register
+     - tree stage, placement estimate
+     - final, extracted
+   * - ``u_ingress.u_aw_buffer.entry0[13]``
+     - -74.3 ps
+     - -83.0 ps
+   * - ``u_ingress.u_aw_buffer.entry0[0]``
+     - -57.2 ps
+     - -63.2 ps
+   * - ``u_ingress.u_aw_buffer.entry0[9]``
+     - -57.0 ps
+     - -62.6 ps
