@@ -48,3 +48,31 @@ The port-register misses are the AW buffer's two entries, whose flops hang on ga
    * - ``u_ingress.u_aw_buffer.entry0[9]``
      - -57.0 ps
      - -62.6 ps
+
+The base on a new machine
+=========================
+
+The checkout was new on this machine, so the base was first built again with the release 3.0 scripts (53af777), by ``make finish`` from the RTL with an empty build folder. Its final database has the SHA-256 of release 3.0 (``4ee3c4ae``), and that file serves as the start of the compact outline's frozen port check. Its detailed route took 50 min while the compact trial ran beside its earlier stages.
+
+Shared procs of the clock tree scripts
+======================================
+
+The steps that ``flow/cts.tcl`` and ``flow/cts_repair.tcl`` both took are procs in ``flow/clock_edit.tcl`` (f8a7e21): the buffer that drives a net, the centroid of pins, the grouping of sinks by reach, a new clock buffer fed from the net above, and the climb while a sink is late. The tree's two databases were compared before and after, with the same placed database and 7 threads. The 1 GHz grade takes every changed path (52 gate clones, 11 macro buffers, 20 groups of far flops, 2 raised buffers climbing 2 levels, and the early port buffers).
+
+.. list-table:: SHA-256 of the tree's databases, equal before and after
+   :header-rows: 1
+
+   * - configuration
+     - ``7_cts_tree.odb``
+     - ``7_cts.odb``
+   * - base
+     - ``fd08632e20076290``
+     - ``fbb756348306eeba``
+   * - 1 GHz grade
+     - ``9bf7d4e810154aba``
+     - ``1a8ec801581bc492``
+   * - compact outline (first full run against 72094e8)
+     - ``248828782e6b12d6``
+     - ``dda55e3ab5f5bb23``
+
+Later stages are deterministic at a fixed thread count, so the final databases follow. The base's prefixes are also those recorded for release 2.0 in the grade's run record.

@@ -599,6 +599,56 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not routed
      - as release 2.0
      - as release 2.0
+   * - 850 MHz base with the scripts of 53af777 (release 3.0), ``make finish`` on a new machine
+     - be5e1db
+     - final database equal to release 3.0's (SHA-256 4ee3c4ae, ``compact.rst``)
+     - as release 3.0
+     - as release 3.0
+     - as release 3.0
+     - 0
+     - as release 3.0
+     - 53,034
+     - as release 3.0
+   * - clock tree scripts with the shared procs (``flow/clock_edit.tcl``), base and 1 GHz grade from their placed databases
+     - be5e1db
+     - ``7_cts_tree.odb`` and ``7_cts.odb`` equal to those of the release 3.0 scripts in both (SHA-256, ``compact.rst``)
+     - as before
+     - as before
+     - as before
+     - not routed
+     - not routed
+     - as before
+     - as before
+   * - compact outline trial, settings of the trial table, ``make GRADE=compact global-route``
+     - be5e1db
+     - global route with repair (``compact-trial.rst``)
+     - -0.5 (global route)
+     - -0.5
+     - +14.7 at FF
+     - 0
+     - not routed
+     - 52,021
+     - not recorded
+   * - compact outline, first full run, scripts of 039d3a6, ``make GRADE=compact finish`` and ``make signoff-compact``
+     - be5e1db
+     - SIGNOFF FAIL wbm_compact, 26 passed; failed electrical (two pins 4.3 ps over the slew limit), clocks (port registers 83.0 ps early) and record (``compact.rst``)
+     - +11.3 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.47%
+     - 52,127
+     - 7,872.0 (sign-off cell area)
+   * - compact outline clock tree with the scripts of 72094e8 (shared procs) from the first full run's placement
+     - be5e1db
+     - ``7_cts_tree.odb`` and ``7_cts.odb`` equal to the first full run's (SHA-256)
+     - as the first full run
+     - as the first full run
+     - as the first full run
+     - not routed
+     - not routed
+     - as the first full run
+     - as the first full run
 
 Flow timing by corner
 =====================
@@ -667,6 +717,8 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``compact-trial.rst``: the compact outline placed, clocked and globally routed with the base's scripts, read against the base at the same stage, and the fixes taken from it.
+* ``compact.rst``: the compact outline's full runs and sign-off, the base rebuilt on a new machine, and the proof that the clock tree scripts' shared procs change no database.
 * ``grade-1g.rst``: the 1 GHz grade's trial with the base's scripts, the clock trees tried on its placement, the plan taken from them, and the grade's full runs and sign-off.
 * ``releases.rst``: the releases, how each rebuilds from its commit, the runs that signed off release 2.0 and the source of every figure in the README's table.
 * ``handoff-ir.rst``: the hand-off's IR report on the bench's workload, computed as sign-off computes it, for both revisions of release 1.1, and the split of the worst drop over the mesh, the straps and the parts below M5.
