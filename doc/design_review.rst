@@ -278,19 +278,19 @@ The plan for the compact outline ``wbm_compact`` was reviewed against the requir
      - The outline fails the floorplan check and cannot grow. The 65% counts synthesized cells, while the check reads the placed database with scan flops (about +700 um2), taps, spares and port buffers, about 69.9% against its fixed ceiling of 65%, and its utilization setting allows only 45% to 55%. One more row makes the die 24,540 um2, over the limit of 24,500 um2.
      - major
      - The check takes its targets from the configuration's settings: 64% to 66% of the core for the synthesized cells and macros at the floorplan (from the floorplan stage's report), and a ceiling on the placed figure (72% for the compact outline, 65% for the base and the grade). The specification states that the outline has no room to grow.
-     - COVERED_C1
+     - The floorplan check on the compact outline's placement, in CI and in its sign-off runs (run record Compact outline: full runs and sign-off): 65.1% at the floorplan and 69.5% placed, with the check's bad-settings test now also refusing an outline whose floorplan utilization misses the setting.
    * - C-2
      - The base's placement density cannot be kept. The cells at global placement need about 0.67 of the free rows against the base's 0.50, and the placer falls back to uniform density with only a warning.
      - major
      - The compact outline's own density near 0.70, with the layers, padding and halos as the levers.
-     - COVERED_C2
+     - The trial at global route (run record Compact outline: trial at global route). The placer refused 0.70 and fell back to uniform 0.73, since the pins' share and the spare and port cells had been left out of the estimate, so the outline places at 0.74. Global route had no overflow with the base's layers and halos.
    * - C-3
      - The release run's five and a half hours rest on an unmeasured route, and five builds at 7 threads each would oversubscribe 15 cores.
      - major
      - At most two builds side by side, every route under one lock, and the run planned from the trial's measured route time. If five configurations do not fit, separate clean runs of the same commit.
-     - COVERED_C3
+     - Not yet. ``make signoff`` runs two lanes under the route lock, and the compact outline's detailed route took 65 min in its first full run (the base's 50 min on the same machine). The release run of release 4.0 has not been run.
    * - C-4
      - The completion FIFO macros lose the M9 straps of their own nets, because the M9 pattern counts from the core's west edge while the macros are placed at fractions of the core width. The trial as planned reads no IR.
      - major
      - Each two-port pair is placed one M9 period west of its base place, so the straps over it are the base's, with the grade's two M5 straps of each net over each two-port macro. M8 takes 0.48 um only if the drop calls for it. The trial reads static IR on its grid.
-     - COVERED_C4
+     - The trial's grid IR reading (17.2 and 18.1 mV at the completion FIFO macros against the base's 20.6 and 21.1 mV on the same measure) and sign-off's ir check on the compact outline's first full run, 2.38% on ``VDD`` and 2.47% on ``VSS``, with M8 at the base's 0.288 um.

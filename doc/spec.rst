@@ -1238,7 +1238,7 @@ With the one-site padding and the pins' share, the cells need 73% of the free ro
 Clock tree and spare cells
 --------------------------
 
-The registers on port paths must lie within 58.8 ps of the mean arrival at SS, as in the base. In the trial the latest port register set the window, so the compact outline moves port registers more than 30 ps late up one level of the tree, as the 1 GHz grade does. The grade's clock-gate placement was not taken, since the trial's gate enables had the base's slack.
+The registers on port paths must lie within 58.8 ps of the mean arrival at SS, as in the base. In the trial the latest port register set the window, so the compact outline moves port registers more than 30 ps late up one level of the tree, as the 1 GHz grade does. On the smaller die the AW buffer's entries hang on gated branches close to the clock pin, and in the first full run one clock buffer each still left them up to 83.0 ps early after extraction. A port register that stays more than 30 ps early therefore takes further buffers in series, measured again after each, up to four (``port_early_rounds``). The grade's clock-gate placement was not taken, since the trial's gate enables had the base's slack.
 
 Spare cells keep the base's kinds. The 43 general clusters lie on a grid of 14.9 um by 16.2 um, which places the base's count outside the macro halos of the smaller core (a single pitch gives 42 or 44). The flush priority's field follows the placed cells of its 52 sites, as in the base.
 
