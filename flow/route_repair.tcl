@@ -169,22 +169,27 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "Repair: $loop_swaps cells of the grant loop to faster thresholds"
 
-# Slew. The driver of a pin over its limit takes the next faster threshold, kept only while hold at both
-# corners stays as it was. On the compact outline a hold delay cell drove 41 um of wire to its buffer at 0.324 ns.
-proc slew_violators {} {
+# Slew. The driver of a pin over its limit takes the next faster threshold, kept only while the summed excess
+# over the limits falls and hold at both corners stays as it was. On the compact outline a hold delay cell
+# drove 41 um of wire to its buffer at 0.324 ns.
+proc slew_excess {} {
   tee -variable text -quiet {report_check_types -max_slew -violators}
   set pins {}
+  set excess 0.0
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
       lappend pins $pin
+      set excess [expr {$excess - $slack}]
     }
   }
-  return $pins
+  return [list $pins $excess]
 }
 
 set slew_swaps 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  foreach name [slew_violators] {
+  lassign [slew_excess] names excess
+  set tried {}
+  foreach name $names {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     set driver ""
     foreach pin [$net getITerms] {
@@ -192,16 +197,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set driver [$pin getInst]
       }
     }
-    if {$driver eq "" || ![regexp {_ASAP7_75t_(R|L)$} [[$driver getMaster] getName] -> vt]} {
+    if {$driver eq "" || [dict exists $tried $driver] ||
+        ![regexp {_ASAP7_75t_(R|L)$} [[$driver getMaster] getName] -> vt]} {
       continue
     }
+    dict set tried $driver 1
     set hold_before [worst_slack -min]
-    set violations_before [llength [slew_violators]]
     swap_threshold $driver [dict get {R L L SL} $vt]
-    if {[worst_slack -min] < min(0.0, $hold_before) || [llength [slew_violators]] >= $violations_before} {
+    lassign [slew_excess] after_names after
+    if {[worst_slack -min] < min(0.0, $hold_before) || $after >= $excess - 0.01} {
       swap_threshold $driver $vt
     } else {
       incr slew_swaps
+      set excess $after
     }
   }
 }
