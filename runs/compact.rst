@@ -76,3 +76,45 @@ The steps that ``flow/cts.tcl`` and ``flow/cts_repair.tcl`` both took are procs 
      - ``dda55e3ab5f5bb23``
 
 Later stages are deterministic at a fixed thread count, so the final databases follow. The base's prefixes are also those recorded for release 2.0 in the grade's run record.
+
+Second full run
+===============
+
+The second run took the fixes of the first, rebuilt from synthesis (the base's settings had changed) and routed again. With the base's settings file changed, every stage's stamp changed too, so floorplan to placement were built again and gave the same databases. Its detailed route took 72 min (02:59 to 04:11, beside a CI rehearsal and a check build) with a peak of 19.6 GB, and ended with no violation.
+
+The tree's repair gave the AW buffer's entries a second buffer and ``entry0[13]`` a third:
+
+.. code-block:: text
+
+   Clock: 11 port registers on clknet_1_0__leaf_u_ingress.u_aw_buffer.entry0_clk_port delayed by a buffer
+   Clock: 16 port registers on clknet_1_1__leaf_u_ingress.u_aw_buffer.entry0_clk_far_port delayed by a buffer
+   Clock: 1 port registers on clknet_1_0__leaf_u_ingress.u_aw_buffer.entry0_clk_far_port_port1 delayed by a buffer
+
+.. list-table:: First and second full runs
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - port registers from the mean arrival at SS (own check, extracted)
+     - 83.0 ps
+     - 38.6 ps
+   * - the same at FF
+     - 43.9 ps
+     - 27.3 ps
+   * - setup WNS at SS, flow's final timing
+     - +11.3 ps
+     - +8.6 ps
+   * - hold WNS at FF, flow's final timing
+     - +7.0 ps
+     - +7.6 ps
+   * - pins over the slew limit of 0.32 ns, SS, TT and FF (sign-off)
+     - 2, 0, 0
+     - 0, 7, 32
+   * - SLVT share (own check)
+     - 0.75%
+     - 0.84%
+
+The slew misses moved. After routing, 17 pins were over the limit at SS and 32 at FF, all on one net, ``net4290``, which a placement buffer (``place4291``, ``BUFx10`` in SLVT) drives to the landing tracker's sequence logic (``u_land.namespace_seq[29]`` and ``u_land.flush_load_seq``). The repair's new step swapped one driver on the way, which cleared SS, but the FF pins (0.338 ns) and 7 pins at TT (0.321 ns) remain: the net's own driver is already the strongest threshold, so no swap lowers their excess. The net needs splitting, which adds a cell and therefore a route. The same logic stays within the limit in the base (0.278 ns at SS), and the first compact run had it at 0.311 ns at FF.
+
+The miss stands in ``signoff/pending``. The fix for the next run is a repair of the net at the global route stage, where cells can still be added, with a slew margin on the compact outline, or an ECO buffer on the routed database with a route of its own.
