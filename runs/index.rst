@@ -649,6 +649,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not routed
      - as the first full run
      - as the first full run
+   * - compact outline, second full run, scripts of 66e528e, ``make GRADE=compact finish`` and ``make signoff-compact``
+     - be5e1db
+     - SIGNOFF FAIL wbm_compact, 28 passed; failed electrical (32 pins of one net at FF, 0.338 ns, and 7 at TT) and record; every own check passed, port registers 38.6 ps (``compact.rst``)
+     - +8.6 (sign-off)
+     - 0
+     - +7.6 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.47%
+     - 52,134
+     - 7,872.7 (sign-off cell area)
+   * - base and 1 GHz grade with the scripts of ec92eb5, to global route and to the clock tree
+     - be5e1db
+     - base ``2_floorplan`` to ``8_grt`` and the grade's ``6_place``, ``7_cts_tree`` and ``7_cts`` equal to those of the release 3.0 scripts (SHA-256)
+     - as release 3.0
+     - as release 3.0
+     - as release 3.0
+     - 0
+     - not routed
+     - as release 3.0
+     - as release 3.0
 
 Flow timing by corner
 =====================

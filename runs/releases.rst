@@ -30,6 +30,15 @@ A release is one commit from which ``make signoff`` rebuilds every configuration
 
 Release 1.0 (commit 23261a3) signed off the base only, and ``runs/index.rst`` keeps its record in the section "Release 1.0".
 
+Toward release 4.0
+==================
+
+Release 4.0 adds the compact outline ``wbm_compact`` and has not had its release run yet. What stands at 17dab92:
+
+* ``make signoff`` runs two lanes, the base with its ECO revisions and beside them the 1 GHz grade then the compact outline, and every detailed or ECO route takes one lock for the machine (``/tmp/wbm-route.lock``). The compact outline's detailed route took 65 and 72 minutes on this machine, the base's 50. ``make handoff-all`` builds the five hand-off folders after it, in the same clone.
+* The compact outline is not signed off. Its second full run (scripts of 66e528e) passed 28 checks and every own check, and failed ``electrical`` on one net over the slew limit at FF and TT and ``record`` (``compact.rst``).
+* The released configurations' scripts changed for the compact outline and for the clock tree's shared procs. On this machine the base's databases from floorplan to global route and the grade's placed and clock tree databases are byte-identical to those of the release 3.0 scripts, and the base's final database of the release 3.0 scripts has release 3.0's hash (``compact.rst``). The later stages' scripts changed only in the last repair's slew step, which finds no pin over the limit in the base's route. Their final databases are shown equal only by the release run.
+
 Release 3.0
 ===========
 
