@@ -118,3 +118,7 @@ The tree's repair gave the AW buffer's entries a second buffer and ``entry0[13]`
 The slew misses moved. After routing, 17 pins were over the limit at SS and 32 at FF, all on one net, ``net4290``, which a placement buffer (``place4291``, ``BUFx10`` in SLVT) drives to the landing tracker's sequence logic (``u_land.namespace_seq[29]`` and ``u_land.flush_load_seq``). The repair's new step swapped one driver on the way, which cleared SS, but the FF pins (0.338 ns) and 7 pins at TT (0.321 ns) remain: the net's own driver is already the strongest threshold, so no swap lowers their excess. The net needs splitting, which adds a cell and therefore a route. The same logic stays within the limit in the base (0.278 ns at SS), and the first compact run had it at 0.311 ns at FF.
 
 The miss stands in ``signoff/pending``. The fix for the next run is a repair of the net at the global route stage, where cells can still be added, with a slew margin on the compact outline, or an ECO buffer on the routed database with a route of its own.
+
+.. figure:: routed_compact.png
+
+   The compact outline after its second full run (``make GRADE=compact layout-image``), cells coloured by unit.
