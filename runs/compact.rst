@@ -119,6 +119,11 @@ The slew misses moved. After routing, 17 pins were over the limit at SS and 32 a
 
 The miss stands in ``signoff/pending``. The fix for the next run is a repair of the net at the global route stage, where cells can still be added, with a slew margin on the compact outline, or an ECO buffer on the routed database with a route of its own.
 
+DRC windows
+===========
+
+The compact die has 266 windows of 19 by 14, and sign-off's drc draws 54 of them per seed. Sign-off's own run (seed 0) and 17 of the 25 committed seeds (``signoff/drc_seeds/wbm_compact.txt``) finished on the second run's database before this record, and each passed with no marker. Together they cover 244 of the 266 windows (``scripts/drc_cover.py``, ``CHECK own_drc_cover FAIL 244 of 266 windows covered``). The other 8 seeds were still running, so 22 windows are not yet checked, and the coverage stands in ``signoff/pending``.
+
 .. figure:: routed_compact.png
 
    The compact outline after its second full run (``make GRADE=compact layout-image``), cells coloured by unit.

@@ -39,7 +39,7 @@ Release 3.0 (commit da3e48b) is signed off. All four configurations ended `SIGNO
 
 DRC covers every window of all four configurations (`make drc-cover`, [runs/drc-windows.rst](runs/drc-windows.rst)). The four hand-off folders build.
 
-Release 4.0 is in progress and has no release run yet. The compact outline `wbm_compact` builds (`make GRADE=compact`, [doc/flow.rst](doc/flow.rst)) and passes every check but one: 32 pins of one net are over the slew limit at FF (0.338 ns against 0.32 ns) and 7 at TT, which `signoff/pending` lists with the missing `record` row. Its own checks all pass, with the port registers within 38.6 ps of the mean arrival. Its drc seeds are committed and their runs had not all finished at this commit. The released configurations' scripts changed for the compact outline and for the clock tree's shared procs, and the base's databases up to global route, the grade's up to the clock tree and the compact outline's tree equal those of the earlier scripts by SHA-256 ([runs/compact.rst](runs/compact.rst)). Detailed and ECO routes now take one lock for the machine.
+Release 4.0 is in progress and has no release run yet. The compact outline `wbm_compact` builds (`make GRADE=compact`, [doc/flow.rst](doc/flow.rst)) and passes every check but one: 32 pins of one net are over the slew limit at FF (0.338 ns against 0.32 ns) and 7 at TT, which `signoff/pending` lists with the missing `record` row. Its own checks all pass, with the port registers within 38.6 ps of the mean arrival. DRC has checked 244 of its 266 windows with no marker, by sign-off's run and 17 of its 25 committed seeds. The released configurations' scripts changed for the compact outline and for the clock tree's shared procs, and the base's databases up to global route, the grade's up to the clock tree and the compact outline's tree equal those of the earlier scripts by SHA-256 ([runs/compact.rst](runs/compact.rst)). Detailed and ECO routes now take one lock for the machine.
 
 ## Tools
 
