@@ -82,6 +82,8 @@ Second full run
 
 The second run took the fixes of the first, rebuilt from synthesis (the base's settings had changed) and routed again. With the base's settings file changed, every stage's stamp changed too, so floorplan to placement were built again and gave the same databases. Its detailed route took 72 min (02:59 to 04:11, beside a CI rehearsal and a check build) with a peak of 19.6 GB, and ended with no violation.
 
+Its first attempt stopped in the tree's repair (``Error: cts_repair.tcl, 160 invalid command name "NULL"``). A leaf whose other registers had taken a buffer in the first round got a second early register in the next, and the new buffer's name ``LEAF_port_buffer`` was taken, so the database refused the instance. Buffers of later rounds are now named ``_portN``. The run then went on from the tree.
+
 The tree's repair gave the AW buffer's entries a second buffer and ``entry0[13]`` a third:
 
 .. code-block:: text
