@@ -188,7 +188,7 @@ Command
 
 The handshake on ``cmd_`` is the admission. A command that completes its handshake has its flush entry, or its slots, reserved at that edge, so the block never drops a well-formed command for lack of room. Instead ``cmd_ready`` stays low.
 
-``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls for a few cycles when write admissions and write grants meet on the completion context for several cycles running, while the write queue in front of that macro could fill. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
+``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls when admitted writes fill the queue in front of the completion context during an unbroken run of write grants, and stays low until that run ends. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). How many cycles after the freeing handshake or grant this takes is free. A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
 
 A command is dropped after its handshake, without a completion and without taking a slot or an entry, and counted in ``ERR_CMD`` when:
 
@@ -196,19 +196,21 @@ A command is dropped after its handshake, without a completion and without takin
 * it is a write whose tag is ``N_ENTRIES - 16`` or above,
 * it is a write whose tag is still held by an earlier write. A tag is held from its command's handshake until that write's completion is granted. The decoder must not reuse a tag before the completion carrying it has left on ``cpl_``. A reuse between the grant and the ``cpl_`` handshake is not detected.
 
+A command with a reserved opcode, or a write with a tag of ``N_ENTRIES - 16`` or above, needs no slot or flush entry to be taken. A write whose tag is held waits for its slots like any write.
+
 Write data
 ==========
 
 A write of ``n`` chunks sends ``n`` chunks of exactly 128 beats. The beats of one chunk come in address order and without a beat of another chunk between them, with ``wdat_tag`` and ``wdat_chunk`` equal on all of them and ``wdat_last`` high on the 128th beat alone. Chunks of one command, and of different commands, may come in any order. The first beat of a chunk may be sent in any cycle after its command's handshake (the next cycle at the earliest), never before, and each chunk is sent once.
 
-A chunk is dropped whole, counted once in ``ERR_DATA``, and takes no slot when, at its first beat, its tag names no admitted write or its chunk index is not below that write's chunk count. Its beats are still accepted. A ``wdat_last`` that is not on the 128th beat is counted in ``ERR_DATA``. The block ends every chunk after 128 beats by its own count.
+A chunk is dropped whole, counted once in ``ERR_DATA``, and takes no slot when, at its first beat, its tag names no admitted write or its chunk index is not below that write's chunk count. Its beats are still accepted. A ``wdat_last`` that is not on the 128th beat is counted in ``ERR_DATA``. A misplaced ``wdat_last`` is counted in a dropped chunk too. The block ends every chunk after 128 beats by its own count.
 
 With ``axi_wready`` and ``axi_awready`` high, ``wdat_ready`` stays high and the block takes one beat every cycle, across chunk and command boundaries.
 
 AXI4 write master
 =================
 
-Each accepted chunk gets a free slot at its first beat, and is written as one burst to the slot's 4 KiB in DRAM: ``axi_awid`` is the slot, ``axi_awaddr`` is ``{DRAM_BASE[17:0], slot, 12'h000}``, ``awlen`` 127, ``awsize`` 5 and ``awburst`` INCR, so a burst never crosses a 4 KiB boundary. Bursts leave in the order of their chunks' first beats. The address of a burst is sent no later than its first data beat, and the W beats of a burst are contiguous and end with ``axi_wlast``. Beats carry ``wdat_data`` unchanged. ``axi_wstrb`` is not a port, and every byte is written.
+Each accepted chunk gets a free slot at its first beat, and is written as one burst to the slot's 4 KiB in DRAM: ``axi_awid`` is the slot, ``axi_awaddr`` is ``{DRAM_BASE[17:0], slot, 12'h000}``, ``awlen`` 127, ``awsize`` 5 and ``awburst`` INCR, so a burst never crosses a 4 KiB boundary. Bursts leave in the order of their chunks' first beats. The AW handshake of a burst comes no later than its first W handshake, and the W beats of a burst are contiguous and end with ``axi_wlast``. Beats carry ``wdat_data`` unchanged. ``axi_wstrb`` is not a port, and every byte is written.
 
 Write responses may come back in any order between slots, in any cycle after the burst's last W beat (the next cycle at the earliest). Each burst gets exactly one response. ``axi_bready`` is high except in reset and while the block's input buffer is full.
 
@@ -350,7 +352,7 @@ An access is a four-phase handshake on ``reg_clk``. The requester sets ``csr_wri
      - ``FREE_SLOTS``
      - RO
      - 1024
-     - bits 10:0, slots in the free-slot FIFO, once its fill after reset is done
+     - bits 10:0, slots in the free-slot FIFO, once its fill after reset is done. During that fill it reads the slots filled so far.
    * - 0x05
      - ``ACTIVE``
      - RO
@@ -380,7 +382,7 @@ An access is a four-phase handshake on ``reg_clk``. The requester sets ``csr_wri
      - ``CPL_COUNT``
      - RO, write clears
      - 0
-     - bits 31:0, completions sent, wrapping
+     - bits 31:0, completions that have left on ``cpl_``, counted at the handshake, wrapping
 
 Other addresses read 0, and writes to them or to read-only registers are ignored. Unused bits read 0. Where a counter's write clear and its event fall in one cycle, the counter reads 1 afterwards, so no event is lost. A flush counts as waiting in every cycle in which it is eligible and not granted.
 
@@ -399,7 +401,7 @@ A register access that is pending when ``core_rst_n`` is asserted is held: ``csr
 Reset of ``reg_clk``'s domain
 -----------------------------
 
-``reg_rst_n`` resets only the register port. ``csr_ack`` is low from its assertion, and the registers, which live in the ``core_clk`` domain, keep their values. A write that was pending at the reset may or may not have taken effect. A new access may start in the first ``reg_clk`` cycle after release, and then completes within 20 ``reg_clk`` cycles.
+``reg_rst_n`` resets only the register port. ``reg_clk`` must run while ``reg_rst_n`` is asserted, for at least two rising edges, since the port is reset on ``reg_clk`` edges. ``csr_ack`` is low from the assertion of ``reg_rst_n``, and the registers, which live in the ``core_clk`` domain, keep their values. A write that was pending at the reset may or may not have taken effect. ``csr_req`` may rise right after the first rising edge of ``reg_clk`` after release, and the access then completes within 20 ``reg_clk`` cycles.
 
 Where requests meet
 ===================
@@ -431,7 +433,7 @@ Where requests meet
    * - a write to ``HOLDUP_LIMIT`` while a command waits
      - the new limit applies from the next admission check. Slots already committed stay committed, even above a lowered limit.
    * - a write to ``DRAM_BASE`` with bursts in flight
-     - bursts whose address has left keep it. Which later bursts take the new base is free, so it should be written only while idle.
+     - bursts whose address has left keep it. Which later bursts take the new base is free, so it should be written only while idle. Every chunk whose first beat is taken after ``csr_ack`` of the write gets the new base.
    * - a counter's write clear and its event in one cycle
      - the counter reads 1
    * - two eligible entries at one grant
