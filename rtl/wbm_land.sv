@@ -1,6 +1,8 @@
 // Landing tracker. Each landing sets its chunk's bit in the write's bitmap word
 // by a read-modify-write of the single-port bitmap macro, and the write has
-// landed once the word is all ones. We also keep the flush accounting here:
+// landed once the word is all ones. A landing of the same write as the one
+// ahead of it takes that one's merged word instead of a read, so the responses
+// of one write land one a cycle. We also keep the flush accounting here:
 // unlanded writes and a flush sequence number per namespace, and the namespace
 // and sequence number recorded for each write.
 module wbm_land #(
@@ -68,8 +70,12 @@ module wbm_land #(
   logic [63:0]                  clear_word;
 
   // Read-modify-write pipeline
-  logic        read_issue;
+  logic        candidate_follows;
+  logic        port_free;
+  logic        event_issue;
+  logic        write_back;
   logic        data_valid;
+  logic        data_follows;
   logic [7:0]  data_tag;
   logic [5:0]  data_chunk;
   logic        data_error;
@@ -77,6 +83,7 @@ module wbm_land #(
   logic [3:0]  data_nsid;
   logic [4:0]  data_seq;
   logic        merge_valid;
+  logic        merge_follows;
   logic [7:0]  merge_tag;
   logic [5:0]  merge_chunk;
   logic        merge_error;
@@ -86,7 +93,6 @@ module wbm_land #(
   logic [63:0] read_word;
   logic [63:0] merged_word;
   logic        forward_valid;
-  logic [7:0]  forward_tag;
   logic [63:0] forward_word;
   logic        read_word_clk;
   logic        forward_word_clk;
@@ -111,8 +117,8 @@ module wbm_land #(
   assign candidate_valid = event_count != 4'd0 || land_valid;
   assign candidate       = event_count != 4'd0 ? event_queue[event_read_pointer]
                                                : {land_fua, land_error, land_chunk, land_tag};
-  assign event_pop       = read_issue && event_count != 4'd0;
-  assign event_push      = land_valid && !(read_issue && event_count == 4'd0);
+  assign event_pop       = event_issue && event_count != 4'd0;
+  assign event_push      = land_valid && !(event_issue && event_count == 4'd0);
   assign event_count_next = event_count + 4'(event_push) - 4'(event_pop);
 
   always_ff @(posedge clk) begin
@@ -147,8 +153,8 @@ module wbm_land #(
   assign clear_pending = clear_count != 3'd0 || admit_write_valid;
   assign clear_head    = clear_count != 3'd0 ? clear_queue[clear_read_pointer]
                                              : {admit_write_chunks, admit_write_tag};
-  assign clear_pop     = !merge_valid && clear_count != 3'd0;
-  assign clear_push    = admit_write_valid && (merge_valid || clear_count != 3'd0);
+  assign clear_pop     = !write_back && clear_count != 3'd0;
+  assign clear_push    = admit_write_valid && (write_back || clear_count != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,17 +177,24 @@ module wbm_land #(
   // Chunks at and below the count read 0, the rest read 1
   assign clear_word = ~({64{1'b1}} >> (6'd63 - clear_head[13:8]));
 
-  // Port order: write-back, then clear, then a new read. A read needs the port
-  // again for its write-back two cycles later, so the port takes one landing
-  // every two cycles and the event queue absorbs bursts.
-  assign read_issue = candidate_valid && !merge_valid && !clear_pending;
+  // Follower of the event ahead, which is the youngest one in flight
+  assign candidate_follows = data_valid ? candidate[7:0] == data_tag
+                                        : merge_valid && candidate[7:0] == merge_tag;
+
+  // Port order: write-back, then clear, then a new read. Only the last event
+  // of a run of followers writes back, because each follower merges over the
+  // word of the event ahead. A follower needs no read, so it issues even when
+  // the port is taken. Events of different writes still need the port twice.
+  assign write_back  = merge_valid && !(data_valid && data_follows);
+  assign port_free   = !write_back && !clear_pending;
+  assign event_issue = candidate_valid && (port_free || candidate_follows);
 
   always_comb begin
     ram_ce    = 1'b0;
     ram_we    = 1'b0;
     ram_addr  = candidate[7:0];
     ram_wdata = merged_word;
-    if (merge_valid) begin
+    if (write_back) begin
       ram_ce   = 1'b1;
       ram_we   = 1'b1;
       ram_addr = merge_tag;
@@ -190,7 +203,7 @@ module wbm_land #(
       ram_we    = 1'b1;
       ram_addr  = clear_head[7:0];
       ram_wdata = clear_word;
-    end else if (read_issue) begin
+    end else if (candidate_valid) begin
       ram_ce = 1'b1;
     end
   end
@@ -212,13 +225,16 @@ module wbm_land #(
       data_valid  <= 1'b0;
       merge_valid <= 1'b0;
     end else begin
-      data_valid  <= read_issue;
+      data_valid  <= event_issue;
       merge_valid <= data_valid;
     end
   end
 
+  // The data stage loads whenever there is a candidate, and its valid flop
+  // says whether it issued, which keeps the follower test off the enables.
   always_ff @(posedge clk) begin
-    if (read_issue) begin
+    if (candidate_valid) begin
+      data_follows <= candidate_follows;
       data_tag   <= candidate[7:0];
       data_chunk <= candidate[13:8];
       data_error <= candidate[14];
@@ -227,6 +243,7 @@ module wbm_land #(
       data_seq   <= write_seq[candidate[7:0]];
     end
     if (data_valid) begin
+      merge_follows <= data_follows;
       merge_tag   <= data_tag;
       merge_chunk <= data_chunk;
       merge_error <= data_error;
@@ -238,7 +255,7 @@ module wbm_land #(
 
   wbm_clock_gate u_read_word_gate (
     .clk       (clk),
-    .enable    (data_valid),
+    .enable    (data_valid && !data_follows),
     .scan_en   (scan_en),
     .gated_clk (read_word_clk)
   );
@@ -247,14 +264,9 @@ module wbm_land #(
     read_word <= ram_rdata;
   end
 
-  // Merge stage. The write-back of the previous event happened after this
-  // event's read, so a word of the same tag is taken from the forward register.
-  always_comb begin
-    merged_word = read_word | (64'd1 << merge_chunk);
-    if (forward_valid && forward_tag == merge_tag) begin
-      merged_word = merged_word | forward_word;
-    end
-  end
+  // Merge stage. The forward register holds the merged word of the event
+  // ahead, which a follower takes in place of the macro's word.
+  assign merged_word = (merge_follows ? forward_word : read_word) | (64'd1 << merge_chunk);
 
   wbm_clock_gate u_forward_word_gate (
     .clk       (clk),
@@ -265,7 +277,6 @@ module wbm_land #(
 
   always_ff @(posedge forward_word_clk) begin
     forward_word <= merged_word;
-    forward_tag  <= merge_tag;
   end
 
   always_ff @(posedge clk) begin
