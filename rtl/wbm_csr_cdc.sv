@@ -2,9 +2,10 @@
 // four-phase request, and the core_clk side performs one access per request
 // and answers with an acknowledge level. Address, data and read data cross
 // as values held stable while the synchronised request or acknowledge is
-// high. A flag set asynchronously by the core reset makes the reg_clk side
-// withdraw its request and ignore the acknowledge until the core is out of
-// reset, and the pending access is then requested again.
+// high. A flag set asynchronously by the core reset holds csr_ack low at
+// once, and its synchronised copy makes the reg_clk side withdraw its request
+// and drop a pending acknowledge until the core is out of reset, so the
+// pending access is then requested again.
 module wbm_csr_cdc (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -39,6 +40,7 @@ module wbm_csr_cdc (
   logic        acknowledge_seen;
   logic        acknowledge;
   logic        core_running;
+  logic        core_running_seen;
   logic        ack_flop;
   logic [31:0] read_hold;
 
@@ -47,6 +49,17 @@ module wbm_csr_cdc (
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_running)
+  );
+
+  // The flag is asserted asynchronously, so the state below takes it only
+  // through a synchroniser, and csr_ack alone sees it at once.
+  wbm_sync #(
+    .WIDTH (1)
+  ) u_core_running_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_running),
+    .q     (core_running_seen)
   );
 
   // The acknowledge resets to 1, so after a reg_clk reset we wait until the
@@ -69,8 +82,9 @@ module wbm_csr_cdc (
       csr_rdata   <= 32'd0;
     end else begin
       request_pin <= csr_req;
-      if (!core_running) begin
-        request <= 1'b0;
+      if (!core_running_seen) begin
+        request  <= 1'b0;
+        ack_flop <= 1'b0;
       end else if (!request && request_pin && !ack_flop && !acknowledge_seen) begin
         request <= 1'b1;
       end else if (request && acknowledge_seen) begin
@@ -92,7 +106,7 @@ module wbm_csr_cdc (
     end
   end
 
-  assign csr_ack = ack_flop && reg_rst_n;
+  assign csr_ack = ack_flop && core_running && reg_rst_n;
 
   // core_clk side
   typedef enum logic [1:0] {
