@@ -20,7 +20,7 @@ include eco/eco.mk
 include scripts/drc.mk
 include scripts/leakage.mk
 
-.PHONY: help ci ci-function ci-model ci-flow ci-flow-compact ci-early ci-synth-1g ci-early-1g ci-early-compact
+.PHONY: help ci ci-function ci-model ci-flow ci-flow-compact ci-reset-flag ci-early ci-synth-1g ci-early-1g ci-early-compact
 
 help:
 	@echo "make ci          checks run on every landing (see README)"
@@ -34,8 +34,8 @@ help:
 # Landing checks: the function checks and the flow run side by side, then the early sign-off
 ci:
 	$(MAKE) -j 4 ci-function ci-flow ci-synth-1g ci-flow-compact
-	$(MAKE) ci-model ci-early ci-early-1g ci-early-compact trace-selftest check-route-guard-selftest drc-cover-selftest \
-	  ir-split-selftest
+	$(MAKE) ci-model ci-early ci-early-1g ci-early-compact ci-reset-flag trace-selftest check-route-guard-selftest \
+	  drc-cover-selftest ir-split-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -48,6 +48,11 @@ ci-flow: flow-ci check-floorplan check-floorplan-selftest
 # The compact outline's placement from the base's netlist, with its floorplan check
 ci-flow-compact: $(FLOW_NETLIST)
 	$(MAKE) --no-print-directory GRADE=compact place check-floorplan
+
+# The register port's core reset flag on the placed database, and its check's own miss
+ci-reset-flag:
+	$(MAKE) --no-print-directory check-reset-flag check-reset-flag-selftest CHECKS_DB=$(FLOW_EARLY_DB) \
+	  CHECKS_OUT=build/checks/ci
 
 ci-early:
 	$(SIGNOFF) run signoff/wbm.toml -j $(SIGNOFF_JOBS) --early $(FLOW_EARLY_DB) --out build/signoff/ci-early

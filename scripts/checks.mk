@@ -19,11 +19,11 @@ CHECKS_MISS  := scripts/expect_miss.sh
 
 .PHONY: checks checks-selftest check-fourstate check-fourstate-selftest check-scan-shift check-scan-shift-selftest \
         check-slvt check-slvt-selftest check-clock check-clock-selftest check-eco check-eco-selftest \
-        check-route-guard-selftest
+        check-route-guard-selftest check-reset-flag check-reset-flag-selftest
 
-checks: check-fourstate check-scan-shift check-slvt check-clock
+checks: check-fourstate check-scan-shift check-slvt check-clock check-reset-flag
 checks-selftest: check-fourstate-selftest check-scan-shift-selftest check-slvt-selftest check-clock-selftest \
-  check-route-guard-selftest
+  check-route-guard-selftest check-reset-flag-selftest
 
 # Four-state reset run of the RTL in Icarus
 check-fourstate:
@@ -60,6 +60,22 @@ check-slvt-selftest:
 	@$(CHECKS_MISS) own_slvt $(CHECKS_OUT)/selftest/slvt_swap.log env CHECK_DB=$(CHECKS_DB) \
 	  CHECK_SLVT_LIMIT=$(CHECKS_SLVT_LIMIT) CHECK_DAMAGE=tests/cases/slvt_bad_swap.tcl \
 	  $(CHECKS_OPENROAD) -threads 2 scripts/check_slvt.tcl
+
+# What the register port's core reset flag reaches through logic: its own synchroniser and csr_ack only
+CHECKS_FLAG_ALLOW := u_csr_cdc.u_core_running_sync.stage1*/D
+define checks_reset_flag
+env CHECK_DB=$(CHECKS_DB) CHECK_ALLOW='$(1)' $(CHECKS_OPENROAD) -threads 1 scripts/check_reset_flag.tcl
+endef
+
+check-reset-flag:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call checks_reset_flag,$(CHECKS_FLAG_ALLOW)) > $(CHECKS_OUT)/reset_flag.log 2>&1; \
+	  status=$$?; grep '^CHECK' $(CHECKS_OUT)/reset_flag.log || echo "CHECK own_reset_flag FAIL - no verdict (see $(CHECKS_OUT)/reset_flag.log)"; \
+	  exit $$(( status ? status : ! $$(grep -c '^CHECK own_reset_flag PASS' $(CHECKS_OUT)/reset_flag.log) ))
+
+# With the synchroniser taken off the allowed list, its first stage must be reported
+check-reset-flag-selftest:
+	@$(CHECKS_MISS) own_reset_flag $(CHECKS_OUT)/selftest/reset_flag_no_sync.log $(call checks_reset_flag,)
 
 # Utilization, insertion delay and skew of core_clk, one corner a process
 define checks_clock

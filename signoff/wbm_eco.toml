@@ -106,8 +106,9 @@ reason = "four-phase request and acknowledge between reg_clk and core_clk, each 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.u_stage2"]
+to = ["u_csr_cdc.u_core_reset_flag.u_stage1", "u_csr_cdc.u_core_reset_flag.u_stage2"]
 modes = ["func"]
-reason = "the synchronised core_clk reset enters reg_clk through a reset synchroniser of its own, so the register port holds its acknowledge while the core is in reset"
+reason = "the synchronised core_clk reset clears the register port's flag through its asynchronous pins only. The flag holds csr_ack low and reaches the reg_clk state through a two-flop synchroniser, which this search cannot see behind the reset pins, so the own check own_reset_flag traces it"
 
 [[crossing]]
 scheme = "qualified"
