@@ -278,6 +278,8 @@ module wbm_tb;
   logic         c_measure [MAX_CMDS];
   logic         c_reuse [MAX_CMDS];
   int           c_latency [MAX_CMDS];
+  logic         c_b_together [MAX_CMDS];
+  logic         c_slverr [MAX_CMDS];
   int           w_waiters [MAX_CMDS][$];
 
   int tag_owner [WRITE_TAGS];
@@ -322,6 +324,8 @@ module wbm_tb;
   int          b_due [$];
   int          b_cur = NOBODY;
   logic [1:0]  b_cur_resp = 2'b00;
+  int          b_order [$];
+  int          b_release_cyc = -1;
   logic [17:0] dram_base = '0;
   logic [17:0] dram_base_alt = '0;
   bit          dram_base_alt_on = 1'b0;
@@ -358,6 +362,7 @@ module wbm_tb;
 
   // Core domain state
   bit     in_reset = 1'b0;
+  bit     reset_notes = 1'b1;
   int     reset_edges = 0;
   int     reg_reset_edges = 0;
   bit     core_up = 1'b0;
@@ -420,6 +425,8 @@ module wbm_tb;
     c_measure[s] = 1'b0;
     c_reuse[s] = 1'b0;
     c_latency[s] = -1;
+    c_b_together[s] = 1'b0;
+    c_slverr[s] = 1'b0;
     w_waiters[s].delete();
   endfunction
 
@@ -555,6 +562,19 @@ module wbm_tb;
     c_bhold_mask[s] = '0;
     for (int i = 0; i < b_due.size(); i++)
       if (slot_code[b_slot[i]] / 64 == s && b_due[i] == HELD) b_due[i] = cyc;
+  endfunction
+
+  // Every response of write s is held until its last burst has ended, then due one a cycle in the
+  // order of b_order (chunk indices), so the first comes in the cycle after that WLAST
+  function automatic void release_together(int s);
+    int held;
+    held = 0;
+    foreach (b_slot[i]) held += (slot_code[b_slot[i]] / 64 == s && b_due[i] == HELD);
+    if (held != c_chunks[s]) return;
+    foreach (b_order[k])
+      foreach (b_slot[i]) if (slot_code[b_slot[i]] == s * 64 + b_order[k]) b_due[i] = cyc + k;
+    c_bhold_mask[s] = '0;
+    b_release_cyc = cyc;
   endfunction
 
   function automatic int held_responses();
@@ -929,6 +949,7 @@ module wbm_tb;
       slot_state[slot] = SL_WAITB;
       b_slot.push_back(slot);
       b_due.push_back((b_batch || c_bhold_mask[code / 64][code % 64]) ? HELD : cyc + urange(b_delay_min, b_delay_max));
+      if (c_b_together[code / 64]) release_together(code / 64);
     end else begin
       w_beat++;
     end
@@ -1077,17 +1098,18 @@ module wbm_tb;
     int s, ch;
     s = code / 64;
     ch = code % 64;
-    if (c_err_mask[s][ch]) return ((s + ch) % 2 == 0) ? 2'd2 : 2'd3;
+    if (c_err_mask[s][ch]) return (c_slverr[s] || (s + ch) % 2 == 0) ? 2'd2 : 2'd3;
     if (chance(berr_pm)) return chance(500) ? 2'd2 : 2'd3;
     if (chance(exokay_pm)) return 2'd1;
     return 2'd0;
   endfunction
 
   function automatic void drive_response();
-    int pick, n;
+    int pick, n, earliest;
     if (b_cur != NOBODY) return;
     axi_bvalid <= 1'b0;
     pick = -1;
+    earliest = -1;
     n = 0;
     foreach (b_due[i]) begin
       if (b_due[i] <= cyc) begin
@@ -1096,9 +1118,14 @@ module wbm_tb;
           pick = i;
           break;
         end
-        if (urange(1, n) == 1) pick = i;
+
+        // responses released together keep their order while axi_bready holds them back
+        if (c_b_together[slot_code[b_slot[i]] / 64]) begin
+          if (earliest < 0 || b_due[i] < b_due[earliest]) earliest = i;
+        end else if (urange(1, n) == 1) pick = i;
       end
     end
+    if (pick < 0) pick = earliest;
     if (pick < 0) return;
     b_cur = b_slot[pick];
     b_cur_resp = pick_resp(slot_code[b_cur]);
@@ -1208,7 +1235,7 @@ module wbm_tb;
       if (reset_edges < 8) reset_edges++;
       if (any_output_high() && (reset_edges > 2 || core_epoch > 0))
         fail("a ready or valid output of the core_clk domain is high while core_rst_n is asserted");
-      if (!in_reset && core_epoch > 0)
+      if (!in_reset && core_epoch > 0 && reset_notes)
         note($sformatf("core reset at cycle %0d with cmd_valid %0d wdat_valid %0d axi_bvalid %0d drn_done_valid %0d axi_awready %0d axi_wready %0d cpl_ready %0d drn_ready %0d",
                        cyc, cmd_valid, wdat_valid, axi_bvalid, drn_done_valid, axi_awready, axi_wready, cpl_ready, drn_ready));
       if (!in_reset) reset_scoreboard();
@@ -1863,6 +1890,103 @@ module wbm_tb;
     end
   endtask
 
+  // A lone write whose responses all wait for its last WLAST, then come back to back in chunk order (0),
+  // reverse order (1) or shuffled (2). With behind_flush the write is FUA, held at its program-done, and the
+  // flush behind it is measured.
+  int together_worst [int];
+
+  task automatic together_case(input int n, input int order, input int errors [$], input bit slverr, input bit behind_flush);
+    int s, f, m;
+    int chunk_at [$];
+    string places, kind, what;
+    for (int ch = 0; ch < n; ch++) chunk_at.push_back(ch);
+    if (order == 1) chunk_at.reverse();
+    if (order == 2)
+      for (int i = n - 1; i > 0; i--) begin
+        int j, x;
+        j = urange(0, i);
+        x = chunk_at[i];
+        chunk_at[i] = chunk_at[j];
+        chunk_at[j] = x;
+      end
+    b_order = chunk_at;
+
+    s = make_write(n, behind_flush, -1, -1, behind_flush);
+    c_b_together[s] = 1'b1;
+    c_bhold_mask[s] = '1;
+    c_slverr[s] = slverr;
+    c_done_hold[s] = behind_flush;
+    foreach (errors[i]) c_err_mask[s][chunk_at[errors[i]]] = 1'b1;
+    queue_cmd(s);
+    m = s;
+    if (behind_flush) begin
+      wait_admitted(s, 2000);
+      f = make_flush(int'(c_nsid[s]));
+      queue_cmd(f);
+      wait_admitted(f, 2000);
+      tick(urange(1, 9));
+      release_data(s);
+      m = f;
+    end
+    c_measure[m] = 1'b1;
+    wait_done(m, 20000);
+    if (c_land_cyc[s] - b_release_cyc < n)
+      fail($sformatf("bench: %0d responses of %s came within %0d cycles of the last WLAST", n, cmd_name(s), c_land_cyc[s] - b_release_cyc));
+    if (behind_flush) begin
+      tick(20);
+      release_done(s);
+      wait_done(s, 4000);
+    end
+
+    places = "";
+    foreach (errors[i]) places = {places, $sformatf(" %0d", errors[i])};
+    kind = (order == 0) ? "chunk" : (order == 1) ? "reverse" : "shuffled";
+    what = cmd_name(s);
+    if (behind_flush) what = {"flush behind ", what};
+    note($sformatf("back to back: %s, %s order, errors at places [%s ], last response %0d cycles after the last WLAST, %0d cycles to cpl_valid",
+                   what, kind, places, c_land_cyc[s] - b_release_cyc, c_latency[m]));
+    if (!behind_flush && (!together_worst.exists(n) || c_latency[m] > together_worst[n])) together_worst[n] = c_latency[m];
+    wait_idle(4000);
+    tick(urange(0, 7));
+  endtask
+
+  task automatic together_cases();
+    int sizes [$];
+    int none [$];
+    string summary;
+    none.delete();
+    note($sformatf("responses spread out: at most %0d cycles to cpl_valid", worst_latency));
+
+    // plain writes, every size listed, a few random sizes and the largest in every order
+    sizes = '{2, 3, 4, 5, 8, 12, 16, 32, 63, 64};
+    for (int i = 0; i < 4; i++) sizes.push_back(urange(2, 64));
+    sizes.push_back(2);
+    sizes.push_back(3);
+    sizes.push_back(64);
+    sizes.push_back(64);
+    foreach (sizes[i]) together_case(sizes[i], i % 3, none, 1'b1, 1'b0);
+
+    // SLVERR first, in the middle, last, at three places and on every response, then SLVERR and DECERR mixed
+    together_case(2, 0, '{1}, 1'b1, 1'b0);
+    together_case(8, 2, '{0}, 1'b1, 1'b0);
+    together_case(16, 2, '{8}, 1'b1, 1'b0);
+    together_case(64, 1, '{63}, 1'b1, 1'b0);
+    together_case(64, 2, '{0, 31, 63}, 1'b1, 1'b0);
+    together_case(12, 0, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, 1'b1, 1'b0);
+    together_case(33, 2, '{2, 5, 8, 11, 14, 17, 20, 23, 26, 29, 32}, 1'b0, 1'b0);
+
+    // flushes behind a FUA write whose responses come back to back
+    together_case(2, 0, none, 1'b1, 1'b1);
+    together_case(5, 2, none, 1'b1, 1'b1);
+    together_case(16, 1, none, 1'b1, 1'b1);
+    together_case(64, 2, none, 1'b1, 1'b1);
+    together_case(16, 2, '{15}, 1'b1, 1'b1);
+
+    summary = "";
+    foreach (together_worst[n]) summary = {summary, $sformatf(" %0d:%0d", n, together_worst[n])};
+    note($sformatf("back to back, worst cycles to cpl_valid by chunk count:%s", summary));
+  endtask
+
   task automatic test_latency();
     b_delay_min = 0;
     b_delay_max = 24;
@@ -1904,6 +2028,7 @@ module wbm_tb;
       wait_idle(4000);
       tick(urange(0, 7));
     end
+    together_cases();
     grant_order();
     rotation_wrap();
     check_idle_registers();
@@ -2738,6 +2863,225 @@ module wbm_tb;
     check_idle_registers();
   endtask
 
+  // ------------------------------------------------------------------
+  // Register access pending across a core reset
+
+  bit  ack_watch = 1'b0;
+  real ack_rise_ns [$];
+
+  always @(posedge csr_ack) if (ack_watch) ack_rise_ns.push_back($realtime);
+
+  // Control outputs are never unknown after the power-up reset. Verilator holds no X, so only a four-state
+  // simulator gives this check force.
+  bit x_watch = 1'b0;
+
+  always @(posedge core_clk or posedge reg_clk)
+    if (x_watch && ($isunknown({cmd_ready, wdat_ready, axi_awvalid, axi_wvalid, axi_bready, cpl_valid, drn_valid,
+                                drn_done_ready, csr_ack}) || (csr_ack && $isunknown(csr_rdata))))
+      fail("a control output or csr_rdata under csr_ack is unknown");
+
+  real core_edge_ns = 0.0;
+  real reg_edge_ns = 0.0;
+
+  always @(posedge core_clk) core_edge_ns = $realtime;
+  always @(posedge reg_clk) reg_edge_ns = $realtime;
+
+  // A reset edge in the time step of a clock edge races the bench's own sampling at that edge, so the sweep
+  // moves it a few picoseconds away
+  function automatic bit near_clock_edge();
+    real core_since, reg_since;
+    core_since = $realtime - core_edge_ns;
+    reg_since = $realtime - reg_edge_ns;
+    return core_since < 0.003 || core_since > period_ns - 0.003 || reg_since < 0.003 || reg_since > 10.0 - 0.003;
+  endfunction
+
+  real pend_req_ns = 0.0;
+  real pend_assert_ns = 0.0;
+  real pend_running_ns = 0.0;
+  bit  pend_reset_done = 1'b0;
+  bit  pend_ack_taken = 1'b0;
+
+  // One four-phase access driven here, not by the register master. With offset_ns at 0 or above, core_rst_n
+  // is asserted that long after csr_req rises and released hold_ns later. The waits for csr_ack count
+  // reg_clk cycles only once the core domain runs again, two core_clk edges after the release.
+  task automatic pending_access(input bit write, input logic [7:0] addr, input logic [31:0] value, input real offset_ns,
+                                input real hold_ns, output logic [31:0] rdata);
+    int waited;
+    ack_rise_ns.delete();
+    ack_watch = 1'b1;
+    pend_reset_done = offset_ns < 0.0;
+    pend_assert_ns = -1.0;
+    pend_running_ns = -1.0;
+    @(posedge reg_clk);
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= value;
+    csr_req <= 1'b1;
+    pend_req_ns = $realtime;
+    if (offset_ns >= 0.0)
+      fork
+        begin
+          #(offset_ns);
+          while (near_clock_edge()) #0.004;
+          pend_assert_ns = $realtime;
+          core_rst_n = 1'b0;
+          #(hold_ns);
+          while (near_clock_edge()) #0.004;
+          core_rst_n = 1'b1;
+          @(posedge core_clk);
+          @(posedge core_clk);
+          pend_running_ns = $realtime;
+          pend_reset_done = 1'b1;
+        end
+      join_none
+
+    // An acknowledge that rose before the assertion and fell in the reset ends the access without data,
+    // since the interface leaves csr_ack's level during the reset open for that case
+    waited = 0;
+    pend_ack_taken = 1'b0;
+    forever begin
+      @(posedge reg_clk);
+      pend_ack_taken = csr_ack;
+      if (csr_ack) break;
+      if (ack_rise_ns.size() != 0 && pend_assert_ns >= 0.0 && ack_rise_ns[0] < pend_assert_ns) break;
+      if (pend_reset_done) waited++;
+      if (waited > 10) fail($sformatf("csr_ack did not rise within 10 reg_clk cycles with both domains out of reset (address %h)", addr));
+      if ($realtime - pend_req_ns > 5000.0) fail($sformatf("csr_ack did not rise within 5 us of csr_req (address %h)", addr));
+    end
+    rdata = csr_rdata;
+    csr_req <= 1'b0;
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!csr_ack) break;
+      if (pend_reset_done) waited++;
+      if (waited > 10) fail($sformatf("csr_ack did not fall within 10 reg_clk cycles of csr_req falling with both domains out of reset (address %h)", addr));
+      if ($realtime - pend_req_ns > 5000.0) fail($sformatf("csr_ack did not fall within 5 us of csr_req (address %h)", addr));
+    end
+    while (!pend_reset_done) @(posedge reg_clk);
+    ack_watch = 1'b0;
+  endtask
+
+  int pend_count [2][2];
+  int pend_ack_dropped = 0;
+
+  function automatic logic [31:0] reset_value(logic [7:0] addr);
+    return (addr == REG_HOLDUP_LIMIT) ? 32'd1024 : 32'd0;
+  endfunction
+
+  function automatic void set_model(logic [7:0] addr, logic [31:0] value);
+    if (addr == REG_HOLDUP_LIMIT) begin
+      holdup_limit = int'(value);
+      holdup_alt = -1;
+    end else begin
+      dram_base = value[17:0];
+      dram_base_alt_on = 1'b0;
+    end
+  endfunction
+
+  // The register holds prior, then a write of value or a read is pending when core_rst_n is asserted
+  task automatic pending_case(input bit write, input logic [7:0] addr, input logic [31:0] prior, input logic [31:0] value,
+                              input real offset_ns, input real hold_ns);
+    logic [31:0] rdata, want;
+    bit acknowledged;
+    string what;
+    while (!core_up || !cmd_ready_seen) tick(1);
+    csr_wr(addr, prior);
+    pending_access(write, addr, value, offset_ns, hold_ns, rdata);
+    acknowledged = ack_rise_ns.size() != 0 && ack_rise_ns[0] < pend_assert_ns;
+    what = $sformatf("%s of register %h with core_rst_n asserted %0.3f ns after csr_req and held %0.3f ns",
+                     write ? "write" : "read", addr, pend_assert_ns - pend_req_ns, hold_ns);
+    pend_count[write][acknowledged]++;
+
+    if (!acknowledged) begin
+      // the access is held, then performed on the reset values
+      if (ack_rise_ns.size() != 1)
+        fail($sformatf("%s: csr_ack rose %0d times for one access", what, ack_rise_ns.size()));
+      if (ack_rise_ns[0] <= pend_running_ns)
+        fail($sformatf("%s: csr_ack rose %0.3f ns after the assertion, before the core domain ran again %0.3f ns after it",
+                       what, ack_rise_ns[0] - pend_assert_ns, pend_running_ns - pend_assert_ns));
+      want = write ? 32'd0 : reset_value(addr);
+      if (rdata != want) fail($sformatf("%s: csr_rdata is %h, expected %h", what, rdata, want));
+      want = write ? value : reset_value(addr);
+    end else begin
+      // Performed before the reset, which then clears the register. The interface does not say what the
+      // reset does to a csr_ack already high, so its level during the reset is not checked. While it
+      // stays high, csr_rdata holds the read's value.
+      want = write ? 32'd0 : prior;
+      if (!pend_ack_taken) pend_ack_dropped++;
+      else if (rdata != want) fail($sformatf("%s, acknowledged before the reset: csr_rdata is %h under csr_ack, expected %h", what, rdata, want));
+      want = reset_value(addr);
+    end
+    set_model(addr, want);
+    csr_expect(addr, want);
+  endtask
+
+  task automatic test_pending_access();
+    logic [31:0] rdata, prior, value;
+    logic [7:0] addr;
+    real ack_min, ack_max, span, step, offset, hold;
+    int n;
+    bit write;
+    reset_notes = 1'b0;
+    x_watch = 1'b1;
+
+    // acknowledge time without a reset, at several phases of the two clocks
+    ack_min = 1.0e9;
+    ack_max = 0.0;
+    for (int i = 0; i < 24; i++) begin
+      write = i % 2 == 0;
+      addr = (i % 4 < 2) ? REG_HOLDUP_LIMIT : REG_DRAM_BASE;
+      value = (addr == REG_HOLDUP_LIMIT) ? 32'(200 + 13 * i) : 32'(rand32());
+      tick(urange(0, 9));
+      pending_access(write, addr, value, -1.0, 0.0, rdata);
+      if (write) begin
+        set_model(addr, (addr == REG_HOLDUP_LIMIT) ? value : {14'h0, value[17:0]});
+      end else if (rdata != ((addr == REG_HOLDUP_LIMIT) ? 32'(holdup_limit) : {14'h0, dram_base})) begin
+        fail($sformatf("register %h reads %h", addr, rdata));
+      end
+      span = ack_rise_ns[0] - pend_req_ns;
+      if (span < ack_min) ack_min = span;
+      if (span > ack_max) ack_max = span;
+    end
+    note($sformatf("csr_ack rises %0.3f to %0.3f ns after csr_req without a reset", ack_min, ack_max));
+
+    // Assertion times from just after csr_req to one reg_clk cycle past the latest acknowledge, a quarter
+    // core_clk cycle apart, for a write and a read of each register. The step is not a divisor of either
+    // period, so the assertion also falls at every phase of both clocks.
+    step = period_ns / 4.0 + 0.003;
+    for (int kind = 0; kind < 4; kind++) begin
+      write = kind % 2 == 0;
+      addr = (kind < 2) ? REG_HOLDUP_LIMIT : REG_DRAM_BASE;
+      n = 0;
+      for (offset = 0.05; offset < ack_max + 10.0; offset += step) begin
+        if (n % 16 == 15) hold = 10.0 * real'(urange(20, 40)) + real'(urange(1, 999)) / 100.0;
+        else hold = period_ns * real'(urange(3, 40)) + real'(urange(1, 999)) * period_ns / 1000.0;
+        // cmd_ready rises after a reset only with room for two commands of 64 chunks, so the limit stays above 128
+        if (addr == REG_HOLDUP_LIMIT) begin
+          prior = 32'(urange(128, 1000));
+          value = prior + 32'(urange(1, 23));
+        end else begin
+          prior = 32'(urange(1, 32'h3FFFF));
+          value = prior ^ 32'(urange(1, 32'h3FFFF));
+        end
+        pending_case(write, addr, prior, value, offset, hold);
+        n++;
+      end
+    end
+    note($sformatf("writes: %0d pending at the reset, %0d acknowledged before it. Reads: %0d pending, %0d acknowledged. csr_ack fell in the reset before it was seen in %0d of the acknowledged accesses",
+                   pend_count[1][0], pend_count[1][1], pend_count[0][0], pend_count[0][1], pend_ack_dropped));
+    if (pend_count[1][0] == 0 || pend_count[0][0] == 0) fail("bench: no access was pending at a core reset");
+
+    // traffic and every register after the last reset
+    x_watch = 1'b0;
+    reset_notes = 1'b1;
+    while (!core_up || !cmd_ready_seen) tick(1);
+    for (int i = 0; i < 12; i++) queue_cmd((i % 3 == 2) ? make_flush() : make_write(urange(1, 8)));
+    wait_idle(40000);
+    check_idle_registers();
+  endtask
+
   task automatic test_registers();
     logic [31:0] v;
     int held [$], fl [$], s;
@@ -2965,6 +3309,8 @@ module wbm_tb;
       "ooo":         watchdog_ns = 800000.0;
       "holdup":      watchdog_ns = 600000.0;
       "fua":         watchdog_ns = 400000.0;
+      "latency":     watchdog_ns = 400000.0;
+      "pending_access": watchdog_ns = 1500000.0;
       default:       watchdog_ns = 300000.0;
     endcase
     clocks_on = 1'b1;
@@ -2989,6 +3335,7 @@ module wbm_tb;
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
       "registers":    test_registers();
+      "pending_access": test_pending_access();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
