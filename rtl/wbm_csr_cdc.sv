@@ -3,9 +3,9 @@
 // and answers with an acknowledge level. Address, data and read data cross
 // as values held stable while the synchronised request or acknowledge is
 // high. A flag set asynchronously by the core reset holds csr_ack low at
-// once, and its synchronised copy makes the reg_clk side withdraw its request
-// and drop a pending acknowledge until the core is out of reset, so the
-// pending access is then requested again.
+// once, and its synchronised copy holds it low after that and makes the
+// reg_clk side withdraw its request and drop a pending acknowledge until the
+// core is out of reset, so the pending access is then requested again.
 module wbm_csr_cdc (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -106,7 +106,9 @@ module wbm_csr_cdc (
     end
   end
 
-  assign csr_ack = ack_flop && core_running && reg_rst_n;
+  // The flag comes back two edges before its synchronised copy has dropped an
+  // acknowledge taken in the reset, so both hold csr_ack low.
+  assign csr_ack = ack_flop && core_running && core_running_seen && reg_rst_n;
 
   // core_clk side
   typedef enum logic [1:0] {
