@@ -28,7 +28,7 @@ if {$step eq "global"} {
 
   # Repair with the routed wire lengths; moved cells are routed again incrementally.
   set hold_margin 15
-  repair_design
+  repair_design {*}$grt_repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -38,7 +38,7 @@ if {$step eq "global"} {
   hold_repair $hold_margin
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
   # Slew and capacitance once more, because the hold cells came after the first repair.
-  repair_design
+  repair_design {*}$grt_repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -56,6 +56,8 @@ set gate_clone_reach 0
 # Routing
 set signal_layers    {M2 M7}
 set clock_layers     {M4 M7}
+# Options of the global route's repair_design (empty: its defaults)
+set grt_repair_design {}
 
 # Scan
 set scan_chains_core 7

@@ -26,6 +26,10 @@ set spare_grid_pitch {14.9 16.2}
 set port_late_ps     30
 set port_early_rounds 4
 
+# Global route: slews 10% under the limit, because one net driven by a BUFx10 in SLVT came out of the detailed
+# route 6% over it at FF (0.338 ns) after a global route repair that had it within the limit
+set grt_repair_design {-slew_margin 10}
+
 # Placement: the cells with their one-site padding and the pins' share need 0.73 of the free rows, and the
 # placer falls back to uniform density below that.
 set place_density    0.74
