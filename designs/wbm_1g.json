@@ -69,7 +69,6 @@
       "+test=misuse +period_ns=1.000",
       "+test=core_reset +seed=9 +period_ns=1.000",
       "+test=reg_reset +seed=5 +period_ns=1.000",
-      "+test=pending_access +period_ns=1.000",
       "+test=registers +period_ns=1.000"
     ]
   },

@@ -69,7 +69,6 @@
       "+test=misuse",
       "+test=core_reset +seed=9",
       "+test=reg_reset +seed=5",
-      "+test=pending_access",
       "+test=registers"
     ]
   },

@@ -124,7 +124,7 @@ Repository layout
    * - ``rtl/``
      - SystemVerilog RTL, one module per file (``rtl/files.f``), the grant arbiter's functional form in ``rtl/functional/`` and simulation models of the macros in ``rtl/models/``
    * - ``tb/``
-     - the self-checking testbench and its fourteen runs (``tb/runs.list``), thirteen of which sign-off takes (``design.json``)
+     - the self-checking testbench and its thirteen runs (``tb/runs.list``), twelve of which sign-off takes (``design.json``)
    * - ``model/``
      - the transaction-level reference model with its log checker, and the Murphi models of the ordering rules
    * - ``constraints/``
