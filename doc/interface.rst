@@ -396,7 +396,7 @@ Reset of ``core_clk``'s domain
 
 Buffered data is lost by this reset, because nothing records which landed slots still wait for NAND. The top must assert ``core_rst_n`` after power-up only once commands have stopped and ``COMMITTED`` reads 0. The decoder, the data source, the DRAM controller and the NAND scheduler must be reset with the block, since after the reset the block cannot know which W beats, B responses or program-done messages are still due.
 
-A register access that is pending when ``core_rst_n`` is asserted is held: ``csr_ack`` does not rise while the ``core_clk`` domain is in reset, and the access is performed once that reset has ended, on the registers' reset values.
+A register access that is pending when ``core_rst_n`` is asserted is held: ``csr_ack`` does not rise while the ``core_clk`` domain is in reset, and the access is performed once that reset has ended, on the registers' reset values. If ``csr_ack`` is high when ``core_rst_n`` is asserted, it falls at once, and an access whose ``csr_req`` is still high is then performed again in the same way.
 
 Reset of ``reg_clk``'s domain
 -----------------------------

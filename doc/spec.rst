@@ -112,8 +112,8 @@ FIFOs and buffers
      - 2
      - ready is a flop
    * - ``axi_b`` and ``drn_done`` input buffers
-     - 4 each
-     - absorb a landing read that waits on a bank. ``axi_bready`` or ``drn_done_ready`` falls only when the buffer is full.
+     - 2 each
+     - skid buffers that absorb a read waiting on a bank. ``axi_bready`` or ``drn_done_ready`` falls only when both entries are full.
    * - output buffers on ``axi_aw``, ``axi_w``, ``cpl_``, ``drn_``
      - 2
      - keep the ready inputs off internal paths at full rate
@@ -159,7 +159,7 @@ The interface bounds the time from the ``axi_b`` handshake of a write's last lan
    * - 5
      - ``wbm_land``
      - merge
-     - chunk bit and any forwarded word merged and written back, all-ones test
+     - chunk bit merged into the word read, or into the word of the event ahead for a later response of the same write, written back, all-ones test
    * - 6
      - ``wbm_gate``
      - eligibility
@@ -181,7 +181,7 @@ The interface bounds the time from the ``axi_b`` handshake of a write's last lan
      - output
      - ``cpl_valid`` high
 
-The two spare cycles cover the worst bank conflict, a link write and an ingress write ahead of the landing read. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
+The responses of one write may come one a cycle. The landing tracker then reads the bitmap word only for the first of them, and each later one merges into the word of the event ahead of it, so the tracker lands one response a cycle and the last one waits for nothing. The two spare cycles cover bank conflicts in ``wbm_desc``. A landing read waits a cycle when its bank takes the link write of the landing before it, or an ingress write. While it waits, the next response goes into the skid buffer and ``axi_bready`` falls, so a run of responses one a cycle is taken at about three in four cycles (64 responses in 73 to 85 cycles in the latency run), and at most one response is ahead of the last one. That one and the last can each wait once, which is the two cycles. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
 
 Grant loop
 ==========
@@ -333,7 +333,7 @@ The rules as seen at the ports are in the Bowerbird-WBM interface (section Compl
 Resets
 ======
 
-``core_rst_n`` resets the whole ``core_clk`` domain: entries, slots, counters and every register. Buffered data is lost, because nothing records which landed slots still wait for NAND. The decoder, the data source, the DRAM controller and the NAND scheduler must be reset with the block, because afterwards the block cannot know which W beats, B responses or program-done messages are still due. The integration notes require the top to wire the resets so. After release the free-slot FIFO is filled and ``cmd_ready`` rises. A register access that was pending is held in the ``reg_clk`` domain and performed after the release, on the reset values.
+``core_rst_n`` resets the whole ``core_clk`` domain: entries, slots, counters and every register. Buffered data is lost, because nothing records which landed slots still wait for NAND. The decoder, the data source, the DRAM controller and the NAND scheduler must be reset with the block, because afterwards the block cannot know which W beats, B responses or program-done messages are still due. The integration notes require the top to wire the resets so. After release the free-slot FIFO is filled and ``cmd_ready`` rises. A register access that was pending is held in the ``reg_clk`` domain and performed after the release, on the reset values. The ``reg_clk`` side sees the core reset through a flag that a reset synchroniser of its own sets at once. The flag holds ``csr_ack`` low directly, and a two-flop synchroniser of it withdraws the request and drops the acknowledge flop, so no ``reg_clk`` flop takes the reset's assertion through logic. An acknowledge that was already high therefore falls with the reset, and an access whose ``csr_req`` is still high is performed again after the release.
 
 ``reg_rst_n`` resets only the register port on ``reg_clk``. The registers, which live in ``core_clk``, keep their values, and the ``core_clk`` side finishes any access it had started and returns to idle when it sees the request fall. A write that was in flight may or may not have taken effect. After release, the ``reg_clk`` side holds a new request until its synchronised copy of the acknowledge is low, which is why the first access after a ``reg_clk`` reset is allowed 20 ``reg_clk`` cycles instead of 10.
 
@@ -1272,7 +1272,7 @@ The models settled these rules, which the sections above use:
 * An error response counts a FUA write down. Without that, the write never completes.
 * Flush sequence numbers count modulo twice the flush entries (5 bits for 16), a flush counts as later when it lies 1 to 16 ahead, and a landing decrements only a flush whose count is not zero.
 * A flush admitted in the cycle in which a write of its namespace lands loads its count after that landing's decrement.
-* The bitmap write of the merge goes first on the macro port, then the landing read, then the admission clear, and a read behind a write to the same tag takes the forwarded word.
+* The write-back of the merge goes first on the macro port, then the admission clear, then the landing read. A landing of the same tag as the youngest event in flight takes that event's merged word and needs no read, and only the last of such a run writes back.
 
 .. list-table:: Counterexamples of the planted faults, and the runs that cover them
    :header-rows: 1
