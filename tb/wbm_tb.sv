@@ -1296,11 +1296,60 @@ module wbm_tb;
     end
   end
 
-  // Ready and valid outputs fall at the reset assertion, without a clock edge
-  always @(negedge core_rst_n) begin
-    #0.01;
-    if (core_epoch > 0 && !core_rst_n && any_output_high())
-      fail("a ready or valid output of the core_clk domain did not fall at the core_rst_n assertion");
+  // Last clock edges
+  real core_edge_ns = 0.0;
+  real reg_edge_ns = 0.0;
+
+  always @(posedge core_clk) core_edge_ns = $realtime;
+  always @(posedge reg_clk) reg_edge_ns = $realtime;
+
+  // Ready and valid outputs at the core reset assertion
+  string      output_name [8] = '{"cmd_ready", "wdat_ready", "axi_awvalid", "axi_wvalid", "axi_bready", "cpl_valid",
+                                  "drn_valid", "drn_done_ready"};
+  logic [7:0] high_before_reset = '0;
+  real        reset_assert_ns = 0.0;
+  int         high_at_reset [8];
+
+  function automatic logic [7:0] core_outputs();
+    return {drn_done_ready, drn_valid, cpl_valid, axi_bready, axi_wvalid, axi_awvalid, wdat_ready, cmd_ready};
+  endfunction
+
+  function automatic string output_list(logic [7:0] high);
+    string s;
+    s = "";
+    for (int i = 0; i < 8; i++) if (high[i]) s = {s, " ", output_name[i]};
+    return s;
+  endfunction
+
+  function automatic string output_tally();
+    string s;
+    s = "";
+    for (int i = 0; i < 8; i++) s = {s, $sformatf(" %s %0d", output_name[i], high_at_reset[i])};
+    return s;
+  endfunction
+
+  // The outputs are sampled here, just before the assertion, since at the assertion itself they race the
+  // block's own reset
+  function automatic void assert_core_reset();
+    high_before_reset = core_outputs();
+    reset_assert_ns = $realtime;
+    core_rst_n = 1'b0;
+  endfunction
+
+  // Ready and valid outputs fall at the reset assertion, without a clock edge. An output that was high is
+  // counted only where no core_clk edge came between the assertion and the check, because at an edge even
+  // a synchronous reset would pull it low.
+  always @(negedge core_rst_n) begin : reset_outputs
+    real edge_ns;
+    logic [7:0] high;
+    edge_ns = core_edge_ns;
+    #0.002;
+    high = core_outputs();
+    if (core_epoch > 0 && !core_rst_n) begin
+      if (high != 0) fail($sformatf("still high 2 ps after the core_rst_n assertion:%s", output_list(high)));
+      if (core_edge_ns == edge_ns && reset_assert_ns - edge_ns > 0.003)
+        for (int i = 0; i < 8; i++) high_at_reset[i] += int'(high_before_reset[i]);
+    end
   end
 
   always @(negedge reg_rst_n) begin
@@ -1317,6 +1366,17 @@ module wbm_tb;
   always @(posedge csr_ack) begin
     if (core_epoch > 0 && !core_rst_n) fail("csr_ack rose while core_rst_n is asserted");
     if (core_epoch > 0 && !csr_req && reg_rst_n) fail("csr_ack rose with no request");
+  end
+
+  // The port's outputs move on rising reg_clk edges, so csr_rdata under csr_ack is sampled between them
+  bit          ack_was_high = 1'b0;
+  logic [31:0] rdata_under_ack = '0;
+
+  always @(negedge reg_clk) begin
+    if (ack_was_high && csr_ack && csr_rdata !== rdata_under_ack)
+      fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", rdata_under_ack, csr_rdata));
+    ack_was_high = csr_ack;
+    rdata_under_ack = csr_rdata;
   end
 
   // ------------------------------------------------------------------
@@ -1476,7 +1536,11 @@ module wbm_tb;
         if (job_check && job_rdata != job_expected)
           fail($sformatf("register %h reads %h, expected %h", job_addr, job_rdata, job_expected));
         job_finished = 1'b1;
-        for (int i = 0; i < job_hold_ack && reg_rst_n; i++) @(posedge reg_clk);
+        for (int i = 0; i < job_hold_ack && reg_rst_n; i++) begin
+          @(posedge reg_clk);
+          if (!csr_ack && reg_rst_n && core_rst_n && csr_req_epoch == core_epoch)
+            fail($sformatf("csr_ack fell while csr_req was still high (address %h)", job_addr));
+        end
         csr_req <= 1'b0;
         waited = 0;
         forever begin
@@ -1663,7 +1727,7 @@ module wbm_tb;
   // Core reset at a random phase, held for a random number of cycles
   task automatic core_reset_pulse(input int min_cycles, input int max_cycles);
     real hold_ns;
-    core_rst_n = 1'b0;
+    assert_core_reset();
     hold_ns = period_ns * real'(urange(min_cycles, max_cycles)) + real'(urange(1, 999)) * period_ns / 1000.0;
     #(hold_ns);
     core_rst_n = 1'b1;
@@ -2731,6 +2795,7 @@ module wbm_tb;
 
   task automatic test_core_reset();
     logic [31:0] v;
+    logic [7:0] never_high;
     bit finished;
     set_readies(800, 800, 700, 700);
     b_delay_min = 0;
@@ -2758,6 +2823,15 @@ module wbm_tb;
       logic [31:0] pending_value;
       bit pending_finished;
       tick(urange(1500, 5000));
+
+      // a completion, a descriptor and a burst address waiting at their ports
+      if (r == 1) begin
+        cpl_hold = 1'b1;
+        drn_hold = 1'b1;
+        for (int i = 0; i < 4000 && !(cpl_valid && drn_valid); i++) tick(1);
+        set_readies(0, 800, 700, 700);
+        for (int i = 0; i < 1000 && !axi_awvalid; i++) tick(1);
+      end
       gen_pause = 1'b1;
 
       // flushes back to back, so that cmd_valid and cmd_ready are high when the reset comes
@@ -2772,6 +2846,17 @@ module wbm_tb;
         @(posedge csr_req);
         #(real'(urange(100, 7000)) / 1000.0);
         core_reset_pulse(3, 30);
+      end else if (r == 1) begin
+        // The write data stops too, so that axi_wvalid is high as well. The assertion keeps clear of the
+        // edges, so the outputs are checked well before the next one.
+        set_readies(0, 0, 700, 700);
+        tick(urange(2, 5));
+        @(posedge core_clk);
+        #(period_ns * real'(urange(100, 900)) / 1000.0);
+        core_reset_pulse(3, 40);
+        cpl_hold = 1'b0;
+        drn_hold = 1'b0;
+        set_readies(800, 800, 700, 700);
       end else begin
         @(posedge core_clk);
         #(period_ns * real'(urange(1, 999)) / 1000.0);
@@ -2798,6 +2883,15 @@ module wbm_tb;
     gen_run = 1'b0;
     wait_idle(100000);
     check_idle_registers();
+
+    note($sformatf("outputs high at a core reset assertion between clock edges:%s", output_tally()));
+    for (int i = 0; i < 8; i++) never_high[i] = high_at_reset[i] == 0;
+    if (never_high != 0)
+      fail($sformatf("bench: no core reset was asserted between clock edges with these high:%s", output_list(never_high)));
+
+    // Pending accesses at half the offsets for each register, so that the write and the read each see
+    // every quarter-cycle offset
+    pending_sweep(2);
   endtask
 
   task automatic test_reg_reset();
@@ -2880,12 +2974,6 @@ module wbm_tb;
                                 drn_done_ready, csr_ack}) || (csr_ack && $isunknown(csr_rdata))))
       fail("a control output or csr_rdata under csr_ack is unknown");
 
-  real core_edge_ns = 0.0;
-  real reg_edge_ns = 0.0;
-
-  always @(posedge core_clk) core_edge_ns = $realtime;
-  always @(posedge reg_clk) reg_edge_ns = $realtime;
-
   // A reset edge in the time step of a clock edge races the bench's own sampling at that edge, so the sweep
   // moves it a few picoseconds away
   function automatic bit near_clock_edge();
@@ -2924,7 +3012,7 @@ module wbm_tb;
           #(offset_ns);
           while (near_clock_edge()) #0.004;
           pend_assert_ns = $realtime;
-          core_rst_n = 1'b0;
+          assert_core_reset();
           #(hold_ns);
           while (near_clock_edge()) #0.004;
           core_rst_n = 1'b1;
@@ -3017,7 +3105,9 @@ module wbm_tb;
     csr_expect(addr, want);
   endtask
 
-  task automatic test_pending_access();
+  // Core resets at every phase of a pending access. With stride 1 a write and a read of each register take
+  // every offset. With stride 2 HOLDUP_LIMIT takes the even offsets and DRAM_BASE the odd ones.
+  task automatic pending_sweep(input int stride);
     logic [31:0] rdata, prior, value;
     logic [7:0] addr;
     real ack_min, ack_max, span, step, offset, hold;
@@ -3047,14 +3137,14 @@ module wbm_tb;
     note($sformatf("csr_ack rises %0.3f to %0.3f ns after csr_req without a reset", ack_min, ack_max));
 
     // Assertion times from just after csr_req to one reg_clk cycle past the latest acknowledge, a quarter
-    // core_clk cycle apart, for a write and a read of each register. The step is not a divisor of either
-    // period, so the assertion also falls at every phase of both clocks.
+    // core_clk cycle apart, for a write and a read. The step is not a divisor of either period, so the
+    // assertion also falls at every phase of both clocks.
     step = period_ns / 4.0 + 0.003;
     for (int kind = 0; kind < 4; kind++) begin
       write = kind % 2 == 0;
       addr = (kind < 2) ? REG_HOLDUP_LIMIT : REG_DRAM_BASE;
       n = 0;
-      for (offset = 0.05; offset < ack_max + 10.0; offset += step) begin
+      for (offset = 0.05 + step * real'((kind / 2) % stride); offset < ack_max + 10.0; offset += step * real'(stride)) begin
         if (n % 16 == 15) hold = 10.0 * real'(urange(20, 40)) + real'(urange(1, 999)) / 100.0;
         else hold = period_ns * real'(urange(3, 40)) + real'(urange(1, 999)) * period_ns / 1000.0;
         // cmd_ready rises after a reset only with room for two commands of 64 chunks, so the limit stays above 128
@@ -3067,6 +3157,10 @@ module wbm_tb;
         end
         pending_case(write, addr, prior, value, offset, hold);
         n++;
+
+        // an acknowledge slower than those measured moves the end of the sweep
+        if (ack_rise_ns.size() != 0 && ack_rise_ns[0] < pend_assert_ns && ack_rise_ns[0] - pend_req_ns > ack_max)
+          ack_max = ack_rise_ns[0] - pend_req_ns;
       end
     end
     note($sformatf("writes: %0d pending at the reset, %0d acknowledged before it. Reads: %0d pending, %0d acknowledged. csr_ack fell in the reset before it was seen in %0d of the acknowledged accesses",
@@ -3162,6 +3256,29 @@ module wbm_tb;
     gen_run = 1'b0;
     wait_idle(60000);
     csr_rd(REG_CPL_COUNT, v);
+
+    // Reads and clears of CPL_COUNT with csr_req held 30 to 60 reg_clk cycles past csr_ack, each followed at
+    // once by a read of another register. A stream of flushes keeps the count moving by about one a cycle,
+    // so a second access made under the held request would move csr_rdata, clear the count again or answer
+    // the next read.
+    gen_flush_pm = 1000;
+    start_traffic(-1);
+    for (int i = 0; i < 8; i++) begin
+      longint sent;
+      tick(urange(20, 200));
+      sent = ctr_total[CT_CPL];
+      csr_job(i % 2 == 1, REG_CPL_COUNT, '0, 1'b0, '0, 1'b1, 10, urange(30, 60));
+      if (ctr_total[CT_CPL] - sent < 16)
+        fail($sformatf("bench: only %0d completions during an access with csr_req held", ctr_total[CT_CPL] - sent));
+      case (i % 3)
+        0: csr_expect(REG_ID, ID_VALUE);
+        1: csr_expect(REG_DRAM_BASE, {14'h0, dram_base});
+        default: csr_expect(REG_HOLDUP_LIMIT, 32'(holdup_limit));
+      endcase
+      if (i % 2 == 1) csr_rd(REG_CPL_COUNT, v);
+    end
+    gen_run = 1'b0;
+    wait_idle(60000);
 
     // entries and slots held by writes without data
     for (int i = 0; i < 3; i++) begin
@@ -3311,6 +3428,7 @@ module wbm_tb;
       "fua":         watchdog_ns = 400000.0;
       "latency":     watchdog_ns = 400000.0;
       "pending_access": watchdog_ns = 1500000.0;
+      "core_reset":  watchdog_ns = 1000000.0;
       default:       watchdog_ns = 300000.0;
     endcase
     clocks_on = 1'b1;
@@ -3335,7 +3453,7 @@ module wbm_tb;
       "core_reset":   test_core_reset();
       "reg_reset":    test_reg_reset();
       "registers":    test_registers();
-      "pending_access": test_pending_access();
+      "pending_access": pending_sweep(1);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
