@@ -18,6 +18,9 @@ $(MODEL_BUILD)/wbm_messages.faults: | $(MODEL_BUILD)/wbm_messages.pass
 $(MODEL_BUILD)/wbm_landing.pass: | $(MODEL_BUILD)/wbm_messages.faults
 $(MODEL_BUILD)/wbm_landing.faults: | $(MODEL_BUILD)/wbm_landing.pass
 
+# Faults 4 and 5 break the follower rule of the landing pipeline
+$(MODEL_BUILD)/wbm_landing.faults: MODEL_FAULTS := 1 2 3 4 5
+
 $(MODEL_BUILD)/%.pass: $(MODEL_DIR)/%.m model/model.mk
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed"; exit 1; }
 	mkdir -p $(MODEL_BUILD)

@@ -3,11 +3,16 @@
 -- One rule firing is one core_clk cycle, with at most one outside event in it
 -- (a B response, an admission, a chunk's descriptor write or a grant). Left out:
 -- error responses (they mark a chunk like any other), program-done and the
--- drain (a slot is free once landing has read its descriptor), the hold-up
--- limit, the four descriptor banks (every ingress write blocks the landing
--- read), the completion path after the grant, and two outside events in one
--- cycle. The descriptor is taken to carry the chunk count, namespace and flush
--- sequence number, which the model reads from the entry.
+-- drain (a slot is free once landing has read its descriptor, and no link
+-- write takes a descriptor bank), the hold-up limit, the four descriptor banks
+-- (every ingress write blocks the landing read), the completion path after the
+-- grant, and two outside events in one cycle. The descriptor is taken to carry
+-- the chunk count, namespace and flush sequence number, which the model reads
+-- from the entry, and a chunk's descriptor is written only after its write's
+-- admission clear. With two chunks a write, a run of followers holds one
+-- follower at most. The land_valid register is kept as the tail of the event
+-- queue. The queue never holds more than three events here, so land_ready
+-- never falls.
 
 const
   TAGS: 2;
@@ -16,19 +21,25 @@ const
   MAX_CHUNKS: 2;
   SLOTS: 3;
   B_DEPTH: 2;       -- B input register and skid entry
+  EVENT_DEPTH: 8;
+  CLEAR_DEPTH: 4;
   SEQ_MOD: 4;       -- twice the flush entries
-  FAULT: 0;        -- 0 is the design, 1 to 3 are known faults that make model expects to fail
+  FAULT: 0;        -- 0 is the design, 1 to 5 are known faults that make model expects to fail
 
 type
   tag_t: scalarset(TAGS);
   flush_t: scalarset(FLUSHES);
-  ns_t: 0..NAMESPACES-1;
+  ns_t: scalarset(NAMESPACES);
   chunk_t: 0..MAX_CHUNKS-1;
   chunks_t: 1..MAX_CHUNKS;
   slot_t: scalarset(SLOTS);
   seq_t: 0..SEQ_MOD-1;
   b_index_t: 0..B_DEPTH-1;
   b_count_t: 0..B_DEPTH;
+  event_index_t: 0..EVENT_DEPTH-1;
+  event_count_t: 0..EVENT_DEPTH;
+  clear_index_t: 0..CLEAR_DEPTH-1;
+  clear_count_t: 0..CLEAR_DEPTH;
   bits_t: array [chunk_t] of boolean;
 
   slot_state_t: enum { SLOT_FREE, SLOT_BURST, SLOT_RESPONDED };
@@ -61,32 +72,39 @@ type
     desc: descriptor_t;
   end;
 
-  -- descriptor data stage, waiting for the bitmap read
-  read_stage_t: record
+  -- descriptor read return (landing_valid)
+  landing_t: record
     valid: boolean;
     tag: tag_t;
     chunk: chunk_t;
   end;
 
-  -- bitmap data stage: merge and write
+  -- the data stage holds the macro's read word
+  data_stage_t: record
+    valid: boolean;
+    follows: boolean;
+    tag: tag_t;
+    chunk: chunk_t;
+    word: bits_t;
+  end;
+
   merge_stage_t: record
     valid: boolean;
+    follows: boolean;
     tag: tag_t;
     chunk: chunk_t;
-    forward: boolean;
-    read_data: bits_t;
   end;
 
-  -- landed flag and counter stage
-  land_stage_t: record
+  -- event_valid, event_tag and event_landed
+  event_stage_t: record
     valid: boolean;
     tag: tag_t;
-    full: boolean;
+    landed: boolean;
   end;
 
   clear_t: record
-    valid: boolean;
     tag: tag_t;
+    chunks: chunks_t;
   end;
 
 var
@@ -97,12 +115,17 @@ var
   slot: array [slot_t] of slot_rec_t;
   b_fifo: array [b_index_t] of slot_t;
   b_count: b_count_t;
-  read_stage: read_stage_t;
+  landing: landing_t;
+  event_queue: array [event_index_t] of descriptor_t;
+  event_count: event_count_t;
+  clear_queue: array [clear_index_t] of clear_t;
+  clear_count: clear_count_t;
+  data_stage: data_stage_t;
   merge_stage: merge_stage_t;
-  land_stage: land_stage_t;
-  last_write: bits_t;           -- bitmap value written in the previous cycle
+  read_word: bits_t;
+  forward_word: bits_t;
+  event_stage: event_stage_t;
   bitmap: array [tag_t] of bits_t;
-  clear_request: clear_t;
 
 -- helpers
 
@@ -122,6 +145,16 @@ begin
   return b;
 end;
 
+function all_set(b: bits_t): boolean;
+begin
+  for c: chunk_t do
+    if !b[c] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function full_for(b: bits_t; chunks: chunks_t): boolean;
 begin
   for c: chunk_t do
@@ -130,6 +163,16 @@ begin
     end;
   end;
   return true;
+end;
+
+-- chunks below the count read 0, the rest read 1
+function clear_word(chunks: chunks_t): bits_t;
+var b: bits_t;
+begin
+  for c: chunk_t do
+    b[c] := c >= chunks;
+  end;
+  return b;
 end;
 
 function unlanded_writes(ns: ns_t): 0..TAGS;
@@ -158,42 +201,84 @@ end;
 
 function landing_pending(t: tag_t): boolean;
 begin
-  return land_stage.valid & land_stage.tag = t;
+  return event_stage.valid & event_stage.tag = t;
 end;
 
--- one core_clk cycle of the landing pipeline; desc_write is an ingress
--- descriptor write in this cycle, which takes the descriptor port first
+function clear_queued(t: tag_t): boolean;
+begin
+  for i: clear_index_t do
+    if i < clear_count then
+      if clear_queue[i].tag = t then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The forward register is read only by a follower in the merge stage, or by
+-- one in the data stage with an empty merge stage ahead of it.
+function forward_live(): boolean;
+begin
+  return (merge_stage.valid & merge_stage.follows)
+         | (data_stage.valid & data_stage.follows & !merge_stage.valid);
+end;
+
+-- A run of followers keeps its word in the forward register until its last
+-- landing writes back, so the macro lags the landings there.
+function word_up_to_date(t: tag_t): boolean;
+var word: bits_t;
+begin
+  if merge_stage.valid & merge_stage.follows & merge_stage.tag = t then
+    word := forward_word;
+  elsif !merge_stage.valid & data_stage.valid & data_stage.follows & data_stage.tag = t then
+    word := forward_word;
+  else
+    word := bitmap[t];
+  end;
+  for c: chunk_t do
+    if word[c] != (entry[t].processed[c] | c >= entry[t].chunks) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- One core_clk cycle. An ingress descriptor write (desc_write) takes the
+-- descriptor port first. An admission pushes its clear before the call.
 
 procedure landing_cycle(desc_write: boolean);
-var port_busy: boolean;
-var read_moves: boolean;
-var next_read: read_stage_t;
+var land_ready: boolean;
+var candidate: descriptor_t;
+var candidate_valid: boolean;
+var candidate_follows: boolean;
+var write_back: boolean;
+var port_free: boolean;
+var event_issue: boolean;
+var next_landing: landing_t;
+var next_data: data_stage_t;
 var next_merge: merge_stage_t;
-var next_land: land_stage_t;
+var next_event: event_stage_t;
 var merged: bits_t;
 var t: tag_t;
 var n: ns_t;
 var head: slot_t;
-var old_word: bits_t;
 begin
-  -- a read returns the word as it stood before this cycle's write
-  if read_stage.valid then
-    old_word := bitmap[read_stage.tag];
-  else
-    undefine old_word;
-  end;
+  land_ready := event_count <= EVENT_DEPTH - 3;
 
-  undefine next_read;
-  next_read.valid := false;
+  undefine next_landing;
+  next_landing.valid := false;
+  undefine next_data;
+  next_data.valid := false;
   undefine next_merge;
   next_merge.valid := false;
-  undefine next_land;
-  next_land.valid := false;
+  undefine next_event;
+  next_event.valid := false;
 
   -- landed flag and counters
-  if land_stage.valid then
-    t := land_stage.tag;
-    if land_stage.full then
+  if event_stage.valid then
+    t := event_stage.tag;
+    if event_stage.landed then
       n := entry[t].ns;
       assert !entry[t].landed "landed flag raised twice";
       entry[t].landed := true;
@@ -211,71 +296,115 @@ begin
     end;
   end;
 
-  -- merge and bitmap write, which owns the port
-  port_busy := false;
+  -- port control
+  candidate_valid := event_count > 0;
+  if candidate_valid then
+    candidate := event_queue[0];
+    if data_stage.valid then
+      candidate_follows := candidate.tag = data_stage.tag;
+    else
+      candidate_follows := merge_stage.valid & candidate.tag = merge_stage.tag;
+    end;
+  else
+    undefine candidate;
+    candidate_follows := false;
+  end;
+
+  if FAULT = 5 then
+    -- fault 5 leaves the follower test out of the write-back
+    write_back := merge_stage.valid & !data_stage.valid;
+  else
+    write_back := merge_stage.valid & !(data_stage.valid & data_stage.follows);
+  end;
+  if FAULT = 1 then
+    -- fault 1 lets a read pass a write-back and get the word from before it
+    port_free := clear_count = 0;
+  else
+    port_free := !write_back & clear_count = 0;
+  end;
+  event_issue := candidate_valid & (port_free | candidate_follows);
+
+  cover "follower issues while the port is taken" event_issue & candidate_follows & !port_free;
+  cover "follower of the event in the merge stage" event_issue & candidate_follows & !data_stage.valid;
+  cover "read waits for a write-back" candidate_valid & !candidate_follows & write_back;
+  cover "read waits for an admission clear" candidate_valid & !candidate_follows & !write_back & clear_count > 0;
+
+  -- bitmap read, which sees the word from before this cycle's write
+  if event_issue then
+    t := candidate.tag;
+    assert !clear_queued(t) "landing before the admission clear";
+    next_data.valid := true;
+    next_data.follows := candidate_follows;
+    next_data.tag := t;
+    next_data.chunk := candidate.chunk;
+    if !candidate_follows then
+      next_data.word := bitmap[t];
+    end;
+    for i: event_index_t do
+      if i + 1 < event_count then
+        event_queue[i] := event_queue[i + 1];
+      end;
+    end;
+    undefine event_queue[event_count - 1];
+    event_count := event_count - 1;
+  end;
+
+  -- merge, forward and write-back
+  cover "merge skips its write-back for a follower" merge_stage.valid & !write_back;
   if merge_stage.valid then
     t := merge_stage.tag;
-    if merge_stage.forward then
-      merged := last_write;
+    if merge_stage.follows & FAULT != 4 then
+      merged := forward_word;
     else
-      merged := merge_stage.read_data;
+      -- fault 4 merges a follower over the read word
+      merged := read_word;
     end;
     assert !merged[merge_stage.chunk] "chunk merged twice";
     merged[merge_stage.chunk] := true;
-    bitmap[t] := merged;
-    last_write := merged;
-    port_busy := true;
+    forward_word := merged;
+    if write_back then
+      bitmap[t] := merged;
+    end;
     assert !entry[t].processed[merge_stage.chunk] "chunk landed twice";
     entry[t].processed[merge_stage.chunk] := true;
-    next_land.valid := true;
-    next_land.tag := t;
-    next_land.full := full_for(merged, entry[t].chunks);
-  else
-    undefine last_write;
+    next_event.valid := true;
+    next_event.tag := t;
+    next_event.landed := all_set(merged);
   end;
 
-  -- bitmap read, or the bypass when the write in this cycle is to the same tag
-  read_moves := false;
-  if read_stage.valid then
-    t := read_stage.tag;
-    if !port_busy | FAULT = 1 then
-      -- fault 1 reads in the cycle of the write and gets the old word
-      assert clear_request.valid -> clear_request.tag != t "landing read before the admission clear";
-      next_merge.valid := true;
-      next_merge.tag := t;
-      next_merge.chunk := read_stage.chunk;
-      next_merge.forward := false;
-      next_merge.read_data := old_word;
-      port_busy := true;
-      read_moves := true;
-    elsif merge_stage.tag = t then
-      cover "bitmap bypass for back-to-back responses of one tag" true;
-      next_merge.valid := true;
-      next_merge.tag := t;
-      next_merge.chunk := read_stage.chunk;
-      next_merge.forward := true;
-      read_moves := true;
+  -- data stage to merge stage
+  if data_stage.valid then
+    next_merge.valid := true;
+    next_merge.follows := data_stage.follows;
+    next_merge.tag := data_stage.tag;
+    next_merge.chunk := data_stage.chunk;
+    if !data_stage.follows then
+      read_word := data_stage.word;
     end;
   end;
 
-  -- admission clear takes the port when the landing leaves it idle
-  cover "admission clear waits for the landing" clear_request.valid & port_busy;
-  cover "bitmap read waits for a write of another tag" read_stage.valid & !read_moves;
-  if clear_request.valid & !port_busy then
-    bitmap[clear_request.tag] := none();
-    undefine clear_request;
-    clear_request.valid := false;
+  -- admission clear
+  cover "admission clear beside a follower merge" merge_stage.valid & !write_back & clear_count > 0;
+  if !write_back & clear_count > 0 then
+    bitmap[clear_queue[0].tag] := clear_word(clear_queue[0].chunks);
+    for i: clear_index_t do
+      if i + 1 < clear_count then
+        clear_queue[i] := clear_queue[i + 1];
+      end;
+    end;
+    undefine clear_queue[clear_count - 1];
+    clear_count := clear_count - 1;
   end;
 
-  -- descriptor read from the B input register
+  -- descriptor read of the head B response
   cover "descriptor read waits for an ingress write" b_count > 0 & desc_write;
-  if b_count > 0 & !desc_write & (!read_stage.valid | read_moves) then
+  if b_count > 0 & !desc_write & land_ready then
     head := b_fifo[0];
     assert slot[head].state = SLOT_RESPONDED "B response for a slot with no burst";
-    next_read.valid := true;
-    next_read.tag := slot[head].desc.tag;
-    next_read.chunk := slot[head].desc.chunk;
-    assert entry[next_read.tag].live "B response for a write that is not live";
+    next_landing.valid := true;
+    next_landing.tag := slot[head].desc.tag;
+    next_landing.chunk := slot[head].desc.chunk;
+    assert entry[next_landing.tag].live "B response for a write that is not live";
     undefine slot[head].desc;
     slot[head].state := SLOT_FREE;
     for i: b_index_t do
@@ -285,13 +414,30 @@ begin
     end;
     undefine b_fifo[b_count - 1];
     b_count := b_count - 1;
-  elsif read_stage.valid & !read_moves then
-    next_read := read_stage;
   end;
+  cover "landings of one write in consecutive cycles"
+    landing.valid & next_landing.valid & landing.tag = next_landing.tag;
 
-  read_stage := next_read;
+  -- land_valid into the event queue
+  if landing.valid then
+    assert event_count < EVENT_DEPTH "event queue overflow";
+    event_queue[event_count].tag := landing.tag;
+    event_queue[event_count].chunk := landing.chunk;
+    event_count := event_count + 1;
+  end;
+  landing := next_landing;
+  data_stage := next_data;
   merge_stage := next_merge;
-  land_stage := next_land;
+  event_stage := next_event;
+
+  -- Drop dead words to keep the state space small. Fault 4 reads a stale
+  -- read word, so it keeps that one.
+  if !(merge_stage.valid & !merge_stage.follows) & FAULT != 4 then
+    undefine read_word;
+  end;
+  if !forward_live() then
+    undefine forward_word;
+  end;
 end;
 
 procedure release_write(t: tag_t);
@@ -325,21 +471,27 @@ begin
   end;
   undefine b_fifo;
   b_count := 0;
-  undefine read_stage;
-  read_stage.valid := false;
+  undefine landing;
+  landing.valid := false;
+  undefine event_queue;
+  event_count := 0;
+  undefine clear_queue;
+  clear_count := 0;
+  undefine data_stage;
+  data_stage.valid := false;
   undefine merge_stage;
   merge_stage.valid := false;
-  undefine land_stage;
-  land_stage.valid := false;
-  undefine last_write;
-  undefine clear_request;
-  clear_request.valid := false;
+  undefine read_word;
+  undefine forward_word;
+  undefine event_stage;
+  event_stage.valid := false;
 end;
 
 -- cycles
 
 rule "cycle"
-  read_stage.valid | merge_stage.valid | land_stage.valid | b_count > 0 | clear_request.valid
+  b_count > 0 | landing.valid | event_count > 0 | clear_count > 0
+  | data_stage.valid | merge_stage.valid | event_stage.valid
 ==>
 begin
   landing_cycle(false);
@@ -360,7 +512,7 @@ end;
 ruleset t: tag_t; c: chunk_t; s: slot_t do
   rule "cycle with a descriptor write"
     entry[t].live & c < entry[t].chunks & !entry[t].sent[c] & slot[s].state = SLOT_FREE
-    & (clear_request.valid -> clear_request.tag != t)
+    & !clear_queued(t)
   ==>
   begin
     landing_cycle(true);
@@ -373,10 +525,15 @@ end;
 
 ruleset t: tag_t; n: ns_t; c: chunks_t do
   rule "cycle with a write admission"
-    !entry[t].live & !clear_request.valid
+    !entry[t].live
   ==>
   begin
+    assert clear_count < CLEAR_DEPTH "clear queue overflow";
+    clear_queue[clear_count].tag := t;
+    clear_queue[clear_count].chunks := c;
+    clear_count := clear_count + 1;
     landing_cycle(false);
+
     entry[t].live := true;
     entry[t].ns := n;
     entry[t].chunks := c;
@@ -385,8 +542,6 @@ ruleset t: tag_t; n: ns_t; c: chunks_t do
     entry[t].sent := none();
     entry[t].processed := none();
     unlanded[n] := unlanded[n] + 1;
-    clear_request.valid := true;
-    clear_request.tag := t;
   end;
 end;
 
@@ -397,7 +552,7 @@ ruleset f: flush_t; n: ns_t do
   var before_landing: 0..TAGS;
   begin
     cover "flush admitted as a write of its namespace lands"
-      land_stage.valid & land_stage.full & entry[land_stage.tag].ns = n;
+      event_stage.valid & event_stage.landed & entry[event_stage.tag].ns = n;
     before_landing := unlanded[n];
     landing_cycle(false);
 
@@ -440,7 +595,7 @@ end;
 
 invariant "no lost update"
   forall t: tag_t do
-    (entry[t].live & !(clear_request.valid & clear_request.tag = t)) -> bitmap[t] = entry[t].processed
+    (entry[t].live & !clear_queued(t)) -> word_up_to_date(t)
   end;
 
 invariant "landed flag rises exactly when every chunk bit is set"
