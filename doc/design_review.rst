@@ -294,3 +294,28 @@ The plan for the compact outline ``wbm_compact`` was reviewed against the requir
      - major
      - Each two-port pair is placed one M9 period west of its base place, so the straps over it are the base's, with the grade's two M5 straps of each net over each two-port macro. M8 takes 0.48 um only if the drop calls for it. The trial reads static IR on its grid.
      - The trial's grid IR reading (17.2 and 18.1 mV at the completion FIFO macros against the base's 20.6 and 21.1 mV on the same measure) and sign-off's ir check on the compact outline's first full run, 2.38% on ``VDD`` and 2.47% on ``VSS``, with M8 at the base's 0.288 um.
+
+Faults of the released RTL
+==========================
+
+Two faults were found in the RTL of every released configuration after release 3.0, from the interface and the requirements with cases worked through the RTL. Their mends were checked with the landing model and the bench runs below, and the landing change was traced through the landing model with a planted fault of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A lone write of 16 chunks whose DRAM controller holds the responses and returns them one a cycle completes 24 cycles after the last B handshake, against 12. The single-port bitmap macro took one landing every two cycles, and flush counts and error responses waited the same way.
+     - serious
+     - A landing of the same tag as the youngest event in flight merges into that event's word from the forward register without a read, and only the last of such a run writes back, so one write's responses land one a cycle.
+     - ``test=latency``, back-to-back cases of 2 to 64 chunks with errors and flushes among them: 12 cycles at worst over seeds 1 to 40, 24 to 25 on the release RTL.
+   * - R-2
+     - A core reset asserted in the sampling window of the ``reg_clk`` edge that takes a read's acknowledge can leave ``csr_ack`` high with a ``csr_rdata`` that no access returned, because the reset flag, asserted asynchronously, was a term of the next state of 34 ``reg_clk`` flops.
+     - serious
+     - The flag reaches the ``reg_clk`` state only through a two-flop synchroniser, and holds ``csr_ack`` low directly, as does its synchronised copy, because a reset shorter than two ``reg_clk`` cycles would otherwise let an acknowledge taken during it through.
+     - ``own_reset_flag`` on the placed and final databases (34 flops on the release netlist, none now), and ``test=pending_access``, which found the short-reset case in the first form of the fix.

@@ -1260,10 +1260,10 @@ The ordering rules were model-checked in Murphi before the gate and landing RTL 
      - 7 s
    * - landing pipeline (``model/murphi/wbm_landing.m``)
      - 2 tags, 2 flush entries, 2 namespaces, 1 or 2 chunks, 3 slots, sequence numbers modulo 4
-     - 3,630,960
-     - 167 s
+     - 4,902,250
+     - 216 s
 
-The message model holds commands, chunks, bursts, responses, descriptors, program-done and completions, and treats any message that a state does not expect as an error. It checks that no completion leaves before its data is safe, that no entry is granted twice, that no slot is freed twice or while live, that the committed count never passes the limit, and that no state is a trap. The landing model runs the landing pipeline cycle by cycle with the bitmap's single port, its forwarding, the per-namespace counters and the flush counts. It checks that a flush's count reaches zero exactly when every earlier write of its namespace has landed, and that the landed flag and the bitmap word never lose an update. Each model is also built with three planted faults, and ``make model`` requires every one of them to be reported.
+The message model holds commands, chunks, bursts, responses, descriptors, program-done and completions, and treats any message that a state does not expect as an error. It checks that no completion leaves before its data is safe, that no entry is granted twice, that no slot is freed twice or while live, that the committed count never passes the limit, and that no state is a trap. The landing model runs the landing pipeline cycle by cycle with the bitmap's single port, its forwarding, the per-namespace counters and the flush counts. It checks that a flush's count reaches zero exactly when every earlier write of its namespace has landed, and that the landed flag and the bitmap word never lose an update. The message model is also built with three planted faults and the landing model with five, and ``make model`` requires every one of them to be reported.
 
 The models settled these rules, which the sections above use:
 
@@ -1302,8 +1302,14 @@ The models settled these rules, which the sections above use:
    * - L4
      - sequence numbers modulo 3 let a later write decrement an earlier flush
      - ``test=flush`` (14 flushes of one namespace behind a stalled write)
+   * - L5
+     - a follower that merges over the macro's word instead of the forward register loses the first of two responses of one write in consecutive cycles
+     - ``test=latency``, back-to-back cases, and ``test=ooo``, ``test=backpressure`` and ``test=errors``, which fail on it
+   * - L6
+     - a merge that skips its write-back whenever the data stage is full loses the first of two landings of different writes back to back
+     - ``test=ooo``, ``test=backpressure`` and ``test=errors``, which fail on it
 
-The message model leaves out cycle timing, the beats within a chunk, the order of the free-slot FIFO, the drain queue, the rotating grant, dropped commands, the register port and resets. The landing model leaves out error responses, program-done and the drain, the hold-up limit, the four descriptor banks, the completion path after the grant, and two outside events in one cycle.
+The message model leaves out cycle timing, the beats within a chunk, the order of the free-slot FIFO, the drain queue, the rotating grant, dropped commands, the register port and resets. The landing model holds at most two chunks a write, so a run of followers has one follower, and it takes namespaces as a symmetric set. It leaves out error responses, program-done and the drain, the hold-up limit, the four descriptor banks, the completion path after the grant, and two outside events in one cycle.
 
 Reference model
 ===============
