@@ -52,3 +52,8 @@ What was run and what was not
 =============================
 
 The function sign-off passed with 2 jobs (design 14 s, coverage 184 s, bench 242 s, mutants 677 s). It caught 30 of 30 mutants over all modules and 19 of 20 in control logic. ``make sim`` passed 13 of 13 runs and ``make trace`` matched 13 of 13. No bench case catches the mutant, so the survivor stays. It is within the check's bar of 14 of 20 in control logic. Gate-level runs and the other sign-off checks were not run, and ``rtl/`` is untouched.
+
+After the reset flag's mend
+===========================
+
+Since the flag reaches the ``reg_clk`` state only through a two-flop synchroniser (run record "Landing rate with responses back to back, and the reset flag"), the ``reg_clk`` side withdraws the request two or three edges after a core reset's assertion instead of one, so in those edges it can take the mutant's cleared ``read_hold`` into ``csr_rdata``. It cannot show it: the flag and its synchronised copy hold ``csr_ack`` low through those edges, the acknowledge flop is dropped, and the access is requested again after the release and loads ``csr_rdata`` afresh before ``csr_ack`` rises. The function sign-off of commit 41aa407 (``-j 3``, with the pending-access sweep in ``test=core_reset``) kept this mutant as its only survivor, beside the 98 control mutants set aside by rule.
