@@ -121,6 +121,17 @@ if {$::env(FLOW_REPAIR_STEP) eq "single"} {
   read_spef -corner slow $out/9_route.spef
   set timing_report $reports/route_repair_timing.txt
   report_corner_timing $timing_report "slow corner alone, after the swaps of both corners"
+
+  # Setup at SS alone with 10 ps to spare, because the final database's own extraction reads slower than this
+  # one. On the base's routed database of 6945a3f this session read +1.0 ps and the final database -5.5 ps,
+  # at the clock gate enable behind axi_bvalid, a path that the session with both corners read at +9.2 ps.
+  set setup_swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    incr setup_swaps [swap_paths max slow 10 {R L L SL}]
+  }
+  puts "Repair: $setup_swaps cells to faster thresholds, slow corner alone"
+  report_corner_timing $timing_report "slow corner alone, after its setup swaps"
+
   set hold_swaps 0
   for {set pass 0} {$pass < 3} {incr pass} {
     incr hold_swaps [swap_paths min slow 2 {L R SL R}]
