@@ -122,9 +122,9 @@ if {$::env(FLOW_REPAIR_STEP) eq "single"} {
   set timing_report $reports/route_repair_timing.txt
   report_corner_timing $timing_report "slow corner alone, after the swaps of both corners"
 
-  # Setup at SS alone with 10 ps to spare, because the final database's own extraction reads slower than this
-  # one. On the base's routed database of 6945a3f this session read +1.0 ps and the final database -5.5 ps,
-  # at the clock gate enable behind axi_bvalid, a path that the session with both corners read at +9.2 ps.
+  # Setup at SS alone, with 10 ps to spare. Without these swaps the base's routed database of 6945a3f read
+  # +1.0 ps here and its final database -5.5 ps, at the clock gate enable behind axi_bvalid, which the session
+  # with both corners read at +9.2 ps.
   set setup_swaps 0
   for {set pass 0} {$pass < 3} {incr pass} {
     incr setup_swaps [swap_paths max slow 10 {R L L SL}]
