@@ -122,6 +122,66 @@ if {$::env(FLOW_REPAIR_STEP) eq "single"} {
   set timing_report $reports/route_repair_timing.txt
   report_corner_timing $timing_report "slow corner alone, after the swaps of both corners"
 
+  # Clock buffers, timed at SS alone as sign-off times them. A flop late by more than 10 ps short of the port
+  # registers' window (5% of the period from the mean arrival), and a clock pin over 72 ps of slew (about
+  # 58 ps at TT, where the limit is 60 ps), take LVT on their leaf buffer and the buffer driving it. On the
+  # base of 6945a3f three registers of the B skid buffer sat 79.8 ps late behind one slow branch, whose
+  # leaf also gave u_desc.land_valid 61.4 ps at TT.
+  set clock_swaps 0
+  set window [expr {max(0.05 * $synth_period_ps, 30.0) - 10.0}]
+  proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+        return [$other getInst]
+      }
+    }
+    return NULL
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+      if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict set arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set leaves {}
+    dict for {pin arrival} $arrivals {
+      if {$arrival > $mean + $window} {
+        lappend leaves $pin
+      }
+    }
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+      if {[get_property $pin slew_max_rise] > 72.0} {
+        lappend leaves $pin
+      }
+    }
+    set swapped 0
+    foreach pin [lsort -unique $leaves] {
+      set leaf [clock_driver [sta::sta_to_db_pin $pin]]
+      if {$leaf eq "NULL"} {
+        continue
+      }
+      set upper [clock_driver [$leaf findITerm A]]
+      foreach buffer [list $leaf $upper] {
+        if {$buffer ne "NULL" && [string match *_ASAP7_75t_R [[$buffer getMaster] getName]]} {
+          incr swapped [swap_threshold $buffer L]
+        }
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+    incr clock_swaps $swapped
+  }
+  puts "Repair: $clock_swaps clock buffers to LVT, slow corner alone"
+  report_corner_timing $timing_report "slow corner alone, after its clock buffer swaps"
+
   # Setup at SS alone, with 10 ps to spare. Without these swaps the base's routed database of 6945a3f read
   # +1.0 ps here and its final database -5.5 ps, at the clock gate enable behind axi_bvalid, which the session
   # with both corners read at +9.2 ps.
