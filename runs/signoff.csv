@@ -1,20 +1,20 @@
 name,figure,value
 wbm,bench_beat_rate_permille,1000
-wbm,bench_completion_latency_cycles,10
+wbm,bench_completion_latency_cycles,12
 wbm,bench_completion_rate_permille,1000
-wbm,cell_area_um2,7970.1
+wbm,cell_area_um2,7918.84
 wbm,core_area_um2,30100.2
 wbm,die_area_um2,31639.2
 wbm,excepted_endpoints,312
 wbm,exceptions,12
-wbm,hold_slack_ns,0.002684
+wbm,hold_slack_ns,0.004531
 wbm,max_delays_ns,11.176
 wbm,period_ns,1.176
-wbm,power_mw,68.6338
-wbm,setup_slack_ns,0.030645
-wbm,synth_cells,46276
-wbm,timed_endpoints,41910
-wbm,wire_length_um,406467
+wbm,power_mw,68.5647
+wbm,setup_slack_ns,0.03506
+wbm,synth_cells,46280
+wbm,timed_endpoints,41892
+wbm,wire_length_um,414148
 wbm_1g,bench_beat_rate_permille,1000
 wbm_1g,bench_completion_latency_cycles,10
 wbm_1g,bench_completion_rate_permille,1000
