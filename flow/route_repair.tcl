@@ -126,7 +126,8 @@ if {$::env(FLOW_REPAIR_STEP) eq "single"} {
   # registers' window (5% of the period from the mean arrival), and a clock pin over 72 ps of slew (about
   # 58 ps at TT, where the limit is 60 ps), take LVT on their leaf buffer and the buffer driving it. On the
   # base of 6945a3f three registers of the B skid buffer sat 79.8 ps late behind one slow branch, whose
-  # leaf also gave u_desc.land_valid 61.4 ps at TT.
+  # leaf also gave u_desc.land_valid 61.4 ps at TT. A swap that takes hold at SS below zero is undone, since
+  # on the 1 GHz grade one left a scan path 1.6 ps short.
   set clock_swaps 0
   set window [expr {max(0.05 * $synth_period_ps, 30.0) - 10.0}]
   proc clock_driver {iterm} {
@@ -169,8 +170,15 @@ if {$::env(FLOW_REPAIR_STEP) eq "single"} {
       }
       set upper [clock_driver [$leaf findITerm A]]
       foreach buffer [list $leaf $upper] {
-        if {$buffer ne "NULL" && [string match *_ASAP7_75t_R [[$buffer getMaster] getName]]} {
-          incr swapped [swap_threshold $buffer L]
+        if {$buffer eq "NULL" || ![string match *_ASAP7_75t_R [[$buffer getMaster] getName]]} {
+          continue
+        }
+        set hold_before [worst_slack -min]
+        swap_threshold $buffer L
+        if {[worst_slack -min] < min(0.0, $hold_before)} {
+          swap_threshold $buffer R
+        } else {
+          incr swapped
         }
       }
     }
