@@ -357,6 +357,8 @@ The figures in this section and the next come from the release 1.1 build from a 
 
 ``core_clk`` enters in the middle of the west edge (section Pins), and the tree builder splits it into two branches. It treats a clock gate like a macro, that is, as a sink with an insertion delay of its own. It builds a tree below each gate and a branch from the pin to the 254 gates' clock pins (root ``clkbuf_0_core_clk``), and it moves the flops that no gate drives to a second branch behind ``clkbuf_regs_0_core_clk``. Both roots stand near the die centre, at x = 105 to 108 um. To bring the flops of the second branch to the arrival of the flops behind the gates, the builder puts three ``BUFx12_ASAP7_75t_R`` delay buffers (``delaybuf_57_core_clk`` to ``delaybuf_59_core_clk``) between the pin and ``clkbuf_regs_0_core_clk``. They stand at x = 26, 52 and 79 um on the way from the pin, so they also drive the 105 um of wire to that root. The gated branch has 57 more delay buffers, which balance the gates' subtrees against each other. The macro clock pins hang on the same tree as the registers, each macro with a ``BUFx12_ASAP7_75t_R`` of its own fed from the net above its nearest leaf buffer, so the macros share the registers' insertion delay.
 
+The repair on the routed database (``flow/route_repair.tcl``) may still change the tree's thresholds, never its cells or wires. Timed at SS alone, as sign-off times it, each flop later than the mean arrival by more than the port registers' window less 10 ps, and each clock pin with more than 72 ps of slew (about 58 ps at TT, where the limit is 60 ps), gives LVT to its leaf buffer and to the buffer driving that leaf. A swap that takes hold at SS below zero is undone. On the base laid out from the mended landing RTL, one slow branch in the descriptor unit left three registers of the B skid buffer 79.8 ps late and ``u_desc.land_valid`` at 61.4 ps of slew at TT. Eight buffers took LVT, and sign-off then read 44.6 ps and 58.1 ps.
+
 .. list-table:: ``core_clk`` arrival at SS, base revision
    :header-rows: 1
    :widths: 40 12 16 16 16
