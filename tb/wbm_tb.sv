@@ -1733,6 +1733,17 @@ module wbm_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Waits for a core_clk edge after which every output in wanted is high, and then the given fraction of the
+  // cycle more. The outputs are checked at that point because the reset assertion samples them there. If they
+  // are not seen within 5,000 cycles the caller asserts the reset anyway, and the coverage check reports it.
+  task automatic wait_outputs_high(input logic [7:0] wanted, input int first_permille, input int last_permille);
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge core_clk);
+      #(period_ns * real'(urange(first_permille, last_permille)) / 1000.0);
+      if ((core_outputs() & wanted) == wanted) return;
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Runs
 
@@ -2847,19 +2858,18 @@ module wbm_tb;
         #(real'(urange(100, 7000)) / 1000.0);
         core_reset_pulse(3, 30);
       end else if (r == 1) begin
-        // The write data stops too, so that axi_wvalid is high as well. The assertion keeps clear of the
-        // edges, so the outputs are checked well before the next one.
+        // The write data stops too, so that a W beat already offered is held as well. The assertion keeps
+        // clear of the edges, so the outputs are checked well before the next one.
         set_readies(0, 0, 700, 700);
         tick(urange(2, 5));
-        @(posedge core_clk);
-        #(period_ns * real'(urange(100, 900)) / 1000.0);
+        wait_outputs_high(8'b0110_0100, 100, 900);
         core_reset_pulse(3, 40);
         cpl_hold = 1'b0;
         drn_hold = 1'b0;
         set_readies(800, 800, 700, 700);
       end else begin
-        @(posedge core_clk);
-        #(period_ns * real'(urange(1, 999)) / 1000.0);
+        // every ready output and axi_wvalid high, wdat_ready with data offered
+        wait_outputs_high(8'b1001_1011, 10, 990);
         core_reset_pulse(3, 40);
       end
 
