@@ -669,6 +669,66 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not routed
      - as release 3.0
      - as release 3.0
+   * - base on the mended RTL, first full run, flow of d373f0c (``mended-layout.rst``)
+     - dead615
+     - final database, setup missed at SS
+     - -5.5 (slow corner alone)
+     - -6.9
+     - +2.7 at FF
+     - 0
+     - 0 router violations
+     - 52,552
+     - not read
+   * - base on the mended RTL, setup swaps at SS alone, flow of 72e2fe7
+     - dead615
+     - SIGNOFF FAIL wbm, 27 passed; failed clocks (port registers 79.8 ps at SS, clock pin slew 61.4 ps at TT) and record
+     - +35.1
+     - 0
+     - +0.6 at FF
+     - 0
+     - 0 router violations
+     - 52,552
+     - not read
+   * - base on the mended RTL, clock buffer swaps, flow of beecdea and bb7b146 (same database)
+     - dead615
+     - SIGNOFF PASS wbm, 28 passed, recorded
+     - +35.1 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.91%
+     - 52,552
+     - 7,918.8 (sign-off cell area)
+   * - 1 GHz grade on the mended RTL, flow of bb7b146 (``mended-layout.rst``)
+     - dead615
+     - SIGNOFF FAIL wbm_1g, 28 passed; failed gatesim (the bench's own reset coverage at 1.000 ns)
+     - +17.7 (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.55%
+     - 53,591
+     - 8,051.1 (sign-off cell area)
+   * - functional ECO on the new base, flow of bb7b146
+     - dead615 with eco/
+     - stopped in the ECO route, DRT-1231 (no access point for a flop's SE pin)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 158 router violations at the stop
+     - 52 cells added
+     - not read
+   * - compact outline on the mended RTL, flow of d373f0c, to global route and part of the detailed route
+     - dead615
+     - global route with repair; detailed route stopped at its third iteration (746 violations, 77 min)
+     - -10.2
+     - -10.2
+     - +15.0 at FF
+     - 0
+     - not finished
+     - not read
+     - not read
 
 Flow timing by corner
 =====================
@@ -737,6 +797,8 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``landing-rate.rst``: the landing rate with responses back to back and the register port's reset flag, both faults of the release RTL, with figures before and after their mends.
+* ``mended-layout.rst``: the mended RTL laid out again, the routed repair's new setup and clock buffer swaps, and what each configuration reached.
 * ``compact-trial.rst``: the compact outline placed, clocked and globally routed with the base's scripts, read against the base at the same stage, and the fixes taken from it.
 * ``compact.rst``: the compact outline's full runs and sign-off, the base rebuilt on a new machine, and the proof that the clock tree scripts' shared procs change no database.
 * ``grade-1g.rst``: the 1 GHz grade's trial with the base's scripts, the clock trees tried on its placement, the plan taken from them, and the grade's full runs and sign-off.

@@ -33,11 +33,13 @@ Release 1.0 (commit 23261a3) signed off the base only, and ``runs/index.rst`` ke
 Toward release 4.0
 ==================
 
-Release 4.0 adds the compact outline ``wbm_compact`` and has not had its release run yet. What stands at 17dab92:
+Release 4.0 has had no release run. Since release 3.0 the RTL of every configuration has changed, because it had two faults (``landing-rate.rst``), and the mended RTL has been laid out again in the main checkout (``mended-layout.rst``). What stands:
 
-* ``make signoff`` runs two lanes, the base with its ECO revisions and beside them the 1 GHz grade then the compact outline, and every detailed or ECO route takes one lock for the machine (``/tmp/wbm-route.lock``). The compact outline's detailed route took 65 and 72 minutes on this machine, the base's 50. ``make handoff-all`` builds the five hand-off folders after it, in the same clone.
-* The compact outline is not signed off. Its second full run (scripts of 66e528e) passed 28 checks and every own check, and failed ``electrical`` on one net over the slew limit at FF and TT and ``record`` (``compact.rst``).
-* The released configurations' scripts changed for the compact outline and for the clock tree's shared procs. On this machine the base's databases from floorplan to global route and the grade's placed and clock tree databases are byte-identical to those of the release 3.0 scripts, and the base's final database of the release 3.0 scripts has release 3.0's hash (``compact.rst``). The later stages' scripts changed only in the last repair's slew step, which finds no pin over the limit in the base's route. Their final databases are shown equal only by the release run.
+* The base ``wbm`` is signed off on the mended RTL (``SIGNOFF PASS wbm: 28 passed``, recorded), with the flow of beecdea, whose database the flow of bb7b146 rebuilds by SHA-256.
+* The 1 GHz grade passed 28 checks and failed ``gatesim`` on the bench's own reset coverage at 1.000 ns, which the bench of 8567b88 addresses.
+* The functional ECO did not build on the new base (``DRT-1231`` in its route). The compact outline was not routed to the end.
+* ``make signoff`` runs two lanes, the base with its ECO revisions and beside them the 1 GHz grade then the compact outline, and every detailed or ECO route takes one lock for the machine (``/tmp/wbm-route.lock``). With the lanes and the sign-offs beside it, the compact outline's detailed route had not ended after 77 minutes, against 65 and 72 minutes alone, so the five configurations do not fit in one session's run on this machine.
+* The released configurations' final databases are no longer those of release 3.0, since their RTL changed.
 
 Release 3.0
 ===========

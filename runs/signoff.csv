@@ -16,21 +16,21 @@ wbm,synth_cells,46280
 wbm,timed_endpoints,41892
 wbm,wire_length_um,414148
 wbm_1g,bench_beat_rate_permille,1000
-wbm_1g,bench_completion_latency_cycles,10
+wbm_1g,bench_completion_latency_cycles,11
 wbm_1g,bench_completion_rate_permille,1000
-wbm_1g,cell_area_um2,8046.85
+wbm_1g,cell_area_um2,8051.09
 wbm_1g,core_area_um2,30100.2
 wbm_1g,die_area_um2,31639.2
 wbm_1g,excepted_endpoints,312
 wbm_1g,exceptions,12
-wbm_1g,hold_slack_ns,0.003539
+wbm_1g,hold_slack_ns,0.001359
 wbm_1g,max_delays_ns,11
 wbm_1g,period_ns,1
-wbm_1g,power_mw,80.5474
-wbm_1g,setup_slack_ns,0.007447
-wbm_1g,synth_cells,46276
-wbm_1g,timed_endpoints,42012
-wbm_1g,wire_length_um,407576
+wbm_1g,power_mw,80.8123
+wbm_1g,setup_slack_ns,0.017691
+wbm_1g,synth_cells,46280
+wbm_1g,timed_endpoints,41978
+wbm_1g,wire_length_um,416399
 wbm_eco,bench_beat_rate_permille,1000
 wbm_eco,bench_completion_latency_cycles,10
 wbm_eco,bench_completion_rate_permille,1000
