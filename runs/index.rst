@@ -701,7 +701,7 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 7,918.8 (sign-off cell area)
    * - 1 GHz grade on the mended RTL, flow of bb7b146 (``mended-layout.rst``)
      - dead615
-     - SIGNOFF FAIL wbm_1g, 28 passed; failed gatesim (the bench's own reset coverage at 1.000 ns)
+     - SIGNOFF FAIL wbm_1g, 28 passed; failed gatesim (the bench's own reset coverage at 1.000 ns). With the bench of 8567b88 on the same database: SIGNOFF PASS wbm_1g, 29 passed, recorded
      - +17.7 (sign-off)
      - 0
      - +1.4 at FF (sign-off)

@@ -54,7 +54,7 @@ The grade's first routed repair stopped with ``STA-0341 incomplete command at en
     fail final/test=core_reset,seed=9,period_ns=1.000: fails from seed1, seed2, seed3, ones: BENCH FAIL core cycle 5594,
          15803217: bench: no core reset was asserted between clock edges with these high: wdat_ready
 
-The bench requires each of the eight reset-gated outputs to be high at least once at a reset assertion between clock edges, and on the grade's netlist ``wdat_ready`` never was. This is the bench's own coverage, not a check of the design, and the same run passes on the RTL at 1.000 ns. It stands in ``signoff/pending``.
+The bench requires each of the eight reset-gated outputs to be high at least once at a reset assertion between clock edges, and on the grade's netlist ``wdat_ready`` never was. This is the bench's own coverage, not a check of the design, and the same run passed on the RTL at 1.000 ns. The bench now waits, before two of its resets, until the outputs that each must cover are high (8567b88). On the same database the grade then ended ``SIGNOFF PASS wbm_1g: 29 passed`` with ``--record``, the first attempt of that run failing only on the stale pending row, and every own check passed. The base's ``bench`` and ``gatesim`` passed again with that bench (24 of 24 gate-level items).
 
 Functional ECO
 ==============

@@ -11,7 +11,7 @@ The RTL of release 3.0 had two faults, mended here: a write whose responses came
 | target | limit | base `wbm` | 1 GHz grade `wbm_1g` |
 |---|---|---|---|
 | core_clk period | 1.176 ns, 1.000 ns for the grade | 1.176 ns | 1.000 ns |
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | FAIL, 28 passed; failed `gatesim` (the bench's own reset coverage, see Status) |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 |
 | last write response to completion, no contention, responses back to back included | 12 cycles | 12 | 11 |
 | placed cells | about 50,000 | 52,552, of which 687 spare (1.3%) | 53,591, with 687 spare cells |
@@ -34,10 +34,10 @@ The clock insertion, SLVT share and scan shift are the project's own checks (`ma
 
 ## Status
 
-Release 3.0 (commit da3e48b) was signed off, but its RTL has the two faults above, so it should not ship. On the mended RTL:
+Release 3.0 (commit da3e48b) was signed off, but its RTL has the two faults above, so it should not ship. On the mended RTL the base and the 1 GHz grade are signed off, and the flush-priority revisions and the compact outline are not:
 
 * The base `wbm` is signed off (`SIGNOFF PASS wbm: 28 passed`), and every own check passed. The bench changed after that run (8567b88, the stimulus of `test=core_reset`), and `bench` and `gatesim` of the base passed again with it.
-* The 1 GHz grade `wbm_1g` passed every check but `gatesim`. On its netlist at 1.000 ns the bench's `test=core_reset` never asserted a reset while `wdat_ready` was high, which the bench itself requires, so the run failed its own coverage and not a check of the design. It stands in `signoff/pending`.
+* The 1 GHz grade `wbm_1g` is signed off (`SIGNOFF PASS wbm_1g: 29 passed`, recorded), with the bench of 8567b88, and every own check passed. A first sign-off with the bench before it failed `gatesim` only, because on the grade's netlist `test=core_reset` never asserted a reset while `wdat_ready` was high, which the bench's own coverage requires. The bench now waits for those outputs.
 * Neither flush-priority revision built on the new base. In both ECO routes, the functional ECO's (52 cells added) and the metal-only one's (52 spares bound), the detailed router stopped in its third iteration with `DRT-1231`, no access point for the `SE` pin of `u_gate.g_flush[13].seq[0]`, an untouched flop beside the edit. The cause has not been found. It stands in `signoff/pending`.
 * The compact outline `wbm_compact` was placed and globally routed on the mended RTL (setup -10.2 ps at SS after the repair, on one grant-loop path with a hold buffer), and its detailed route was stopped after 77 minutes to free the route for the ECO revisions. Its figures from the release RTL are in [runs/compact.rst](runs/compact.rst).
 * Sign-off's crossing check stops at the asynchronous pins of the register port's reset flag and cannot see what the flag feeds. Our `own_reset_flag` check (`scripts/check_reset_flag.tcl`) stands in, in CI and in every sign-off, and `signoff/pending` lists the item with a `tool:` reason.
