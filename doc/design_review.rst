@@ -318,4 +318,4 @@ Two faults were found in the RTL of every released configuration after release 3
      - A core reset asserted in the sampling window of the ``reg_clk`` edge that takes a read's acknowledge can leave ``csr_ack`` high with a ``csr_rdata`` that no access returned, because the reset flag, asserted asynchronously, was a term of the next state of 34 ``reg_clk`` flops.
      - serious
      - The flag reaches the ``reg_clk`` state only through a two-flop synchroniser, and holds ``csr_ack`` low directly, as does its synchronised copy, because a reset shorter than two ``reg_clk`` cycles would otherwise let an acknowledge taken during it through.
-     - ``own_reset_flag`` on the placed and final databases (34 flops on the release netlist, none now), and ``test=pending_access``, which found the short-reset case in the first form of the fix.
+     - ``own_reset_flag`` on the placed and final databases (34 flops on the release netlist, none now), and the pending-access sweep of ``test=core_reset`` (also run alone as ``test=pending_access``), which found the short-reset case in the first form of the fix.

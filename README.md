@@ -71,9 +71,9 @@ No limit covers these:
 * With write responses one a cycle, `axi_bready` falls for a cycle whenever a landing read meets the link write of the landing before it in one descriptor bank, so a run of 64 responses is taken in 73 to 85 cycles. The latency counts from the last handshake, the interface sets no rate for `axi_bready`, and the bench checks none.
 * An acknowledge that is high when the core reset is asserted falls with it, and the access is performed again if `csr_req` is still high.
 * The spare cells are 1.3% of the cells, against a planning estimate near 3%, because the field is sized from the functional ECO's own edit ([runs/spares.rst](runs/spares.rst)).
-* Bound to the 1 GHz grade's spares, the flush priority misses setup at SS by 87.4 ps, because the spare chain takes 261 ps of the loop. A functional ECO of the grade was not tried.
-* The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate).
-* At 850 MHz the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry is 10.6 mV. The 1 GHz grade has them at 4.18 um.
+* Bound to the 1 GHz grade's spares of release 3.0, the flush priority missed setup at SS by 87.4 ps, because the spare chain takes 261 ps of the loop. A functional ECO of the grade was not tried.
+* The SLVT spares on the grant loop leak about 24 uW at SS (placed estimate of release 3.0, not measured again).
+* At 850 MHz the M5 straps over the two-port macros stand 5.4 um apart, and the drop at their entry was 10.6 mV in release 3.0. The 1 GHz grade has them at 4.18 um.
 * Clocking the clock gates later, to give the paths that end at their enables more margin, was not tried.
 * The drc seeds of every configuration were chosen by a script outside the repository that predicts each seed's windows. The coverage rests on the finished runs, and the seed lists are committed.
 * The metal-only stage does not check that a router patch it drops was not needed by a new route (none was in release 2.0). The functional ECO keeps router patches on 109 untouched nets, none near a new route, and gives their own wire back only to the nets in the router's markers ([runs/eco-routed.rst](runs/eco-routed.rst)).
