@@ -42,6 +42,20 @@ eco-model: $(ECO_STAMP)
 eco-synth: $(ECO_STAMP)
 	@$(MAKE) --no-print-directory -f flow/flow.mk synth FLOW_OUT=$(ECO_DIR)/flow FLOW_RTL_LIST=$(ECO_DIR)/files.f
 
+# An ECO stage in up to four attempts: FOLDER, NAME (of the log), ENV, SCRIPT. An attempt whose detailed
+# route stops with DRT-1231 adds the pin's net to FOLDER/access_nets.txt (flow/eco_route.tcl), and the next
+# attempt routes that net again too. Each build starts with the list empty, so a rebuild repeats the attempts.
+define eco_attempts
+rm -f $(1)/access_nets.txt; \
+for attempt in 1 2 3 4; do \
+  $(3) flock $(1)/.lock $(FLOW_ROUTE_LOCK) $(FLOW_OPENROAD) $(4) > $(1)/logs/$(2).log 2>&1 && exit 0; \
+  { grep -q 'added to .*access_nets.txt for the next attempt' $(1)/logs/$(2).log && [ $$attempt -lt 4 ]; } || break; \
+  cp $(1)/logs/$(2).log $(1)/logs/$(2).attempt$$attempt.log; \
+  echo "flow: $(2) attempt $$attempt stopped with DRT-1231, $$(tail -n 1 $(1)/access_nets.txt) is routed again"; \
+done; \
+tail -n 40 $(1)/logs/$(2).log; echo "flow: $(2) failed, see $(1)/logs/$(2).log"; exit 1
+endef
+
 # ECO on the base's routed and filled database, which make rebuilds first when its sources changed
 ECO_FLOW  := $(ECO_DIR)/flow
 ECO_FINAL := $(ECO_FLOW)/final
@@ -56,11 +70,10 @@ eco: $(ECO_FINAL)/wbm.odb $(ECO_TIMING)
 eco-gds: $(ECO_FINAL)/wbm.gds
 
 $(ECO_FINAL)/wbm.odb $(ECO_FINAL)/wbm.def $(ECO_FINAL)/wbm.v $(ECO_FINAL)/wbm.spef &: \
-  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/route_guard.tcl $(FLOW_BACKEND)
+  $(ECO_BASE) flow/eco.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/route_guard.tcl eco/access_nets.txt $(FLOW_BACKEND)
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "flow: eco"
-	@$(ECO_ENV) flock $(ECO_FLOW)/.lock $(FLOW_ROUTE_LOCK) $(FLOW_OPENROAD) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || \
-	  { tail -n 40 $(ECO_FLOW)/logs/eco.log; echo "flow: eco failed, see $(ECO_FLOW)/logs/eco.log"; exit 1; }
+	@$(call eco_attempts,$(ECO_FLOW),eco,$(ECO_ENV),flow/eco.tcl)
 
 # Timing of the ECO database as of the base's, one corner a session, with the paths through the new masks
 $(ECO_TIMING): $(ECO_FLOW)/reports/eco_timing_%.txt: $(ECO_FINAL)/wbm.odb flow/final_timing.tcl $(FLOW_BACKEND)
@@ -139,11 +152,10 @@ eco-metal-gds: $(METAL_FINAL)/wbm.gds
 
 $(METAL_FINAL)/wbm.odb $(METAL_FINAL)/wbm.def $(METAL_FINAL)/wbm.v $(METAL_FINAL)/wbm.spef &: \
   $(ECO_BASE) flow/eco_metal.tcl flow/eco_netlist.tcl flow/eco_route.tcl flow/spare_sites.tcl flow/route_guard.tcl \
-  $(FLOW_BACKEND)
+  eco/access_nets.txt $(FLOW_BACKEND)
 	@mkdir -p $(METAL_FLOW)/logs
 	@echo "flow: eco metal"
-	@$(METAL_ENV) flock $(METAL_FLOW)/.lock $(FLOW_ROUTE_LOCK) $(FLOW_OPENROAD) flow/eco_metal.tcl > $(METAL_FLOW)/logs/eco_metal.log 2>&1 || \
-	  { tail -n 40 $(METAL_FLOW)/logs/eco_metal.log; echo "flow: eco metal failed, see $(METAL_FLOW)/logs/eco_metal.log"; exit 1; }
+	@$(call eco_attempts,$(METAL_FLOW),eco_metal,$(METAL_ENV),flow/eco_metal.tcl)
 
 # Timing one corner a session, with the paths through the spare AND3s that now mask the group terms
 $(METAL_TIMING): $(METAL_FLOW)/reports/eco_metal_timing_%.txt: $(METAL_FINAL)/wbm.odb flow/final_timing.tcl $(FLOW_BACKEND)

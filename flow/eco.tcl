@@ -11,9 +11,7 @@ global_route -start_incremental
 source flow/eco_netlist.tcl
 
 # Nets whose M1, V1 or M2 wiring lies over a new cell give way as well, so that the new pins can be
-# reached. Each is marked for the global router by reconnecting one of its pins, never a spare gate's. A
-# spare cluster's tie net is marked at its tie cell's output, which leaves every spare input as it was.
-# Clock nets stay.
+# reached. Clock nets stay.
 set pin_layers {M1 M2 V1}
 set cell_boxes {}
 foreach inst $eco_cells {
@@ -59,34 +57,19 @@ foreach net [$block getNets] {
     }
   }
   if {$hit} {
-    set pin ""
-    foreach candidate [$net getITerms] {
-      if {![string match spare_* [[$candidate getInst] getName]]} {
-        set pin $candidate
-        break
-      }
-    }
-    if {$pin eq ""} {
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set pin $candidate
-        }
-      }
-    }
-    set inst [$pin getInst]
-    set keep_inst [$inst isDoNotTouch]
-    set keep_net [$net isDoNotTouch]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $pin disconnect
-    $pin connect $net
-    $inst setDoNotTouch $keep_inst
-    $net setDoNotTouch $keep_net
-    touch $net
+    mark_for_route $net
     incr crossing
   }
 }
 puts "ECO: $crossing nets with wiring over the new cells"
+set access 0
+foreach net [access_nets $out] {
+  if {![dict exists $eco_nets [$net getName]]} {
+    mark_for_route $net
+    incr access
+  }
+}
+puts "ECO: $access untouched nets routed again for their pins' access"
 
 # Every net with a new or moved pin loses its wires and is routed again.
 dict for {name net} $eco_nets {

@@ -175,6 +175,14 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO metal: $crossing untouched nets with wiring over the used spares"
+set access 0
+foreach net [access_nets $out] {
+  if {![dict exists $eco_nets [$net getName]]} {
+    dict set eco_nets [$net getName] $net
+    incr access
+  }
+}
+puts "ECO metal: $access untouched nets routed again for their pins' access"
 
 # Each net to route is marked for the global router by reconnecting one of its pins, and loses its wires.
 dict for {name net} $eco_nets {

@@ -30,6 +30,62 @@ proc new_net {name} {
   return $net
 }
 
+# Marks an untouched net for the global router by reconnecting one of its pins, never a spare gate's. A spare
+# cluster's tie net is marked at its tie cell's output, which leaves every spare input as it was.
+proc mark_for_route {net} {
+  set pin ""
+  foreach candidate [$net getITerms] {
+    if {![string match spare_* [[$candidate getInst] getName]]} {
+      set pin $candidate
+      break
+    }
+  }
+  if {$pin eq ""} {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set pin $candidate
+      }
+    }
+  }
+  set inst [$pin getInst]
+  set keep_inst [$inst isDoNotTouch]
+  set keep_net [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  $inst setDoNotTouch $keep_inst
+  $net setDoNotTouch $keep_net
+  touch $net
+}
+
+# Untouched nets that the stage routes again from the global route on, because the detailed router found a
+# pin of theirs without access point when they kept their wires: those of eco/access_nets.txt, and those
+# that an earlier attempt of this build added to the stage's folder (flow/eco_route.tcl)
+proc access_nets {folder} {
+  global block
+  set nets {}
+  foreach file [list eco/access_nets.txt $folder/access_nets.txt] {
+    if {![file exists $file]} {
+      continue
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      set name [string trim [regsub {#.*} $line ""]]
+      if {$name eq ""} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: $file names $name, which is not a net of the base"
+      }
+      dict set nets $name $net
+    }
+    close $channel
+  }
+  return [dict values $nets]
+}
+
 # New cell, named apart from every net, at the mean location of the cells on the given nets; the legalizer moves it to a free site.
 proc new_cell {master name connections} {
   global block db eco_cells
