@@ -72,7 +72,21 @@ The metal-only stage bound the edit's 52 cells to spares, routed 184 nets again,
 
     [ERROR DRT-1231] Pin u_gate.g_flush\[13\].seq\[0\]$_DFF_P_/SE does not have access point
 
-The flop is an RVT ``SDFHx1`` that neither stage touched, with RVT neighbours, so none of the routed repair's threshold or clock buffer swaps lies beside it. Both stages hold most untouched nets as special wiring during their route (42,248 and 42,742 nets), which may leave the pin without an access point, but that was not checked. Neither flush-priority revision has a layout of the mended RTL.
+The flop is an RVT ``SDFHx1`` that neither stage touched, with RVT neighbours, so none of the routed repair's threshold or clock buffer swaps lies beside it.
+
+The stopped routes' cause
+=========================
+
+A probe ran the functional stage up to its detailed route (held and kept nets as in the stage, in a session of its own) and read the pin and its net. The flop lies more than 5 um from every new cell. All five of its signal nets were kept as regular wiring without guides, because each has wiring within 1 um of a new route's guide, and ``SE`` is on ``net7049``, a scan-enable net of 46 pins. The ``SE`` pin of ``SDFHx1`` is an M1 shape at each end of the cell joined by M2. The net's wire meets it on that M2 at the right end, at x = 172.701 to 172.719 um. After the pin access was computed again among the held wiring, the pin's preferred access point lay at the left end, at x = 171.729 um, 1 um away.
+
+The router's source (``FlexDRWorker::initNet_term_helper``) explains the stop. A worker takes a pin where the net's wire inside its box meets it, keeps only the pin's access points inside its box, and stops with ``DRT-1231`` when none is left. The third iteration's boxes are offset from the first two, and one of them held the wire's end and not the left end of the pin. A kept net cannot move its wire to the new access points, because the router rips up no net without guides.
+
+A check before the route, comparing every kept pin's wire with its access points, was tried and dropped: the Tcl interface gives only the preferred point of a pin, not all of them. With only that point it flagged 9,444 of the 9,995 kept nets. The stage now routes such a net again from the global route on, so that the router chooses its access as for the new nets (``eco/access_nets.txt`` names ``net7049``). A stage that stops the same way at another pin writes that pin's net to ``access_nets.txt`` in its own folder and fails, and ``eco/eco.mk`` runs it again with that net routed too, up to four attempts. Each build starts with the folder's list empty. A stand-in for OpenROAD that stops twice showed the loop run three attempts and pass the two nets on. The first form of the fix routed the net again in the same session, after a second ``detailed_route``: that route passed the third iteration but ended at 293 markers, 23 of them on the new routes, against 165 after the first route's second iteration, so it was dropped.
+
+Functional ECO on the mended base
+---------------------------------
+
+``make eco`` at c281828 ran in one attempt: 52 cells added, 78 untouched nets with wiring over them and ``net7049`` released, 189 nets routed, 10,037 nets kept as regular wiring and 42,699 held. The router's violations were 824, 174, 149, 145 and 144 after iterations 0 to 4 and 144 to iteration 10, all between untouched objects, and the guard passed. The detailed route took 29 min 43 s and 18.3 GB at 7 threads, and the stage about 33 minutes. ``make check-eco`` passed: 51 gates and 1 flop added, 52 instances changed, none resized, moved or removed, 11 of 11 macros in place. The flow's extracted timing read setup +4.2 ps and hold +15.2 ps at SS, and hold +4.5 ps at FF. The worst setup path is the grant loop through the new masks, from ``u_gate.flush_wait[62]`` to ``u_gate.eligible[75]``.
 
 Compact outline
 ===============

@@ -32,22 +32,22 @@ wbm_1g,synth_cells,46280
 wbm_1g,timed_endpoints,41978
 wbm_1g,wire_length_um,416399
 wbm_eco,bench_beat_rate_permille,1000
-wbm_eco,bench_completion_latency_cycles,10
+wbm_eco,bench_completion_latency_cycles,12
 wbm_eco,bench_completion_rate_permille,1000
-wbm_eco,cell_area_um2,7851.72
+wbm_eco,cell_area_um2,7924.86
 wbm_eco,core_area_um2,30100.2
 wbm_eco,die_area_um2,31639.2
 wbm_eco,eco_cells_changed,52
 wbm_eco,excepted_endpoints,312
 wbm_eco,exceptions,12
-wbm_eco,hold_slack_ns,0.001827
+wbm_eco,hold_slack_ns,0.00453
 wbm_eco,max_delays_ns,11.176
 wbm_eco,period_ns,1.176
-wbm_eco,power_mw,68.4248
-wbm_eco,setup_slack_ns,0.030093
-wbm_eco,synth_cells,46014
-wbm_eco,timed_endpoints,41826
-wbm_eco,wire_length_um,403651
+wbm_eco,power_mw,68.5671
+wbm_eco,setup_slack_ns,0.004164
+wbm_eco,synth_cells,46226
+wbm_eco,timed_endpoints,41896
+wbm_eco,wire_length_um,415149
 wbm_eco_metal,bench_beat_rate_permille,1000
 wbm_eco_metal,bench_completion_latency_cycles,10
 wbm_eco_metal,bench_completion_rate_permille,1000
