@@ -307,7 +307,7 @@ ECO budget
 
 The ECO is held to at most 150 gates added, at most 4 flops added, and at most 400 instances added, resized or moved, all counted on the routed database against the base. The change needs one flop and about 50 gates. ``flush_hold`` reads the 16 flush eligible flops (``eligible[176]`` to ``eligible[191]``), bit 6 of the 16 wait counts and the new flop, with 16 OR-AND gates, four 4-input NOR gates and one 4-input AND gate that gives its inverse. The 22 any-term nets that the base keeps by name (``any_all`` and ``any_masked`` of groups 0 to 10) each get a 2-input AND with that inverse, the flop's input takes one gate for the synchronous reset, and about three buffers drive the 23 loads. The rest of the 400 is left for timing and hold repair around the new cells.
 
-The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps. On the base's global-routed database the edit met timing (the loop at +16.2 ps against the base's +10.8 ps), and the routed ECO revision has not been timed yet.
+The hold term is three gate levels from flops, and the any terms are two. On the path from the flush entries' flops the gated any terms are therefore ready two levels later than in the base, about 80 ps against the loop's reserve of 40 ps, and one level later on the path from the write entries' flops. The loop's estimate of about 560 ps leaves room for that within 916 ps. On the base's global-routed database the edit met timing (the loop at +16.2 ps against the base's +10.8 ps). On the routed ECO revision of the mended RTL the loop through the new masks is the worst setup path of the block in the flow's report, at +4.2 ps at SS (``u_gate.flush_wait[62]`` to ``u_gate.eligible[75]``), and sign-off reads the same +4.2 ps.
 
 Metal-only revision
 -------------------

@@ -719,6 +719,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 158 router violations at the stop
      - 52 cells added
      - not read
+   * - functional ECO on the new base, ECO stage of c281828 (``mended-layout.rst``)
+     - dead615 with eco/
+     - SIGNOFF PASS wbm_eco, 29 passed, recorded
+     - +4.2 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.91%; 144 router markers, all between untouched objects
+     - 52,604 (52 added)
+     - 7,924.9 (sign-off cell area)
+   * - metal-only ECO on the new base, ECO stage of c281828 (``mended-layout.rst``)
+     - dead615 with eco/
+     - SIGNOFF OPEN wbm_eco_metal, 28 passed, open: slack, recorded
+     - -39.9 (sign-off), grant loop through the spare masks
+     - -563.6 (flow)
+     - +4.5 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.91%; 149 router markers, all between untouched objects
+     - 52,552 (52 spares bound)
+     - 7,918.8 (sign-off cell area)
    * - compact outline on the mended RTL, flow of d373f0c, to global route and part of the detailed route
      - dead615
      - global route with repair; detailed route stopped at its third iteration (746 violations, 77 min)

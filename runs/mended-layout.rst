@@ -88,6 +88,52 @@ Functional ECO on the mended base
 
 ``make eco`` at c281828 ran in one attempt: 52 cells added, 78 untouched nets with wiring over them and ``net7049`` released, 189 nets routed, 10,037 nets kept as regular wiring and 42,699 held. The router's violations were 824, 174, 149, 145 and 144 after iterations 0 to 4 and 144 to iteration 10, all between untouched objects, and the guard passed. The detailed route took 29 min 43 s and 18.3 GB at 7 threads, and the stage about 33 minutes. ``make check-eco`` passed: 51 gates and 1 flop added, 52 instances changed, none resized, moved or removed, 11 of 11 macros in place. The flow's extracted timing read setup +4.2 ps and hold +15.2 ps at SS, and hold +4.5 ps at FF. The worst setup path is the grant loop through the new masks, from ``u_gate.flush_wait[62]`` to ``u_gate.eligible[75]``.
 
+Metal-only ECO on the mended base
+---------------------------------
+
+``make eco-metal`` at c281828 ran in one attempt: 52 spares bound, 130 nets with changed pins, 54 untouched nets with wiring over the used spares and ``net7049`` released, 185 nets routed on M2 to M6, 10,546 nets kept as regular wiring and 42,190 held. The router's violations were 786, 163, 154 and 149 after iterations 0 to 3 and 149 to iteration 10, all between untouched objects, and the guard passed. The detailed route took 33 min 24 s and 21.2 GB at 7 threads. Every kept net but one got its own wire back.
+
+The flow's extracted timing read setup -39.9 ps at SS, with 38 endpoints missing, and hold +15.2 ps at SS and +4.5 ps at FF. Every failing path is the grant loop through the spare masks. On the worst one, from ``u_gate.flush_wait[62]`` to ``u_gate.eligible[75]``, the functional ECO and the metal-only revision differ only in the edit's cells and wires:
+
+.. list-table:: Stage delays on the worst path at SS, ps (``eco_mask_paths.txt`` and ``eco_metal_mask_paths.txt``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - functional ECO
+     - metal-only
+     - difference
+   * - hold term ``AOI21x1`` (its output load, fF)
+     - 48.5 (4.10)
+     - 63.6 (7.21)
+     - +15.1
+   * - quad ``OR4x1``
+     - 49.9
+     - 62.1
+     - +12.2
+   * - half ``NOR2x1``
+     - 24.5
+     - 32.4
+     - +7.9
+   * - wire ``BUFx6f``
+     - 27.3
+     - 27.3
+     - 0
+   * - mask ``BUFx8`` (22 loads)
+     - 61.0
+     - 77.9
+     - +16.9
+   * - group mask ``AND3x2``
+     - 61.8
+     - 55.8
+     - -6.0
+   * - path slack
+     - +4.2
+     - -39.9
+     - -44.1
+
+Each used spare lies within 0.2 to 12.7 um of the functional ECO's legalized cell (``eco_metal_spares.txt``), and the chain's spares lie in five fields (14, 12, 16, 20 and 0), so its wires are longer. In release 3.0 the metal-only revision read +28.9 ps of setup against the functional ECO's +29.3 ps, and on the base of the metal-only run record ("Metal-only ECO: the flush priority on the spares") the loop had +74.3 ps, +53.8 ps through the spare masks. On the mended base the loop has +44.3 ps and the functional ECO leaves +4.2 ps, so the loop no longer has room for the spare chain's wires. A metal-only change can neither move, resize nor add a cell, and the threshold swaps of the routed repair change the implant layers, so the stage has no means left to close it. It stands in ``signoff/pending`` with its figure.
+
 Compact outline
 ===============
 

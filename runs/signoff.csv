@@ -49,18 +49,18 @@ wbm_eco,synth_cells,46226
 wbm_eco,timed_endpoints,41896
 wbm_eco,wire_length_um,415149
 wbm_eco_metal,bench_beat_rate_permille,1000
-wbm_eco_metal,bench_completion_latency_cycles,10
+wbm_eco_metal,bench_completion_latency_cycles,12
 wbm_eco_metal,bench_completion_rate_permille,1000
-wbm_eco_metal,cell_area_um2,7970.1
+wbm_eco_metal,cell_area_um2,7918.84
 wbm_eco_metal,core_area_um2,30100.2
 wbm_eco_metal,die_area_um2,31639.2
 wbm_eco_metal,excepted_endpoints,312
 wbm_eco_metal,exceptions,12
-wbm_eco_metal,hold_slack_ns,0.002684
+wbm_eco_metal,hold_slack_ns,0.004528
 wbm_eco_metal,max_delays_ns,11.176
 wbm_eco_metal,period_ns,1.176
-wbm_eco_metal,power_mw,68.6341
-wbm_eco_metal,setup_slack_ns,0.028861
-wbm_eco_metal,synth_cells,46014
-wbm_eco_metal,timed_endpoints,41912
-wbm_eco_metal,wire_length_um,407381
+wbm_eco_metal,power_mw,68.5654
+wbm_eco_metal,setup_slack_ns,-0.039907
+wbm_eco_metal,synth_cells,46226
+wbm_eco_metal,timed_endpoints,41894
+wbm_eco_metal,wire_length_um,415231
