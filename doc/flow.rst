@@ -80,7 +80,7 @@ Make targets
    * - ``make eco-rtl``, ``make eco-sim``, ``make eco-trace``, ``make eco-synth``
      - the late change (flush priority) as the patches in ``eco/`` applied to a copy under ``build/eco``, with its bench runs, its trace comparison and its synthesis
    * - ``make eco``, ``make check-eco``, ``make eco-gds``
-     - the late change as an edit of the base's final database (``flow/eco.tcl``), its budget check against the base, and its GDS
+     - the late change as an edit of the base's final database (``flow/eco.tcl``), its budget check against the base, and its GDS. Both ECO stages route again, besides the edit's nets, the untouched nets of ``eco/access_nets.txt``. A stage whose detailed route stops with ``DRT-1231`` at another pin writes that pin's net to ``access_nets.txt`` in its folder and is run again, up to four attempts
    * - ``make eco-checks``, ``make signoff-eco``
      - the own checks on the ECO database and the patched RTL, and the same followed by ``signoff run signoff/wbm_eco.toml``
    * - ``make eco-views``, ``make handoff-eco``
