@@ -749,6 +749,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not finished
      - not read
      - not read
+   * - compact outline on the mended RTL, flow of bb7b146, ``make GRADE=compact finish`` and ``make signoff-compact`` (``mended-layout.rst``)
+     - dead615
+     - SIGNOFF FAIL wbm_compact, 28 passed, on two stale pending rows; on the same database without them SIGNOFF PASS wbm_compact, 29 passed, recorded
+     - +12.1 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.46%; route 75 min, 0 violations after iteration 4
+     - 52,466
+     - 7,896.5 (sign-off cell area)
 
 Flow timing by corner
 =====================

@@ -137,9 +137,13 @@ Each used spare lies within 0.2 to 12.7 um of the functional ECO's legalized cel
 Compact outline
 ===============
 
-The compact outline was placed and globally routed on the mended RTL with the new slew margin of its global route's repair. After the repair setup at SS read -10.2 ps on one grant-loop path, from ``u_gate.u_grant_arb.entry_mask[11]`` to ``u_gate.eligible[77]``, whose last 130 ps is a hold buffer (``HB4xp67``). The detailed route ran beside the base's repair and sign-off and the grade's sign-off, and after 77 minutes it was at its third iteration with 746 violations, against 65 to 72 minutes for a whole route in the earlier runs. It was stopped so that the ECO routes could take the route lock.
+The compact outline was placed and globally routed on the mended RTL with the new slew margin of its global route's repair. After the repair setup at SS read -10.2 ps on one grant-loop path, from ``u_gate.u_grant_arb.entry_mask[11]`` to ``u_gate.eligible[77]``, whose last 130 ps is a hold buffer (``HB4xp67``). A first detailed route ran beside the base's repair and sign-off and the grade's sign-off, and after 77 minutes it was at its third iteration with 746 violations. It was stopped so that the ECO routes could take the route lock. A second was stopped after 25 minutes for the same reason.
+
+``make GRADE=compact finish`` then routed it from the same global route after both ECO routes. The detailed route took 75 minutes and 19.7 GB at 7 threads, beside the metal-only sign-off, a CI rehearsal and drc runs of the base, with 8,051, 1,002, 537, 4 and 0 violations after iterations 0 to 4. The routed repair found no pin over its slew limit. The flow's extracted timing read setup +12.1 ps and hold +16.3 ps at SS, hold +3.9 ps at FF, and the grant loop +47.9 ps at SS.
+
+The first ``make signoff-compact SIGNOFF_FLAGS=--record`` passed every check and every own check but failed ``electrical`` and ``record`` on their pending rows, which no longer had anything under them. The worst slew is now 0.319 ns at FF against 0.32 ns, on ``u_land.write_nsid[570]``'s NAND2 input, and the net of 0.338 ns in the release RTL's layout has no pin over. Both rows were removed, and on the same database ``make signoff-compact SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS wbm_compact: 29 passed``, with every own check and the floorplan check passing: utilization 72.5% of cells and macros, port registers 46.6 ps at SS, IR 2.46%, 52,466 cells on 24,490 um2. ``runs/routed_compact.png`` is this layout.
 
 Not run
 =======
 
-No drc coverage beyond sign-off's own windows, no hand-off folders and no release run from a clean clone were made of these layouts.
+``make drc-cover-wbm`` ran the base's 22 committed seeds on the mended base, all passing, and with sign-off's own run they cover 334 of its 336 windows: (10,15) and (19,8) are left. The ECO revisions, the grade and the compact outline were checked only on sign-off's own windows. No hand-off folders and no release run from a clean clone were made of these layouts.

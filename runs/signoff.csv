@@ -31,6 +31,22 @@ wbm_1g,setup_slack_ns,0.017691
 wbm_1g,synth_cells,46280
 wbm_1g,timed_endpoints,41978
 wbm_1g,wire_length_um,416399
+wbm_compact,bench_beat_rate_permille,1000
+wbm_compact,bench_completion_latency_cycles,12
+wbm_compact,bench_completion_rate_permille,1000
+wbm_compact,cell_area_um2,7896.46
+wbm_compact,core_area_um2,23138.2
+wbm_compact,die_area_um2,24489.9
+wbm_compact,excepted_endpoints,312
+wbm_compact,exceptions,12
+wbm_compact,hold_slack_ns,0.003949
+wbm_compact,max_delays_ns,11.176
+wbm_compact,period_ns,1.176
+wbm_compact,power_mw,68.4704
+wbm_compact,setup_slack_ns,0.012108
+wbm_compact,synth_cells,46280
+wbm_compact,timed_endpoints,41892
+wbm_compact,wire_length_um,409319
 wbm_eco,bench_beat_rate_permille,1000
 wbm_eco,bench_completion_latency_cycles,12
 wbm_eco,bench_completion_rate_permille,1000
