@@ -719,6 +719,26 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - 158 router violations at the stop
      - 52 cells added
      - not read
+   * - probes of the functional ECO stage up to its detailed route on the mended base, in sessions of their own (``mended-layout.rst``, section The stopped routes' cause)
+     - dead615 with eco/
+     - the stopped pin's net ``net7049`` kept without guides, its wire meeting the pin 1 um from the recomputed preferred access point; a check of every kept pin against its preferred point flagged 9,444 of 9,995 kept nets, so it was dropped
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 52 cells added
+     - not read
+   * - functional ECO, net7049 routed again by a second detailed route in the same session (uncommitted form of the fix)
+     - dead615 with eco/
+     - both routes ran; the stage stopped at its route guard: 23 of 293 router markers on the new routes, 293 from iteration 3 to 10
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 293 router markers, 23 on the stage's nets or cells
+     - 52 cells added
+     - not read
    * - functional ECO on the new base, ECO stage of c281828 (``mended-layout.rst``)
      - dead615 with eco/
      - SIGNOFF PASS wbm_eco, 29 passed, recorded
@@ -749,6 +769,16 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not finished
      - not read
      - not read
+   * - compact outline on the mended RTL, second detailed route from the same global route
+     - dead615
+     - stopped by hand after 25 minutes, at iteration 1 (8,051 violations after iteration 0), so that the ECO routes could take the route lock
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not finished
+     - not read
+     - not read
    * - compact outline on the mended RTL, flow of bb7b146, ``make GRADE=compact finish`` and ``make signoff-compact`` (``mended-layout.rst``)
      - dead615
      - SIGNOFF FAIL wbm_compact, 28 passed, on two stale pending rows; on the same database without them SIGNOFF PASS wbm_compact, 29 passed, recorded
@@ -759,6 +789,36 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - routing, drc at seed 0 and LVS pass; IR 2.46%; route 75 min, 0 violations after iteration 4
      - 52,466
      - 7,896.5 (sign-off cell area)
+   * - base drc seeds on the mended base, ``make drc-cover-wbm`` on database 39e3e23a, 22 committed seeds beside sign-off's seed 0
+     - dead615
+     - every seed passed with no marker; ``CHECK own_drc_cover FAIL 334 of 336 windows covered``, windows (10,15) and (19,8) left
+     - as the base
+     - as the base
+     - as the base
+     - 0
+     - 0 markers in 334 windows
+     - 52,552
+     - as the base
+   * - sign-off's crossing check with signoff 1.6d on the release RTL's placed database (a configuration copied outside the tree, ``--only crossings``)
+     - release 3.0
+     - crossings passed 6 of 6; ``crossings.tsv`` lists only the reset flag's two flops, so the check still cannot see the 34 flops behind the flag
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not read
+     - not read
+     - not read
+   * - landing checks, ``.ci/run`` from clean clones of main with an empty HOME
+     - dead615
+     - passed on 97eac7b in 1,109 s and on 70077b5 in 880 s
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read
+     - not read
+     - not read
 
 Flow timing by corner
 =====================

@@ -79,7 +79,7 @@ The stopped routes' cause
 
 A probe ran the functional stage up to its detailed route (held and kept nets as in the stage, in a session of its own) and read the pin and its net. The flop lies more than 5 um from every new cell. All five of its signal nets were kept as regular wiring without guides, because each has wiring within 1 um of a new route's guide, and ``SE`` is on ``net7049``, a scan-enable net of 46 pins. The ``SE`` pin of ``SDFHx1`` is an M1 shape at each end of the cell joined by M2. The net's wire meets it on that M2 at the right end, at x = 172.701 to 172.719 um. After the pin access was computed again among the held wiring, the pin's preferred access point lay at the left end, at x = 171.729 um, 1 um away.
 
-The router's source (``FlexDRWorker::initNet_term_helper``) explains the stop. A worker takes a pin where the net's wire inside its box meets it, keeps only the pin's access points inside its box, and stops with ``DRT-1231`` when none is left. The third iteration's boxes are offset from the first two, and one of them held the wire's end and not the left end of the pin. A kept net cannot move its wire to the new access points, because the router rips up no net without guides.
+The router's source (``FlexDRWorker::initNet_term_helper``) explains the stop. A worker takes a pin where the net's wire inside its box meets it, keeps only the pin's access points inside its box, and stops with ``DRT-1231`` when none is left. Both routes passed the first two iterations and stopped in the third, whose boxes the router lays at another offset, so we take it that one of its boxes held the wire's end and not the left end of the pin. The boxes themselves were not read. A kept net cannot move its wire to the new access points, because the router rips up no net without guides.
 
 A check before the route, comparing every kept pin's wire with its access points, was tried and dropped: the Tcl interface gives only the preferred point of a pin, not all of them. With only that point it flagged 9,444 of the 9,995 kept nets. The stage now routes such a net again from the global route on, so that the router chooses its access as for the new nets (``eco/access_nets.txt`` names ``net7049``). A stage that stops the same way at another pin writes that pin's net to ``access_nets.txt`` in its own folder and fails, and ``eco/eco.mk`` runs it again with that net routed too, up to four attempts. Each build starts with the folder's list empty. A stand-in for OpenROAD that stops twice showed the loop run three attempts and pass the two nets on. The first form of the fix routed the net again in the same session, after a second ``detailed_route``: that route passed the third iteration but ended at 293 markers, 23 of them on the new routes, against 165 after the first route's second iteration, so it was dropped.
 
@@ -147,3 +147,5 @@ Not run
 =======
 
 ``make drc-cover-wbm`` ran the base's 22 committed seeds on the mended base, all passing, and with sign-off's own run they cover 334 of its 336 windows: (10,15) and (19,8) are left. The ECO revisions, the grade and the compact outline were checked only on sign-off's own windows. No hand-off folders and no release run from a clean clone were made of these layouts.
+
+Sign-off's crossing check was run once more with signoff 1.6d on the release RTL's placed database, with a copy of the base's configuration outside the tree (``--only crossings``). It passed 6 of 6, and ``crossings.tsv`` lists only the reset flag's two flops, so ``own_reset_flag`` still stands in for it.

@@ -6,7 +6,7 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-The RTL of release 3.0 had two faults, mended here: a write whose responses came back to back completed up to 25 cycles after its last response, and the register port's core reset flag was sampled as data by 34 `reg_clk` flops ([runs/landing-rate.rst](runs/landing-rate.rst)). The mended RTL has been laid out again. The columns give the sign-off runs of that layout in this checkout, at 7 threads, on the RTL of dead615. The base and the grade come from the flow of bb7b146 (the base was signed off on the database of beecdea's flow, and that of bb7b146 is the same file by SHA-256), and both flush-priority revisions from the ECO stages of c281828 on that base. None of them is a release run from a clean clone. The compact outline `wbm_compact` comes from the flow of bb7b146 on the base's netlist. The metal-only revision misses setup at SS (see Status).
+The RTL of release 3.0 had two faults, mended here: a write whose responses came back to back completed up to 25 cycles after its last response, and the register port's core reset flag was sampled as data by 34 `reg_clk` flops ([runs/landing-rate.rst](runs/landing-rate.rst)). The mended RTL has been laid out again. The columns give the sign-off runs of that layout in this checkout, at 7 threads, on the RTL of dead615. The base and the grade come from the flow of bb7b146 (the base was signed off on the database of beecdea's flow, and that of bb7b146 is the same file by SHA-256), and both flush-priority revisions from the ECO stages of c281828 on that base. Each column is one `make signoff-base`, `signoff-1g`, `signoff-eco`, `signoff-eco-metal` or `signoff-compact` with `SIGNOFF_FLAGS=--record`, its sign-off report and the flow's reports of the same build; [runs/mended-layout.rst](runs/mended-layout.rst) records each run and [runs/index.rst](runs/index.rst) lists them. None of them is a release run from a clean clone. The compact outline `wbm_compact` comes from the flow of bb7b146 on the base's netlist. The metal-only revision misses setup at SS (see Status).
 
 | target | limit | base `wbm` | 1 GHz grade `wbm_1g` | functional ECO `wbm_eco` | metal-only ECO `wbm_eco_metal` | compact outline `wbm_compact` |
 |---|---|---|---|---|---|---|
@@ -14,7 +14,7 @@ The RTL of release 3.0 had two faults, mended here: a write whose responses came
 | sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | **OPEN**, 28 passed, open: slack, recorded | PASS, 29 passed, recorded |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
 | last write response to completion, no contention, responses back to back included | 12 cycles | 12 | 11 | 12 | 12 | 12 |
-| placed cells | about 50,000 | 52,552, of which 687 spare (1.3%) | 53,591, with 687 spare cells | 52,604 (52 added) | 52,552 (52 spares bound) | 52,466, with 677 spare cells |
+| placed cells | about 50,000 | 52,552, of which 687 spare (1.3%) | 53,591, with 687 spare cells | 52,604 (52 added) | 52,552 (52 spares bound) | 52,466, of which 687 spare (1.3%) |
 | die area | 31,700 um2 | 31,639 um2 | 31,639 um2 (`frozen` outline) | 31,639 um2 | 31,639 um2 | 24,490 um2 (limit 24,500 um2), 72.5% utilization of cells and macros |
 | setup at SS, extracted, `func` and `shift` | 0 ps | +35.1 ps and +745.4 ps | +17.7 ps and +765.6 ps | +4.2 ps and +740.2 ps | **-39.9 ps** and +732.2 ps | +12.1 ps and +535.3 ps |
 | hold at FF, TT and SS, extracted | 0 ps | +4.5, +10.4 and +15.2 ps | +1.4, +9.3 and +10.2 ps | +4.5, +10.4 and +15.2 ps | +4.5, +10.3 and +15.2 ps | +3.9, +20.6 and +16.3 ps |
@@ -38,7 +38,7 @@ Release 3.0 (commit da3e48b) was signed off, but its RTL has the two faults abov
 
 * The base `wbm` is signed off (`SIGNOFF PASS wbm: 28 passed`), and every own check passed. The bench changed after that run (8567b88, the stimulus of `test=core_reset`), and `bench` and `gatesim` of the base passed again with it.
 * The 1 GHz grade `wbm_1g` is signed off (`SIGNOFF PASS wbm_1g: 29 passed`, recorded), with the bench of 8567b88, and every own check passed. A first sign-off with the bench before it failed `gatesim` only, because on the grade's netlist `test=core_reset` never asserted a reset while `wdat_ready` was high, which the bench's own coverage requires. The bench now waits for those outputs.
-* The functional ECO `wbm_eco` is signed off (`SIGNOFF PASS wbm_eco: 29 passed`, recorded), and every own check passed. Its route first stopped with `DRT-1231` at the `SE` pin of an untouched flop, because that pin's net kept its base wire, which met the pin away from every access point that the router computed again. Both ECO stages now route that net again (`eco/access_nets.txt`), and a stage that stops the same way at another pin adds that net and runs again ([runs/mended-layout.rst](runs/mended-layout.rst)).
+* The functional ECO `wbm_eco` is signed off (`SIGNOFF PASS wbm_eco: 29 passed`, recorded), and every own check passed. Its route first stopped with `DRT-1231` at the `SE` pin of an untouched flop, because that pin's net kept its base wire, which met the pin 1 um from the access point that the router computed again, in a routing region with no access point of that pin. Both ECO stages now route that net again (`eco/access_nets.txt`), and a stage that stops the same way at another pin adds that net and runs again ([runs/mended-layout.rst](runs/mended-layout.rst)).
 * The metal-only ECO `wbm_eco_metal` built and ended `SIGNOFF OPEN` (28 passed, open: slack). Its setup at SS is -39.9 ps on the grant loop from the flush wait counts through the spare masks, 44 ps behind the functional ECO's +4.2 ps because of the spare chain's wires. The mended base's loop keeps +44.3 ps, against +74.3 ps in release 2.0's base, and a metal-only change can neither move, resize nor add a cell, so no fix is in hand. The miss stands in `signoff/pending`, and the metal-only revision should not ship from this RTL.
 * The compact outline `wbm_compact` is signed off (`SIGNOFF PASS wbm_compact: 29 passed`, recorded) on 24,490 um2, and every own check passed. Its worst slew, 0.338 ns at FF on the release RTL's layout, is now 0.319 ns against 0.32 ns, after the global route's repair kept slews 10% under the limit. Its drc was checked on sign-off's own windows only ([runs/mended-layout.rst](runs/mended-layout.rst)).
 * Sign-off's crossing check stops at the asynchronous pins of the register port's reset flag and cannot see what the flag feeds. Our `own_reset_flag` check (`scripts/check_reset_flag.tcl`) stands in, in CI and in every sign-off, and `signoff/pending` lists the item with a `tool:` reason.
