@@ -188,7 +188,7 @@ Command
 
 The handshake on ``cmd_`` is the admission. A command that completes its handshake has its flush entry, or its slots, reserved at that edge, so the block never drops a well-formed command for lack of room. Instead ``cmd_ready`` stays low.
 
-``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls when admitted writes fill the queue in front of the completion context during an unbroken run of write grants, and stays low until that run ends. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). How many cycles after the freeing handshake or grant this takes is free. A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
+``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls when a write's completion is granted in a cycle in which an admitted write must record its completion context, because the grant takes the completion context macro first. After a lone grant it is then low for one cycle at most, and during an unbroken run of write grants it can stay low until that run ends. It falls as well while landings keep the bitmap macro's port busy and the bitmap clears of eight admitted writes are queued or on their way, and then stays low for at most 14 cycles at a time. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). How many cycles after the freeing handshake or grant this takes is free. A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
 
 A command is dropped after its handshake, without a completion and without taking a slot or an entry, and counted in ``ERR_CMD`` when:
 
@@ -419,7 +419,7 @@ Where requests meet
    * - two admissions competing for the last flush entry or the last slots
      - ``cmd_ready`` serialises them. The second waits.
    * - a write's first beat in the cycle after its handshake
-     - accepted. Ingress holds the beat until the context write and bitmap clear of that write are done.
+     - accepted. Ingress holds the beat until the context write of that write is done. The write's bitmap clear is done within 90 cycles of its handshake, before its first chunk can land.
    * - a flush and the landing of an earlier write of its namespace in the same cycle
      - the flush does not wait for that write
    * - a flush and the handshake of a later write of its namespace in the same cycle

@@ -120,6 +120,7 @@ module wbm #(
   logic              event_fua_down;
   logic [3:0]        event_nsid;
   logic [4:0]        event_seq;
+  logic [3:0]        clear_queued;
 
   // Completions
   logic [2:0]        cpl_ctx_pending;
@@ -213,6 +214,7 @@ module wbm #(
     .write_active       (write_active),
     .flush_active       (flush_active),
     .cpl_ctx_pending    (cpl_ctx_pending),
+    .clear_queued       (clear_queued),
     .alloc_valid        (alloc_valid),
     .alloc_tag          (alloc_tag),
     .alloc_fua          (alloc_fua),
@@ -293,6 +295,7 @@ module wbm #(
     .admit_write_chunks (admit_write_chunks),
     .admit_flush_valid  (admit_flush_valid),
     .admit_flush_nsid   (admit_nsid),
+    .clear_queued       (clear_queued),
     .flush_load_count   (flush_load_count),
     .flush_load_zero    (flush_load_zero),
     .flush_load_seq     (flush_load_seq),

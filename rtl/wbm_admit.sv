@@ -22,6 +22,7 @@ module wbm_admit #(
   input  logic [N_ENTRIES-17:0] write_active,
   input  logic [15:0]           flush_active,
   input  logic [2:0]            cpl_ctx_pending,
+  input  logic [3:0]            clear_queued,
 
   // Write allocation in the gate (stage A)
   output logic                  alloc_valid,
@@ -85,6 +86,7 @@ module wbm_admit #(
   logic        waiting;
   logic        waiting_fits;
   logic        ctx_room;
+  logic        clear_room;
 
   // Pin register
   always_ff @(posedge clk) begin
@@ -227,11 +229,14 @@ module wbm_admit #(
   // may still reach it keeps it from overflowing during a long run of grants.
   assign ctx_room = 3'(cpl_ctx_pending) + 3'(admit_write_valid) + 3'(alloc_valid) + 3'(cmd_ready) <= 3'd3;
 
+  // The landing tracker's bitmap clear queue holds eight writes, counted the same way
+  assign clear_room = clear_queued + 4'(admit_write_valid) + 4'(alloc_valid) + 4'(cmd_ready) <= 4'd7;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= fill_done && ctx_room
+      cmd_ready <= fill_done && ctx_room && clear_room
                    && ((room_for_two && flush_room_for_two) || (waiting && waiting_fits));
     end
   end

@@ -2,9 +2,10 @@
 // by a read-modify-write of the single-port bitmap macro, and the write has
 // landed once the word is all ones. A landing of the same write as the one
 // ahead of it takes that one's merged word instead of a read, so the responses
-// of one write land one a cycle. We also keep the flush accounting here:
-// unlanded writes and a flush sequence number per namespace, and the namespace
-// and sequence number recorded for each write.
+// of one write land one a cycle. Admission's clears of new bitmap words queue
+// behind the landings and take the port in their free cycles. We also keep the
+// flush accounting here: unlanded writes and a flush sequence number per
+// namespace, and the namespace and sequence number recorded for each write.
 module wbm_land #(
   parameter int N_ENTRIES = 192
 ) (
@@ -27,6 +28,7 @@ module wbm_land #(
   input  logic [5:0]  admit_write_chunks,
   input  logic        admit_flush_valid,
   input  logic [3:0]  admit_flush_nsid,
+  output logic [3:0]  clear_queued,
 
   // Count and sequence number of a flush being loaded
   output logic [7:0]  flush_load_count,
@@ -45,7 +47,8 @@ module wbm_land #(
 
   localparam int WRITES      = N_ENTRIES - 16;
   localparam int EVENT_DEPTH = 8;
-  localparam int CLEAR_DEPTH = 4;
+  localparam int CLEAR_DEPTH = 8;
+  localparam int CLEAR_WAIT  = 8;
 
   // Event queue
   logic [EVENT_DEPTH-1:0][15:0] event_queue;
@@ -60,18 +63,21 @@ module wbm_land #(
 
   // Clear queue
   logic [CLEAR_DEPTH-1:0][13:0] clear_queue;
-  logic [1:0]                   clear_read_pointer;
-  logic [1:0]                   clear_write_pointer;
-  logic [2:0]                   clear_count;
+  logic [2:0]                   clear_read_pointer;
+  logic [2:0]                   clear_write_pointer;
+  logic [3:0]                   clear_count;
   logic                         clear_push;
   logic                         clear_pop;
   logic                         clear_pending;
+  logic                         clear_go;
+  logic [3:0]                   clear_wait;
+  logic                         clear_urgent;
   logic [13:0]                  clear_head;
   logic [63:0]                  clear_word;
 
   // Read-modify-write pipeline
   logic        candidate_follows;
-  logic        port_free;
+  logic        landing_read;
   logic        event_issue;
   logic        write_back;
   logic        data_valid;
@@ -141,20 +147,25 @@ module wbm_land #(
     end
   end
 
-  // Queue bounds
+  // Queue bounds, and no landing read of a word whose clear is still queued
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(event_push && event_count == 4'(EVENT_DEPTH)));
-      assert (!(clear_push && clear_count == 3'(CLEAR_DEPTH)));
+      assert (!(clear_push && clear_count == 4'(CLEAR_DEPTH)));
+      for (int i = 0; i < CLEAR_DEPTH; i++) begin
+        assert (!(landing_read && 4'(3'(i) - clear_read_pointer) < clear_count
+                  && clear_queue[i][7:0] == candidate[7:0]));
+      end
     end
   end
 
   // Clear queue, bypassed when empty
-  assign clear_pending = clear_count != 3'd0 || admit_write_valid;
-  assign clear_head    = clear_count != 3'd0 ? clear_queue[clear_read_pointer]
+  assign clear_pending = clear_count != 4'd0 || admit_write_valid;
+  assign clear_head    = clear_count != 4'd0 ? clear_queue[clear_read_pointer]
                                              : {admit_write_chunks, admit_write_tag};
-  assign clear_pop     = !write_back && clear_count != 3'd0;
-  assign clear_push    = admit_write_valid && (write_back || clear_count != 3'd0);
+  assign clear_pop     = clear_go && clear_count != 4'd0;
+  assign clear_push    = admit_write_valid && !(clear_go && clear_count == 4'd0);
+  assign clear_queued  = clear_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,11 +173,27 @@ module wbm_land #(
       clear_write_pointer <= '0;
       clear_count         <= '0;
     end else begin
-      clear_read_pointer  <= clear_read_pointer + 2'(clear_pop);
-      clear_write_pointer <= clear_write_pointer + 2'(clear_push);
-      clear_count         <= clear_count + 3'(clear_push) - 3'(clear_pop);
+      clear_read_pointer  <= clear_read_pointer + 3'(clear_pop);
+      clear_write_pointer <= clear_write_pointer + 3'(clear_push);
+      clear_count         <= clear_count + 4'(clear_push) - 4'(clear_pop);
     end
   end
+
+  // A queued clear that has waited CLEAR_WAIT cycles goes ahead of the landing
+  // reads. Each clear is then done within 11 cycles at the head of the queue,
+  // 88 cycles after its admission at most, well before the 128 beats of the
+  // write's first chunk can be in and its first landing can read the word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_wait <= '0;
+    end else if (clear_go || clear_count == 4'd0) begin
+      clear_wait <= '0;
+    end else begin
+      clear_wait <= clear_wait + 4'd1;
+    end
+  end
+
+  assign clear_urgent = clear_wait >= 4'(CLEAR_WAIT);
 
   always_ff @(posedge clk) begin
     if (clear_push) begin
@@ -181,13 +208,15 @@ module wbm_land #(
   assign candidate_follows = data_valid ? candidate[7:0] == data_tag
                                         : merge_valid && candidate[7:0] == merge_tag;
 
-  // Port order: write-back, then clear, then a new read. Only the last event
-  // of a run of followers writes back, because each follower merges over the
-  // word of the event ahead. A follower needs no read, so it issues even when
-  // the port is taken. Events of different writes still need the port twice.
-  assign write_back  = merge_valid && !(data_valid && data_follows);
-  assign port_free   = !write_back && !clear_pending;
-  assign event_issue = candidate_valid && (port_free || candidate_follows);
+  // Port order: write-back, then a new read, then clear, except that an urgent
+  // clear goes before the read. Only the last event of a run of followers
+  // writes back, because each follower merges over the word of the event
+  // ahead. A follower needs no read, so it issues even when the port is taken.
+  // Events of different writes still need the port twice.
+  assign write_back   = merge_valid && !(data_valid && data_follows);
+  assign landing_read = candidate_valid && !candidate_follows && !write_back && !clear_urgent;
+  assign clear_go     = clear_pending && !write_back && !landing_read;
+  assign event_issue  = landing_read || (candidate_valid && candidate_follows);
 
   always_comb begin
     ram_ce    = 1'b0;
@@ -198,12 +227,12 @@ module wbm_land #(
       ram_ce   = 1'b1;
       ram_we   = 1'b1;
       ram_addr = merge_tag;
-    end else if (clear_pending) begin
+    end else if (clear_go) begin
       ram_ce    = 1'b1;
       ram_we    = 1'b1;
       ram_addr  = clear_head[7:0];
       ram_wdata = clear_word;
-    end else if (candidate_valid) begin
+    end else if (landing_read) begin
       ram_ce = 1'b1;
     end
   end
