@@ -298,7 +298,7 @@ The plan for the compact outline ``wbm_compact`` was reviewed against the requir
 Faults of the released RTL
 ==========================
 
-Two faults were found in the RTL of every released configuration after release 3.0, from the interface and the requirements with cases worked through the RTL. Their mends were checked with the landing model and the bench runs below, and the landing change was traced through the landing model with a planted fault of its own.
+Three faults were found in the RTL of every released configuration after release 3.0, from the interface and the requirements with cases worked through the RTL. Their mends were checked with the landing model and the bench runs below, and each landing change was traced through the landing model with a planted fault of its own.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +319,8 @@ Two faults were found in the RTL of every released configuration after release 3
      - serious
      - The flag reaches the ``reg_clk`` state only through a two-flop synchroniser, and holds ``csr_ack`` low directly, as does its synchronised copy, because a reset shorter than two ``reg_clk`` cycles would otherwise let an acknowledge taken during it through.
      - ``own_reset_flag`` on the placed and final databases (34 flops on the release netlist, none now), and the pending-access sweep of ``test=core_reset`` (also run alone as ``test=pending_access``), which found the short-reset case in the first form of the fix.
+   * - R-3
+     - A lone write whose last response is taken in the second cycle of a run of 16 write commands taken one a cycle completes 24 cycles after that response, and 136 cycles in a run of 128. Admission's clear of a new bitmap word took the macro port ahead of a landing read, so every command taken while the landing waited added a cycle, and flush counts and error responses waited the same way.
+     - serious
+     - A landing read goes ahead of the clears, which wait in a queue of 8. A clear that has waited 8 cycles at the head goes first, so it is done before its own write's first landing, and ``cmd_ready`` keeps the queue from overflowing, low for at most 14 cycles at a time.
+     - ``test=latency``, a lone write of 1 to 8 chunks whose last response is taken at the start or in the middle of a run of 1 to 128 commands: 12 cycles at worst, 137 on the RTL of 7ae9ce9. ``test=backpressure``, landings of different writes back to back while commands are offered every cycle: ``cmd_ready`` low for at most 10 cycles.

@@ -51,7 +51,7 @@ Hold-up accounting
 
 One counter of 11 bits holds the committed slots (0 to 1,024). Admission adds a write's chunk count, and each program-done or error response takes one away. A slot is therefore committed from the admission that reserves it, through ingress, landing and drain, until the NAND has programmed it or it has been freed after an error. Reserved and bound slots are the same count, so nothing is counted twice.
 
-A write is admitted only while committed plus its chunks stays within ``HOLDUP_LIMIT``. Since the limit is at most 1,024, a reserved slot is always in the free-slot FIFO when its chunk arrives, and ingress never waits for a slot. The limit accepts no value below 64, because a 64-chunk command would otherwise never fit. ``cmd_ready`` is a flop, so the command in the skid buffer and the one behind it are not yet counted when it is computed. For that reason ``cmd_ready`` is raised freely only while two worst-case commands fit (two free flush entries, and committed plus 128 within the limit), and otherwise only for a command that has been seen to fit.
+A write is admitted only while committed plus its chunks stays within ``HOLDUP_LIMIT``. Since the limit is at most 1,024, a reserved slot is always in the free-slot FIFO when its chunk arrives, and ingress never waits for a slot. The limit accepts no value below 64, because a 64-chunk command would otherwise never fit. ``cmd_ready`` is a flop, so the command in the skid buffer and the one behind it are not yet counted when it is computed. For that reason ``cmd_ready`` is raised freely only while two worst-case commands fit (two free flush entries, and committed plus 128 within the limit), and otherwise only for a command that has been seen to fit. The landing tracker's queue of eight bitmap clears is kept from overflowing the same way: ``cmd_ready`` rises only while the queued clears, the writes in the two admission stages and a handshake in the current cycle leave room for one more.
 
 Flush sequence numbers
 ----------------------
@@ -181,7 +181,7 @@ The interface bounds the time from the ``axi_b`` handshake of a write's last lan
      - output
      - ``cpl_valid`` high
 
-The responses of one write may come one a cycle. The landing tracker then reads the bitmap word only for the first of them, and each later one merges into the word of the event ahead of it, so the tracker lands one response a cycle and the last one waits for nothing. A response of another write still takes the port twice, so responses that alternate between writes land one every two cycles, and a write's last response waits up to two cycles for each response of another write queued ahead of it. The bound therefore counts them as contention. The two spare cycles cover bank conflicts in ``wbm_desc``. A landing read waits a cycle when its bank takes the link write of the landing before it, or an ingress write. While it waits, the next response goes into the skid buffer and ``axi_bready`` falls, so a run of responses one a cycle is taken at about three in four cycles (64 responses in 73 to 85 cycles in the latency run), and at most one response of the same write is ahead of the last one. That one and the last can each wait once, which is the two cycles. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
+The responses of one write may come one a cycle. The landing tracker then reads the bitmap word only for the first of them, and each later one merges into the word of the event ahead of it, so the tracker lands one response a cycle and the last one waits for nothing. A response of another write still takes the port twice, so responses that alternate between writes land one every two cycles, and a write's last response waits up to two cycles for each response of another write queued ahead of it. The bound therefore counts them as contention. The two spare cycles cover bank conflicts in ``wbm_desc``. A landing read waits a cycle when its bank takes the link write of the landing before it, or an ingress write. While it waits, the next response goes into the skid buffer and ``axi_bready`` falls, so a run of responses one a cycle is taken at about three in four cycles (64 responses in 73 to 85 cycles in the latency run), and at most one response of the same write is ahead of the last one. That one and the last can each wait once, which is the two cycles. The landing read also wins the bitmap port over admission's clears, which wait in a queue of eight and take the port's free cycles. A clear that has waited 8 cycles at the head of the queue goes ahead of the next landing read, so a landing waits for admission one cycle at most, and only after landings have kept the port busy for 8 cycles in a row. The landings of one write take the port for two cycles in a row at most (the write-back of one run of followers and the read that starts the next), so that needs responses of different writes. A run of commands taken one a cycle therefore adds nothing to a lone write's landing, and admission holds ``cmd_ready`` low instead when the queue is full (Bowerbird-WBM interface, section Command). Each clear is done within 88 cycles of its admission, long before the 128 beats of the write's first chunk are in. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
 
 Grant loop
 ==========
@@ -1261,11 +1261,15 @@ The ordering rules were model-checked in Murphi before the gate and landing RTL 
      - 225,672
      - 7 s
    * - landing pipeline (``model/murphi/wbm_landing.m``)
-     - 2 tags, 2 flush entries, 2 namespaces, 1 or 2 chunks, 3 slots, sequence numbers modulo 4
-     - 4,902,250
-     - 216 s
+     - 3 tags, 1 flush entry, 1 namespace, 1 or 2 chunks, 3 slots, a clear queue of 1 with a wait of 2 cycles
+     - 704,710
+     - 48 s
+   * - landing pipeline, flush accounting (the same file, resized by ``make model``)
+     - 2 tags, 2 flush entries, 2 namespaces, 1 or 2 chunks, 3 slots
+     - 636,908
+     - 37 s
 
-The message model holds commands, chunks, bursts, responses, descriptors, program-done and completions, and treats any message that a state does not expect as an error. It checks that no completion leaves before its data is safe, that no entry is granted twice, that no slot is freed twice or while live, that the committed count never passes the limit, and that no state is a trap. The landing model runs the landing pipeline cycle by cycle with the bitmap's single port, its forwarding, the per-namespace counters and the flush counts. It checks that a flush's count reaches zero exactly when every earlier write of its namespace has landed, and that the landed flag and the bitmap word never lose an update. The message model is also built with three planted faults and the landing model with five, and ``make model`` requires every one of them to be reported.
+The message model holds commands, chunks, bursts, responses, descriptors, program-done and completions, and treats any message that a state does not expect as an error. It checks that no completion leaves before its data is safe, that no entry is granted twice, that no slot is freed twice or while live, that the committed count never passes the limit, and that no state is a trap. The landing model runs the landing pipeline cycle by cycle with the bitmap's single port, its forwarding, the per-namespace counters and the flush counts. It checks that a flush's count reaches zero exactly when every earlier write of its namespace has landed, and that the landed flag and the bitmap word never lose an update. The landing model also checks that no landing reads a bitmap word whose clear is still queued, and that the clear queue never overflows. The message model is also built with three planted faults and the landing model with six, and ``make model`` requires each of them to fail an assertion, an invariant or a liveness property. The times are at two threads.
 
 The models settled these rules, which the sections above use:
 
@@ -1274,7 +1278,7 @@ The models settled these rules, which the sections above use:
 * An error response counts a FUA write down. Without that, the write never completes.
 * Flush sequence numbers count modulo twice the flush entries (5 bits for 16), a flush counts as later when it lies 1 to 16 ahead, and a landing decrements only a flush whose count is not zero.
 * A flush admitted in the cycle in which a write of its namespace lands loads its count after that landing's decrement.
-* The write-back of the merge goes first on the macro port, then the admission clear, then the landing read. A landing of the same tag as the youngest event in flight takes that event's merged word and needs no read, and only the last of such a run writes back.
+* The write-back of the merge goes first on the macro port, then a landing read, then the admission clear. A clear that has waited 8 cycles at the head of its queue goes ahead of the landing reads, though still after a write-back. Without that, landings of other writes can hold a clear until its own write's first landing has read the old word. Admission keeps the queue of 8 from overflowing through ``cmd_ready``. A landing of the same tag as the youngest event in flight takes that event's merged word and needs no read, so it issues even when the port is taken, and only the last of such a run writes back.
 
 .. list-table:: Counterexamples of the planted faults, and the runs that cover them
    :header-rows: 1
@@ -1310,8 +1314,11 @@ The models settled these rules, which the sections above use:
    * - L6
      - a merge that skips its write-back whenever the data stage is full loses the first of two landings of different writes back to back
      - ``test=ooo``, ``test=backpressure`` and ``test=errors``, which fail on it
+   * - L7
+     - a clear that never becomes urgent is held off by two other writes' landings until its own write's first landing has read the old word
+     - ``test=backpressure``: with the urgent clear taken out, its landing windows hold ``cmd_ready`` low for 483 cycles against the interface's 14
 
-The message model leaves out cycle timing, the beats within a chunk, the order of the free-slot FIFO, the drain queue, the rotating grant, dropped commands, the register port and resets. The landing model holds at most two chunks a write, so a run of followers has one follower, and it takes namespaces as a symmetric set. It leaves out error responses, program-done and the drain, the hold-up limit, the four descriptor banks, the completion path after the grant, and two outside events in one cycle.
+The message model leaves out cycle timing, the beats within a chunk, the order of the free-slot FIFO, the drain queue, the rotating grant, dropped commands, the register port and resets. The landing model holds at most two chunks a write, so a run of followers has one follower, and it takes namespaces as a symmetric set. Three tags with two flush entries run past five minutes, so the port order, the clear queue and the admission limit are checked at three tags and the flush accounting at two. Its clear queue holds one clear with a wait of 2 cycles, and a write's first descriptor comes at least 2 cycles after its admission, which puts the first landing read one cycle past the clear's bound of 5 cycles. At these sizes the design passes even without that delay, so the planted fault that never makes a clear urgent is what shows the check at work. The model leaves out error responses, program-done and the drain, the hold-up limit and the other conditions of ``cmd_ready``, the admission of flushes through stages A and B, the four descriptor banks, the completion path after the grant, and two outside events in one cycle.
 
 Reference model
 ===============

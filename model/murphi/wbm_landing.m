@@ -1,30 +1,49 @@
--- Cycle model of the wbm landing pipeline, its bitmap port and the flush counters.
+-- Cycle model of the wbm landing pipeline, its bitmap port, the admission
+-- clears and the flush counters.
 --
 -- One rule firing is one core_clk cycle, with at most one outside event in it
--- (a B response, an admission, a chunk's descriptor write or a grant). Left out:
--- error responses (they mark a chunk like any other), program-done and the
--- drain (a slot is free once landing has read its descriptor, and no link
--- write takes a descriptor bank), the hold-up limit, the four descriptor banks
--- (every ingress write blocks the landing read), the completion path after the
--- grant, and two outside events in one cycle. The descriptor is taken to carry
--- the chunk count, namespace and flush sequence number, which the model reads
--- from the entry, and a chunk's descriptor is written only after its write's
--- admission clear. With two chunks a write, a run of followers holds one
--- follower at most. The land_valid register is kept as the tail of the event
--- queue. The queue never holds more than three events here, so land_ready
--- never falls.
+-- (a B response, a write command taken at cmd_ready, a chunk's descriptor
+-- write, a flush admission or a grant). A write command then passes admission
+-- stages A and B, and its clear joins the port at stage B. Left out: error
+-- responses (they mark a chunk like any other), program-done and the drain (a
+-- slot is free once landing has read its descriptor, and no link write takes a
+-- descriptor bank), the hold-up limit and the other ready conditions, the four
+-- descriptor banks (every ingress write blocks the landing read), the
+-- completion path after the grant, and two outside events in one cycle. A
+-- command never names a tag in use, and a flush is admitted without cmd_ready
+-- in any cycle with no write in stage B. The descriptor is taken to carry the
+-- chunk count, namespace and flush sequence number, which the model reads from
+-- the entry. A write's age stops at FIRST_DESCRIPTOR. With two chunks a
+-- write, a run of followers holds one follower at most. The land_valid
+-- register is kept as the tail of the event queue. The queue never holds more
+-- than three events here, so land_ready never falls. Three tags with two
+-- flushes run past the time-out, so make model checks the flush accounting
+-- again with two tags, two flushes and two namespaces.
 
 const
-  TAGS: 2;
-  FLUSHES: 2;
-  NAMESPACES: 2;
+  TAGS: 3;
+  FLUSHES: 1;
+  NAMESPACES: 1;
   MAX_CHUNKS: 2;
   SLOTS: 3;
   B_DEPTH: 2;       -- B input register and skid entry
   EVENT_DEPTH: 8;
-  CLEAR_DEPTH: 4;
-  SEQ_MOD: 4;       -- twice the flush entries
-  FAULT: 0;        -- 0 is the design, 1 to 5 are known faults that make model expects to fail
+
+  -- The RTL's eight clears and eight cycles come down to one and two. Three
+  -- tags can overflow a queue of one but not of two, and after two cycles the
+  -- landings of the other two writes can still hold off a clear that never
+  -- turns urgent.
+  CLEAR_DEPTH: 1;
+  CLEAR_WAIT: 2;
+
+  -- A clear is done within CLEAR_DEPTH * (CLEAR_WAIT + 3) cycles of its
+  -- admission, 88 in the RTL against the 128 beats of a first chunk. A
+  -- descriptor takes four cycles here from its write to its landing read, so
+  -- this puts the first landing read one cycle past the bound.
+  FIRST_DESCRIPTOR: CLEAR_DEPTH * (CLEAR_WAIT + 3) - 3;
+
+  SEQ_MOD: 2 * FLUSHES;
+  FAULT: 0;        -- 0 is the design, 1 to 6 are known faults that make model expects to fail
 
 type
   tag_t: scalarset(TAGS);
@@ -40,6 +59,8 @@ type
   event_count_t: 0..EVENT_DEPTH;
   clear_index_t: 0..CLEAR_DEPTH-1;
   clear_count_t: 0..CLEAR_DEPTH;
+  clear_wait_t: 0..CLEAR_WAIT + 2;
+  age_t: 0..FIRST_DESCRIPTOR;
   bits_t: array [chunk_t] of boolean;
 
   slot_state_t: enum { SLOT_FREE, SLOT_BURST, SLOT_RESPONDED };
@@ -48,8 +69,9 @@ type
     live: boolean;
     ns: ns_t;
     chunks: chunks_t;
-    seq: seq_t;
+    flushes_since: seq_t;
     landed: boolean;
+    age: age_t;            -- cycles since admission
     sent: bits_t;          -- data source
     processed: bits_t;     -- check only: chunks merged by the landing
   end;
@@ -58,7 +80,7 @@ type
     live: boolean;
     ns: ns_t;
     count: 0..TAGS;
-    seq: seq_t;
+    flushes_since: seq_t;
     earlier: array [tag_t] of boolean;   -- check only
   end;
 
@@ -107,11 +129,18 @@ type
     chunks: chunks_t;
   end;
 
+  -- a write command in admission stage A (alloc_valid) or B (admit_write_valid)
+  command_t: record
+    valid: boolean;
+    tag: tag_t;
+    ns: ns_t;
+    chunks: chunks_t;
+  end;
+
 var
   entry: array [tag_t] of write_entry_t;
   flush: array [flush_t] of flush_entry_t;
   unlanded: array [ns_t] of 0..TAGS;
-  ns_seq: array [ns_t] of seq_t;
   slot: array [slot_t] of slot_rec_t;
   b_fifo: array [b_index_t] of slot_t;
   b_count: b_count_t;
@@ -120,6 +149,10 @@ var
   event_count: event_count_t;
   clear_queue: array [clear_index_t] of clear_t;
   clear_count: clear_count_t;
+  clear_wait: clear_wait_t;
+  cmd_ready: boolean;
+  alloc: command_t;
+  admit: command_t;
   data_stage: data_stage_t;
   merge_stage: merge_stage_t;
   read_word: bits_t;
@@ -129,10 +162,12 @@ var
 
 -- helpers
 
-function seq_after(flush_seq: seq_t; write_seq: seq_t): boolean;
+-- Sequence numbers are kept as the flushes of the namespace admitted since,
+-- modulo SEQ_MOD, so states that differ only by the namespace's count are one.
+function seq_after(flush_since: seq_t; write_since: seq_t): boolean;
 var distance: 0..SEQ_MOD-1;
 begin
-  distance := (flush_seq + SEQ_MOD - write_seq) % SEQ_MOD;
+  distance := (write_since + SEQ_MOD - flush_since) % SEQ_MOD;
   return distance >= 1 & distance <= FLUSHES;
 end;
 
@@ -216,6 +251,31 @@ begin
   return false;
 end;
 
+function tag_taken(t: tag_t): boolean;
+begin
+  return entry[t].live | (alloc.valid & alloc.tag = t) | (admit.valid & admit.tag = t);
+end;
+
+function tag_free(): boolean;
+begin
+  for t: tag_t do
+    if !tag_taken(t) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function aging(): boolean;
+begin
+  for t: tag_t do
+    if entry[t].live & entry[t].age < FIRST_DESCRIPTOR then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 -- The forward register is read only by a follower in the merge stage, or by
 -- one in the data stage with an empty merge stage ahead of it.
 function forward_live(): boolean;
@@ -245,7 +305,8 @@ begin
 end;
 
 -- One core_clk cycle. An ingress descriptor write (desc_write) takes the
--- descriptor port first. An admission pushes its clear before the call.
+-- descriptor port first. A command taken in this cycle enters stage A after
+-- the call.
 
 procedure landing_cycle(desc_write: boolean);
 var land_ready: boolean;
@@ -253,8 +314,15 @@ var candidate: descriptor_t;
 var candidate_valid: boolean;
 var candidate_follows: boolean;
 var write_back: boolean;
-var port_free: boolean;
+var queued: clear_count_t;
+var clear_pending: boolean;
+var clear_urgent: boolean;
+var landing_read: boolean;
+var clear_go: boolean;
+var clear_head: clear_t;
 var event_issue: boolean;
+var in_flight: 0..CLEAR_DEPTH + 3;
+var clear_room: boolean;
 var next_landing: landing_t;
 var next_data: data_stage_t;
 var next_merge: merge_stage_t;
@@ -285,7 +353,7 @@ begin
       assert unlanded[n] > 0 "namespace counter underflow";
       unlanded[n] := unlanded[n] - 1;
       for f: flush_t do
-        if flush[f].live & flush[f].ns = n & (FAULT = 3 | flush[f].count > 0) & seq_after(flush[f].seq, entry[t].seq) then
+        if flush[f].live & flush[f].ns = n & (FAULT = 3 | flush[f].count > 0) & seq_after(flush[f].flushes_since, entry[t].flushes_since) then
           assert flush[f].count > 0 "flush count underflow";
           flush[f].count := flush[f].count - 1;
         end;
@@ -294,6 +362,21 @@ begin
         end;
       end;
     end;
+  end;
+
+  -- stage B takes the entry, and its clear joins the port below
+  if admit.valid then
+    t := admit.tag;
+    n := admit.ns;
+    entry[t].live := true;
+    entry[t].ns := n;
+    entry[t].chunks := admit.chunks;
+    entry[t].flushes_since := 0;
+    entry[t].landed := false;
+    entry[t].age := 0;
+    entry[t].sent := none();
+    entry[t].processed := none();
+    unlanded[n] := unlanded[n] + 1;
   end;
 
   -- port control
@@ -316,18 +399,26 @@ begin
   else
     write_back := merge_stage.valid & !(data_stage.valid & data_stage.follows);
   end;
+
+  queued := clear_count;
+  clear_pending := queued > 0 | admit.valid;
+  -- fault 6 never turns a clear urgent, so landings of other writes can hold it off
+  clear_urgent := clear_wait >= CLEAR_WAIT & FAULT != 6;
   if FAULT = 1 then
     -- fault 1 lets a read pass a write-back and get the word from before it
-    port_free := clear_count = 0;
+    landing_read := candidate_valid & !candidate_follows & !clear_urgent;
   else
-    port_free := !write_back & clear_count = 0;
+    landing_read := candidate_valid & !candidate_follows & !write_back & !clear_urgent;
   end;
-  event_issue := candidate_valid & (port_free | candidate_follows);
+  clear_go := clear_pending & !write_back & !landing_read;
+  event_issue := landing_read | (candidate_valid & candidate_follows);
 
-  cover "follower issues while the port is taken" event_issue & candidate_follows & !port_free;
+  cover "follower issues while the port is taken" event_issue & candidate_follows & (write_back | clear_go);
   cover "follower of the event in the merge stage" event_issue & candidate_follows & !data_stage.valid;
   cover "read waits for a write-back" candidate_valid & !candidate_follows & write_back;
-  cover "read waits for an admission clear" candidate_valid & !candidate_follows & !write_back & clear_count > 0;
+  cover "read waits for an admission clear" candidate_valid & !candidate_follows & !write_back & clear_go;
+  cover "landing read goes ahead of a queued clear" landing_read & queued > 0;
+  cover "urgent clear goes ahead of a landing read after a write-back" candidate_valid & !candidate_follows & clear_go & clear_wait > CLEAR_WAIT;
 
   -- bitmap read, which sees the word from before this cycle's write
   if event_issue then
@@ -383,17 +474,35 @@ begin
     end;
   end;
 
-  -- admission clear
-  cover "admission clear beside a follower merge" merge_stage.valid & !write_back & clear_count > 0;
-  if !write_back & clear_count > 0 then
-    bitmap[clear_queue[0].tag] := clear_word(clear_queue[0].chunks);
-    for i: clear_index_t do
-      if i + 1 < clear_count then
-        clear_queue[i] := clear_queue[i + 1];
+  -- admission clear, which bypasses an empty queue
+  cover "admission clear beside a follower merge" merge_stage.valid & !write_back & clear_go;
+  if clear_go then
+    if queued > 0 then
+      clear_head := clear_queue[0];
+      for i: clear_index_t do
+        if i + 1 < clear_count then
+          clear_queue[i] := clear_queue[i + 1];
+        end;
       end;
+      undefine clear_queue[clear_count - 1];
+      clear_count := clear_count - 1;
+    else
+      clear_head.tag := admit.tag;
+      clear_head.chunks := admit.chunks;
     end;
-    undefine clear_queue[clear_count - 1];
-    clear_count := clear_count - 1;
+    bitmap[clear_head.tag] := clear_word(clear_head.chunks);
+  end;
+  if admit.valid & !(clear_go & queued = 0) then
+    assert queued < CLEAR_DEPTH "clear queue overflow";
+    clear_queue[clear_count].tag := admit.tag;
+    clear_queue[clear_count].chunks := admit.chunks;
+    clear_count := clear_count + 1;
+  end;
+  assert !(clear_urgent & !clear_go & clear_wait = CLEAR_WAIT + 2) "urgent clear held past two write-backs";
+  if clear_go | queued = 0 then
+    clear_wait := 0;
+  elsif clear_wait < CLEAR_WAIT + 2 then
+    clear_wait := clear_wait + 1;
   end;
 
   -- descriptor read of the head B response
@@ -430,6 +539,31 @@ begin
   merge_stage := next_merge;
   event_stage := next_event;
 
+  -- cmd_ready is a flop, so the sum also counts the command that it may let
+  -- in during this cycle
+  in_flight := queued;
+  if admit.valid then
+    in_flight := in_flight + 1;
+  end;
+  if alloc.valid then
+    in_flight := in_flight + 1;
+  end;
+  if cmd_ready then
+    in_flight := in_flight + 1;
+  end;
+  clear_room := in_flight <= CLEAR_DEPTH - 1;
+  cover "command held back by the clear queue" !clear_room & queued > 0 & tag_free();
+  cmd_ready := clear_room;
+  admit := alloc;
+  undefine alloc;
+  alloc.valid := false;
+
+  for w: tag_t do
+    if entry[w].live & entry[w].age < FIRST_DESCRIPTOR then
+      entry[w].age := entry[w].age + 1;
+    end;
+  end;
+
   -- Drop dead words to keep the state space small. Fault 4 reads a stale
   -- read word, so it keeps that one.
   if !(merge_stage.valid & !merge_stage.follows) & FAULT != 4 then
@@ -463,7 +597,6 @@ begin
   end;
   for n: ns_t do
     unlanded[n] := 0;
-    ns_seq[n] := 0;
   end;
   for s: slot_t do
     slot[s].state := SLOT_FREE;
@@ -477,6 +610,12 @@ begin
   event_count := 0;
   undefine clear_queue;
   clear_count := 0;
+  clear_wait := 0;
+  cmd_ready := false;
+  undefine alloc;
+  alloc.valid := false;
+  undefine admit;
+  admit.valid := false;
   undefine data_stage;
   data_stage.valid := false;
   undefine merge_stage;
@@ -492,6 +631,7 @@ end;
 rule "cycle"
   b_count > 0 | landing.valid | event_count > 0 | clear_count > 0
   | data_stage.valid | merge_stage.valid | event_stage.valid
+  | alloc.valid | admit.valid | !cmd_ready | aging()
 ==>
 begin
   landing_cycle(false);
@@ -511,8 +651,8 @@ end;
 
 ruleset t: tag_t; c: chunk_t; s: slot_t do
   rule "cycle with a descriptor write"
-    entry[t].live & c < entry[t].chunks & !entry[t].sent[c] & slot[s].state = SLOT_FREE
-    & !clear_queued(t)
+    entry[t].live & entry[t].age = FIRST_DESCRIPTOR & c < entry[t].chunks & !entry[t].sent[c]
+    & slot[s].state = SLOT_FREE
   ==>
   begin
     landing_cycle(true);
@@ -524,30 +664,21 @@ ruleset t: tag_t; c: chunk_t; s: slot_t do
 end;
 
 ruleset t: tag_t; n: ns_t; c: chunks_t do
-  rule "cycle with a write admission"
-    !entry[t].live
+  rule "cycle with a write command"
+    cmd_ready & !tag_taken(t)
   ==>
   begin
-    assert clear_count < CLEAR_DEPTH "clear queue overflow";
-    clear_queue[clear_count].tag := t;
-    clear_queue[clear_count].chunks := c;
-    clear_count := clear_count + 1;
     landing_cycle(false);
-
-    entry[t].live := true;
-    entry[t].ns := n;
-    entry[t].chunks := c;
-    entry[t].seq := ns_seq[n];
-    entry[t].landed := false;
-    entry[t].sent := none();
-    entry[t].processed := none();
-    unlanded[n] := unlanded[n] + 1;
+    alloc.valid := true;
+    alloc.tag := t;
+    alloc.ns := n;
+    alloc.chunks := c;
   end;
 end;
 
 ruleset f: flush_t; n: ns_t do
   rule "cycle with a flush admission"
-    !flush[f].live
+    !flush[f].live & !admit.valid
   ==>
   var before_landing: 0..TAGS;
   begin
@@ -556,12 +687,22 @@ ruleset f: flush_t; n: ns_t do
     before_landing := unlanded[n];
     landing_cycle(false);
 
+    for t: tag_t do
+      if entry[t].live & entry[t].ns = n then
+        entry[t].flushes_since := (entry[t].flushes_since + 1) % SEQ_MOD;
+      end;
+    end;
+    for g: flush_t do
+      if flush[g].live & flush[g].ns = n then
+        flush[g].flushes_since := (flush[g].flushes_since + 1) % SEQ_MOD;
+      end;
+    end;
+
     -- the count is loaded after this cycle's landing, and that landing leaves the new flush alone
     flush[f].live := true;
     flush[f].ns := n;
     flush[f].count := (FAULT = 2 ? before_landing : unlanded[n]);
-    ns_seq[n] := (ns_seq[n] + 1) % SEQ_MOD;
-    flush[f].seq := ns_seq[n];
+    flush[f].flushes_since := 0;
     for t: tag_t do
       flush[f].earlier[t] := entry[t].live & entry[t].ns = n & !entry[t].landed;
     end;
