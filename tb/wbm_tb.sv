@@ -347,6 +347,13 @@ module wbm_tb;
   int sync_pair_b_cyc = -1;
   int sync_pair_done_cyc = -2;
 
+  // Lone write inside a run of admissions. Showing command run_trigger releases the responses of run_lone.
+  int run_trigger = NOBODY;
+  int run_lone = NOBODY;
+  int run_b_stalls = 0;
+  int other_b_cyc = -1000;
+  int last_b_serial = NOBODY;
+
   // Accounting
   int     committed = 0;
   int     holdup_limit = 1024;
@@ -466,6 +473,11 @@ module wbm_tb;
     sync_flush = NOBODY;
     sync_b_code = NOBODY;
     sync_pair_go = 1'b0;
+    run_trigger = NOBODY;
+    run_lone = NOBODY;
+    run_b_stalls = 0;
+    other_b_cyc = -1000;
+    last_b_serial = NOBODY;
     committed = 0;
     holdup_limit = 1024;
     holdup_alt = -1;
@@ -855,6 +867,8 @@ module wbm_tb;
     s = code / 64;
     ch = code % 64;
     err = b_cur_resp[1];
+    if (s != run_lone) other_b_cyc = cyc;
+    last_b_serial = s;
     if (c_landed_mask[s][ch]) fail($sformatf("bench: chunk %0d of %s landed twice", ch, cmd_name(s)));
     c_landed_mask[s][ch] = 1'b1;
     c_landed[s]++;
@@ -1040,6 +1054,11 @@ module wbm_tb;
     cmd_data <= build_cmd(s);
     if (sync_flush == s)
       foreach (b_slot[i]) if (slot_code[b_slot[i]] == sync_b_code) b_due[i] = cyc;
+    if (run_trigger == s) begin
+      c_b_together[run_lone] = 1'b1;
+      release_together(run_lone);
+      run_trigger = NOBODY;
+    end
   endfunction
 
   function automatic void show_beat();
@@ -1106,7 +1125,10 @@ module wbm_tb;
 
   function automatic void drive_response();
     int pick, n, earliest;
-    if (b_cur != NOBODY) return;
+    if (b_cur != NOBODY) begin
+      if (slot_code[b_cur] / 64 == run_lone) run_b_stalls++;
+      return;
+    end
     axi_bvalid <= 1'b0;
     pick = -1;
     earliest = -1;
@@ -2062,6 +2084,126 @@ module wbm_tb;
     note($sformatf("back to back, worst cycles to cpl_valid by chunk count:%s", summary));
   endtask
 
+  // A lone write X of nsid 3 with m chunks, its bursts written and its responses held for 30 quiet cycles.
+  // Then n one-chunk writes of nsid 4 are taken one a cycle, and X's responses are offered back to back
+  // from the cycle of command k - m + 1, so the last one is taken with command k. A cycle of axi_bready
+  // low (a bank conflict in the descriptor unit) moves it one command later. The run's writes get their
+  // data only after X has completed, so none of them can become eligible before.
+  int    run_worst [int];
+  int    run_grant_gaps = 0;
+  int    run_misses = 0;
+  string run_miss_first = "";
+
+  task automatic admission_run_case(input int n, input int k, input int m);
+    int x, c0, first, gaps, longest, gap_at, missed, window_end;
+    longint r0;
+    int run [$];
+
+    if (k >= n || k < m - 1) fail($sformatf("bench: no place for %0d responses ending with command %0d of %0d", m, k, n));
+    x = make_write(m, 1'b0, 3);
+    c_bhold_mask[x] = '1;
+    c_measure[x] = 1'b1;
+    queue_cmd(x);
+    for (int i = 0; held_responses() < m; i++) begin
+      tick(1);
+      if (i > 200 * m + 2000) fail($sformatf("bench: the bursts of %s were not written", cmd_name(x)));
+    end
+    tick(30);
+    c0 = cyc;
+    r0 = ready_count;
+
+    // the run, and the trigger for X's responses
+    for (int j = 0; j < n; j++) begin
+      run.push_back(make_write(1, 1'b0, 4, -1, 1'b1));
+      queue_cmd(run[j]);
+    end
+    b_order.delete();
+    for (int ch = 0; ch < m; ch++) b_order.push_back(ch);
+    run_b_stalls = 0;
+    run_lone = x;
+    run_trigger = run[k - m + 1];
+    wait_done(x, 4000);
+    wait_admitted(run[n - 1], 2000);
+
+    // Handshakes of the run. X cannot be granted before its last response is taken, so a gap up to that
+    // cycle is a setup failure. A later one can come from X's grant, which is checked once the figure is in.
+    first = c_adm_cyc[run[0]];
+    gaps = 0;
+    longest = 0;
+    gap_at = -1;
+    foreach (run[j]) begin
+      if (c_state[run[j]] != ST_LIVE) fail($sformatf("bench: command %0d of a run of %0d was not admitted", j, n));
+      if (j == 0) continue;
+      if (c_shown_cyc[run[j]] != c_adm_cyc[run[j - 1]])
+        fail($sformatf("bench: command %0d of a run of %0d was not offered in the cycle after command %0d was taken", j, n, j - 1));
+      missed = c_adm_cyc[run[j]] - c_adm_cyc[run[j - 1]] - 1;
+      if (missed == 0) continue;
+      if (c_adm_cyc[run[j - 1]] + 1 <= c_elig_cyc[x])
+        fail($sformatf("bench: command %0d of a run of %0d was taken in cycle %0d of the run, before the last response of %s",
+                       j, n, c_adm_cyc[run[j]] - first, cmd_name(x)));
+      gaps++;
+      if (missed > longest) longest = missed;
+      if (gap_at < 0) gap_at = c_adm_cyc[run[j - 1]] + 1;
+    end
+    if (c_elig_cyc[x] != first + k + run_b_stalls || c_elig_cyc[x] >= first + n)
+      fail($sformatf("bench: the last response of %s was taken in cycle %0d of a run of %0d, not %0d (%0d cycles of axi_bready low)",
+                     cmd_name(x), c_elig_cyc[x] - first, n, k + run_b_stalls, run_b_stalls));
+    if (c_elig_cyc[x] - other_b_cyc <= 24)
+      fail($sformatf("bench: a response of another write was taken %0d cycles before the last of %s", c_elig_cyc[x] - other_b_cyc, cmd_name(x)));
+    if (ready_count - r0 != longint'(cyc - c0)) fail("bench: cpl_ready fell during the run case");
+
+    // X is the only grant until the run ends
+    window_end = (c_adm_cyc[run[n - 1]] > c_cplv_cyc[x]) ? c_adm_cyc[run[n - 1]] : c_cplv_cyc[x];
+    for (int s = x + 1; s < cmd_count; s++)
+      if (c_elig_cyc[s] >= 0 && c_elig_cyc[s] <= window_end)
+        fail($sformatf("bench: %s was eligible in cycle %0d of the run, before the run and the completion of %s were over",
+                       cmd_name(s), c_elig_cyc[s] - first, cmd_name(x)));
+
+    // a lone grant allows one gap of one cycle
+    if (gaps > 1 || longest > 1) begin
+      run_misses++;
+      if (run_miss_first == "")
+        run_miss_first = $sformatf("a run of %0d write commands had gaps after the last response of %s (%0d in all, the longest %0d cycles, the first in cycle %0d of the run), with cpl_valid in cycle %0d",
+                                   n, cmd_name(x), gaps, longest, gap_at - first, c_cplv_cyc[x] - first);
+    end else if (gaps == 1) begin
+      run_grant_gaps++;
+    end
+
+    note($sformatf("admission run: %s, last response with command %0d of %0d, %0d cycles of axi_bready low, %0d cycles to cpl_valid%s",
+                   cmd_name(x), k + run_b_stalls, n, run_b_stalls, c_latency[x],
+                   gaps == 0 ? "" : $sformatf(", gaps in the run %0d, the longest %0d cycles, the first in cycle %0d, cpl_valid in cycle %0d",
+                                              gaps, longest, gap_at - first, c_cplv_cyc[x] - first)));
+    if (!run_worst.exists(n) || c_latency[x] > run_worst[n]) run_worst[n] = c_latency[x];
+    run_lone = NOBODY;
+    foreach (run[j]) release_data(run[j]);
+    wait_idle(200 * n + 4000);
+    tick(urange(0, 7));
+  endtask
+
+  // The response at the start of the run, in its second cycle and in its middle
+  task automatic admission_run_cases();
+    int sizes [$];
+    string summary;
+    sizes = '{1, 2, 3, 4, 5, 8, 16, 32, 64, 128};
+    sizes.push_back(urange(6, 127));
+    foreach (sizes[i]) begin
+      admission_run_case(sizes[i], 0, 1);
+      if (sizes[i] > 1) admission_run_case(sizes[i], 1, 1);
+      if (sizes[i] > 3) admission_run_case(sizes[i], sizes[i] / 2, 1);
+    end
+
+    // several responses of X back to back
+    admission_run_case(32, 1, 2);
+    admission_run_case(16, 8, 4);
+    admission_run_case(64, 32, 8);
+    admission_run_case(128, 64, 8);
+
+    summary = "";
+    foreach (run_worst[n]) summary = {summary, $sformatf(" %0d:%0d", n, run_worst[n])};
+    note($sformatf("admission run, worst cycles to cpl_valid by run length:%s", summary));
+    note($sformatf("admission run: %0d runs had the one-cycle gap of a lone grant, %0d had more", run_grant_gaps, run_misses));
+  endtask
+
   task automatic test_latency();
     b_delay_min = 0;
     b_delay_max = 24;
@@ -2104,6 +2246,7 @@ module wbm_tb;
       tick(urange(0, 7));
     end
     together_cases();
+    admission_run_cases();
     grant_order();
     rotation_wrap();
     check_idle_registers();
@@ -2111,6 +2254,9 @@ module wbm_tb;
     note($sformatf("%0d isolated completions measured", latency_samples));
     if (worst_latency > 12)
       fail($sformatf("%0d cycles from the last response to cpl_valid without contention, more than 12", worst_latency));
+    if (run_misses != 0)
+      fail($sformatf("cmd_ready may fall once for one cycle after a lone grant, but in %0d runs of admissions %s",
+                     run_misses, run_miss_first));
   endtask
 
   task automatic test_flush();
@@ -2570,7 +2716,93 @@ module wbm_tb;
     set_readies(500, 600, 400, 300);
     drn_hold = 1'b0;
     wait_idle(100000);
+    landing_busy_case(1);
+    landing_busy_case(2);
     check_idle_registers();
+  endtask
+
+  // Four 64-chunk writes have their responses held, which are then taken in rotation, in runs of one or
+  // two responses of each write. Every run of landings needs a read and a write-back, so the bitmap port
+  // is busy in every cycle. One-chunk writes are offered on cmd_ in every cycle meanwhile. Their data is
+  // held until the window ends, so no write is granted, and the committed slots stay far below the limit
+  // with no flush live. The queue of bitmap clears is then the only reason for cmd_ready low.
+  task automatic landing_busy_case(input int run_length);
+    int big [$];
+    int waiting [$];
+    int window, low_run, longest, taken, responses, previous, in_row;
+    bit landed;
+
+    set_readies(1000, 1000, 1000, 1000);
+    for (int w = 0; w < 4; w++) begin
+      big.push_back(make_write(64));
+      c_bhold_mask[big[w]] = '1;
+      queue_cmd(big[w]);
+    end
+    for (int n = 0; held_responses() < 64 * big.size(); n++) begin
+      tick(1);
+      if (n > 60000) fail("bench: the bursts of the four 64-chunk writes were not written");
+    end
+    tick(30);
+
+    // responses due one a cycle, faster than they can land
+    foreach (big[w]) c_b_together[big[w]] = 1'b1;
+    foreach (b_slot[i]) begin
+      int s, ch;
+      s = slot_code[b_slot[i]] / 64;
+      ch = slot_code[b_slot[i]] % 64;
+      foreach (big[w])
+        if (s == big[w]) b_due[i] = cyc + (ch / run_length) * run_length * big.size() + w * run_length + ch % run_length;
+    end
+    for (int i = 0; i < 120; i++) begin
+      waiting.push_back(make_write(1, 1'b0, -1, -1, 1'b1));
+      queue_cmd(waiting[i]);
+    end
+
+    // the window runs from the first response to the landing of the first big write
+    while (!hs_b) tick(1);
+    previous = last_b_serial;
+    in_row = 1;
+    window = 0;
+    low_run = 0;
+    longest = 0;
+    taken = 0;
+    responses = 0;
+    landed = 1'b0;
+    while (!landed) begin
+      tick(1);
+      foreach (big[w]) landed |= c_eligible[big[w]];
+      if (landed) break;
+      window++;
+      taken += hs_cmd;
+      responses += hs_b;
+      if (hs_b) begin
+        in_row = (last_b_serial == previous) ? in_row + 1 : 1;
+        previous = last_b_serial;
+        if (in_row > run_length)
+          fail($sformatf("bench: %0d responses of one write were taken one after the other in the landing window", in_row));
+      end
+      if (!cmd_valid) fail($sformatf("bench: no command left to offer in cycle %0d of the landing window, after %0d were taken", window, taken));
+      if (!axi_bvalid) fail($sformatf("bench: no response offered in cycle %0d of the landing window", window));
+      if (committed + 128 > limit_now() || flush_by_cid.size() != 0 || cpl_valid)
+        fail("bench: cmd_ready may fall for slots, flush entries or grants in the landing window");
+      if (cmd_ready) low_run = 0;
+      else low_run++;
+      if (low_run > longest) longest = low_run;
+    end
+    note($sformatf("landing window of %0d cycles: %0d responses taken in rotation in runs of %0d, %0d commands taken, cmd_ready low for at most %0d cycles in a row",
+                   window, responses, run_length, taken, longest));
+    if (responses < 240) fail($sformatf("bench: only %0d responses were taken in the landing window of %0d cycles", responses, window));
+    if (longest > 14 || taken < window / 15)
+      fail($sformatf("cmd_ready stayed low for up to %0d cycles at a time while landings kept the bitmap port busy, and %0d commands were taken in %0d cycles, where at most 14 cycles are allowed",
+                     longest, taken, window));
+
+    // every offered write gets in, then its data
+    foreach (waiting[i]) begin
+      wait_admitted(waiting[i], 4000);
+      release_data(waiting[i]);
+    end
+    wait_idle(60000);
+    set_readies(500, 600, 400, 300);
   endtask
 
   task automatic test_holdup();
