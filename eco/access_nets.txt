@@ -2,8 +2,4 @@
 # Kept with their wires, they stop the detailed router with DRT-1231: the router computes the pins' access
 # again among the held wiring, and a pin whose wire meets it away from every new access point has none in the
 # worker that takes it (flow/eco_route.tcl). Names are those of the base's final database; a stage that stops
-# at another such pin adds its net to access_nets.txt in its own folder and runs again (eco/eco.mk).
-#
-# net7049: scan enable of u_gate.g_flush[13].seq[0], whose SE pin stopped both stages' routes on the base of
-# the mended RTL, in the router's third iteration
-net7049
+# at such a pin adds its net to access_nets.txt in its own folder and runs again (eco/eco.mk).

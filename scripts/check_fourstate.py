@@ -63,9 +63,10 @@ def main():
     if missing:
         verdict(False, "-", f"missing source {' '.join(missing)}", 2)
 
-    # Compile
+    # Compile. Icarus cannot elaborate an immediate assertion that indexes by a loop variable
+    # (wbm_land's clear queue check), so assertions are left to the Verilator bench.
     image = out / "fourstate.vvp"
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", "fourstate_tb", *sources]
+    command = ["iverilog", "-g2012", "-gno-assertions", "-o", str(image), "-s", "fourstate_tb", *sources]
     try:
         compiled = subprocess.run(command, capture_output=True, text=True, timeout=120)
     except (OSError, subprocess.TimeoutExpired) as error:
@@ -77,7 +78,7 @@ def main():
     if compiled.returncode != 0:
         places = sorted({m.group(0) for line in errors for m in [re.match(r"^\S+:\d+", line)] if m})
         if args.notes:
-            note_compile(["Icarus (iverilog -g2012) cannot compile the RTL:", *errors[:40]])
+            note_compile(["Icarus (iverilog -g2012 -gno-assertions) cannot compile the RTL:", *errors[:40]])
         verdict(False, "-", f"iverilog cannot compile the RTL at {' '.join(places[:8]) or 'unknown place'} "
                 f"(see {out}/compile.log)", 2)
     if args.notes:
