@@ -324,3 +324,28 @@ Three faults were found in the RTL of every released configuration after release
      - serious
      - A landing read goes ahead of the clears, which wait in a queue of 8. A clear that has waited 8 cycles at the head goes first, so it is done before its own write's first landing, and ``cmd_ready`` keeps the queue from overflowing, low for at most 14 cycles at a time.
      - ``test=latency``, a lone write of 1 to 8 chunks whose last response is taken at the start or in the middle of a run of 1 to 128 commands: 12 cycles at worst, 137 on the RTL of 7ae9ce9. ``test=backpressure``, landings of different writes back to back while commands are offered every cycle: ``cmd_ready`` low for at most 10 cycles.
+
+The mend of R-3 was then reviewed against the requirements, the specification's section Latency and the interface's sections Command and Completion, with cases traced through the RTL and run in a bench of the reviewer's own. It found one fault, in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-4
+     - Three 2-chunk writes get one response each, 20 cycles apart, during a run of 128 commands offered every cycle, with no grant, few committed slots and no flush. ``cmd_ready`` falls in cycles 54 and 56 of the run, although the port was busy in only 6 of those cycles. The interface said that it falls only while landings keep the port busy. In such a run one clear enters every cycle and at most one leaves, so every cycle that a landing takes the port leaves one more clear queued until the run pauses.
+     - minor
+     - The interface now states the rule: the clears would overfill their queue of eight, counted with the writes in admission's two stages and a handshake in the current cycle, and a few landings of any writes during a run of commands one a cycle lower ``cmd_ready``. The bound of 14 cycles at a time stands. Traced, a low stretch starts only in a cycle after one in which no clear went, so the head has waited since then, and the true bound is 10.
+     - ``test=backpressure``, landing windows: 10 cycles at the longest. The bench does not check the 10.
+
+Cases worked without a fault, in the reviewer's bench unless a trace is named:
+
+* A lone write of 1 or 4 chunks, its responses 1 to 3 cycles apart, with its last response at many points of runs of 1 to 128 commands, took 10 cycles at worst over 496 cases (137 on the RTL of 7ae9ce9, 469 cases over 12).
+* Responses of four other writes in rotation ending 25 to 33 cycles before the lone write's last response, with a run of 100 commands from 60 cycles before to 40 after them, took 11 cycles at worst over 3,252 cases. The other writes' last port cycle came at most 22 cycles after their last response, against the lone write's read 28 cycles after, urgent clears included.
+* A flush behind a FUA write held at program-done, and an error response as the last, took 11 cycles at worst over 612 cases each.
+* A landing waited for admission one cycle at most in every run. One write's landings take the port for two cycles in a row at most (traced). A clear went within 11 cycles at the head (traced, at most 10 seen) and within 69 cycles of its admission at worst, against the bound of 88, and 126 cycles ahead of its write's first landing read at the closest. The queue never held more than 8, and with the admission limit at 8 the overflow assertion fires, so the margin is exact.
+* ``cmd_ready`` fell for one cycle at most after a lone grant that met a context write.

@@ -188,7 +188,7 @@ Command
 
 The handshake on ``cmd_`` is the admission. A command that completes its handshake has its flush entry, or its slots, reserved at that edge, so the block never drops a well-formed command for lack of room. Instead ``cmd_ready`` stays low.
 
-``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls when a write's completion is granted in a cycle in which an admitted write must record its completion context, because the grant takes the completion context macro first. After a lone grant it is then low for one cycle at most, and during an unbroken run of write grants it can stay low until that run ends. It falls as well while landings keep the bitmap macro's port busy and the bitmap clears of eight admitted writes are queued or on their way, and then stays low for at most 14 cycles at a time. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). How many cycles after the freeing handshake or grant this takes is free. A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
+``cmd_ready`` is high whenever the block could take two worst-case commands: at least two free flush entries, and committed slots plus 128 within the hold-up limit. It also falls when a write's completion is granted in a cycle in which an admitted write must record its completion context, because the grant takes the completion context macro first. After a lone grant it is then low for one cycle at most, and during an unbroken run of write grants it can stay low until that run ends. It falls as well when the bitmap clears of admitted writes would overfill their queue of eight, counted with the writes in admission's two stages and a handshake in the current cycle. A clear waits in every cycle in which a landing takes the bitmap macro's port, and during a run of commands taken one a cycle each such cycle leaves one more clear queued until the run pauses, so a few landings of any writes during such a run lower ``cmd_ready``. It then stays low for at most 14 cycles at a time. Below that, the block looks at the command waiting on ``cmd_data`` and raises ``cmd_ready`` for one cycle once that command fits (a free flush entry for a flush, or committed slots plus its chunks within the limit for a write). How many cycles after the freeing handshake or grant this takes is free. A command that does not fit waits, with ``cmd_ready`` low, until program-done and error responses free enough slots or a flush entry is released. Note that a command larger than the limit would wait forever, so ``HOLDUP_LIMIT`` accepts no value below 64.
 
 A command is dropped after its handshake, without a completion and without taking a slot or an entry, and counted in ``ERR_CMD`` when:
 

@@ -181,7 +181,7 @@ The interface bounds the time from the ``axi_b`` handshake of a write's last lan
      - output
      - ``cpl_valid`` high
 
-The responses of one write may come one a cycle. The landing tracker then reads the bitmap word only for the first of them, and each later one merges into the word of the event ahead of it, so the tracker lands one response a cycle and the last one waits for nothing. A response of another write still takes the port twice, so responses that alternate between writes land one every two cycles, and a write's last response waits up to two cycles for each response of another write queued ahead of it. The bound therefore counts them as contention. The two spare cycles cover bank conflicts in ``wbm_desc``. A landing read waits a cycle when its bank takes the link write of the landing before it, or an ingress write. While it waits, the next response goes into the skid buffer and ``axi_bready`` falls, so a run of responses one a cycle is taken at about three in four cycles (64 responses in 73 to 85 cycles in the latency run), and at most one response of the same write is ahead of the last one. That one and the last can each wait once, which is the two cycles. The landing read also wins the bitmap port over admission's clears, which wait in a queue of eight and take the port's free cycles. A clear that has waited 8 cycles at the head of the queue goes ahead of the next landing read, so a landing waits for admission one cycle at most, and only after landings have kept the port busy for 8 cycles in a row. The landings of one write take the port for two cycles in a row at most (the write-back of one run of followers and the read that starts the next), so that needs responses of different writes. A run of commands taken one a cycle therefore adds nothing to a lone write's landing, and admission holds ``cmd_ready`` low instead when the queue is full (Bowerbird-WBM interface, section Command). Each clear is done within 88 cycles of its admission, long before the 128 beats of the write's first chunk are in. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
+The responses of one write may come one a cycle. The landing tracker then reads the bitmap word only for the first of them, and each later one merges into the word of the event ahead of it, so the tracker lands one response a cycle and the last one waits for nothing. A response of another write still takes the port twice, so responses that alternate between writes land one every two cycles, and a write's last response waits up to two cycles for each response of another write queued ahead of it. The bound therefore counts them as contention. The two spare cycles cover bank conflicts in ``wbm_desc``. A landing read waits a cycle when its bank takes the link write of the landing before it, or an ingress write. While it waits, the next response goes into the skid buffer and ``axi_bready`` falls, so a run of responses one a cycle is taken at about three in four cycles (64 responses in 73 to 85 cycles in the latency run), and at most one response of the same write is ahead of the last one. That one and the last can each wait once, which is the two cycles. The landing read also wins the bitmap port over admission's clears, which wait in a queue of eight and take the port's free cycles. A clear that has waited 8 cycles at the head of the queue goes ahead of the next landing read, so a landing waits for admission one cycle at most, and only after landings have kept the port busy for 8 cycles in a row. The landings of one write take the port for two cycles in a row at most (the write-back of one run of followers and the read that starts the next), so that needs responses of different writes. A run of commands taken one a cycle therefore adds nothing to a lone write's landing, and admission holds ``cmd_ready`` low instead when the queue would overfill (Bowerbird-WBM interface, section Command). Each clear is done within 88 cycles of its admission, long before the 128 beats of the write's first chunk are in. The grant wins the completion context over admission, and the landing read wins the banks over the drain and program-done, so nothing else adds a cycle. A flush with no earlier write outstanding needs about 6 cycles from its handshake (input register, admission, eligible, grant, entry register, output register). A flush whose last blocking write lands takes one cycle more than a write, for the count-down. For a FUA write the bound runs from the later of the last response and the last program-done, and program-done takes the same descriptor read and one count-down cycle before eligibility. The latency run measures the figure, which the testbench prints as ``FIGURE completion_latency_cycles``.
 
 Grant loop
 ==========
