@@ -909,6 +909,76 @@ Every run is at ``N_ENTRIES = 192`` and 850 MHz. Timing is at the slow corner (S
      - not read
      - not read
      - not read
+   * - base on the RTL of 0a45519 (landing ahead of admission's clears), flow of 7ae9ce9, ``make signoff-base SIGNOFF_FLAGS=--record`` (``admission-clear.rst``)
+     - 0a45519
+     - SIGNOFF PASS wbm, 28 passed, recorded; own_fourstate failed to compile the new assertion and passed after its fix (c9b6c48)
+     - +42.9 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.91%; route 56 min
+     - 52,771
+     - 7,956.8 (sign-off cell area)
+   * - 1 GHz grade on the RTL of 0a45519, flow of 7ae9ce9, ``make signoff-1g SIGNOFF_FLAGS=--record``
+     - 0a45519
+     - SIGNOFF PASS wbm_1g, 29 passed, recorded
+     - +16.1 (sign-off)
+     - 0
+     - +1.5 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.55%; route 52 min
+     - 54,621
+     - 8,163.7 (sign-off cell area)
+   * - functional ECO stage on that base, first start beside the compact outline's detailed route
+     - 0a45519 with the patches of ``eco/``
+     - stopped in the router's fifth iteration with less than 2.5 GB of memory free (74 markers)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not read
+     - not counted
+     - not read
+   * - functional ECO on that base, stage of 7ae9ce9, ``make signoff-eco SIGNOFF_FLAGS=--record``
+     - 0a45519 with the patches of ``eco/``
+     - SIGNOFF PASS wbm_eco, 29 passed, recorded; 51 gates and 1 flop added
+     - +32.9 (sign-off); +62.9 through the new masks (flow)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; 74 router markers, all between untouched objects; route 26 min
+     - 52,823
+     - 7,962.8 (sign-off cell area)
+   * - metal-only ECO on that base, stage of 7ae9ce9, ``make signoff-eco-metal SIGNOFF_FLAGS=--record``
+     - 0a45519 with the patches of ``eco/``
+     - SIGNOFF PASS wbm_eco_metal, 29 passed, recorded; 54 spares bound
+     - +36.9 (sign-off); +59.3 through the spare masks (flow)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; 65 router markers, all between untouched objects; route 24 min
+     - 52,771 (54 spares bound)
+     - 7,956.8 (sign-off cell area)
+   * - compact outline on the RTL of 0a45519, flow of 7ae9ce9, ``make signoff-compact``
+     - 0a45519
+     - SIGNOFF FAIL wbm_compact, 28 passed; failed electrical, 27 pins over the slew limit at SS, all on ``net3403``
+     - +10.6 (sign-off)
+     - 0
+     - +9.2 at FF (sign-off)
+     - 0
+     - routing, drc at seed 0 and LVS pass; IR 2.46%; route 68 min
+     - 52,953
+     - 7,970.0 (sign-off cell area)
+   * - compact outline, global route's repair 25% under the slew limit, from the floorplan
+     - 0a45519
+     - stopped after the global route: the repair left ``net3403`` as it was (96 pins, ``BUFx10`` in LVT)
+     - -6.8 after the global route's repair (estimate)
+     - -32.2
+     - +12.0 at FF (estimate)
+     - 0
+     - not routed
+     - not counted
+     - not read
 
 Flow timing by corner
 =====================
@@ -977,6 +1047,7 @@ Release 1.0 is built from commit 23261a3 by the release run (``backend-run4.rst`
 
 Records:
 
+* ``admission-clear.rst``: the landing that waited behind admission's clears, its mend, the bench and model cases, and the five configurations laid out again on the mended RTL.
 * ``landing-rate.rst``: the landing rate with responses back to back and the register port's reset flag, both faults of the release RTL, with figures before and after their mends.
 * ``mended-layout.rst``: the mended RTL laid out again, the routed repair's new setup and clock buffer swaps, and what each configuration reached.
 * ``metal-loop.rst``: the metal-only revision's binding along the grant loop on the mended base, the variants judged at global route, and its run and sign-off.

@@ -6,45 +6,45 @@ Bowerbird-WBM (block `wbm`) is the write-buffer admission and completion engine 
 
 ## Targets and results
 
-The RTL of release 3.0 had two faults, mended here: a write whose responses came back to back completed up to 25 cycles after its last response, and the register port's core reset flag was sampled as data by 34 `reg_clk` flops ([runs/landing-rate.rst](runs/landing-rate.rst)). The mended RTL has been laid out again. The columns give the sign-off runs of that layout in this checkout, at 7 threads, on the RTL of dead615. The base and the grade come from the flow of bb7b146 (the base was signed off on the database of beecdea's flow, and that of bb7b146 is the same file by SHA-256), the functional ECO from the ECO stage of c281828 on that base, and the metal-only ECO from the stage of 2185105 on the same base. Each column is one `make signoff-base`, `signoff-1g`, `signoff-eco`, `signoff-eco-metal` or `signoff-compact` with `SIGNOFF_FLAGS=--record`, its sign-off report and the flow's reports of the same build; [runs/mended-layout.rst](runs/mended-layout.rst) records each run and [runs/index.rst](runs/index.rst) lists them. None of them is a release run from a clean clone. The compact outline `wbm_compact` comes from the flow of bb7b146 on the base's netlist.
+The RTL of release 3.0 has three faults, mended here: a write whose responses came back to back completed up to 25 cycles after its last response, the register port's core reset flag was sampled as data by 34 `reg_clk` flops ([runs/landing-rate.rst](runs/landing-rate.rst)), and a write's landing waited behind every command taken meanwhile, up to 137 cycles after its last response ([runs/admission-clear.rst](runs/admission-clear.rst)). The RTL of 0a45519 holds all three mends and has been laid out again. The columns give the sign-off runs of that layout in this checkout, at 7 threads: the base and the grade from the flow of 7ae9ce9, the functional and the metal-only ECO from the stages of 7ae9ce9 on that base, and the compact outline from the flow of 7ae9ce9 on the base's netlist. Each column is one `make signoff-base`, `signoff-1g`, `signoff-eco`, `signoff-eco-metal` or `signoff-compact` with `SIGNOFF_FLAGS=--record`, its sign-off report and the flow's reports of the same build. [runs/admission-clear.rst](runs/admission-clear.rst) records each run and [runs/index.rst](runs/index.rst) lists them. None of them is a release run from a clean clone.
 
 | target | limit | base `wbm` | 1 GHz grade `wbm_1g` | functional ECO `wbm_eco` | metal-only ECO `wbm_eco_metal` | compact outline `wbm_compact` |
 |---|---|---|---|---|---|---|
 | core_clk period | 1.176 ns, 1.000 ns for the grade | 1.176 ns | 1.000 ns | 1.176 ns | 1.176 ns | 1.176 ns |
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | FAIL, 28 passed, failed electrical (27 pins over the slew limit at SS) |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
-| last write response to completion, no contention, responses back to back included | 12 cycles | 12 | 11 | 12 | 12 | 12 |
-| placed cells | about 50,000 | 52,552, of which 687 spare (1.3%) | 53,591, with 687 spare cells | 52,604 (52 added) | 52,552 (54 spares bound) | 52,466, of which 687 spare (1.3%) |
-| die area | 31,700 um2 | 31,639 um2 | 31,639 um2 (`frozen` outline) | 31,639 um2 | 31,639 um2 | 24,490 um2 (limit 24,500 um2), 72.5% utilization of cells and macros |
-| setup at SS, extracted, `func` and `shift` | 0 ps | +35.1 ps and +745.4 ps | +17.7 ps and +765.6 ps | +4.2 ps and +740.2 ps | +24.4 ps and +732.6 ps | +12.1 ps and +535.3 ps |
-| hold at FF, TT and SS, extracted | 0 ps | +4.5, +10.4 and +15.2 ps | +1.4, +9.3 and +10.2 ps | +4.5, +10.4 and +15.2 ps | +4.5, +10.4 and +15.2 ps | +3.9, +20.6 and +16.3 ps |
-| grant loop in one cycle | 40 ps kept in the base for the flush priority, 0 in its revisions | +44.3 ps at SS | +48.3 ps at SS | +26.7 ps at SS; +4.2 ps from the wait counts through the new masks | +24.4 ps at SS; +44.9 ps from the wait counts through the spare masks | +47.9 ps at SS |
+| last write response to completion, no contention, responses back to back and runs of commands included | 12 cycles | 12 | 11 | 12 | 12 | 12 |
+| placed cells | about 50,000 | 52,771, of which 677 spare (1.3%) | 54,621, with 697 spare cells | 52,823 (52 added) | 52,771 (54 spares bound) | 52,953, of which 677 spare (1.3%) |
+| die area | 31,700 um2 | 31,639 um2 | 31,639 um2 (`frozen` outline) | 31,639 um2 | 31,639 um2 | 24,490 um2 (limit 24,500 um2), 72.8% utilization of cells and macros |
+| setup at SS, extracted, `func` and `shift` | 0 ps | +42.9 ps and +560.4 ps | +16.1 ps and +640.4 ps | +32.9 ps and +548.7 ps | +36.9 ps and +554.4 ps | +10.6 ps and +689.7 ps |
+| hold at FF, TT and SS, extracted | 0 ps | +5.6, +18.5 and +21.7 ps | +1.5, +1.2 and +2.2 ps | +5.6, +18.5 and +21.7 ps | +5.6, +18.5 and +21.7 ps | +9.2, +19.5 and +28.1 ps |
+| grant loop in one cycle | 40 ps kept in the base for the flush priority, 0 in its revisions | +86.5 ps at SS | +46.3 ps at SS | +53.2 ps at SS; +62.9 ps from the grant pointer's masks through the new masks | +65.3 ps at SS; +59.3 ps from the grant pointer's masks through the spare masks | +83.7 ps at SS |
 | static IR drop per rail, workload activity | 3% | 2.91% (worst rail) | 2.55% (worst rail, 1 GHz macro figures) | 2.91% | 2.91% | 2.46% |
-| power on the bench's workload | none set | 68.6 mW at TT, 54.2 mW in the macros | 80.8 mW at TT, 63.6 mW in the macros | 68.6 mW, 54.2 mW in the macros | 68.6 mW, 54.2 mW in the macros | 68.5 mW, 54.2 mW in the macros |
-| leakage of the cells and macros | none set | 1.44 mW at TT | 1.45 mW at TT | 1.44 mW at TT | 1.44 mW at TT | 1.44 mW at TT |
-| SLVT share of the cells | at most 25% | 323 of 52,552 (0.61%) | 842 of 53,591 (1.57%) | 372 of 52,604 (0.71%) | 323 of 52,552 (0.61%) | 405 of 52,466 (0.77%) |
-| clock pin slew at TT | 60 ps | 58.1 ps | 43.2 ps | 58.1 ps | 58.1 ps | 54.8 ps |
-| registers on port paths within 5% of the mean clock arrival | 58.8 ps, 50 ps for the grade | 44.6 ps at SS | 36.5 ps at SS | 44.5 ps at SS | 44.6 ps at SS | 46.6 ps at SS |
-| clock skew | none set | 129.7 ps | 104.1 ps | 129.7 ps | 129.7 ps | 161.4 ps |
-| clock insertion (own check) | none set | 477.3 ps mean at SS, 257.2 ps at FF | 438.1 ps mean at SS, 237.3 ps at FF | 477.2 ps at SS, 257.2 ps at FF | 477.3 ps at SS, 257.2 ps at FF | 422.0 ps at SS, 227.1 ps at FF |
-| worst slew | Liberty and SDC | 0.317 ns at SS | 0.316 ns at SS | 0.317 ns at SS | 0.317 ns at SS | 0.319 ns at FF |
+| power on the bench's workload | none set | 68.6 mW at TT, 54.2 mW in the macros | 80.9 mW at TT, 63.6 mW in the macros | 68.6 mW, 54.2 mW in the macros | 68.6 mW, 54.2 mW in the macros | 68.6 mW, 54.2 mW in the macros |
+| leakage of the cells and macros | none set | 1.44 mW at TT | 1.46 mW at TT | 1.44 mW at TT | 1.44 mW at TT | 1.44 mW at TT |
+| SLVT share of the cells | at most 25% | 375 of 52,771 (0.71%) | 1,111 of 54,621 (2.03%) | 424 of 52,823 (0.80%) | 375 of 52,771 (0.71%) | 448 of 52,953 (0.85%) |
+| clock pin slew at TT | 60 ps | 48.3 ps | 43.9 ps | 48.4 ps | 48.3 ps | 46.1 ps |
+| registers on port paths within 5% of the mean clock arrival | 58.8 ps, 50 ps for the grade | 42.4 ps at SS | 34.7 ps at SS | 42.5 ps at SS | 42.3 ps at SS | 47.8 ps at SS |
+| clock skew | none set | 120.2 ps | 112.3 ps | 120.3 ps | 120.1 ps | 147.1 ps |
+| clock insertion (own check) | none set | 471.8 ps mean at SS, 256.2 ps at FF | 456.8 ps mean at SS, 248.2 ps at FF | 471.8 ps mean at SS, 256.3 ps at FF | 471.8 ps mean at SS, 256.3 ps at FF | 427.4 ps mean at SS, 231.6 ps at FF |
+| worst slew | Liberty and SDC | 0.313 ns at SS | 0.295 ns at SS | 0.313 ns at SS | 0.313 ns at SS | 0.358 ns at SS, 0.387 ns at FF (limit 0.32 ns) |
 | scan chains (own check) | shift through every chain | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift | 8 chains, all shift |
 
-The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), the grant loop is the flow's own timing report (`final_worst.txt`), and the rest are sign-off's. Timing and power of paths through the macros are estimates, because the macros have only typical views (derated 10% in the SDC). The completion latency is the worst over the latency run's cases, lone writes of up to 64 chunks whose responses come one a cycle among them. Release 3.0's figures are in the README of da3e48b, and [runs/releases.rst](runs/releases.rst) names their sources.
+The clock insertion, SLVT share and scan shift are the project's own checks (`make checks`), the grant loop is the flow's own timing report (`final_worst.txt`, and for the revisions also the report of the paths through their masks), and the rest are sign-off's. Timing and power of paths through the macros are estimates, because the macros have only typical views (derated 10% in the SDC). The completion latency is the worst over the latency run's cases: lone writes of up to 64 chunks whose responses come one a cycle, and lone writes whose last response is taken at the start or in the middle of a run of 1 to 128 commands taken one a cycle. Release 3.0's figures are in the README of da3e48b, and [runs/releases.rst](runs/releases.rst) names their sources.
 
 ## Status
 
-Release 3.0 (commit da3e48b) was signed off, but its RTL has the two faults above, so it should not ship. On the mended RTL all five configurations are signed off:
+Release 3.0 (commit da3e48b) was signed off, but its RTL has the three faults above, so it should not ship. On the RTL of 0a45519:
 
-* The base `wbm` is signed off (`SIGNOFF PASS wbm: 28 passed`), and every own check passed. The bench changed after that run (8567b88, the stimulus of `test=core_reset`), and `bench` and `gatesim` of the base passed again with it.
-* The 1 GHz grade `wbm_1g` is signed off (`SIGNOFF PASS wbm_1g: 29 passed`, recorded), with the bench of 8567b88, and every own check passed. A first sign-off with the bench before it failed `gatesim` only, because on the grade's netlist `test=core_reset` never asserted a reset while `wdat_ready` was high, which the bench's own coverage requires. The bench now waits for those outputs.
-* The functional ECO `wbm_eco` is signed off (`SIGNOFF PASS wbm_eco: 29 passed`, recorded), and every own check passed. Its route first stopped with `DRT-1231` at the `SE` pin of an untouched flop, because that pin's net kept its base wire, which met the pin 1 um from the access point that the router computed again, in a routing region with no access point of that pin. Both ECO stages now route that net again (`eco/access_nets.txt`), and a stage that stops the same way at another pin adds that net and runs again ([runs/mended-layout.rst](runs/mended-layout.rst)).
-* The metal-only ECO `wbm_eco_metal` is signed off (`SIGNOFF PASS wbm_eco_metal: 29 passed`, recorded), and every own check passed. Its first binding on the mended base missed setup at SS by 39.9 ps through the spare masks. The stage now binds the spares in the order of the grant loop's wires, splits each mask buffer in two and moves the two 100 um hold wires from M4 to M6, which took the worst path through the spare masks to +44.9 ps; the worst path, +24.4 ps, is on the grant loop outside the masks ([runs/metal-loop.rst](runs/metal-loop.rst)). No cell is added, removed, resized or moved.
-* The compact outline `wbm_compact` is signed off (`SIGNOFF PASS wbm_compact: 29 passed`, recorded) on 24,490 um2, and every own check passed. Its worst slew, 0.338 ns at FF on the release RTL's layout, is now 0.319 ns against 0.32 ns, after the global route's repair kept slews 10% under the limit. Its drc was checked on sign-off's own windows only ([runs/mended-layout.rst](runs/mended-layout.rst)).
-* `make drc-cover-wbm` covers all 336 windows of the mended base with 24 seeds beside sign-off's, and `make drc-cover-wbm_eco` and `make drc-cover-wbm_eco_metal` all 336 of each ECO revision with 7 and 8 seeds and the windows unchanged from the base, every run passing. The grade and the compact outline were checked on sign-off's own windows only, and `signoff/pending` lists the item (`own_drc_cover`).
+* The base `wbm` is signed off (`SIGNOFF PASS wbm: 28 passed`, recorded), and every own check passed. The four-state check first failed in that run, because Icarus could not compile the new assertion of the clear queue. It now compiles without assertions, which the Verilator bench checks, and it passed on the same RTL.
+* The 1 GHz grade `wbm_1g` is signed off (`SIGNOFF PASS wbm_1g: 29 passed`, recorded), and every own check passed.
+* The functional ECO `wbm_eco` is signed off (`SIGNOFF PASS wbm_eco: 29 passed`, recorded), and every own check passed: 51 gates and one flop added, none resized, moved or removed.
+* The metal-only ECO `wbm_eco_metal` is signed off (`SIGNOFF PASS wbm_eco_metal: 29 passed`, recorded), and every own check passed. It binds 54 spares, and its worst path through the spare masks is at +59.3 ps ([runs/metal-loop.rst](runs/metal-loop.rst) describes the binding). No cell is added, removed, resized or moved.
+* The compact outline `wbm_compact` is not signed off on the new RTL (`SIGNOFF FAIL wbm_compact: 28 passed; failed: electrical`). Its layout on 24,490 um2 met every other check, timing included, and every own check passed, but 27 pins at SS and 32 at FF, all on one placement buffer's net to 95 pins of the landing tracker's muxes, are over the slew limit of 0.32 ns (0.358 ns at SS and 0.387 ns at FF at worst). The wire sets that slew, and a global route repair with 25% of margin left the net as it was. The net needs a buffer near its far pins, by an ECO on the routed database or a fanout limit at placement, and neither was tried. `signoff/pending` lists the miss ([runs/admission-clear.rst](runs/admission-clear.rst)).
+* The drc seed lists of every configuration were picked for the layouts of 7ae9ce9 and have not been run on the new ones, so each configuration's drc rests on sign-off's own windows, and `signoff/pending` lists the item (`own_drc_cover`).
 * Sign-off's crossing check stops at the asynchronous pins of the register port's reset flag and cannot see what the flag feeds. Our `own_reset_flag` check (`scripts/check_reset_flag.tcl`) stands in, in CI and in every sign-off, and `signoff/pending` lists the item with a `tool:` reason.
 
-No scripts or patches were retired: both flush-priority revisions take the same patches of `eco/`, applied to the new base by the same stages with the route fix of c281828, and the metal-only stage binds along the grant loop since 2185105.
+No scripts or patches were retired: both flush-priority revisions take the same patches of `eco/`, applied to the new base by the same stages. `eco/access_nets.txt` named `net7049` of the base of 7ae9ce9, where that net stopped both ECO routes, and it is empty for the new base.
 
 ## Tools
 
@@ -71,7 +71,7 @@ It runs the function sign-off, the reference model's tests, the base's and the c
 No limit covers these:
 
 * With write responses one a cycle, `axi_bready` falls for a cycle whenever a landing read meets the link write of the landing before it in one descriptor bank, so a run of 64 responses is taken in 73 to 85 cycles. The latency counts from the last handshake, the interface sets no rate for `axi_bready`, and the bench checks none.
-* Read from `wbm_land`, not measured: an admitted write's clear of its bitmap word takes the macro's port ahead of a landing read, so each write admitted while another write's last response waits to land delays that landing by a cycle. The interface's contention list does not name admissions, and the latency run admits no command in that window.
+* While landings of different writes keep the bitmap port busy, each command waits for a clear to leave the queue, so commands are taken at about one in eight cycles (68 in 551 cycles in `test=backpressure`). The interface bounds each stretch of `cmd_ready` low at 14 cycles, which the bench checks. Traced through the RTL, the bound is 10 cycles, and the bench saw 10.
 * The reference model's log checker (`model/check_log.py`) applies the 12-cycle bound wherever no earlier completion is pending, which also takes in the responses of other writes that the interface counts as contention, so it could refuse a legal log of such traffic. It runs on the committed example logs in CI and on logs of `make sim-log`; it was not run on such traffic.
 * An acknowledge that is high when the core reset is asserted falls with it, and the access is performed again if `csr_req` is still high.
 * The spare cells are 1.3% of the cells, against a planning estimate near 3%, because the field is sized from the functional ECO's own edit ([runs/spares.rst](runs/spares.rst)).
