@@ -187,7 +187,7 @@ Each configuration was signed off by its make target with ``SIGNOFF_FLAGS=--reco
      - +5.6
      - 2.91%
    * - compact outline ``wbm_compact``
-     - ``SIGNOFF FAIL wbm_compact: 28 passed; failed: electrical``
+     - ``SIGNOFF FAIL wbm_compact: 28 passed; failed: electrical``, then with the miss in ``signoff/pending`` ``SIGNOFF OPEN wbm_compact: 29 passed; open: electrical`` (``signoff run`` alone on the same database)
      - +10.6
      - +9.2
      - 2.46%

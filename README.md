@@ -11,7 +11,7 @@ The RTL of release 3.0 has three faults, mended here: a write whose responses ca
 | target | limit | base `wbm` | 1 GHz grade `wbm_1g` | functional ECO `wbm_eco` | metal-only ECO `wbm_eco_metal` | compact outline `wbm_compact` |
 |---|---|---|---|---|---|---|
 | core_clk period | 1.176 ns, 1.000 ns for the grade | 1.176 ns | 1.000 ns | 1.176 ns | 1.176 ns | 1.176 ns |
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | FAIL, 28 passed, failed electrical (27 pins over the slew limit at SS) |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | PASS, 29 passed, recorded | FAIL, 28 passed, failed electrical (27 pins over the slew limit at SS); OPEN with the miss in `signoff/pending` |
 | write-data beats and completions per 1,000 cycles | 1000 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 |
 | last write response to completion, no contention, responses back to back and runs of commands included | 12 cycles | 12 | 11 | 12 | 12 | 12 |
 | placed cells | about 50,000 | 52,771, of which 677 spare (1.3%) | 54,621, with 697 spare cells | 52,823 (52 added) | 52,771 (54 spares bound) | 52,953, of which 677 spare (1.3%) |
@@ -40,7 +40,7 @@ Release 3.0 (commit da3e48b) was signed off, but its RTL has the three faults ab
 * The 1 GHz grade `wbm_1g` is signed off (`SIGNOFF PASS wbm_1g: 29 passed`, recorded), and every own check passed.
 * The functional ECO `wbm_eco` is signed off (`SIGNOFF PASS wbm_eco: 29 passed`, recorded), and every own check passed: 51 gates and one flop added, none resized, moved or removed.
 * The metal-only ECO `wbm_eco_metal` is signed off (`SIGNOFF PASS wbm_eco_metal: 29 passed`, recorded), and every own check passed. It binds 54 spares, and its worst path through the spare masks is at +59.3 ps ([runs/metal-loop.rst](runs/metal-loop.rst) describes the binding). No cell is added, removed, resized or moved.
-* The compact outline `wbm_compact` is not signed off on the new RTL (`SIGNOFF FAIL wbm_compact: 28 passed; failed: electrical`). Its layout on 24,490 um2 met every other check, timing included, and every own check passed, but 27 pins at SS and 32 at FF, all on one placement buffer's net to 95 pins of the landing tracker's muxes, are over the slew limit of 0.32 ns (0.358 ns at SS and 0.387 ns at FF at worst). The wire sets that slew, and a global route repair with 25% of margin left the net as it was. The net needs a buffer near its far pins, by an ECO on the routed database or a fanout limit at placement, and neither was tried. `signoff/pending` lists the miss ([runs/admission-clear.rst](runs/admission-clear.rst)).
+* The compact outline `wbm_compact` is not signed off on the new RTL (`SIGNOFF FAIL wbm_compact: 28 passed; failed: electrical`, and `SIGNOFF OPEN wbm_compact: 29 passed; open: electrical` on the same database with the miss listed). Its layout on 24,490 um2 met every other check, timing included, and every own check passed, but 27 pins at SS and 32 at FF, all on one placement buffer's net to 95 pins of the landing tracker's muxes, are over the slew limit of 0.32 ns (0.358 ns at SS and 0.387 ns at FF at worst). The wire sets that slew, and a global route repair with 25% of margin left the net as it was. The net needs a buffer near its far pins, by an ECO on the routed database or a fanout limit at placement, and neither was tried. `signoff/pending` lists the miss ([runs/admission-clear.rst](runs/admission-clear.rst)).
 * The drc seed lists of every configuration were picked for the layouts of 7ae9ce9 and have not been run on the new ones, so each configuration's drc rests on sign-off's own windows, and `signoff/pending` lists the item (`own_drc_cover`).
 * Sign-off's crossing check stops at the asynchronous pins of the register port's reset flag and cannot see what the flag feeds. Our `own_reset_flag` check (`scripts/check_reset_flag.tcl`) stands in, in CI and in every sign-off, and `signoff/pending` lists the item with a `tool:` reason.
 
