@@ -63,7 +63,7 @@ A landing read now goes before a clear, and clears wait in a queue of eight that
 
 The new bench cases also showed ``cmd_ready`` low for one cycle in 17 of the 33 runs, in the cycle in which the lone write's ``cpl_valid`` rose. Its grant took the completion context macro in the cycle in which the command admitted then had to write its context, so that write waited in the context queue and admission's count of that queue lowered ``cmd_ready`` once. The RTL of 7ae9ce9 does the same, and the interface named only the case of an unbroken run of grants. The interface now names this one, with its bound of one cycle, and the bench allows exactly that.
 
-The landing model (``make model``) follows the new order at three tags with a clear queue of one and a wait of 2 cycles, and again at two tags with two flush entries for the flush accounting. A first descriptor now waits a fixed delay after its write's admission instead of waiting for the clear, so the model itself checks that the clear comes first. Its sixth planted fault, a clear that never becomes urgent, fails on that check. In ``test=backpressure`` responses of different writes alternate for about 550 cycles while commands are offered every cycle, and ``cmd_ready`` was low for 9 cycles at the longest and 10 in a second window with runs of two responses of one write. With the urgent clear taken out, the same windows held it low for 483 cycles, and the bench fails above the interface's 14.
+The landing model (``make model``) follows the new order at three tags with a clear queue of one and a wait of 2 cycles, and again at two tags with two flush entries for the flush accounting. A first descriptor now waits a fixed delay after its write's admission instead of waiting for the clear, so the model itself checks that the clear comes first. Its sixth planted fault, a clear that never becomes urgent, fails on that check. In ``test=backpressure`` responses of different writes alternate for about 550 cycles while commands are offered every cycle, and ``cmd_ready`` was low for 9 cycles at the longest and 10 in a second window with runs of two responses of one write. With the urgent clear taken out, the first window held it low for 483 cycles and the second, run first in a scratch copy of the bench, for 23, and the bench fails above the interface's 14.
 
 The four-state check (``own_fourstate``) failed in the base's first sign-off because Icarus 13 cannot elaborate the new queue assertion, which indexes by a loop variable::
 
@@ -121,7 +121,7 @@ Every pin over the limit is on ``net3403``, which a placement buffer (``place340
 Functional and metal-only ECO
 -----------------------------
 
-Both stages ran on the new base with the patches of ``eco/`` as they stand, each in one attempt, with no net routed again for its pins' access. A first start of the functional stage beside the compact outline's detailed route was stopped in its fifth iteration, when the two routes left less than 2.5 GB of memory free (the ECO route peaked at 29 GB and the metal-only route at 31 GB, against 18 to 21 GB on the base of 7ae9ce9), and it ran again alone.
+Both stages ran on the new base with the patches of ``eco/`` as they stand, each passing the first attempt of its route loop, with no net routed again for its pins' access. A first start of the functional stage beside the compact outline's detailed route was stopped in its fifth iteration by a memory watch, when the two routes left less than 2.5 GB free (the ECO route peaked at 29 GB and the metal-only route at 31 GB, against 18 to 21 GB on the base of 7ae9ce9), and it ran again alone.
 
 .. list-table:: ECO stages on the new base
    :header-rows: 1
